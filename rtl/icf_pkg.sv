@@ -24,6 +24,9 @@ package icf_pkg;
   localparam int TAG_ADDR_W = 5;
   localparam int TAG_VALID_BIT = 36;
   localparam int TAG_PARITY_LSB = 40;
+  localparam int MACRO_SETS = 1 << TAG_ADDR_W;
+  localparam int BANKS = SETS / MACRO_SETS;
+  localparam int PAIRS = DATA_MACROS / 2;
 
   // ports
   localparam int HALF_W = 512;

@@ -1,0 +1,78 @@
+module icf_fetch_port
+  import icf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic fetch_req_valid,
+  output logic fetch_req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // byte offset inside the half line is not needed
+  input  logic [ADDR_W-1:0] fetch_req_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic fetch_rsp_valid,
+  output logic fetch_rsp_hit,
+  output logic [HALF_W-1:0] fetch_rsp_data,
+  input  logic ready_next,
+  output logic request_valid,
+  output logic [LINE_W-1:0] request_line,
+  output logic request_half,
+  input  logic response_valid,
+  input  logic response_hit,
+  input  logic [HALF_W-1:0] response_data
+);
+
+  logic accept;
+  logic request_clk;
+  logic response_enable;
+  logic response_clk;
+
+  assign accept = fetch_req_valid & fetch_req_ready;
+  assign response_enable = response_valid & response_hit;
+
+  // ready and request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_req_ready <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      fetch_req_ready <= ready_next;
+      request_valid <= accept;
+    end
+  end
+
+  icf_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_line <= fetch_req_addr[ADDR_W-1:OFFSET_W];
+    request_half <= fetch_req_addr[OFFSET_W-1];
+  end
+
+  // response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_rsp_valid <= 1'b0;
+      fetch_rsp_hit <= 1'b0;
+    end else begin
+      fetch_rsp_valid <= response_valid;
+      fetch_rsp_hit <= response_hit;
+    end
+  end
+
+  icf_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_enable),
+    .scan_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    fetch_rsp_data <= response_data;
+  end
+
+endmodule

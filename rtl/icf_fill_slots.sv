@@ -1,0 +1,279 @@
+module icf_fill_slots
+  import icf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic ctl_sleep,
+  input  logic reserve_allowed,
+  input  logic run_next,
+  input  logic [LINE_W-1:0] compare_line,
+  input  logic select_valid,
+  input  logic [LINE_W-1:0] select_line,
+  input  logic select_hit,
+  input  logic [WAYS-1:0] select_hit_way,
+  input  logic select_retry,
+  input  logic [SLOTS-1:0] slot_free,
+  output logic miss_valid,
+  input  logic miss_ready,
+  output logic [LINE_W-1:0] miss_line,
+  output logic [WAYS-1:0] reserved_way,
+  output logic [SLOTS-1:0][LINE_W-1:0] slot_line,
+  output logic [SLOTS-1:0][WAYS-1:0] slot_way,
+  output logic [SLOTS-1:0] slot_sent,
+  output logic slots_empty,
+  output logic ctl_idle
+);
+
+  localparam int SLOT_W = $clog2(SLOTS);
+
+  logic sleep;
+  logic [SLOTS-1:0] slot_busy;
+  logic [SET_W-1:0] compare_set;
+  logic [SET_W-1:0] select_set;
+  logic same_set;
+  logic same_line;
+  logic [SLOTS-1:0] set_taken;
+  logic [SLOTS-1:0] line_taken;
+  logic [WAYS-1:0] compare_reserved;
+  logic compare_held;
+  logic [WAYS-2:0] compare_row;
+  logic [WAYS-1:0] victim_way;
+  logic victim_found;
+  logic line_held;
+  logic [WAYS-2:0] select_row;
+  logic [SLOTS-1:0] free_slot;
+  logic [SLOT_W-1:0] free_index;
+  logic reserve;
+  logic update;
+  logic [WAYS-1:0] update_way;
+  logic [WAYS-2:0] update_row;
+  logic [WAYS-2:0] plru [SETS];
+  logic [SLOT_W-1:0] order [SLOTS];
+  logic [SLOT_W-1:0] head;
+  logic [SLOT_W-1:0] tail;
+  logic [SLOT_W:0] count;
+  logic order_clk;
+  logic load;
+  logic sent;
+  logic [SLOT_W-1:0] miss_slot;
+  logic miss_clk;
+
+  // tree pseudo-LRU, node n at row bit n-1, set bit points to the upper half
+  function automatic logic [WAYS-1:0] plru_victim(input logic [WAYS-2:0] row, input logic [WAYS-1:0] reserved);
+    logic [2*WAYS-1:1] full;
+    logic [WAYS-1:1] direction;
+    logic [WAYS-1:0] victim;
+    for (int way = 0; way < WAYS; way++) begin
+      full[WAYS + way] = reserved[way];
+    end
+    for (int node = WAYS - 1; node >= 1; node--) begin
+      full[node] = full[2 * node] & full[2 * node + 1];
+    end
+    // a subtree whose ways are all reserved is skipped
+    for (int node = 1; node < WAYS; node++) begin
+      direction[node] = row[node - 1] ? ~full[2 * node + 1] : full[2 * node];
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      victim[way] = 1'b1;
+      for (int level = 0; level < WAY_W; level++) begin
+        victim[way] &= direction[(WAYS + way) >> (WAY_W - level)] == way[WAY_W - 1 - level];
+      end
+    end
+    return victim;
+  endfunction
+
+  function automatic logic [WAYS-2:0] plru_update(input logic [WAYS-2:0] row, input logic [WAYS-1:0] way_used);
+    logic [WAYS-1:1] below;
+    logic [WAYS-1:1] upper;
+    logic [WAYS-2:0] result;
+    below = '0;
+    upper = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int level = 0; level < WAY_W; level++) begin
+        below[(WAYS + way) >> (WAY_W - level)] |= way_used[way];
+        upper[(WAYS + way) >> (WAY_W - level)] |= way_used[way] & way[WAY_W - 1 - level];
+      end
+    end
+    // point every node on the path away from the way used
+    for (int node = 1; node < WAYS; node++) begin
+      result[node - 1] = below[node] ? ~upper[node] : row[node - 1];
+    end
+    return result;
+  endfunction
+
+  assign compare_set = compare_line[SET_W-1:0];
+  assign select_set = select_line[SET_W-1:0];
+  assign same_set = select_set == compare_set;
+  assign same_line = select_line == compare_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sleep <= 1'b0;
+    end else begin
+      sleep <= ctl_sleep;
+    end
+  end
+
+  // cycle 2: reserved ways, held lines and victim, with the reservation of cycle 3 bypassed
+  always_comb begin
+    compare_reserved = {WAYS{reserve & same_set}} & victim_way;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_taken[slot] = slot_busy[slot] & (slot_line[slot][SET_W-1:0] == compare_set);
+      line_taken[slot] = slot_busy[slot] & (slot_line[slot] == compare_line);
+      compare_reserved |= {WAYS{set_taken[slot]}} & slot_way[slot];
+    end
+  end
+
+  assign reserved_way = compare_reserved;
+  assign compare_held = (|line_taken) | (reserve & same_line);
+  assign compare_row = (update & same_set) ? update_row : plru[compare_set];
+
+  always_ff @(posedge clk) begin
+    victim_way <= plru_victim(compare_row, compare_reserved);
+    victim_found <= ~&compare_reserved;
+    line_held <= compare_held;
+    select_row <= compare_row;
+  end
+
+  // cycle 3: reservation and pseudo-LRU update
+  always_comb begin
+    free_slot = '0;
+    free_index = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_busy[slot]) begin
+        free_slot = '0;
+        free_slot[slot] = 1'b1;
+        free_index = SLOT_W'(slot);
+      end
+    end
+  end
+
+  assign reserve = select_valid & ~select_hit & ~select_retry & ~line_held & victim_found & ~&slot_busy & ~sleep & reserve_allowed;
+  assign update = select_hit | reserve;
+  assign update_way = select_hit ? select_hit_way : victim_way;
+  assign update_row = plru_update(select_row, update_way);
+
+  for (genvar set = 0; set < SETS; set++) begin : g_plru
+    logic row_enable;
+    logic row_clk;
+    logic [WAYS-2:0] row;
+
+    assign row_enable = (update & (select_set == set)) | ~rst_n;
+
+    icf_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(row_enable),
+      .scan_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        row <= '0;
+      end else begin
+        row <= update_row;
+      end
+    end
+
+    assign plru[set] = row;
+  end
+
+  // slot entries
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic entry_clk;
+    logic [LINE_W-1:0] line;
+    logic [WAYS-1:0] way;
+
+    icf_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(reserve & free_slot[slot]),
+      .scan_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line <= select_line;
+      way <= victim_way;
+    end
+
+    assign slot_line[slot] = line;
+    assign slot_way[slot] = way;
+
+    // a slot is freed at the end of its tag write
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_busy[slot] <= 1'b0;
+        slot_sent[slot] <= 1'b0;
+      end else if (slot_free[slot]) begin
+        slot_busy[slot] <= 1'b0;
+        slot_sent[slot] <= 1'b0;
+      end else if (reserve & free_slot[slot]) begin
+        slot_busy[slot] <= 1'b1;
+      end else if (sent & (miss_slot == slot)) begin
+        slot_sent[slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign slots_empty = ~|slot_busy;
+
+  // miss order
+  assign load = (~miss_valid | miss_ready) & (count != 0);
+  assign sent = miss_valid & miss_ready;
+
+  icf_clock_gate u_order_gate (
+    .clk(clk),
+    .enable(reserve),
+    .scan_enable(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order[tail] <= free_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      head <= head + SLOT_W'(load);
+      tail <= tail + SLOT_W'(reserve);
+      count <= count + (SLOT_W + 1)'(reserve) - (SLOT_W + 1)'(load);
+    end
+  end
+
+  // miss port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+    end else if (load) begin
+      miss_valid <= 1'b1;
+    end else if (miss_ready) begin
+      miss_valid <= 1'b0;
+    end
+  end
+
+  icf_clock_gate u_miss_gate (
+    .clk(clk),
+    .enable(load),
+    .scan_enable(scan_en),
+    .gated_clk(miss_clk)
+  );
+
+  always_ff @(posedge miss_clk) begin
+    miss_slot <= order[head];
+    miss_line <= slot_line[order[head]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_idle <= 1'b0;
+    end else begin
+      ctl_idle <= run_next & ~|slot_busy & ~reserve & ~miss_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] memory [64];
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  function automatic logic [255:0] faulty(input logic [255:0] word);
+    faulty = word;
+    if (icf_ram_fault_pkg::data_stuck_enable && icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::data_stuck_scope)) begin
+      faulty[icf_ram_fault_pkg::data_stuck_bit] = icf_ram_fault_pkg::data_stuck_value;
+    end
+  endfunction
+
+  // read before write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= faulty(memory[addr_in]);
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+module fakeram_32x46 (
+  output logic [45:0] rd_out,
+  input  logic [4:0] addr_in,
+  input  logic we_in,
+  input  logic [45:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [45:0] memory [32];
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  function automatic logic [45:0] faulty(input logic [45:0] word);
+    faulty = word;
+    if (icf_ram_fault_pkg::tag_flip_enable && icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::tag_flip_scope)) begin
+      faulty[icf_ram_fault_pkg::tag_flip_bit] = ~word[icf_ram_fault_pkg::tag_flip_bit];
+    end
+  endfunction
+
+  // read before write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= faulty(memory[addr_in]);
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+SYNTH_EXE := gatesyn
+PNR_EXE := laypnr
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+DRAW_EXE := openroad
+
+# synthesis
+# $(call synthesize,TOP,NETLIST,LOG); the target exports SYNTH_RTL, SYNTH_SDC, SYNTH_BLACKBOXES,
+# SYNTH_KEEP_MODULES and SYNTH_RESETS, and the kit settings give SYNTH_LIBS, SYNTH_MACRO_LIBS, DONT_USE_CELLS and TIE_CELLS
+synthesize = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl $(1) $(2) > $(3) 2>&1
+
+# layout stage
+# $(call layout_stage,SCRIPT,LOG); the router runs an OpenROAD Tcl script and ends with it
+layout_stage = $(PNR_EXE) -exit $(1) > $(2) 2>&1
+
+# picture from a DEF
+# $(call draw,SCRIPT,LOG); the router draws nothing, so OpenROAD renders off screen
+draw = QT_QPA_PLATFORM=offscreen $(DRAW_EXE) -no_init -exit $(1) > $(2) 2>&1
+
+# simulation and equivalence
+# $(call simulate,FILELIST,TOP,SEED,LOG) and $(call prove_equal,JOB,LOG)
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+prove_equal = $(EQUIV_EXE) --config $(1) > $(2) 2>&1
+
+export THREADS

@@ -1,0 +1,186 @@
+source $::env(FLOW_DIR)/common.tcl
+read_kit slow
+read_verilog $::env(STAGE_INPUT)
+link_design icf_partition
+read_sdc $::env(PARTITION_SDC)
+
+# outline
+# the core is the whole die, so that rows, straps and pins reach the edges that the top abuts
+initialize_floorplan -site $::env(KIT_SITE) -rows $::env(PARTITION_ROWS) -sites $::env(PARTITION_SITES) -core_space 0
+source $::env(KIT_TRACKS)
+set_layout_rules
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+
+# macro grid
+# macro pins sit on M4 tracks (offset 0.012, pitch 0.048) when a macro's origin is a multiple of 0.048 in y;
+# in x the origin goes on the site grid
+proc snap {value step} {
+    return [expr {round(floor($value / $step + 1e-6)) * $step}]
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# way and half of a macro
+# the way is the first index in the instance name, and the high macro is the second part of its pair
+proc way_of {inst} {
+    if {![regexp $::env(PARTITION_WAY_PATTERN) [$inst getName] -> way]} {
+        error "no way index in [$inst getName]"
+    }
+    return $way
+}
+
+proc is_high {inst} {
+    return [regexp $::env(PARTITION_HIGH_PATTERN) [$inst getName]]
+}
+
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# data macros
+# two rows of eight, low halves along the spine (north) edge and high halves along the outer (south) edge;
+# in each row way 2k (MY) and way 2k+1 (R0) face each other across a logic channel, whose first level of
+# the way select takes the read data at the channel's south end and the write data at its north end
+set data_master [[ord::get_db] findMaster fakeram7_64x256]
+set data_width [ord::dbu_to_microns [$data_master getWidth]]
+set data_height [ord::dbu_to_microns [$data_master getHeight]]
+set channel $::env(PARTITION_CHANNEL)
+set pair_width [expr {2 * $data_width + $channel}]
+set pair_gap [expr {($width - 4 * $pair_width) / 4.0}]
+set site_width [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
+set high_y [snap $::env(PARTITION_SOUTH_STRIP) 0.048]
+set low_y [snap [expr {$height - $::env(PARTITION_NORTH_STRIP) - $data_height}] 0.048]
+
+set data_macros [macros_of fakeram7_64x256]
+if {[llength $data_macros] != 16} {
+    error "expected 16 data macros, found [llength $data_macros]"
+}
+foreach inst $data_macros {
+    set way [way_of $inst]
+    set pair [expr {$way / 2}]
+    set left [snap [expr {$pair_gap / 2 + $pair * ($pair_width + $pair_gap)}] $site_width]
+    set y [expr {[is_high $inst] ? $high_y : $low_y}]
+    if {$way % 2 == 0} {
+        put_macro $inst $left $y MY
+    } else {
+        put_macro $inst [snap [expr {$left + $data_width + $channel}] $site_width] $y R0
+    }
+}
+
+# tag macros
+# a row of four facing pairs in the middle of the central band, beside the lookup
+set tag_master [[ord::get_db] findMaster fakeram_32x46]
+set tag_width [ord::dbu_to_microns [$tag_master getWidth]]
+set tag_height [ord::dbu_to_microns [$tag_master getHeight]]
+set tag_pair_width [expr {2 * $tag_width + $::env(PARTITION_TAG_CHANNEL)}]
+set tag_pair_gap [expr {2 * $::env(PARTITION_TAG_CHANNEL)}]
+set tag_row_width [expr {4 * $tag_pair_width + 3 * $tag_pair_gap}]
+set band_bottom [expr {$high_y + $data_height}]
+set tag_y [snap [expr {($band_bottom + $low_y - $tag_height) / 2}] 0.048]
+
+set tag_macros [macros_of fakeram_32x46]
+if {[llength $tag_macros] != 8} {
+    error "expected 8 tag macros, found [llength $tag_macros]"
+}
+foreach inst $tag_macros {
+    set way [way_of $inst]
+    set pair [expr {$way / 2}]
+    set left [expr {($width - $tag_row_width) / 2 + $pair * ($tag_pair_width + $tag_pair_gap)}]
+    if {$way % 2 == 0} {
+        put_macro $inst [snap $left $site_width] $tag_y MY
+    } else {
+        put_macro $inst [snap [expr {$left + $tag_width + $::env(PARTITION_TAG_CHANNEL)}] $site_width] $tag_y R0
+    }
+}
+
+# pins
+# fetch pins leave the outer (south) edge, and the miss, fill, control and scan pins the spine (north) edge,
+# with the clock in the middle of it; the wide buses are spread over the whole edge
+proc bits {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc spread_pins {names y from to} {
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    set x [expr {$from + $step / 2}]
+    foreach name $names {
+        place_pin -pin_name $name -layer M3 -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+}
+
+set rsp_data [bits fetch_rsp_data*]
+set south [concat [lrange $rsp_data 0 255] \
+    [bits fetch_req_valid] [bits fetch_req_addr*] [bits fetch_req_ready] [bits fetch_rsp_valid] [bits fetch_rsp_hit] \
+    [lrange $rsp_data 256 511]]
+spread_pins $south 0 1.0 [expr {$width - 1.0}]
+
+set fill_data [bits fill_data*]
+set west_of_clock [concat [lrange $fill_data 0 127] [bits fill_valid] [bits fill_beat*] [bits fill_line*] \
+    [bits miss_valid] [bits miss_ready] [bits miss_line*] [bits rst_n]]
+set east_of_clock [concat [bits ctl_*] [bits scan_en] [bits test_mode] [bits scan_in*] [bits scan_out*] \
+    [lrange $fill_data 128 255]]
+place_pin -pin_name clk -layer M3 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+spread_pins $west_of_clock $height 1.0 [expr {$width / 2 - 1.0}]
+spread_pins $east_of_clock $height [expr {$width / 2 + 1.0}] [expr {$width - 1.0}]
+
+# taps
+# rows are cut around the macros with the halo, and a row piece that got no tap from the checkerboard
+# (short pieces beside macros) gets one in its middle
+set halo $::env(PARTITION_MACRO_HALO)
+tapcell -distance $::env(PARTITION_TAP_DISTANCE) -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL) \
+    -halo_width_x $halo -halo_width_y $halo
+set tap_master [[ord::get_db] findMaster $::env(KIT_TAP_CELL)]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+        lassign [$inst getLocation] tap_x tap_y
+        dict lappend taps_by_row $tap_y $tap_x
+    }
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set has_tap 0
+    if {[dict exists $taps_by_row [$box yMin]]} {
+        foreach tap_x [dict get $taps_by_row [$box yMin]] {
+            if {$tap_x >= [$box xMin] && $tap_x < [$box xMax]} {
+                set has_tap 1
+                break
+            }
+        }
+    }
+    if {!$has_tap} {
+        set step [$row getSpacing]
+        set middle [expr {[$box xMin] + ([$box dx] / 2 / $step) * $step}]
+        set inst [odb::dbInst_create $block $tap_master TAP_ROW_[incr added]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $middle [$box yMin]
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "taps added to untapped row pieces: $added"
+
+# power grid
+source $::env(FLOW_DIR)/partition_pdn.tcl
+
+save_stage 2_floorplan

@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/common.tcl
+set corner $::env(VIEW_CORNER)
+read_corner_libs $corner
+read_db $::env(STAGE_INPUT)
+
+# constraints without the input drivers, which the view would otherwise count into every arc
+set sdc_without_drivers 1
+read_sdc $::env(PARTITION_SDC)
+set_layout_rules
+estimate_parasitics -placement
+
+# timing view of this corner
+write_timing_model -library_name icf_partition_$corner -cell_name icf_partition $::env(VIEW_DIR)/icf_partition.$corner.lib
+
+# abstract, once
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/icf_partition.lef
+}

@@ -1,0 +1,186 @@
+module icf_l2_port
+  import icf_pkg::*;
+#(
+  localparam int ENTRY_W = $clog2(TABLE_ENTRIES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // l2 ports
+  output logic                 l2_req_valid,
+  output logic [63:0]          l2_req_data,
+  input  logic                 l2_req_credit,
+  input  logic                 l2_fill_valid,
+  input  logic [ENTRY_W-1:0]   l2_fill_id,
+  input  logic [1:0]           l2_fill_beat,
+  input  logic [BEAT_W-1:0]    l2_fill_data,
+
+  // new entries from the table
+  input  logic                 allocate_valid,
+  input  logic [ENTRY_W-1:0]   allocate_entry,
+
+  // line of the request being sent
+  output logic [ENTRY_W-1:0]   request_entry,
+  input  logic [LINE_W-1:0]    request_line,
+
+  // fill port register
+  output logic                 fill_valid,
+  output logic [ENTRY_W-1:0]   fill_entry,
+  output logic [1:0]           fill_beat,
+  output logic [BEAT_W-1:0]    fill_data
+);
+
+  localparam int COUNT_W = $clog2(TABLE_ENTRIES + 1);
+
+  logic                      credit;
+  logic [COUNT_W-1:0]        credit_count;
+  logic [ENTRY_W-1:0]        queue [TABLE_ENTRIES];
+  logic [ENTRY_W:0]          write_pointer;
+  logic [ENTRY_W:0]          read_pointer;
+  logic                      queue_empty;
+  logic                      send;
+  logic                      request_valid;
+  logic [ENTRY_W-1:0]        sent_entry;
+  logic [LINE_W-1:0]         sent_line;
+  logic                      request_clk;
+  logic                      port_clk;
+  logic                      fill_clk;
+  logic [ENTRY_W-1:0]        port_entry;
+  logic [LINE_W-1:0]         port_line;
+
+  // credit port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= l2_req_credit;
+    end
+  end
+
+  // credit counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_count <= '0;
+    end else begin
+      credit_count <= credit_count + COUNT_W'(credit) - COUNT_W'(send);
+    end
+  end
+
+  // request queue in allocation order
+  for (genvar k = 0; k < TABLE_ENTRIES; k++) begin : gen_queue
+    logic               slot_clk;
+    logic [ENTRY_W-1:0] stored_entry;
+
+    icf_clock_gate u_gate (
+      .clk(clk),
+      .enable(allocate_valid && write_pointer[ENTRY_W-1:0] == k),
+      .scan_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_entry <= allocate_entry;
+    end
+
+    assign queue[k] = stored_entry;
+  end
+
+  assign queue_empty = write_pointer == read_pointer;
+  assign send = credit_count != '0 && !queue_empty;
+  assign request_entry = queue[read_pointer[ENTRY_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + (ENTRY_W + 1)'(allocate_valid);
+      read_pointer <= read_pointer + (ENTRY_W + 1)'(send);
+    end
+  end
+
+  // request register at the table
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= send;
+    end
+  end
+
+  icf_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(send),
+    .scan_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    sent_entry <= request_entry;
+    sent_line <= request_line;
+  end
+
+  // request port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_req_valid <= 1'b0;
+    end else begin
+      l2_req_valid <= request_valid;
+    end
+  end
+
+  icf_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(request_valid),
+    .scan_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_entry <= sent_entry;
+    port_line <= sent_line;
+  end
+
+  assign l2_req_data = {{(64 - ENTRY_W - LINE_W){1'b0}}, port_entry, port_line};
+
+  // fill port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= l2_fill_valid;
+    end
+  end
+
+  icf_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(l2_fill_valid),
+    .scan_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_entry <= l2_fill_id;
+    fill_beat <= l2_fill_beat;
+    fill_data <= l2_fill_data;
+  end
+
+  // protocol checks
+  credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_count <= COUNT_W'(TABLE_ENTRIES));
+
+  queue_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    !allocate_valid || write_pointer - read_pointer != (ENTRY_W + 1)'(TABLE_ENTRIES));
+
+  // every beat but the first follows the previous beat of the same line in the cycle before
+  fill_beat_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    !(fill_valid && fill_beat != 2'd0)
+    || ($past(fill_valid) && $past(fill_beat) + 2'd1 == fill_beat && $past(fill_entry) == fill_entry));
+
+  // every beat but the last is followed by the next beat of the same line in the cycle after
+  fill_beat_continues: assert property (@(posedge clk) disable iff (!rst_n)
+    !($past(fill_valid) && $past(fill_beat) != 2'd3)
+    || (fill_valid && fill_beat == $past(fill_beat) + 2'd1 && fill_entry == $past(fill_entry)));
+
+endmodule

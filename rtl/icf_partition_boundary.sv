@@ -1,0 +1,110 @@
+module icf_partition_boundary
+  import icf_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            scan_en,
+  input  logic                            test_mode,
+  input  logic                            open,
+  input  logic                            clock_run,
+  output logic                            partition_clk,
+
+  // top side, into the partition
+  input  logic                            fetch_req_valid,
+  input  logic [ADDR_W-1:0]               fetch_req_addr,
+  input  logic                            miss_ready,
+  input  logic                            fill_valid,
+  input  logic [LINE_W-1:0]               fill_line,
+  input  logic [1:0]                      fill_beat,
+  input  logic [BEAT_W-1:0]               fill_data,
+  input  logic                            ctl_sleep,
+  input  logic                            ctl_bist_start,
+  input  logic [CHAINS_PER_PARTITION-1:0] scan_in,
+
+  // partition side, into the partition
+  output logic                            part_fetch_req_valid,
+  output logic [ADDR_W-1:0]               part_fetch_req_addr,
+  output logic                            part_miss_ready,
+  output logic                            part_fill_valid,
+  output logic [LINE_W-1:0]               part_fill_line,
+  output logic [1:0]                      part_fill_beat,
+  output logic [BEAT_W-1:0]               part_fill_data,
+  output logic                            part_ctl_sleep,
+  output logic                            part_ctl_bist_start,
+  output logic                            part_scan_en,
+  output logic                            part_test_mode,
+  output logic [CHAINS_PER_PARTITION-1:0] part_scan_in,
+
+  // partition side, out of the partition
+  input  logic                            part_fetch_req_ready,
+  input  logic                            part_fetch_rsp_valid,
+  input  logic                            part_fetch_rsp_hit,
+  input  logic [HALF_W-1:0]               part_fetch_rsp_data,
+  input  logic                            part_miss_valid,
+  input  logic [LINE_W-1:0]               part_miss_line,
+  input  logic                            part_ctl_idle,
+  input  logic                            part_ctl_bist_done,
+  input  logic                            part_ctl_bist_fail,
+  input  logic                            part_ctl_parity_error,
+  input  logic [CHAINS_PER_PARTITION-1:0] part_scan_out,
+
+  // top side, out of the partition
+  output logic                            fetch_req_ready,
+  output logic                            fetch_rsp_valid,
+  output logic                            fetch_rsp_hit,
+  output logic [HALF_W-1:0]               fetch_rsp_data,
+  output logic                            miss_valid,
+  output logic [LINE_W-1:0]               miss_line,
+  output logic                            ctl_idle,
+  output logic                            ctl_bist_done,
+  output logic                            ctl_bist_fail,
+  output logic                            ctl_parity_error,
+  output logic [CHAINS_PER_PARTITION-1:0] scan_out
+);
+
+  localparam int INPUT_W = 1 + ADDR_W + 1 + 1 + LINE_W + 2 + BEAT_W + 1 + 1 + 1 + 1 + CHAINS_PER_PARTITION;
+  localparam int OUTPUT_W = 1 + 1 + 1 + HALF_W + 1 + LINE_W + 1 + 1 + 1 + CHAINS_PER_PARTITION;
+
+  // partition clock
+  icf_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_run),
+    .scan_enable(scan_en),
+    .gated_clk(partition_clk)
+  );
+
+  // inputs driven low while the partition is off
+  icf_clamp #(
+    .WIDTH(INPUT_W),
+    .IDLE(1'b0)
+  ) u_input_gate (
+    .enable(open),
+    .d({fetch_req_valid, fetch_req_addr, miss_ready, fill_valid, fill_line, fill_beat, fill_data,
+        ctl_sleep, ctl_bist_start, scan_en, test_mode, scan_in}),
+    .q({part_fetch_req_valid, part_fetch_req_addr, part_miss_ready, part_fill_valid, part_fill_line,
+        part_fill_beat, part_fill_data, part_ctl_sleep, part_ctl_bist_start, part_scan_en,
+        part_test_mode, part_scan_in})
+  );
+
+  // outputs held idle while the partition is off
+  icf_clamp #(
+    .WIDTH(OUTPUT_W),
+    .IDLE(1'b0)
+  ) u_output_clamp (
+    .enable(open),
+    .d({part_fetch_req_ready, part_fetch_rsp_valid, part_fetch_rsp_hit, part_fetch_rsp_data,
+        part_miss_valid, part_miss_line, part_ctl_bist_done, part_ctl_bist_fail,
+        part_ctl_parity_error, part_scan_out}),
+    .q({fetch_req_ready, fetch_rsp_valid, fetch_rsp_hit, fetch_rsp_data, miss_valid, miss_line,
+        ctl_bist_done, ctl_bist_fail, ctl_parity_error, scan_out})
+  );
+
+  icf_clamp #(
+    .WIDTH(1),
+    .IDLE(1'b1)
+  ) u_idle_clamp (
+    .enable(open),
+    .d(part_ctl_idle),
+    .q(ctl_idle)
+  );
+
+endmodule

@@ -6,6 +6,7 @@
     "rtl/icf_clock_gate.sv",
     "rtl/icf_data_ram.sv",
     "rtl/icf_tag_ram.sv",
+    "rtl/icf_way_pair.sv",
     "rtl/icf_mbist.sv",
     "rtl/icf_tag_lookup.sv",
     "rtl/icf_fill_slots.sv",

@@ -19,13 +19,14 @@ module icf_fetch_port
   output logic request_half,
   input  logic response_valid,
   input  logic response_hit,
-  input  logic [HALF_W-1:0] response_data
+  input  logic [ROWS-1:0][ROW_PAIRS-1:0][DATA_WORD_W-1:0] response_pair_data
 );
 
   logic accept;
   logic request_clk;
   logic response_enable;
   logic response_clk;
+  logic [ROWS-1:0][DATA_WORD_W-1:0] response_data;
 
   assign accept = fetch_req_valid & fetch_req_ready;
   assign response_enable = response_valid & response_hit;
@@ -51,6 +52,16 @@ module icf_fetch_port
   always_ff @(posedge request_clk) begin
     request_line <= fetch_req_addr[ADDR_W-1:OFFSET_W];
     request_half <= fetch_req_addr[OFFSET_W-1];
+  end
+
+  // second level of the way select, one row per half of the response
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      response_data[row] = '0;
+      for (int pair = 0; pair < ROW_PAIRS; pair++) begin
+        response_data[row] |= response_pair_data[row][pair];
+      end
+    end
   end
 
   // response

@@ -7,6 +7,7 @@ module icf_fill_slots
   input  logic ctl_sleep,
   input  logic reserve_allowed,
   input  logic run_next,
+  input  logic [LINE_W-1:0] request_line,
   input  logic [LINE_W-1:0] compare_line,
   input  logic select_valid,
   input  logic [LINE_W-1:0] select_line,
@@ -29,12 +30,18 @@ module icf_fill_slots
 
   logic sleep;
   logic [SLOTS-1:0] slot_busy;
+  logic [SET_W-1:0] request_set;
   logic [SET_W-1:0] compare_set;
   logic [SET_W-1:0] select_set;
+  logic [SLOTS-1:0] staying;
+  logic [WAYS-1:0] request_reserved;
+  logic request_held;
+  logic [WAYS-2:0] request_row;
+  logic [WAYS-1:0] early_reserved;
+  logic early_held;
+  logic [WAYS-2:0] early_row;
   logic same_set;
   logic same_line;
-  logic [SLOTS-1:0] set_taken;
-  logic [SLOTS-1:0] line_taken;
   logic [WAYS-1:0] compare_reserved;
   logic compare_held;
   logic [WAYS-2:0] compare_row;
@@ -102,10 +109,9 @@ module icf_fill_slots
     return result;
   endfunction
 
+  assign request_set = request_line[SET_W-1:0];
   assign compare_set = compare_line[SET_W-1:0];
   assign select_set = select_line[SET_W-1:0];
-  assign same_set = select_set == compare_set;
-  assign same_line = select_line == compare_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,19 +121,33 @@ module icf_fill_slots
     end
   end
 
-  // cycle 2: reserved ways, held lines and victim, with the reservation of cycle 3 bypassed
+  // cycle 1: reserved ways, held lines and pseudo-LRU row as they stand in cycle 2
+  // slots freed in this cycle drop out, and the reservation of this cycle is bypassed
   always_comb begin
-    compare_reserved = {WAYS{reserve & same_set}} & victim_way;
+    request_reserved = {WAYS{reserve & (select_set == request_set)}} & victim_way;
+    request_held = reserve & (select_line == request_line);
     for (int slot = 0; slot < SLOTS; slot++) begin
-      set_taken[slot] = slot_busy[slot] & (slot_line[slot][SET_W-1:0] == compare_set);
-      line_taken[slot] = slot_busy[slot] & (slot_line[slot] == compare_line);
-      compare_reserved |= {WAYS{set_taken[slot]}} & slot_way[slot];
+      staying[slot] = slot_busy[slot] & ~slot_free[slot];
+      request_reserved |= {WAYS{staying[slot] & (slot_line[slot][SET_W-1:0] == request_set)}} & slot_way[slot];
+      request_held |= staying[slot] & (slot_line[slot] == request_line);
     end
   end
 
+  assign request_row = (update & (select_set == request_set)) ? update_row : plru[request_set];
+
+  always_ff @(posedge clk) begin
+    early_reserved <= request_reserved;
+    early_held <= request_held;
+    early_row <= request_row;
+    same_set <= request_set == compare_set;
+    same_line <= request_line == compare_line;
+  end
+
+  // cycle 2: victim, with the reservation of cycle 3 bypassed
+  assign compare_reserved = early_reserved | ({WAYS{reserve & same_set}} & victim_way);
+  assign compare_held = early_held | (reserve & same_line);
+  assign compare_row = (update & same_set) ? update_row : early_row;
   assign reserved_way = compare_reserved;
-  assign compare_held = (|line_taken) | (reserve & same_line);
-  assign compare_row = (update & same_set) ? update_row : plru[compare_set];
 
   always_ff @(posedge clk) begin
     victim_way <= plru_victim(compare_row, compare_reserved);

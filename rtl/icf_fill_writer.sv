@@ -29,13 +29,15 @@ module icf_fill_writer
   logic [BEAT_W-1:0] beat_data;
   logic beat_clk;
   logic [SLOTS-1:0] match;
-  logic [WAYS-1:0] match_way;
+  logic [BANKS-1:0] beat_bank;
+  logic [PAIRS-1:0] match_macro;
   logic [TAG_WORD_W-1:0] line_word;
   logic gather;
   logic gather_clk;
   logic [SLOTS-1:0] gather_slot;
+  logic [PAIRS-1:0] gather_macro;
   logic [WAYS-1:0] gather_way;
-  logic [SET_W-1:0] gather_set;
+  logic [TAG_ADDR_W-1:0] gather_set;
   logic [TAG_WORD_W-1:0] gather_word;
   logic [BEAT_W-1:0] gather_data;
   logic write_half;
@@ -63,12 +65,18 @@ module icf_fill_writer
     beat_data <= fill_data;
   end
 
-  // slot of the line
+  // slot of the line, and the way and bank it writes
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_beat_bank
+    assign beat_bank[bank] = (beat_line[SET_W-1:0] >> TAG_ADDR_W) == bank;
+  end
+
   always_comb begin
-    match_way = '0;
+    match_macro = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       match[slot] = slot_sent[slot] & (slot_line[slot] == beat_line);
-      match_way |= {WAYS{match[slot]}} & slot_way[slot];
+      for (int way = 0; way < WAYS; way++) begin
+        match_macro[way * BANKS +: BANKS] |= {BANKS{match[slot] & slot_way[slot][way]}} & beat_bank;
+      end
     end
   end
 
@@ -94,31 +102,31 @@ module icf_fill_writer
 
   always_ff @(posedge gather_clk) begin
     gather_slot <= match;
-    gather_way <= match_way;
-    gather_set <= beat_line[SET_W-1:0];
+    gather_macro <= match_macro;
+    gather_set <= beat_line[TAG_ADDR_W-1:0];
     gather_word <= line_word;
     gather_data <= beat_data;
   end
 
   // half line write, with the tag on the second half
+  // the macro enables come straight from the gathered one-hot macro vector
   assign write_half = beat_valid & beat_number[0];
   assign write_tag = write_half & beat_number[1];
 
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    assign gather_way[way] = |gather_macro[way * BANKS +: BANKS];
+  end
+
+  assign data_write_enable = {PAIRS{write_half}} & gather_macro;
+  assign tag_write_enable = {TAG_MACROS{write_tag}} & gather_macro;
   assign data_write_way = {WAYS{write_half}} & gather_way;
   assign tag_write_way = {WAYS{write_tag}} & gather_way;
   assign slot_free = {SLOTS{write_tag}} & gather_slot;
 
-  for (genvar way = 0; way < WAYS; way++) begin : g_enable
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign data_write_enable[way * BANKS + bank] = data_write_way[way] & ((gather_set >> TAG_ADDR_W) == bank);
-      assign tag_write_enable[way * BANKS + bank] = tag_write_way[way] & ((gather_set >> TAG_ADDR_W) == bank);
-    end
-  end
-
-  assign data_write_address = {gather_set[TAG_ADDR_W-1:0], beat_number[1]};
+  assign data_write_address = {gather_set, beat_number[1]};
   assign data_write_low = gather_data;
   assign data_write_high = beat_data;
-  assign tag_write_address = gather_set[TAG_ADDR_W-1:0];
+  assign tag_write_address = gather_set;
   assign tag_write_word = gather_word;
 
 endmodule

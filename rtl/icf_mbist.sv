@@ -5,7 +5,7 @@ module icf_mbist
   input  logic rst_n,
   input  logic ctl_bist_start,
   input  logic drained,
-  input  logic [DATA_MACROS-1:0][DATA_WORD_W-1:0] data_read_data,
+  input  logic [ROWS*ROW_PAIRS-1:0] data_mismatch,
   input  logic [TAG_MACROS-1:0][TAG_WORD_W-1:0] tag_read_data,
   output logic test_enable,
   output logic test_data_access,
@@ -13,6 +13,8 @@ module icf_mbist
   output logic test_write,
   output logic [DATA_ADDR_W-1:0] test_address,
   output logic test_bit,
+  output logic test_check,
+  output logic test_expect,
   output logic run_next,
   output logic reserve_allowed,
   output logic ctl_bist_done,
@@ -47,7 +49,6 @@ module icf_mbist
   logic check_data;
   logic check_tag;
   logic expect_bit;
-  logic [DATA_MACROS-1:0] data_mismatch;
   logic [TAG_MACROS-1:0] tag_mismatch;
 
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
@@ -132,6 +133,7 @@ module icf_mbist
   assign test_bit = march_write & element[0];
 
   // read data is checked the cycle after the read
+  // the data macros are compared in the way pairs, whose result comes one cycle later than the tags'
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_data <= 1'b0;
@@ -144,10 +146,10 @@ module icf_mbist
     end
   end
 
+  assign test_check = check_data;
+  assign test_expect = expect_bit;
+
   always_ff @(posedge clk) begin
-    for (int macro = 0; macro < DATA_MACROS; macro++) begin
-      data_mismatch[macro] <= check_data & (expect_bit ? ~&data_read_data[macro] : |data_read_data[macro]);
-    end
     for (int macro = 0; macro < TAG_MACROS; macro++) begin
       tag_mismatch[macro] <= check_tag & (expect_bit ? ~&tag_read_data[macro] : |tag_read_data[macro]);
     end

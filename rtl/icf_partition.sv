@@ -41,15 +41,15 @@ module icf_partition
   logic [TAG_MACROS-1:0][TAG_WORD_W-1:0] tag_read_data;
   logic [BANKS-1:0] data_read_enable;
   logic [DATA_ADDR_W-1:0] data_read_address;
-  logic [DATA_MACROS-1:0][DATA_WORD_W-1:0] data_read_data;
+  logic [ROWS-1:0][ROW_PAIRS-1:0][DATA_WORD_W-1:0] pair_data;
   logic compare_valid;
   logic [LINE_W-1:0] compare_line;
   logic select_valid;
   logic [LINE_W-1:0] select_line;
   logic select_hit;
   logic [WAYS-1:0] select_hit_way;
+  logic [PAIRS-1:0] select_way_bank;
   logic select_retry;
-  logic [HALF_W-1:0] select_data;
   logic [WAYS-1:0] reserved_way;
   logic [SLOTS-1:0][LINE_W-1:0] slot_line;
   logic [SLOTS-1:0][WAYS-1:0] slot_way;
@@ -72,6 +72,9 @@ module icf_partition
   logic test_write;
   logic [DATA_ADDR_W-1:0] test_address;
   logic test_bit;
+  logic test_check;
+  logic test_expect;
+  logic [ROWS-1:0][ROW_PAIRS-1:0] data_mismatch;
 
   assign scan_out = '0;
 
@@ -91,7 +94,7 @@ module icf_partition
     .request_half(request_half),
     .response_valid(select_valid),
     .response_hit(select_hit),
-    .response_data(select_data)
+    .response_pair_data(pair_data)
   );
 
   icf_tag_lookup u_tag_lookup (
@@ -109,15 +112,14 @@ module icf_partition
     .reserved_way(reserved_way),
     .data_read_enable(data_read_enable),
     .data_read_address(data_read_address),
-    .data_read_data(data_read_data),
     .compare_valid(compare_valid),
     .compare_line(compare_line),
     .select_valid(select_valid),
     .select_line(select_line),
     .select_hit(select_hit),
     .select_hit_way(select_hit_way),
+    .select_way_bank(select_way_bank),
     .select_retry(select_retry),
-    .select_data(select_data),
     .parity_error(ctl_parity_error)
   );
 
@@ -128,6 +130,7 @@ module icf_partition
     .ctl_sleep(ctl_sleep),
     .reserve_allowed(reserve_allowed),
     .run_next(ready_next),
+    .request_line(request_line),
     .compare_line(compare_line),
     .select_valid(select_valid),
     .select_line(select_line),
@@ -177,7 +180,7 @@ module icf_partition
     .rst_n(rst_n),
     .ctl_bist_start(ctl_bist_start),
     .drained(drained),
-    .data_read_data(data_read_data),
+    .data_mismatch(data_mismatch),
     .tag_read_data(tag_read_data),
     .test_enable(test_enable),
     .test_data_access(test_data_access),
@@ -185,28 +188,35 @@ module icf_partition
     .test_write(test_write),
     .test_address(test_address),
     .test_bit(test_bit),
+    .test_check(test_check),
+    .test_expect(test_expect),
     .run_next(ready_next),
     .reserve_allowed(reserve_allowed),
     .ctl_bist_done(ctl_bist_done),
     .ctl_bist_fail(ctl_bist_fail)
   );
 
-  // data macros, low and high half of each way and bank
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_data
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      icf_data_ram u_data_ram (
+  // data macros in facing pairs, low row for bytes 0 to 31 of the half line and high row for 32 to 63
+  // pair k holds ways 2k and 2k+1, or with two banks way k's two banks
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar pair = 0; pair < ROW_PAIRS; pair++) begin : g_pair
+      icf_way_pair u_way_pair (
         .clk(clk),
-        .read_enable(data_read_enable[pair % BANKS]),
+        .read_enable({data_read_enable[(2 * pair + 1) % BANKS], data_read_enable[(2 * pair) % BANKS]}),
         .read_address(data_read_address),
-        .write_enable(data_write_enable[pair]),
+        .write_enable(data_write_enable[2 * pair +: 2]),
         .write_address(data_write_address),
-        .write_data(part == 0 ? data_write_low : data_write_high),
+        .write_data(row == 0 ? data_write_low : data_write_high),
+        .select(select_way_bank[2 * pair +: 2]),
         .test_enable(test_enable),
         .test_access(test_data_access),
         .test_write(test_write),
         .test_address(test_address),
         .test_bit(test_bit),
-        .read_data(data_read_data[2 * pair + part])
+        .test_check(test_check),
+        .test_expect(test_expect),
+        .pair_data(pair_data[row][pair]),
+        .test_mismatch(data_mismatch[row][pair])
       );
     end
   end

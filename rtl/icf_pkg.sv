@@ -27,6 +27,8 @@ package icf_pkg;
   localparam int MACRO_SETS = 1 << TAG_ADDR_W;
   localparam int BANKS = SETS / MACRO_SETS;
   localparam int PAIRS = DATA_MACROS / 2;
+  localparam int ROWS = 2;
+  localparam int ROW_PAIRS = DATA_MACROS / (2 * ROWS);
 
   // ports
   localparam int HALF_W = 512;

@@ -18,36 +18,46 @@ module icf_tag_lookup
   input  logic [WAYS-1:0] reserved_way,
   output logic [BANKS-1:0] data_read_enable,
   output logic [DATA_ADDR_W-1:0] data_read_address,
-  input  logic [DATA_MACROS-1:0][DATA_WORD_W-1:0] data_read_data,
   output logic compare_valid,
   output logic [LINE_W-1:0] compare_line,
   output logic select_valid,
   output logic [LINE_W-1:0] select_line,
   output logic select_hit,
   output logic [WAYS-1:0] select_hit_way,
+  output logic [PAIRS-1:0] select_way_bank,
   output logic select_retry,
-  output logic [HALF_W-1:0] select_data,
   output logic parity_error
 );
+
+  // tag word bits outside the tag and the valid bit
+  localparam logic [TAG_PARITY_LSB-1:0] LOOSE_BITS = ~((TAG_PARITY_LSB)'(1) << TAG_VALID_BIT) & ~(((TAG_PARITY_LSB)'(1) << TAG_W) - 1'b1);
 
   logic [SET_W-1:0] request_set;
   logic [SET_W-1:0] compare_set;
   logic compare_half;
+  logic [TAG_W-1:0] compare_tag;
+  logic [BANKS-1:0] compare_bank;
   logic [WAYS-1:0] tag_collision;
   logic compare_clk;
+  logic [TAG_PARITY_LSB-1:0] line_word;
+  logic [4:0] line_check;
   logic [WAYS-1:0][TAG_WORD_W-1:0] way_word;
-  logic [WAYS-1:0] tag_equal;
-  logic [WAYS-1:0] parity_fail;
-  logic [WAYS-1:0] match;
-  logic [WAYS-1:0] hit;
-  logic [PAIRS-1:0] hit_pair;
-  logic retry;
+  logic [WAYS-1:0][4:0] way_check;
+  logic [WAYS-1:0] tag_match;
+  logic [WAYS-1:0] way_open;
+  logic [WAYS-1:0] way_enable;
+  logic [PAIRS-1:0] way_bank_enable;
+  logic [PAIRS-1:0] hit_way_bank;
+  logic [WAYS-1:0] lost;
+  logic [WAYS-1:0][4:0] byte_fail;
   logic parity_seen;
-  logic [PAIRS-1:0] select_pair;
+  logic [WAYS-1:0] select_lost;
+  logic select_collision;
   logic select_clk;
 
   assign request_set = request_line[SET_W-1:0];
   assign compare_set = compare_line[SET_W-1:0];
+  assign compare_tag = compare_line[LINE_W-1:SET_W];
 
   // cycle 1: tag read
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_tag_enable
@@ -80,7 +90,33 @@ module icf_tag_lookup
     compare_half <= request_half;
   end
 
-  // cycle 2: compare, parity and data read
+  // cycle 2: masks from registers, ready before the tag words
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_compare_bank
+    assign compare_bank[bank] = (compare_set >> TAG_ADDR_W) == bank;
+  end
+
+  assign way_open = {WAYS{compare_valid}} & ~tag_collision;
+  assign way_enable = way_open & ~reserved_way & ~data_write_way;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_enable
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign way_bank_enable[way * BANKS + bank] = way_enable[way] & compare_bank[bank];
+    end
+  end
+
+  // check bits a matching word must hold, from the word a fill writes for this line
+  always_comb begin
+    line_word = '0;
+    line_word[TAG_W-1:0] = compare_tag;
+    line_word[TAG_VALID_BIT] = 1'b1;
+    for (int byte_index = 0; byte_index < 5; byte_index++) begin
+      line_check[byte_index] = ^line_word[8*byte_index +: 8];
+    end
+  end
+
+  // cycle 2: tag compare
+  // with the tag equal and the valid bit set, a byte's parity depends only on its loose bits, so the
+  // parity check of a matching word is a compare of its parity bits against the line's
   for (genvar way = 0; way < WAYS; way++) begin : g_compare
     if (BANKS == 1) begin : g_one_bank
       assign way_word[way] = tag_read_data[way];
@@ -88,29 +124,31 @@ module icf_tag_lookup
       assign way_word[way] = compare_set[SET_W-1] ? tag_read_data[way * BANKS + 1] : tag_read_data[way * BANKS];
     end
 
-    assign tag_equal[way] = way_word[way][TAG_W-1:0] == compare_line[LINE_W-1:SET_W];
-
-    always_comb begin
-      parity_fail[way] = 1'b0;
-      for (int byte_index = 0; byte_index < 5; byte_index++) begin
-        parity_fail[way] |= ^way_word[way][8*byte_index +: 8] ^ way_word[way][TAG_PARITY_LSB + byte_index];
-      end
+    for (genvar byte_index = 0; byte_index < 5; byte_index++) begin : g_byte
+      assign way_check[way][byte_index] = way_word[way][TAG_PARITY_LSB + byte_index] ^ (^(way_word[way][8*byte_index +: 8] & LOOSE_BITS[8*byte_index +: 8]));
+      assign byte_fail[way][byte_index] = ^way_word[way][8*byte_index +: 8] ^ way_word[way][TAG_PARITY_LSB + byte_index];
     end
 
-    assign match[way] = tag_equal[way] & way_word[way][TAG_VALID_BIT] & ~parity_fail[way] & ~reserved_way[way];
-    assign hit[way] = compare_valid & match[way] & ~tag_collision[way] & ~data_write_way[way];
+    assign tag_match[way] = (way_word[way][TAG_W-1:0] == compare_tag) & way_word[way][TAG_VALID_BIT] & (way_check[way] == line_check);
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_pair
-      assign hit_pair[way * BANKS + bank] = hit[way] & ((compare_set >> TAG_ADDR_W) == bank);
+    // a match in a way whose data macros are written now loses its data read
+    assign lost[way] = tag_match[way] & compare_valid & ~reserved_way[way] & data_write_way[way];
+  end
+
+  for (genvar index = 0; index < PAIRS; index++) begin : g_hit
+    assign hit_way_bank[index] = tag_match[index / BANKS] & way_bank_enable[index];
+  end
+
+  // parity event, apart from the hit
+  always_comb begin
+    parity_seen = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      parity_seen |= way_open[way] & (|byte_fail[way]);
     end
   end
 
-  // a collision that ends as a miss reserves nothing
-  assign retry = compare_valid & ((|tag_collision) | (|(match & data_write_way)));
-  assign parity_seen = compare_valid & (|(parity_fail & ~tag_collision));
-
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_data_enable
-    assign data_read_enable[bank] = compare_valid & ((compare_set >> TAG_ADDR_W) == bank);
+    assign data_read_enable[bank] = compare_valid & compare_bank[bank];
   end
   assign data_read_address = {compare_set[TAG_ADDR_W-1:0], compare_half};
 
@@ -125,8 +163,9 @@ module icf_tag_lookup
   end
 
   always_ff @(posedge clk) begin
-    select_pair <= hit_pair;
-    select_retry <= retry;
+    select_way_bank <= hit_way_bank;
+    select_lost <= lost;
+    select_collision <= compare_valid & (|tag_collision);
   end
 
   icf_clock_gate u_select_gate (
@@ -140,18 +179,13 @@ module icf_tag_lookup
     select_line <= compare_line;
   end
 
-  // cycle 3: way select
-  assign select_hit = |select_pair;
+  // cycle 3: hit and retry
+  // a collision that ends as a miss reserves nothing
+  assign select_hit = |select_way_bank;
+  assign select_retry = select_collision | (|select_lost);
 
   for (genvar way = 0; way < WAYS; way++) begin : g_hit_way
-    assign select_hit_way[way] = |select_pair[way * BANKS +: BANKS];
-  end
-
-  always_comb begin
-    select_data = '0;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      select_data |= {HALF_W{select_pair[pair]}} & {data_read_data[2 * pair + 1], data_read_data[2 * pair]};
-    end
+    assign select_hit_way[way] = |select_way_bank[way * BANKS +: BANKS];
   end
 
 endmodule

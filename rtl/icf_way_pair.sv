@@ -1,0 +1,75 @@
+module icf_way_pair
+  import icf_pkg::*;
+(
+  input  logic clk,
+  input  logic [1:0] read_enable,
+  input  logic [DATA_ADDR_W-1:0] read_address,
+  input  logic [1:0] write_enable,
+  input  logic [DATA_ADDR_W-1:0] write_address,
+  input  logic [DATA_WORD_W-1:0] write_data,
+  input  logic [1:0] select,
+  input  logic test_enable,
+  input  logic test_access,
+  input  logic test_write,
+  input  logic [DATA_ADDR_W-1:0] test_address,
+  input  logic test_bit,
+  input  logic test_check,
+  input  logic test_expect,
+  output logic [DATA_WORD_W-1:0] pair_data,
+  output logic test_mismatch
+);
+
+  localparam int PARTS = 16;
+  localparam int PART_W = DATA_WORD_W / PARTS;
+
+  logic [1:0][DATA_WORD_W-1:0] read_data;
+  logic [1:0][PARTS-1:0] partial_mismatch;
+
+  // macro a (MY, bit 0) and macro b (R0, bit 1) face each other across the channel
+  icf_data_ram u_data_ram_a (
+    .clk(clk),
+    .read_enable(read_enable[0]),
+    .read_address(read_address),
+    .write_enable(write_enable[0]),
+    .write_address(write_address),
+    .write_data(write_data),
+    .test_enable(test_enable),
+    .test_access(test_access),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_bit(test_bit),
+    .read_data(read_data[0])
+  );
+
+  icf_data_ram u_data_ram_b (
+    .clk(clk),
+    .read_enable(read_enable[1]),
+    .read_address(read_address),
+    .write_enable(write_enable[1]),
+    .write_address(write_address),
+    .write_data(write_data),
+    .test_enable(test_enable),
+    .test_access(test_access),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_bit(test_bit),
+    .read_data(read_data[1])
+  );
+
+  // first level of the way select
+  assign pair_data = ({DATA_WORD_W{select[0]}} & read_data[0]) | ({DATA_WORD_W{select[1]}} & read_data[1]);
+
+  // memory test compare, reduced over two cycles
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      for (int part = 0; part < PARTS; part++) begin
+        partial_mismatch[macro][part] <= test_check & (|(read_data[macro][PART_W*part +: PART_W] ^ {PART_W{test_expect}}));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_mismatch <= |partial_mismatch;
+  end
+
+endmodule

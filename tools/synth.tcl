@@ -26,6 +26,14 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
     set_keep_hierarchy $module
 }
 
+# modules that layout fences keep the ports of the text, and no logic moves across their borders, so that
+# every cell named under an instance belongs to it; each place is still built with the whole design's timing
+if {[info exists ::env(SYNTH_KEEP_IN_PLACE)]} {
+    foreach module $::env(SYNTH_KEEP_IN_PLACE) {
+        set_keep_hierarchy -in_place $module
+    }
+}
+
 # sources
 set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {

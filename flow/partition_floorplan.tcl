@@ -31,53 +31,110 @@ proc macros_of {master_name} {
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
-# way and half of a macro
-# the way is the first index in the instance name, and the high macro is the second part of its pair
-proc way_of {inst} {
-    if {![regexp $::env(PARTITION_WAY_PATTERN) [$inst getName] -> way]} {
-        error "no way index in [$inst getName]"
-    }
-    return $way
-}
-
-proc is_high {inst} {
-    return [regexp $::env(PARTITION_HIGH_PATTERN) [$inst getName]]
-}
-
 proc put_macro {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
+proc find_inst {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[plain_name $inst] eq $name} {
+            return $inst
+        }
+    }
+    error "no instance $name"
+}
+
 # data macros
-# two rows of eight, low halves along the spine (north) edge and high halves along the outer (south) edge;
-# in each row way 2k (MY) and way 2k+1 (R0) face each other across a logic channel, whose first level of
-# the way select takes the read data at the channel's south end and the write data at its north end
+# two rows of four facing pairs, row 0 along the spine (north) edge and row 1 along the outer (south)
+# edge; in each pair macro a (MY) and macro b (R0) turn their pins to the logic channel between them
 set data_master [[ord::get_db] findMaster fakeram7_64x256]
 set data_width [ord::dbu_to_microns [$data_master getWidth]]
 set data_height [ord::dbu_to_microns [$data_master getHeight]]
 set channel $::env(PARTITION_CHANNEL)
+set row_pairs $::env(PARTITION_ROW_PAIRS)
 set pair_width [expr {2 * $data_width + $channel}]
-set pair_gap [expr {($width - 4 * $pair_width) / 4.0}]
-set site_width [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
-set high_y [snap $::env(PARTITION_SOUTH_STRIP) 0.048]
-set low_y [snap [expr {$height - $::env(PARTITION_NORTH_STRIP) - $data_height}] 0.048]
-
-set data_macros [macros_of fakeram7_64x256]
-if {[llength $data_macros] != 16} {
-    error "expected 16 data macros, found [llength $data_macros]"
+set pair_gap [expr {($width - $row_pairs * $pair_width) / $row_pairs}]
+if {$pair_gap < 0} {
+    error "a row of $row_pairs pairs with $channel um channels needs [expr {$row_pairs * $pair_width}] um"
 }
-foreach inst $data_macros {
-    set way [way_of $inst]
-    set pair [expr {$way / 2}]
-    set left [snap [expr {$pair_gap / 2 + $pair * ($pair_width + $pair_gap)}] $site_width]
-    set y [expr {[is_high $inst] ? $high_y : $low_y}]
-    if {$way % 2 == 0} {
-        put_macro $inst $left $y MY
-    } else {
-        put_macro $inst [snap [expr {$left + $data_width + $channel}] $site_width] $y R0
+set site_width [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
+set row_y [list \
+    [snap [expr {$height - $::env(PARTITION_NORTH_STRIP) - $data_height}] 0.048] \
+    [snap $::env(PARTITION_SOUTH_STRIP) 0.048]]
+
+# channels
+# a macro's read data pins lie at its south end and its write data pins in its middle, both facing the
+# channel; so every channel takes its write data at its north end, towards the fill registers at the
+# spine edge, and gives its first level of the way select at its south end, towards the response
+# register at the outer edge
+proc drives_macro_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc fence {name x_low y_low x_high y_high} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+        [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
+    return [odb::dbGroup_create $region $name]
+}
+
+# channel fences
+# in one fence over the whole channel the placer spread the pair's cells evenly along it, and the
+# wires from the pins to them filled the channel's vertical tracks; so the cells that drive the macros'
+# inputs are fenced beside the write data pins and all others beside the read data pins
+set halo $::env(PARTITION_MACRO_HALO)
+set read_top $::env(PARTITION_READ_ZONE)
+lassign $::env(PARTITION_WRITE_ZONE) write_bottom write_top
+set pair_count 0
+set fenced_read 0
+set fenced_write 0
+for {set row 0} {$row < $::env(PARTITION_PAIR_ROWS)} {incr row} {
+    set y [lindex $row_y $row]
+    for {set pair 0} {$pair < $row_pairs} {incr pair} {
+        set name [format $::env(PARTITION_PAIR_INSTANCE) $row $pair]
+        set left [snap [expr {$pair_gap / 2 + $pair * ($pair_width + $pair_gap)}] $site_width]
+        set right [snap [expr {$left + $data_width + $channel}] $site_width]
+        set macro_a [find_inst $name/$::env(PARTITION_PAIR_MACRO_A)]
+        set macro_b [find_inst $name/$::env(PARTITION_PAIR_MACRO_B)]
+        put_macro $macro_a $left $y MY
+        put_macro $macro_b $right $y R0
+
+        set channel_left [expr {$left + $data_width + $halo}]
+        set channel_right [expr {$right - $halo}]
+        set read_group [fence channel_${row}_${pair}_read $channel_left $y $channel_right [expr {$y + $read_top}]]
+        set write_group [fence channel_${row}_${pair}_write $channel_left [expr {$y + $write_bottom}] \
+            $channel_right [expr {$y + $write_top}]]
+        foreach inst [$block getInsts] {
+            if {[string first $name/ [plain_name $inst]] != 0 || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[drives_macro_input $inst]} {
+                $write_group addInst $inst
+                incr fenced_write
+            } else {
+                $read_group addInst $inst
+                incr fenced_read
+            }
+        }
+        incr pair_count
     }
 }
+if {$pair_count * 2 != [llength [macros_of fakeram7_64x256]]} {
+    error "placed [expr {2 * $pair_count}] data macros of [llength [macros_of fakeram7_64x256]]"
+}
+puts "cells fenced beside the read data pins: $fenced_read, beside the write data pins: $fenced_write"
 
 # tag macros
 # a row of four facing pairs in the middle of the central band, beside the lookup
@@ -87,15 +144,19 @@ set tag_height [ord::dbu_to_microns [$tag_master getHeight]]
 set tag_pair_width [expr {2 * $tag_width + $::env(PARTITION_TAG_CHANNEL)}]
 set tag_pair_gap [expr {2 * $::env(PARTITION_TAG_CHANNEL)}]
 set tag_row_width [expr {4 * $tag_pair_width + 3 * $tag_pair_gap}]
-set band_bottom [expr {$high_y + $data_height}]
-set tag_y [snap [expr {($band_bottom + $low_y - $tag_height) / 2}] 0.048]
+set band_bottom [expr {[lindex $row_y 1] + $data_height}]
+set band_top [lindex $row_y 0]
+puts [format "central band %.2f um high" [expr {$band_top - $band_bottom}]]
+set tag_y [snap [expr {($band_bottom + $band_top - $tag_height) / 2}] 0.048]
 
 set tag_macros [macros_of fakeram_32x46]
 if {[llength $tag_macros] != 8} {
     error "expected 8 tag macros, found [llength $tag_macros]"
 }
 foreach inst $tag_macros {
-    set way [way_of $inst]
+    if {![regexp $::env(PARTITION_TAG_WAY_PATTERN) [plain_name $inst] -> way]} {
+        error "no way index in [plain_name $inst]"
+    }
     set pair [expr {$way / 2}]
     set left [expr {($width - $tag_row_width) / 2 + $pair * ($tag_pair_width + $tag_pair_gap)}]
     if {$way % 2 == 0} {
@@ -146,7 +207,6 @@ spread_pins $east_of_clock $height [expr {$width / 2 + 1.0}] [expr {$width - 1.0
 # taps
 # rows are cut around the macros with the halo, and a row piece that got no tap from the checkerboard
 # (short pieces beside macros) gets one in its middle
-set halo $::env(PARTITION_MACRO_HALO)
 tapcell -distance $::env(PARTITION_TAP_DISTANCE) -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo
 set tap_master [[ord::get_db] findMaster $::env(KIT_TAP_CELL)]

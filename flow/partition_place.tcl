@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 read_corner_libs slow
+read_slvt_libs slow
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(PARTITION_SDC)
 set_layout_rules
@@ -14,14 +15,39 @@ global_placement -timing_driven -routability_driven -density $::env(PARTITION_DE
 # electrical repair
 estimate_parasitics -placement
 repair_design
+fill_groups
 detailed_placement
 
 # timing repair
 estimate_parasitics -placement
 repair_timing -setup
+fill_groups
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+puts [format "worst slack after the RVT and LVT repair %.2f" [sta::worst_slack -max]]
+
+# threshold swap on the worst ends
+# SLVT may only replace cells on the worst share of the ends that still miss, so that the count stays
+# bounded; the share is counted after and held to the limit
+if {[sta::worst_slack -max] < 0} {
+    unset_dont_use $::env(KIT_SLVT_CELLS)
+    repair_timing -setup -sequence vt_swap -repair_tns $::env(PARTITION_SLVT_ENDS)
+    set_dont_use $::env(KIT_SLVT_CELLS)
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "worst slack after the SLVT swap %.2f" [sta::worst_slack -max]]
+}
+
+# second repair
+# the first stops early while some ends look out of reach; with those brought nearer, sizing and
+# buffering close what is left, without threshold swaps that would undo the SLVT cells
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -skip_vt_swap
+    fill_groups
+    detailed_placement
+    estimate_parasitics -placement
+}
+check_placement -verbose
 
 save_stage 3_place
 
@@ -38,34 +64,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins f
 report_checks -path_delay min -group_path_count 5 > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 
-# utilization, cells, taps and macros over the core
-set block [ord::get_db_block]
-set cell_area 0
-set macro_area 0
-set tap_area 0
-set cell_count 0
-set slvt_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] eq "CORE_WELLTAP"} {
-        set tap_area [expr {$tap_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-        incr cell_count
-        if {[string match *_SL [$master getName]]} {
-            incr slvt_count
-        }
-    }
+# utilization and SLVT share
+if {[report_cell_mix] > $::env(PARTITION_SLVT_LIMIT)} {
+    error "the SLVT share is over $::env(PARTITION_SLVT_LIMIT)%"
 }
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-puts [format "placed cells %d without taps, cell area %.1f um2, tap area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
-    $cell_count $cell_area $tap_area $macro_area $core_area [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
-puts [format "SLVT cells %d, %.1f%% of the placed cells" $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
-
-# congestion
-# a global route of the placed partition, for its congestion map; the saved stage does not keep it
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(VIEW_CORNER)
 read_corner_libs $corner
+read_slvt_libs $corner
 read_db $::env(STAGE_INPUT)
 
 # constraints without the input drivers, which the view would otherwise count into every arc

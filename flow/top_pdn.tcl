@@ -1,0 +1,99 @@
+source $::env(FLOW_DIR)/top_setup.tcl
+
+# supplies
+# each partition's own VDD pins are joined to the switched VDD_SW and the top's cells to the
+# always-on VDD; VSS is shared. the first rule that matches a pin wins.
+add_global_connection -net VDD_SW -inst_pattern {^u_partition[0-7]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# cell grid
+# rails on M1 and M2 along the rows, and M5 straps in the top's own area (spine, strips, channels)
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08 -nets {VDD VSS}
+
+# mesh
+# M8 and M9 carry only supply: straps of VDD_SW, VSS and VDD in turn, 1.5 um wide with the 1 um gaps
+# that straps across the die need, so each net has a strap every 7.5 um and a 16 um bump covers two
+# of its own net. the offset (a strap centre) puts a VSS and a VDD strap over each always-on strip and
+# in each channel. M6 and M7 stay free for the texture bus over the partitions: the mesh reaches the
+# M5 straps of the top and of the partitions by via stacks alone.
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid top -layer $layer -width 1.5 -spacing 1.0 -pitch 7.5 -offset 0.75 \
+        -nets {VDD_SW VSS VDD}
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# the partitions' M5 straps are their supply pins; stacks from the mesh land on them
+define_pdn_grid -name partitions -macro -instances {^u_partition[0-7]$} -voltage_domains CORE \
+    -halo [lrepeat 4 $::env(TOP_PARTITION_HALO)]
+add_pdn_connect -grid partitions -layers {M5 M8}
+
+pdngen
+save_stage 2_2_pdn
+
+# bumps
+# sites on a 50 um grid centred on the die. VSS takes every other site; of the rest VDD takes those of
+# the spine's row and every second one in the rows nearest the strips, and VDD_SW the others, which lie
+# over the partitions. VSS and VDD_SW sites are then 70 to 100 um apart, VDD's 100 um along the spine
+# and up to 200 um near the strips, whose clamps and buffers draw little current.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set pitch $::env(TOP_BUMP_PITCH)
+set pad $::env(TOP_BUMP_SIZE)
+set columns [expr {int($die_width / $pitch)}]
+set rows [expr {int($die_height / $pitch)}]
+set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2}]
+set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
+set spine_row [expr {($rows - 1) / 2}]
+set bumps {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        if {($row + $column) % 2 == 0} {
+            set net VSS
+        } elseif {$row == $spine_row || (($row == 0 || $row == $rows - 1) && $column % 4 == 1)} {
+            set net VDD
+        } else {
+            set net VDD_SW
+        }
+        lappend bumps [list $net [expr {$x0 + $column * $pitch}] [expr {$y0 + $row * $pitch}]]
+    }
+}
+
+# feed points
+# a bump feeds its net at the centre line of each of the net's M9 straps under the pad; these points are
+# the sources that sign-off's drop analysis takes
+set straps {}
+foreach net {VDD VDD_SW VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                dict lappend straps $net [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            }
+        }
+    }
+}
+set plan [open $::env(STAGE_DIR)/bumps.csv w]
+puts $plan "net,x_um,y_um,feed_layer,feed_x_um,feed_y_um"
+set counts {}
+foreach bump $bumps {
+    lassign $bump net x y
+    dict incr counts $net
+    foreach strap [lsort -real -unique [dict get $straps $net]] {
+        if {abs($strap - $x) <= $pad / 2} {
+            puts $plan [format "%s,%.3f,%.3f,M9,%.3f,%.3f" $net $x $y $strap $y]
+        }
+    }
+}
+close $plan
+puts "bumps: $columns x $rows sites at $pitch um, [join [lmap {net count} $counts {list $net $count}] {, }]"

@@ -1,0 +1,217 @@
+source $::env(FLOW_DIR)/top_setup.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+
+# drive strengths
+# the top's nets are long and its own cells few, so repair takes no inverter or buffer under x6
+set_dont_use {INVx1_* INVx2_* INVx3_* INVx4_* INVx5_* INVxp* BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* HB*}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set halo $::env(TOP_PARTITION_HALO)
+
+proc partition_box {index} {
+    set box [[[ord::get_db_block] findInst u_partition$index] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+
+# regions
+# a region keeps its cells inside its box, and the legalizer keeps every other cell out of it
+proc make_region {name box cells} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts "region $name: [llength $cells] cells in $box"
+}
+
+# cells that stand in a region's box become its members
+proc adopt_into_regions {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach region_box $boxes {
+            lassign $region_box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    puts "regions: $adopted added cells adopted"
+}
+
+proc cells_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# cells on a net other than the given instance, supplies and macros aside
+proc neighbours {net skip} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $skip && ![[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# spine
+# a band along each partition's spine edge holds its other clamps, input gates and clock gate; the
+# middle of the spine holds the data flow between the partitions
+set spine_bottom [expr {[lindex [partition_box 4] 3] + $halo}]
+set spine_top [expr {[lindex [partition_box 0] 1] - $halo}]
+set flow_bottom [expr {$spine_bottom + $::env(TOP_BOUNDARY_BAND)}]
+set flow_top [expr {$spine_top - $::env(TOP_BOUNDARY_BAND)}]
+
+# clamps
+# the clamps and input gates are the isolation between the rails, one gate on the always-on side for
+# each bit, so no step may resize them, merge them into other logic or move their function elsewhere
+set_dont_touch [get_cells -hierarchical {*u_input_gate/* *u_output_clamp/* *u_idle_clamp/*}]
+
+# partition boundaries
+# each partition's fetch clamps, input gates and port buffers stand in the always-on strip on its
+# outer edge, over its own span: the cells on the partition's fetch pins and on its fetch ports.
+# the cells on its other pins, but the shared reset, stand in its band of the spine.
+set strip_cells {}
+set band_cells {}
+for {set index 0} {$index < 8} {incr index} {
+    set partition [$block findInst u_partition$index]
+    set fetch_cells {}
+    set spine_cells {}
+    foreach iterm [$partition getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || $pin eq "rst_n"} continue
+        if {[string match fetch_* $pin]} {
+            lappend fetch_cells {*}[neighbours [$iterm getNet] $partition]
+        } else {
+            lappend spine_cells {*}[neighbours [$iterm getNet] $partition]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match fetch${index}_* [$bterm getName]]} {
+            lappend fetch_cells {*}[neighbours [$bterm getNet] NULL]
+        }
+    }
+    dict set strip_cells $index [lsort -unique [lmap inst $fetch_cells { $inst getName }]]
+    dict set band_cells $index [lsort -unique [lmap inst $spine_cells { $inst getName }]]
+}
+
+# data flow
+# the l2 port registers at the west end (the request queue and its line register stay free to sit by
+# the table), the fill broadcast register at the centre, and the two texture stages where the spans
+# fit the port budgets. the boxes are kept small, since the buffers that placement adds stay outside
+# them.
+proc flow_box {centre half_width} {
+    upvar flow_bottom bottom flow_top top die_width width
+    set west [expr {max(0.0, $centre - $half_width)}]
+    set east [expr {min($width, $centre + $half_width)}]
+    list $west $bottom $east $top
+}
+make_region l2_port [flow_box 0 40] \
+    [cells_named {^u_l2_port\.(port_|l2_req_valid|credit\$|fill_|u_port_gate|u_fill_gate)}]
+make_region fill_broadcast [flow_box [expr {$die_width / 2}] 15] [cells_named {^u_fill_broadcast\.}]
+make_region texture_stage1 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE1_X)}] 15] \
+    [cells_named {^u_texture_pipe\.(stage1_|u_stage1_gate)}]
+make_region texture_stage2 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE2_X)}] 15] \
+    [cells_named {^u_texture_pipe\.(out_|u_stage2_gate)}]
+
+# global placement
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+
+# port buffers
+# added once the cells are placed, so that placement's own repair doesn't take them out again
+buffer_ports -inputs -outputs
+
+# clamp outputs
+# a clamp that is kept as it is can't have its output net buffered, and the port buffering leaves
+# its ports alone, so each clamp gets one buffer of its own beside it, which repair may size and
+# extend; on a fetch output it is the port's buffer
+set clamp_buffers 0
+foreach cell [cells_named {(u_output_clamp/gen_and|u_idle_clamp/gen_or)\.}] {
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$cell getLocation] x y
+        set load_pins [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell $::env(TOP_CLAMP_BUFFER) -load_pins $load_pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clamp_buffer -net_name clamp_net
+        incr clamp_buffers
+    }
+}
+puts "clamps: $clamp_buffers output buffers"
+
+# electrical repair
+# the fill broadcast, the texture spans and the clamp enables run several hundred um, so wires are
+# cut into repeated pieces of at most the repeater spacing
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+detailed_placement
+
+# timing repair
+# the synchronized reset and the clamp enable leave one register each and reach every register, clamp
+# and input gate of the top across the whole die, so no buffering of those nets meets a cycle. their
+# paths are left out of this session while the repair works on the paths that it can close, and are
+# timed again for the reports.
+set die_wide_sources [get_cells $::env(TOP_DIE_WIDE_SOURCES)]
+set_false_path -from $die_wide_sources
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+unset_path_exceptions -from $die_wide_sources
+
+# strips and bands
+# the regions are made once placement and repair are done, and take in every cell that stands in
+# their boxes, because the legalizer keeps all other cells out of a region; cells are looked up again
+# by name, since placement may have rebuilt some of them
+proc existing {names} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+for {set index 0} {$index < 8} {incr index} {
+    lassign [partition_box $index] west south east north
+    if {$index < 4} {
+        make_region fetch$index [list $west [expr {$north + $halo}] $east $die_height] [existing [dict get $strip_cells $index]]
+        make_region boundary$index [list $west $flow_top $east $spine_top] [existing [dict get $band_cells $index]]
+    } else {
+        make_region fetch$index [list $west 0 $east [expr {$south - $halo}]] [existing [dict get $strip_cells $index]]
+        make_region boundary$index [list $west $spine_bottom $east $flow_bottom] [existing [dict get $band_cells $index]]
+    }
+}
+adopt_into_regions
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 3_place

@@ -1,0 +1,21 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# design and libraries
+# the partitions are hard macros here, read from their placed abstract and slow timing view
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+    read_db $::env(STAGE_INPUT)
+    read_corner_libs slow
+    read_liberty $::env(TOP_PARTITION_SLOW_LIB)
+} else {
+    read_kit slow
+    read_lef $::env(TOP_PARTITION_LEF)
+    read_liberty $::env(TOP_PARTITION_SLOW_LIB)
+    read_verilog $::env(STAGE_INPUT)
+    link_design silverbell_icf
+}
+read_sdc $::env(TOP_SDC)
+
+# layout rules
+set_thread_count $::env(TOP_THREADS)
+source $::env(KIT_RC)
+set_dont_use $::env(DONT_USE_CELLS)

@@ -5,6 +5,31 @@ design = "design.json"
 synth = "build/silverbell_icf/1_synth.v"
 def = "build/silverbell_icf/3_place.def"
 
+# drivers and loads chosen in the specification
+[[timing.port]]
+name = "fetch*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# scan ports carry half a period outside shift; their paths to scan_out are false there
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "rail_off"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+# in shift the functional ports keep the fetch budget and the scan ports the shift budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 0.235]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/silverbell_icf.func.sdc"]

@@ -1,0 +1,112 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# design
+read_corner_libs slow
+read_slvt_libs slow
+foreach lib $::env(METRICS_EXTRA_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(METRICS_ODB)
+puts "metrics: reading constraints $::env(METRICS_SDC)"
+read_sdc $::env(METRICS_SDC)
+source $::env(KIT_RC)
+set block [ord::get_db_block]
+set metrics [dict create]
+
+# unconstrained endpoints
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set text [sta::redirect_string_end]
+set unconstrained 0
+foreach line [split $text "\n"] {
+    if {[regexp {unconstrained endpoints} $line]} {
+        regexp {([0-9]+)} $line all unconstrained
+    }
+}
+dict set metrics unconstrained_endpoints $unconstrained
+
+# macros
+# every macro placed, inside the core and clear of every other macro
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set illegal 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isPlaced]
+        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "metrics: macro [$inst getName] is unplaced or outside the core"
+        incr illegal
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            puts "metrics: macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+            incr illegal
+        }
+    }
+}
+dict set metrics macros [llength $macros]
+dict set metrics illegal_macros $illegal
+
+# supplies
+set unconnected 0
+foreach net $::env(METRICS_SUPPLIES) {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts "metrics: supply $net: $message"
+        incr unconnected
+    }
+}
+dict set metrics unconnected_supplies $unconnected
+
+# routing state
+# a net with two or more terminals and no wire is unrouted once the design has any signal wire
+set routed_nets 0
+set unrouted_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted_nets
+    } else {
+        incr routed_nets
+    }
+}
+dict set metrics routed $routed_nets
+dict set metrics unrouted_nets [expr {$routed_nets > 0 ? $unrouted_nets : -1}]
+
+# slack
+# the timer works in seconds; the figures are in ps
+# placement parasitics before routing, the routed wires' estimate after
+if {$routed_nets > 0} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+dict set metrics setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
+dict set metrics setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+dict set metrics hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+set out [open $::env(METRICS_OUT) w]
+puts $out "\{"
+set first 1
+foreach key [dict keys $metrics] {
+    puts -nonewline $out [expr {$first ? "" : ",\n"}]
+    puts -nonewline $out "  \"$key\": [dict get $metrics $key]"
+    set first 0
+}
+puts $out "\n\}"
+close $out
+puts "metrics: written $::env(METRICS_OUT)"

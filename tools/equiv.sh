@@ -1,0 +1,145 @@
+#!/usr/bin/env bash
+# usage: equiv.sh LEVEL TOP [bad]; tools/equiv.mk sets the rest in the environment
+set -euo pipefail
+level=$1
+top=$2
+variant=${3:-good}
+
+# working folder
+# the checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below
+mkdir -p "$EQUIV_BUILD/$level"
+work=$(readlink -f "$EQUIV_BUILD/$level")
+stage_dir=$(readlink -f "$EQUIV_STAGE_DIR")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cd "$work"
+
+# netlist of the latest stage
+# the latest layout database when there is one, else the synthesized netlist
+database=$(ls "$stage_dir"/[3-9]_*.odb 2>/dev/null | sort | tail -1 || true)
+if [ -n "$database" ]; then
+    source_file=$database
+elif [ -f "$stage_dir/1_synth.v" ]; then
+    source_file=$stage_dir/1_synth.v
+else
+    echo "FAIL $level: no layout database and no synthesized netlist in $stage_dir"
+    exit 1
+fi
+echo "$level: comparing $source_file with the RTL"
+
+# scan
+# once the flops are scan flops, the check holds the design in functional mode and leaves the chain
+# outputs out; the scan shift simulation covers the chains
+scan=0
+remove_ports=""
+if [ -n "$database" ]; then
+    EQUIV_ODB=$database EQUIV_NETLIST=$work/in/netlist.v EQUIV_REMOVE_PORTS="" \
+        $PNR_EXE -exit "$EQUIV_TOOLS/equiv_netlist.tcl" > netlist.log 2>&1 || { tail -20 netlist.log; exit 1; }
+    if grep -Eq '^ *SDF[A-Za-z0-9_]+ ' in/netlist.v; then
+        scan=1
+        remove_ports=scan_out*
+        EQUIV_ODB=$database EQUIV_NETLIST=$work/in/netlist.v EQUIV_REMOVE_PORTS="$remove_ports" \
+            $PNR_EXE -exit "$EQUIV_TOOLS/equiv_netlist.tcl" > netlist.log 2>&1 || { tail -20 netlist.log; exit 1; }
+    fi
+else
+    cp "$source_file" in/netlist.v
+    if grep -Eq '^ *SDF[A-Za-z0-9_]+ ' in/netlist.v; then
+        echo "FAIL $level: the synthesized netlist holds scan flops, which this check expects only after layout"
+        exit 1
+    fi
+fi
+
+# one changed gate
+# the self test turns the first AND2 into an OR2 of the same drive and threshold, which the check must find
+if [ "$variant" = bad ]; then
+    line=$(awk '/^ *AND2x2_ASAP7_75t_[A-Z]+ / {print NR; exit}' in/netlist.v)
+    if [ -z "$line" ]; then
+        echo "FAIL $level: no AND2 cell to change in the netlist"
+        exit 1
+    fi
+    sed -i "${line}s/AND2x2_ASAP7_75t_/OR2x2_ASAP7_75t_/" in/netlist.v
+    echo "$level: changed line $line: $(sed -n "${line}p" in/netlist.v)"
+fi
+
+# reference
+library_options=()
+for library in $EQUIV_LIBS; do
+    library_options+=(--lib "$library")
+done
+box_options=()
+for module in $EQUIV_BLACKBOXES; do
+    box_options+=(--blackbox "$module")
+done
+port_options=()
+if [ "$scan" = 1 ]; then
+    port_options+=(--remove-port scan_out)
+fi
+$SYNTH_EXE ref --top "$top" "${library_options[@]}" "${box_options[@]}" "${port_options[@]}" \
+    --threads "$THREADS" --findings reference.findings -o in/reference.v $EQUIV_RTL > reference.log 2>&1 \
+    || { tail -20 reference.log; exit 1; }
+
+# open values
+# under golden_x: free the netlist has to match whatever value an x of the RTL takes, so findings of x
+# are shown and left to the proof
+grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' reference.findings || true
+
+# job
+quoted() {
+    local first=1
+    printf '['
+    for item in "$@"; do
+        [ $first = 1 ] || printf ', '
+        printf "'%s'" "$item"
+        first=0
+    done
+    printf ']'
+}
+{
+    echo "input_paths:"
+    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: $(quoted $EQUIV_LIBS)"
+    echo "clock: $(quoted $EQUIV_CLOCKS)"
+    echo "golden_x: free"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'check.log'"
+    echo "threads: $THREADS"
+    echo "budget_wall_s: $EQUIV_BUDGET"
+    # synthesis drops registers that are constant or equal to others, and every kit flop stores the
+    # complement of its data pin, so registers cannot pair one to one; each power-up of the netlist must
+    # then behave as some power-up of the RTL
+    echo "mode: replace"
+    # the synthesis tool writes the reference in word-level cells
+    echo "coarse_cells: true"
+    # with two clocks the pulse guard cannot run; crossings are proved by the sign-off crossing check
+    if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
+        echo "control_rule: off"
+    fi
+    # functional mode only, after scan insertion
+    if [ "$scan" = 1 ]; then
+        echo "constants: {scan_en: 0, test_mode: 0}"
+    fi
+} > job.yaml
+
+# check
+# only exit 0 is a pass; 1 is a difference, 2 no answer within the budget, 3 to 5 refused input or setup
+status=0
+timeout $((EQUIV_BUDGET + 300)) $EQUIV_EXE --config job.yaml > eqcheck.out 2>&1 || status=$?
+grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out
+echo "$level: exit $status"
+if [ "$variant" = bad ]; then
+    if [ $status -eq 1 ]; then
+        echo "PASS $level self test: the changed gate was found"
+        exit 0
+    fi
+    echo "FAIL $level self test: a changed gate must give exit 1"
+    exit 1
+fi
+if [ $status -ne 0 ]; then
+    echo "FAIL $level: see $work/check.log"
+    exit 1
+fi
+echo "PASS $level equivalence"

@@ -18,6 +18,7 @@ include flow/partition.mk
 include flow/top.mk
 include tb/bench.mk
 include model/model.mk
+include tools/equiv.mk
 
 help:
 	@sed -n 's/^# make /make /p' Makefile
@@ -87,6 +88,6 @@ ci-flow:
 	$(MAKE) views-partition
 	$(MAKE) place-top
 
-ci: ci-function ci-flow ci-early check
+ci: ci-function ci-flow ci-early check equiv-partition equiv-top equiv-selftest
 
 .PHONY: check check-floorplan check-selftest check-gate ci ci-function ci-early ci-flow

@@ -17,6 +17,15 @@ layout_stage = $(PNR_EXE) -exit $(1) > $(2) 2>&1
 # $(call draw,SCRIPT,LOG); the router draws nothing, so OpenROAD renders off screen
 draw = QT_QPA_PLATFORM=offscreen $(DRAW_EXE) -no_init -exit $(1) > $(2) 2>&1
 
+# GDS from a DEF
+# $(call stream_gds,DEF,TOP,LYT,GDS_FILES,OUT,LOG); KLayout merges the cells' layouts into the routed DEF with
+# the flow's own merge script, where it lies; the LYT names its LEF files relative to the DEF's folder
+STREAM_EXE := klayout
+stream_gds = $(STREAM_EXE) -zz -rd design_name=$(2) -rd in_def=$(1) -rd in_files="$(4)" -rd seal_file= \
+	-rd out_file=$(5) -rd tech_file=$(3) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(6) 2>&1
+stream_lyt = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(1) --output $(2) \
+	--lef-files $(3) --reference-dir $(4) > /dev/null
+
 # simulation and equivalence
 # $(call simulate,FILELIST,TOP,SEED,LOG) and $(call prove_equal,JOB,LOG)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1

@@ -7,16 +7,47 @@ proc read_kit {corner} {
 }
 
 proc read_corner_libs {corner} {
-    set libs [expr {$corner eq "fast" ? $::env(KIT_FAST_LIBS) : $::env(KIT_SLOW_LIBS)}]
+    set libs [dict get [dict create slow $::env(KIT_SLOW_LIBS) typical $::env(KIT_TYPICAL_LIBS) fast $::env(KIT_FAST_LIBS)] $corner]
     foreach lib [concat $libs $::env(KIT_MACRO_LIBS)] {
         read_liberty $lib
     }
 }
 
 proc read_slvt_libs {corner} {
-    foreach lib [expr {$corner eq "fast" ? $::env(KIT_SLVT_FAST_LIBS) : $::env(KIT_SLVT_SLOW_LIBS)}] {
+    set libs [dict get [dict create slow $::env(KIT_SLVT_SLOW_LIBS) typical $::env(KIT_SLVT_TYPICAL_LIBS) fast $::env(KIT_SLVT_FAST_LIBS)] $corner]
+    foreach lib $libs {
         read_liberty $lib
     }
+}
+
+# both corners
+# from the clock tree on, setup is repaired at the slow corner and hold at the fast one in one session
+proc read_both_corners {} {
+    define_corners slow fast
+    foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(KIT_SLVT_SLOW_LIBS) $::env(KIT_MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(KIT_FAST_LIBS) $::env(KIT_SLVT_FAST_LIBS) $::env(KIT_MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# layout constraints
+# the layout leaves the scan enable free, so that hold repair also covers the shift paths into the scan
+# inputs; the functional mode holds it low only at sign-off
+proc read_layout_sdc {} {
+    read_sdc $::env(PARTITION_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+
+# slack by corner
+proc report_corner_slack {stage} {
+    foreach {corner delay} {slow max fast min} {
+        set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+        set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+        puts "$stage $corner [expr {$delay eq "max" ? "setup" : "hold"}] worst slack $slack"
+    }
+    puts "$stage tns [format %.1f [sta::total_negative_slack -max]]"
 }
 
 # SLVT cells are read for timing but left to the last repair step, which lifts this

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/partition_scan.tcl
 read_kit slow
 read_verilog $::env(STAGE_INPUT)
 link_design icf_partition
@@ -13,6 +14,11 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
+
+# scan flops
+# every flop becomes its scan twin now, so that placement sees the final cells and the fences below take
+# the new instances
+swap_scan_flops
 
 # macro grid
 # macro pins sit on M4 tracks (offset 0.012, pitch 0.048) when a macro's origin is a multiple of 0.048 in y;
@@ -46,8 +52,11 @@ proc find_inst {name} {
 }
 
 # data macros
-# two rows of four facing pairs, row 0 along the spine (north) edge and row 1 along the outer (south)
-# edge; in each pair macro a (MY) and macro b (R0) turn their pins to the logic channel between them
+# two rows of four facing pairs; row 0 (bytes 0 to 31) is written from the fill writer's gather register,
+# which holds a beat for a whole cycle and can stand near its row, so it goes along the outer (south)
+# edge; row 1 (bytes 32 to 63) is written straight from the fill input register at the spine pins, so it
+# goes along the spine (north) edge. In each pair macro a (MY) and macro b (R0) turn their pins to the
+# logic channel between them
 set data_master [[ord::get_db] findMaster fakeram7_64x256]
 set data_width [ord::dbu_to_microns [$data_master getWidth]]
 set data_height [ord::dbu_to_microns [$data_master getHeight]]
@@ -59,15 +68,19 @@ if {$pair_gap < 0} {
     error "a row of $row_pairs pairs with $channel um channels needs [expr {$row_pairs * $pair_width}] um"
 }
 set site_width [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
-set row_y [list \
-    [snap [expr {$height - $::env(PARTITION_NORTH_STRIP) - $data_height}] 0.048] \
-    [snap $::env(PARTITION_SOUTH_STRIP) 0.048]]
+set row_y {}
+foreach edge $::env(PARTITION_ROW_EDGES) {
+    if {$edge eq "south"} {
+        lappend row_y [snap $::env(PARTITION_SOUTH_STRIP) 0.048]
+    } else {
+        lappend row_y [snap [expr {$height - $::env(PARTITION_NORTH_STRIP) - $data_height}] 0.048]
+    }
+}
 
 # channels
 # a macro's read data pins lie at its south end and its write data pins in its middle, both facing the
-# channel; so every channel takes its write data at its north end, towards the fill registers at the
-# spine edge, and gives its first level of the way select at its south end, towards the response
-# register at the outer edge
+# channel; so every channel takes its write data at its north end and gives its first level of the way
+# select at its south end, towards the response register at the outer edge
 proc drives_macro_input {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -144,8 +157,8 @@ set tag_height [ord::dbu_to_microns [$tag_master getHeight]]
 set tag_pair_width [expr {2 * $tag_width + $::env(PARTITION_TAG_CHANNEL)}]
 set tag_pair_gap [expr {2 * $::env(PARTITION_TAG_CHANNEL)}]
 set tag_row_width [expr {4 * $tag_pair_width + 3 * $tag_pair_gap}]
-set band_bottom [expr {[lindex $row_y 1] + $data_height}]
-set band_top [lindex $row_y 0]
+set band_bottom [expr {[tcl::mathfunc::min {*}$row_y] + $data_height}]
+set band_top [tcl::mathfunc::max {*}$row_y]
 puts [format "central band %.2f um high" [expr {$band_top - $band_bottom}]]
 set tag_y [snap [expr {($band_bottom + $band_top - $tag_height) / 2}] 0.048]
 

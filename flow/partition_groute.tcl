@@ -1,36 +1,58 @@
 source $::env(FLOW_DIR)/common.tcl
-read_corner_libs slow
-read_slvt_libs slow
+read_both_corners
 read_db $::env(STAGE_INPUT)
-read_sdc $::env(PARTITION_SDC)
+set ::clock_tree_built 1
+read_layout_sdc
+set_propagated_clock [all_clocks]
 set_layout_rules
 
 # global route
 # congestion is judged here; a route that ends with overflow is kept, so that its map can be read
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/4_groute_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion
 
-# timing on the global routes
+# repair on the global routes
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_wns
-report_checks -path_delay max -group_path_count 20 -format end > $reports/4_groute_ends.rpt
+report_corner_slack "global route, before repair"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/5_groute_paths_before.rpt
+repair_design
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+fill_groups
+detailed_placement
+check_placement -verbose
 
-save_stage 4_groute
+# route again
+file delete $reports/5_groute_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/5_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_slack "global route, after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/5_groute_ends.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/5_groute_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_groute_hold.rpt
+
+save_stage 5_groute
 
 # overflow
 # the router's report lists each gcell edge that is short of tracks, with its shortfall
-set report [open $reports/4_groute_congestion.rpt]
 set overflow 0
 set short_edges 0
-foreach {all shortfall} [regexp -all -inline {congestion:([0-9]+)} [read $report]] {
-    incr overflow $shortfall
-    incr short_edges
+if {[file exists $reports/5_groute_congestion.rpt]} {
+    set report [open $reports/5_groute_congestion.rpt]
+    foreach {all shortfall} [regexp -all -inline {congestion:([0-9]+)} [read $report]] {
+        incr overflow $shortfall
+        incr short_edges
+    }
+    close $report
 }
-close $report
 puts "global route overflow $overflow tracks on $short_edges gcell edges"
+if {[report_cell_mix] > $::env(PARTITION_SLVT_LIMIT)} {
+    error "the SLVT share is over $::env(PARTITION_SLVT_LIMIT)%"
+}
 
 # congestion map
 # each gcell's fullest layer, as used over total tracks with blocked tracks counted as used; over a macro

@@ -1,9 +1,17 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/partition_scan.tcl
 read_corner_libs slow
 read_slvt_libs slow
 read_db $::env(STAGE_INPUT)
-read_sdc $::env(PARTITION_SDC)
+read_layout_sdc
 set_layout_rules
+
+# first placement for the scan order
+# a quick placement without timing gives every flop a place; the chains and the scan enable tree are
+# then built by location, and the timed placement below starts again from nothing with them in
+global_placement -density $::env(PARTITION_DENSITY)
+stitch_scan_chains $::env(PARTITION_SCAN_CHAINS) $::env(PARTITION_SCAN_BAND)
+build_scan_enable_tree $::env(PARTITION_SCAN_ENABLE_BUFFER) $::env(PARTITION_SCAN_ENABLE_FANOUT)
 
 # port buffers
 # an RVT buffer, so that the port buffers do not count against the SLVT share
@@ -54,6 +62,7 @@ save_stage 3_place
 # reports at the slow corner with ideal clocks
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
+write_scan_chains $reports/3_place_scan_chains.txt $::env(PARTITION_SCAN_CHAINS)
 report_worst_slack -max
 report_tns
 report_wns

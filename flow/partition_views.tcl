@@ -6,9 +6,11 @@ read_db $::env(STAGE_INPUT)
 
 # constraints without the input drivers, which the view would otherwise count into every arc
 set sdc_without_drivers 1
+set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
+set_propagated_clock [all_clocks]
 set_layout_rules
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 
 # timing view of this corner
 write_timing_model -library_name icf_partition_$corner -cell_name icf_partition $::env(VIEW_DIR)/icf_partition.$corner.lib

@@ -85,7 +85,7 @@ ci-early:
 
 # the flow at full size, as far as each level goes
 ci-flow:
-	$(MAKE) views-partition
+	$(MAKE) views-partition PARTITION_VIEW_STAGE=groute
 	$(MAKE) place-top
 
 ci: ci-function ci-flow ci-early check equiv-partition equiv-top equiv-selftest

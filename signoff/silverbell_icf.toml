@@ -53,7 +53,7 @@ model = ["tb/ram/icf_ram_fault_pkg.sv", "tb/ram/fakeram_32x46.sv"]
 [[macro]]
 name = "icf_partition"
 lef = "build/icf_partition/views/icf_partition.lef"
-lib = { slow = "build/icf_partition/views/icf_partition.slow.lib", fast = "build/icf_partition/views/icf_partition.fast.lib" }
+lib = { slow = "build/icf_partition/views/icf_partition.slow.lib", typical = "build/icf_partition/views/icf_partition.typical.lib", fast = "build/icf_partition/views/icf_partition.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,6 +5,7 @@ module icf_l2_port
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   // l2 ports
@@ -38,6 +39,8 @@ module icf_l2_port
   logic [ENTRY_W-1:0]        queue [TABLE_ENTRIES];
   logic [ENTRY_W:0]          write_pointer;
   logic [ENTRY_W:0]          read_pointer;
+  logic [ENTRY_W:0]          next_read_pointer;
+  logic [ENTRY_W-1:0]        head_entry;
   logic                      queue_empty;
   logic                      send;
   logic                      request_valid;
@@ -50,8 +53,10 @@ module icf_l2_port
   logic [LINE_W-1:0]         port_line;
 
   // credit port register
+  // the port registers take the synchronizer's output itself, as every other register's reset copy
+  // releases one cycle later, so the first credit and fill edges after a reset do not move
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       credit <= 1'b0;
     end else begin
       credit <= l2_req_credit;
@@ -88,7 +93,7 @@ module icf_l2_port
 
   assign queue_empty = write_pointer == read_pointer;
   assign send = credit_count != '0 && !queue_empty;
-  assign request_entry = queue[read_pointer[ENTRY_W-1:0]];
+  assign next_read_pointer = read_pointer + (ENTRY_W + 1)'(send);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,9 +101,21 @@ module icf_l2_port
       read_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + (ENTRY_W + 1)'(allocate_valid);
-      read_pointer <= read_pointer + (ENTRY_W + 1)'(send);
+      read_pointer <= next_read_pointer;
     end
   end
+
+  // head of the queue in a register of its own, so the request's line is read from the table without
+  // the queue's multiplexer in front; an entry queued into an empty queue is taken directly
+  always_ff @(posedge clk) begin
+    if (allocate_valid && write_pointer == next_read_pointer) begin
+      head_entry <= allocate_entry;
+    end else begin
+      head_entry <= queue[next_read_pointer[ENTRY_W-1:0]];
+    end
+  end
+
+  assign request_entry = head_entry;
 
   // request register at the table
   always_ff @(posedge clk) begin
@@ -123,7 +140,7 @@ module icf_l2_port
 
   // request port register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       l2_req_valid <= 1'b0;
     end else begin
       l2_req_valid <= request_valid;
@@ -146,7 +163,7 @@ module icf_l2_port
 
   // fill port register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fill_valid <= 1'b0;
     end else begin
       fill_valid <= l2_fill_valid;
@@ -174,12 +191,12 @@ module icf_l2_port
     !allocate_valid || write_pointer - read_pointer != (ENTRY_W + 1)'(TABLE_ENTRIES));
 
   // every beat but the first follows the previous beat of the same line in the cycle before
-  fill_beat_follows: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_beat_follows: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !(fill_valid && fill_beat != 2'd0)
     || ($past(fill_valid) && $past(fill_beat) + 2'd1 == fill_beat && $past(fill_entry) == fill_entry));
 
   // every beat but the last is followed by the next beat of the same line in the cycle after
-  fill_beat_continues: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_beat_continues: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !($past(fill_valid) && $past(fill_beat) != 2'd3)
     || (fill_valid && fill_beat == $past(fill_beat) + 2'd1 && fill_entry == $past(fill_entry)));
 

@@ -3,6 +3,7 @@ module icf_miss_arbiter
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic [PARTITIONS-1:0]             band_rst_n,
   input  logic                              scan_en,
 
   // partition miss ports, after the clamps and the input gating
@@ -19,6 +20,9 @@ module icf_miss_arbiter
 );
 
   logic [PARTITIONS-1:0]             full;
+  logic [PARTITIONS-1:0]             held;
+  logic [PARTITIONS-1:0]             taken;
+  logic [PARTITIONS-1:0]             taken_q;
   logic [LINE_W-1:0]                 buffer_line [PARTITIONS];
   logic [PARTITIONS-1:0]             accept;
   logic [PARTITIONS-1:0]             eligible;
@@ -31,14 +35,35 @@ module icf_miss_arbiter
   logic [LINE_W-1:0]                 next_line;
 
   // one-entry buffers
+  // the line is stored at the centre beside the compare, while the flag behind miss_ready stays in the
+  // partition's band. the band flag is cleared from a registered copy of the grant's outcome, one
+  // cycle after the centre's own flag, so no table decision crosses the die in its cycle.
   assign accept = miss_valid & miss_ready;
+  assign taken = grant_set & {PARTITIONS{grant_taken}};
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_band
+    logic band_full;
+
+    always_ff @(posedge clk) begin
+      if (!band_rst_n[p]) begin
+        band_full <= 1'b0;
+      end else begin
+        band_full <= (band_full && !taken_q[p]) || accept[p];
+      end
+    end
+
+    assign full[p] = band_full;
+  end
+
   assign buffer_free = ~full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      full <= '0;
+      held <= '0;
+      taken_q <= '0;
     end else begin
-      full <= (full & ~(grant_set & {PARTITIONS{grant_taken}})) | accept;
+      held <= (held & ~taken) | accept;
+      taken_q <= taken;
     end
   end
 
@@ -61,7 +86,7 @@ module icf_miss_arbiter
   end
 
   // round-robin pick among buffers not already in the table stage
-  assign eligible = full & ~grant_set;
+  assign eligible = held & ~grant_set;
   assign masked = eligible & priority_mask;
   assign pick_from = (masked != '0) ? masked : eligible;
   assign grant = pick_from & (~pick_from + 1'b1);

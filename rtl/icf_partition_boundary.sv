@@ -2,11 +2,18 @@ module icf_partition_boundary
   import icf_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            rst_n,
   input  logic                            scan_en,
   input  logic                            test_mode,
-  input  logic                            open,
-  input  logic                            clock_run,
+
+  // rail controls from the sequencer, registered again here
+  input  logic                            rail_open,
+  input  logic                            rail_reset,
+  input  logic                            rail_run,
+  input  logic                            rail_sleep,
   output logic                            partition_clk,
+  output logic                            partition_rst_n,
+  output logic                            band_rst_n,
 
   // top side, into the partition
   input  logic                            fetch_req_valid,
@@ -16,7 +23,6 @@ module icf_partition_boundary
   input  logic [LINE_W-1:0]               fill_line,
   input  logic [1:0]                      fill_beat,
   input  logic [BEAT_W-1:0]               fill_data,
-  input  logic                            ctl_sleep,
   input  logic                            ctl_bist_start,
   input  logic [CHAINS_PER_PARTITION-1:0] scan_in,
 
@@ -64,6 +70,33 @@ module icf_partition_boundary
   localparam int INPUT_W = 1 + ADDR_W + 1 + 1 + LINE_W + 2 + BEAT_W + 1 + 1 + 1 + 1 + CHAINS_PER_PARTITION;
   localparam int OUTPUT_W = 1 + 1 + 1 + HALF_W + 1 + LINE_W + 1 + 1 + 1 + CHAINS_PER_PARTITION;
 
+  logic open_q;
+  logic reset_q;
+  logic run_q;
+  logic sleep_q;
+  logic open;
+  logic clock_run;
+  logic ctl_sleep;
+  logic idle_clamped;
+
+  // local copies of the reset and the rail controls
+  // each partition's clamps, input gates, clock gate and reset pin are driven from registers in its own
+  // band, so no control net spans the die. the clamps close and the partition reset is asserted from
+  // the same edge of the synchronized reset.
+  always_ff @(posedge clk) begin
+    band_rst_n <= rst_n;
+    open_q <= rst_n && rail_open;
+    reset_q <= rst_n && !rail_reset;
+    run_q <= rail_run;
+    sleep_q <= rail_sleep;
+  end
+
+  // test mode holds the rail-on state after the copies, so shift never depends on them
+  assign open = test_mode || open_q;
+  assign partition_rst_n = test_mode || reset_q;
+  assign clock_run = test_mode || run_q;
+  assign ctl_sleep = !test_mode && sleep_q;
+
   // partition clock
   icf_clock_gate u_clock_gate (
     .clk(clk),
@@ -104,7 +137,12 @@ module icf_partition_boundary
   ) u_idle_clamp (
     .enable(open),
     .d(part_ctl_idle),
-    .q(ctl_idle)
+    .q(idle_clamped)
   );
+
+  // idle registered in the band, so the sequencer's drain check does not cross the die
+  always_ff @(posedge clk) begin
+    ctl_idle <= idle_clamped;
+  end
 
 endmodule

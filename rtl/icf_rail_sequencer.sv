@@ -12,10 +12,10 @@ module icf_rail_sequencer (
   input  logic       partitions_idle,
   input  logic       table_empty,
 
-  // partition controls
+  // partition controls, registered again in each partition's band
   output logic       partition_sleep,
   output logic       partition_open,
-  output logic       partition_rst_n,
+  output logic       partition_reset,
   output logic       partition_clock_run,
 
   // status
@@ -50,6 +50,7 @@ module icf_rail_sequencer (
   logic               run_q;
   logic               sleep_q;
   logic               acknowledge_q;
+  logic               acknowledge_port;
 
   // asynchronous inputs
   icf_sync #(
@@ -135,18 +136,26 @@ module icf_rail_sequencer (
     end
   end
 
-  // partition reset, also asserted by the block reset
+  // the band copies act one cycle after these controls, so the acknowledge waits one cycle too and
+  // still changes with the partition clocks and clamps
   always_ff @(posedge clk) begin
-    partition_rst_n <= rst_n && (test_mode || !reset_q);
+    if (!rst_n) begin
+      acknowledge_port <= 1'b1;
+    end else begin
+      acknowledge_port <= acknowledge_q;
+    end
   end
 
-  // test mode holds every control in the rail-on state, so shift never depends on these flops
-  assign partition_open = test_mode || (open_q && rst_n);
-  assign partition_clock_run = test_mode || run_q;
-  assign partition_sleep = !test_mode && sleep_q;
-  assign sleep_acknowledge = !test_mode && acknowledge_q;
+  // the bands apply test mode after their copies
+  assign partition_open = open_q;
+  assign partition_reset = reset_q;
+  assign partition_clock_run = run_q;
+  assign partition_sleep = sleep_q;
+
+  // test mode holds the acknowledge in the rail-on state
+  assign sleep_acknowledge = !test_mode && acknowledge_port;
 
   assign rail_on = open_q;
-  assign status = {state, good_sync, request_sync, sleep_acknowledge, partition_open};
+  assign status = {state, good_sync, request_sync, sleep_acknowledge, test_mode || open_q};
 
 endmodule

@@ -109,8 +109,15 @@ module silverbell_icf
   logic [PARTITIONS-1:0]             ctl_bist_fail;
   logic [PARTITIONS-1:0]             ctl_parity_error;
   logic [PARTITIONS-1:0]             partition_clk;
-  logic                              partition_rst_n;
+  logic [PARTITIONS-1:0]             partition_rst_n;
+  logic [PARTITIONS-1:0]             band_rst_n;
+  logic                              arbiter_rst_n;
+  logic                              table_rst_n;
+  logic                              request_rst_n;
+  logic                              broadcast_rst_n;
+  logic                              registers_rst_n;
   logic                              partition_open;
+  logic                              partition_reset;
   logic                              partition_clock_run;
   logic                              partition_sleep;
   logic [PARTITIONS-1:0]             part_fetch_req_valid;
@@ -144,12 +151,15 @@ module silverbell_icf
   logic [3:0]                        allocate_entry;
   logic [3:0]                        request_entry;
   logic [LINE_W-1:0]                 request_line;
-  logic                              fill_valid;
-  logic [3:0]                        fill_entry;
-  logic [1:0]                        fill_beat;
-  logic [BEAT_W-1:0]                 fill_data;
-  logic [LINE_W-1:0]                 fill_line;
-  logic [PARTITIONS-1:0]             fill_subscribers;
+  logic                              port_fill_valid;
+  logic [3:0]                        port_fill_entry;
+  logic [1:0]                        port_fill_beat;
+  logic [BEAT_W-1:0]                 port_fill_data;
+  logic                              lookup_valid;
+  logic [3:0]                        lookup_entry;
+  logic [1:0]                        lookup_beat;
+  logic [LINE_W-1:0]                 lookup_line;
+  logic [PARTITIONS-1:0]             lookup_subscribers;
   logic                              table_empty;
   logic [PARTITIONS-1:0]             broadcast_valid;
   logic [LINE_W-1:0]                 broadcast_line;
@@ -178,6 +188,17 @@ module silverbell_icf
     .rst_n(ring_rst_n),
     .rst_n_sync(ring_rst_n_sync)
   );
+
+  // reset copies, one per unit of the spine; each partition band holds its own in its boundary
+  // the synchronizer output drives only these copies, the rail sequencer and the L2 port registers,
+  // so every reset net stays within one region. the copies release one cycle after the synchronizer.
+  always_ff @(posedge clk) begin
+    arbiter_rst_n <= rst_n_sync;
+    table_rst_n <= rst_n_sync;
+    request_rst_n <= rst_n_sync;
+    broadcast_rst_n <= rst_n_sync;
+    registers_rst_n <= rst_n_sync;
+  end
 
   // fetch ports
   assign fetch_req_valid[0] = fetch0_req_valid;
@@ -239,7 +260,7 @@ module silverbell_icf
   // partitions
   icf_partition u_partition0 (
     .clk(partition_clk[0]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[0]),
     .fetch_req_valid(part_fetch_req_valid[0]),
     .fetch_req_ready(part_fetch_req_ready[0]),
     .fetch_req_addr(part_fetch_req_addr[0]),
@@ -267,7 +288,7 @@ module silverbell_icf
 
   icf_partition u_partition1 (
     .clk(partition_clk[1]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[1]),
     .fetch_req_valid(part_fetch_req_valid[1]),
     .fetch_req_ready(part_fetch_req_ready[1]),
     .fetch_req_addr(part_fetch_req_addr[1]),
@@ -295,7 +316,7 @@ module silverbell_icf
 
   icf_partition u_partition2 (
     .clk(partition_clk[2]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[2]),
     .fetch_req_valid(part_fetch_req_valid[2]),
     .fetch_req_ready(part_fetch_req_ready[2]),
     .fetch_req_addr(part_fetch_req_addr[2]),
@@ -323,7 +344,7 @@ module silverbell_icf
 
   icf_partition u_partition3 (
     .clk(partition_clk[3]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[3]),
     .fetch_req_valid(part_fetch_req_valid[3]),
     .fetch_req_ready(part_fetch_req_ready[3]),
     .fetch_req_addr(part_fetch_req_addr[3]),
@@ -351,7 +372,7 @@ module silverbell_icf
 
   icf_partition u_partition4 (
     .clk(partition_clk[4]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[4]),
     .fetch_req_valid(part_fetch_req_valid[4]),
     .fetch_req_ready(part_fetch_req_ready[4]),
     .fetch_req_addr(part_fetch_req_addr[4]),
@@ -379,7 +400,7 @@ module silverbell_icf
 
   icf_partition u_partition5 (
     .clk(partition_clk[5]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[5]),
     .fetch_req_valid(part_fetch_req_valid[5]),
     .fetch_req_ready(part_fetch_req_ready[5]),
     .fetch_req_addr(part_fetch_req_addr[5]),
@@ -407,7 +428,7 @@ module silverbell_icf
 
   icf_partition u_partition6 (
     .clk(partition_clk[6]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[6]),
     .fetch_req_valid(part_fetch_req_valid[6]),
     .fetch_req_ready(part_fetch_req_ready[6]),
     .fetch_req_addr(part_fetch_req_addr[6]),
@@ -435,7 +456,7 @@ module silverbell_icf
 
   icf_partition u_partition7 (
     .clk(partition_clk[7]),
-    .rst_n(partition_rst_n),
+    .rst_n(partition_rst_n[7]),
     .fetch_req_valid(part_fetch_req_valid[7]),
     .fetch_req_ready(part_fetch_req_ready[7]),
     .fetch_req_addr(part_fetch_req_addr[7]),
@@ -465,11 +486,16 @@ module silverbell_icf
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_boundary
     icf_partition_boundary u_boundary (
       .clk(clk),
+      .rst_n(rst_n_sync),
       .scan_en(scan_en),
       .test_mode(test_mode),
-      .open(partition_open),
-      .clock_run(partition_clock_run),
+      .rail_open(partition_open),
+      .rail_reset(partition_reset),
+      .rail_run(partition_clock_run),
+      .rail_sleep(partition_sleep),
       .partition_clk(partition_clk[p]),
+      .partition_rst_n(partition_rst_n[p]),
+      .band_rst_n(band_rst_n[p]),
       .fetch_req_valid(fetch_req_valid[p]),
       .fetch_req_addr(fetch_req_addr[p]),
       .miss_ready(miss_free[p]),
@@ -477,7 +503,6 @@ module silverbell_icf
       .fill_line(broadcast_line),
       .fill_beat(broadcast_beat),
       .fill_data(broadcast_data),
-      .ctl_sleep(partition_sleep),
       .ctl_bist_start(ctl_bist_start[p]),
       .scan_in(scan_in[CHAINS*p +: CHAINS]),
       .part_fetch_req_valid(part_fetch_req_valid[p]),
@@ -524,7 +549,8 @@ module silverbell_icf
   // miss buffers and arbiter
   icf_miss_arbiter u_miss_arbiter (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(arbiter_rst_n),
+    .band_rst_n(band_rst_n),
     .scan_en(scan_en),
     .miss_valid(miss_valid),
     .miss_line(miss_line),
@@ -539,7 +565,7 @@ module silverbell_icf
   // pending-subscriber table
   icf_pending_table u_pending_table (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(table_rst_n),
     .scan_en(scan_en),
     .grant_valid(grant_valid),
     .grant_line(grant_line),
@@ -549,18 +575,19 @@ module silverbell_icf
     .allocate_entry(allocate_entry),
     .request_entry(request_entry),
     .request_line(request_line),
-    .fill_valid(fill_valid),
-    .fill_entry(fill_entry),
-    .fill_beat(fill_beat),
-    .fill_line(fill_line),
-    .fill_subscribers(fill_subscribers),
+    .fill_valid(lookup_valid),
+    .fill_entry(lookup_entry),
+    .fill_beat(lookup_beat),
+    .fill_line(lookup_line),
+    .fill_subscribers(lookup_subscribers),
     .empty(table_empty)
   );
 
   // l2 port
   icf_l2_port u_l2_port (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(request_rst_n),
+    .port_rst_n(rst_n_sync),
     .scan_en(scan_en),
     .l2_req_valid(l2_req_valid),
     .l2_req_data(l2_req_data),
@@ -573,22 +600,26 @@ module silverbell_icf
     .allocate_entry(allocate_entry),
     .request_entry(request_entry),
     .request_line(request_line),
-    .fill_valid(fill_valid),
-    .fill_entry(fill_entry),
-    .fill_beat(fill_beat),
-    .fill_data(fill_data)
+    .fill_valid(port_fill_valid),
+    .fill_entry(port_fill_entry),
+    .fill_beat(port_fill_beat),
+    .fill_data(port_fill_data)
   );
 
-  // fill broadcast
+  // fill lookup at the centre and broadcast
   icf_fill_broadcast u_fill_broadcast (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(broadcast_rst_n),
     .scan_en(scan_en),
-    .fill_valid(fill_valid),
-    .fill_beat(fill_beat),
-    .fill_data(fill_data),
-    .fill_line(fill_line),
-    .fill_subscribers(fill_subscribers),
+    .port_valid(port_fill_valid),
+    .port_entry(port_fill_entry),
+    .port_beat(port_fill_beat),
+    .port_data(port_fill_data),
+    .lookup_valid(lookup_valid),
+    .lookup_entry(lookup_entry),
+    .lookup_beat(lookup_beat),
+    .lookup_line(lookup_line),
+    .lookup_subscribers(lookup_subscribers),
     .broadcast_valid(broadcast_valid),
     .broadcast_line(broadcast_line),
     .broadcast_beat(broadcast_beat),
@@ -625,7 +656,7 @@ module silverbell_icf
 
   icf_ring_registers u_ring_registers (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(registers_rst_n),
     .scan_en(scan_en),
     .access_request(access_request),
     .access_write(access_write),
@@ -656,7 +687,7 @@ module silverbell_icf
     .table_empty(table_empty),
     .partition_sleep(partition_sleep),
     .partition_open(partition_open),
-    .partition_rst_n(partition_rst_n),
+    .partition_reset(partition_reset),
     .partition_clock_run(partition_clock_run),
     .rail_on(rail_on),
     .status(rail_status)

@@ -29,6 +29,9 @@ stream_lyt = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template
 # simulation and equivalence
 # $(call simulate,FILELIST,TOP,SEED,LOG) and $(call prove_equal,JOB,LOG)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# the testbench's runs in the four-state simulator; tb/bench.mk gives the cell models and the bench top
+BENCH_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -v $(BENCH_CELLS) --top $(BENCH_TOP)
 prove_equal = $(EQUIV_EXE) --config $(1) > $(2) 2>&1
 
 export THREADS

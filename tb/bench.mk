@@ -1,0 +1,81 @@
+# testbench runs, built under build/bench
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := silverbell_icf_tb
+BENCH_PERIOD_NS := 0.6666
+BENCH_THREADS ?= 4
+
+# the package first, then every module
+BENCH_RTL := rtl/icf_pkg.sv $(filter-out rtl/icf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+BENCH_FILES := \
+	tb/ram/icf_ram_fault_pkg.sv \
+	tb/ram/fakeram7_64x256.sv \
+	tb/ram/fakeram_32x46.sv \
+	tb/cells/ICGx1_ASAP7_75t_R.sv \
+	tb/icf_bench_pkg.sv \
+	tb/icf_core_model.sv \
+	tb/icf_l2_model.sv \
+	tb/icf_ring_master.sv \
+	tb/icf_power_model.sv \
+	tb/icf_texture_source.sv \
+	tb/icf_ref_model.sv \
+	tb/silverbell_icf_tb.sv
+
+# the clamps are built from kit cells, whose models are read where the kit keeps them
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+# one entry per run, plus signs written as commas
+BENCH_RUNS := \
+	test=workload \
+	test=random,seed=1 \
+	test=collisions,seed=2 \
+	test=dr1 \
+	test=reset \
+	test=ring \
+	test=rail \
+	test=bist \
+	test=parity \
+	test=table
+
+BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+		-v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# a run passes when its last line of its own is BENCH PASS
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '__').log; \
+		args=$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
+		start=$$(date +%s.%N); \
+		$(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		printf '%-24s %6.1f s  %s\n' "$$run" "$$seconds" "$$last"; \
+		grep '^FIGURE' $$log | sed 's/^/    /'; \
+		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; grep -m 5 '^FAIL' $$log | sed 's/^/    /'; fi; \
+	done; \
+	exit $$failed
+
+# the same runs in the four-state simulator, whose command line is in the tool include (BENCH_SIM)
+
+bench-sim:
+	@mkdir -p $(BENCH_DIR)/sim
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/sim/$$(echo $$run | tr '=,' '__').log; \
+		args=$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
+		$(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		last=$$(tail -1 $$log); \
+		printf '%-24s %s\n' "$$run" "$$last"; \
+		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+.PHONY: bench bench-sim

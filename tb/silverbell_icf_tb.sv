@@ -1,0 +1,1469 @@
+module silverbell_icf_tb;
+
+  import icf_pkg::*;
+  import icf_bench_pkg::*;
+
+  // clocks and resets
+  real period_ns = 0.6666;
+  real ring_period_ns = 5.0;
+  real watchdog_ns = 120000.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // ports
+  logic [PARTITIONS-1:0] fetch_req_valid;
+  logic [PARTITIONS-1:0] fetch_req_ready;
+  logic [PARTITIONS-1:0][ADDR_W-1:0] fetch_req_addr;
+  logic [PARTITIONS-1:0] fetch_rsp_valid;
+  logic [PARTITIONS-1:0] fetch_rsp_hit;
+  logic [PARTITIONS-1:0][HALF_W-1:0] fetch_rsp_data;
+  logic l2_req_valid;
+  logic [63:0] l2_req_data;
+  logic l2_req_credit;
+  logic l2_fill_valid;
+  logic [3:0] l2_fill_id;
+  logic [1:0] l2_fill_beat;
+  logic [BEAT_W-1:0] l2_fill_data;
+  logic tex_in_valid;
+  logic [HALF_W-1:0] tex_in_data;
+  logic tex_out_valid;
+  logic [HALF_W-1:0] tex_out_data;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic pwr_sleep_req;
+  logic pwr_sleep_ack;
+  logic pwr_rail_good;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  // bench controls
+  int texture_percent = 0;
+  bit ring_background = 1'b0;
+  longint tag_counter = 64'h100;
+  longint ring_release_cycle = 0;
+
+  silverbell_icf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .fetch0_req_valid(fetch_req_valid[0]),
+    .fetch0_req_ready(fetch_req_ready[0]),
+    .fetch0_req_addr(fetch_req_addr[0]),
+    .fetch0_rsp_valid(fetch_rsp_valid[0]),
+    .fetch0_rsp_hit(fetch_rsp_hit[0]),
+    .fetch0_rsp_data(fetch_rsp_data[0]),
+    .fetch1_req_valid(fetch_req_valid[1]),
+    .fetch1_req_ready(fetch_req_ready[1]),
+    .fetch1_req_addr(fetch_req_addr[1]),
+    .fetch1_rsp_valid(fetch_rsp_valid[1]),
+    .fetch1_rsp_hit(fetch_rsp_hit[1]),
+    .fetch1_rsp_data(fetch_rsp_data[1]),
+    .fetch2_req_valid(fetch_req_valid[2]),
+    .fetch2_req_ready(fetch_req_ready[2]),
+    .fetch2_req_addr(fetch_req_addr[2]),
+    .fetch2_rsp_valid(fetch_rsp_valid[2]),
+    .fetch2_rsp_hit(fetch_rsp_hit[2]),
+    .fetch2_rsp_data(fetch_rsp_data[2]),
+    .fetch3_req_valid(fetch_req_valid[3]),
+    .fetch3_req_ready(fetch_req_ready[3]),
+    .fetch3_req_addr(fetch_req_addr[3]),
+    .fetch3_rsp_valid(fetch_rsp_valid[3]),
+    .fetch3_rsp_hit(fetch_rsp_hit[3]),
+    .fetch3_rsp_data(fetch_rsp_data[3]),
+    .fetch4_req_valid(fetch_req_valid[4]),
+    .fetch4_req_ready(fetch_req_ready[4]),
+    .fetch4_req_addr(fetch_req_addr[4]),
+    .fetch4_rsp_valid(fetch_rsp_valid[4]),
+    .fetch4_rsp_hit(fetch_rsp_hit[4]),
+    .fetch4_rsp_data(fetch_rsp_data[4]),
+    .fetch5_req_valid(fetch_req_valid[5]),
+    .fetch5_req_ready(fetch_req_ready[5]),
+    .fetch5_req_addr(fetch_req_addr[5]),
+    .fetch5_rsp_valid(fetch_rsp_valid[5]),
+    .fetch5_rsp_hit(fetch_rsp_hit[5]),
+    .fetch5_rsp_data(fetch_rsp_data[5]),
+    .fetch6_req_valid(fetch_req_valid[6]),
+    .fetch6_req_ready(fetch_req_ready[6]),
+    .fetch6_req_addr(fetch_req_addr[6]),
+    .fetch6_rsp_valid(fetch_rsp_valid[6]),
+    .fetch6_rsp_hit(fetch_rsp_hit[6]),
+    .fetch6_rsp_data(fetch_rsp_data[6]),
+    .fetch7_req_valid(fetch_req_valid[7]),
+    .fetch7_req_ready(fetch_req_ready[7]),
+    .fetch7_req_addr(fetch_req_addr[7]),
+    .fetch7_rsp_valid(fetch_rsp_valid[7]),
+    .fetch7_rsp_hit(fetch_rsp_hit[7]),
+    .fetch7_rsp_data(fetch_rsp_data[7]),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_data(l2_req_data),
+    .l2_req_credit(l2_req_credit),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_beat(l2_fill_beat),
+    .l2_fill_data(l2_fill_data),
+    .tex_in_valid(tex_in_valid),
+    .tex_in_data(tex_in_data),
+    .tex_out_valid(tex_out_valid),
+    .tex_out_data(tex_out_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .pwr_sleep_req(pwr_sleep_req),
+    .pwr_sleep_ack(pwr_sleep_ack),
+    .pwr_rail_good(pwr_rail_good),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // cores
+  for (genvar core = 0; core < PARTITIONS; core++) begin : g_core
+    icf_core_model #(.INDEX(core)) u_core (
+      .clk(clk),
+      .rst_n(rst_n),
+      .rail_off(pwr_sleep_ack),
+      .req_valid(fetch_req_valid[core]),
+      .req_ready(fetch_req_ready[core]),
+      .req_addr(fetch_req_addr[core]),
+      .rsp_valid(fetch_rsp_valid[core]),
+      .rsp_hit(fetch_rsp_hit[core])
+    );
+  end
+
+  icf_l2_model u_l2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(l2_req_valid),
+    .req_data(l2_req_data),
+    .req_credit(l2_req_credit),
+    .fill_valid(l2_fill_valid),
+    .fill_id(l2_fill_id),
+    .fill_beat(l2_fill_beat),
+    .fill_data(l2_fill_data)
+  );
+
+  icf_ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  icf_power_model u_power (
+    .clk(clk),
+    .sleep_req(pwr_sleep_req),
+    .sleep_ack(pwr_sleep_ack),
+    .rail_good(pwr_rail_good)
+  );
+
+  icf_texture_source u_texture (
+    .clk(clk),
+    .percent(texture_percent),
+    .in_valid(tex_in_valid),
+    .in_data(tex_in_data)
+  );
+
+  icf_ref_model u_ref (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .fetch_req_valid(fetch_req_valid),
+    .fetch_req_ready(fetch_req_ready),
+    .fetch_req_addr(fetch_req_addr),
+    .fetch_rsp_valid(fetch_rsp_valid),
+    .fetch_rsp_hit(fetch_rsp_hit),
+    .fetch_rsp_data(fetch_rsp_data),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_data(l2_req_data),
+    .l2_req_credit(l2_req_credit),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_beat(l2_fill_beat),
+    .l2_fill_data(l2_fill_data),
+    .tex_in_valid(tex_in_valid),
+    .tex_in_data(tex_in_data),
+    .tex_out_valid(tex_out_valid),
+    .tex_out_data(tex_out_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .pwr_sleep_req(pwr_sleep_req),
+    .pwr_sleep_ack(pwr_sleep_ack),
+    .pwr_rail_good(pwr_rail_good),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    #(0.217);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
+  // ring reset release, counted in ring edges
+  longint ring_edges_high = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n) begin
+      ring_edges_high++;
+    end else begin
+      ring_edges_high = 0;
+    end
+  end
+
+  // addresses
+  function automatic line_t fresh_line(int set);
+    tag_counter++;
+    return make_line(tag_counter, set % SETS);
+  endfunction
+
+  function automatic address_t fetch_address(line_t line, bit half);
+    return make_address(line, half, 6'($urandom));
+  endfunction
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // resets, asserted and released away from the clock edges unless a test asks otherwise
+  task automatic assert_reset(real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_reset();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_wake(int limit);
+    int waited;
+    waited = 0;
+    while ((pwr_sleep_ack !== 1'b0 || fetch_req_ready !== '1) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail("wake", $sformatf("the block did not wake with every fetch port ready within %0d cycles", limit));
+    end
+    progress_mark = cycle;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clocks(8);
+    #(0.29);
+    ring_rst_n = 1'b1;
+    release_reset();
+    progress_mark = cycle;
+    wait_wake(800);
+  endtask
+
+  function automatic bit cores_idle(logic [PARTITIONS-1:0] mask);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (mask[p] && !core_idle(p)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit pending_done(logic [PARTITIONS-1:0] mask);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (mask[p] && core_pending[p].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(logic [PARTITIONS-1:0] mask, int limit, string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!cores_idle(mask) && waited < limit);
+    if (!cores_idle(mask)) begin
+      fail(what, $sformatf("cores %b did not finish their fetches within %0d cycles", mask, limit));
+    end
+  endtask
+
+  task automatic wait_pending(logic [PARTITIONS-1:0] mask, int limit, string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!pending_done(mask) && waited < limit);
+    if (!pending_done(mask)) begin
+      fail(what, $sformatf("cores %b did not hit every line within %0d cycles", mask, limit));
+    end
+  endtask
+
+  task automatic wait_l2_drained(int limit);
+    int waited;
+    waited = 0;
+    while (l2_in_flight > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (l2_in_flight > 0) begin
+      fail("drain", $sformatf("%0d L2 requests still unfilled after %0d cycles", l2_in_flight, limit));
+    end
+  endtask
+
+  task automatic stop_cores();
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_stop(p);
+    end
+  endtask
+
+  task automatic quiesce();
+    stop_cores();
+    wait_idle('1, 400, "quiesce");
+    wait_l2_drained(6000);
+    clocks(12);
+  endtask
+
+  // ring accesses, each reply checked by the reference model
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    bit error;
+    u_ring.read(address, value, error);
+    if (error) begin
+      fail("ring reply", $sformatf("read of %h got no reply or an error reply", address));
+    end
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] data);
+    bit error;
+    u_ring.write(address, data, error);
+    if (error) begin
+      fail("ring reply", $sformatf("write of %h got no reply or an error reply", address));
+    end
+  endtask
+
+  task automatic read_registers();
+    logic [15:0] value;
+    ring_read(REG_ID, value);
+    ring_read(REG_RAIL, value);
+    ring_read(REG_BIST_CTRL, value);
+    ring_read(REG_BIST_STATUS, value);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ring_read(REG_PARITY_COUNT + 8'(p), value);
+      ring_read(REG_MISS_COUNT + 8'(p), value);
+    end
+    ring_read(8'h04, value);
+    ring_read(8'h0F, value);
+    ring_read(8'h20, value);
+    ring_read(8'hFF, value);
+  endtask
+
+  task automatic clear_counters();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ring_write(REG_PARITY_COUNT + 8'(p), 16'($urandom));
+      ring_write(REG_MISS_COUNT + 8'(p), 16'($urandom));
+    end
+  endtask
+
+  task automatic ring_quiet();
+    ring_background = 1'b0;
+    wait (!u_ring.busy);
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // ring traffic behind every test that asks for it
+  initial begin : ring_traffic
+    logic [15:0] value;
+    bit error;
+    int choice;
+    logic [7:0] address;
+    forever begin
+      @(posedge ring_clk);
+      if (ring_background && ring_rst_n === 1'b1 && ring_edges_high > RING_FIRST_EDGE) begin
+        choice = $urandom_range(99);
+        if (choice < 40) begin
+          case ($urandom_range(5))
+            0: address = REG_ID;
+            1: address = REG_RAIL;
+            2: address = REG_BIST_CTRL;
+            3: address = REG_BIST_STATUS;
+            4: address = REG_PARITY_COUNT + 8'($urandom_range(PARTITIONS - 1));
+            default: address = REG_MISS_COUNT + 8'($urandom_range(PARTITIONS - 1));
+          endcase
+          u_ring.read(address, value, error);
+        end else if (choice < 55) begin
+          u_ring.pass(make_frame(1'b0, 1'($urandom), 1'b0, 5'($urandom_range(31, 1)), 8'($urandom), 16'($urandom)));
+        end else if (choice < 65) begin
+          u_ring.pass(make_frame(1'b1, 1'($urandom), 1'($urandom), 5'($urandom), 8'($urandom), 16'($urandom)));
+        end else if (choice < 75) begin
+          u_ring.read(8'($urandom_range(255, 32)), value, error);
+        end else if (choice < 82) begin
+          u_ring.write(REG_MISS_COUNT + 8'($urandom_range(PARTITIONS - 1)), 16'($urandom), error);
+        end else if (choice < 87) begin
+          u_ring.write(REG_PARITY_COUNT + 8'($urandom_range(PARTITIONS - 1)), 16'($urandom), error);
+        end else if (choice < 92) begin
+          case ($urandom_range(3))
+            0: address = REG_ID;
+            1: address = REG_RAIL;
+            2: address = REG_BIST_STATUS;
+            default: address = 8'($urandom_range(15, 4));
+          endcase
+          u_ring.write(address, 16'($urandom), error);
+        end else begin
+          u_ring.read(8'($urandom_range(15, 4)), value, error);
+        end
+        repeat ($urandom_range(4)) @(posedge ring_clk);
+      end
+    end
+  end
+
+  // rail handshake around a quiet block, which proves that every slot was freed
+  task automatic sleep_and_wake(int limit);
+    bit acked;
+    bit woken;
+    u_power.sleep(limit, acked);
+    if (acked) begin
+      clocks($urandom_range(80, 30));
+      u_power.wake(800, woken);
+    end
+    wait_wake(800);
+  endtask
+
+  // sustained workload: kernel launch, all-hit phase and the peak power phase
+  task automatic test_workload();
+    line_t kernel[$];
+    line_t fresh[$];
+    longint least;
+    longint span;
+    longint window;
+    real peak_from;
+    real peak_to;
+    int lines;
+
+    lines = 64;
+    window = 800;
+    texture_percent = 60;
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    power_up();
+    ring_background = 1'b1;
+
+    // kernel launch
+    for (int i = 0; i < lines; i++) begin
+      kernel.push_back(fresh_line(i));
+    end
+    @(negedge clk);
+    fill_window_start = cycle;
+    fill_window_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_window[p] = 24;
+      core_sweep[p] = 1'b1;
+      foreach (kernel[i]) begin
+        core_add(p, fetch_address(kernel[i], 1'b0));
+      end
+    end
+    wait_idle('1, 20000, "kernel launch");
+    fill_window_end = cycle;
+    foreach (kernel[i]) begin
+      if (!l2_requests_of.exists(kernel[i]) || l2_requests_of[kernel[i]] != 1) begin
+        fail("kernel launch", $sformatf("line %h was requested %0d times, expected once for all eight cores",
+                                        kernel[i], l2_requests_of.exists(kernel[i]) ? l2_requests_of[kernel[i]] : 0));
+      end
+    end
+    span = fill_window_last - fill_window_first + 1;
+    $display("kernel launch: %0d lines filled in %0d cycles from the first beat to the last", fill_window_lines, span);
+    $display("FIGURE fill_cycles_per_line %0.2f", real'(span) / lines);
+
+    // all-hit phase
+    stop_cores();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int round = 0; round < 8; round++) begin
+        foreach (kernel[i]) begin
+          core_add(p, fetch_address(kernel[i], 1'b0));
+          core_add(p, fetch_address(kernel[i], 1'b1));
+        end
+      end
+    end
+    hit_window_start = cycle + 16;
+    hit_window_end = hit_window_start + window;
+    wait_idle('1, 4000, "all-hit phase");
+    least = window;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (window_hits[p] < least) begin
+        least = window_hits[p];
+      end
+    end
+    $display("all-hit phase: least hits in %0d cycles over the cores %0d", window, least);
+    $display("FIGURE hit_bytes_per_cycle %0d", least * 64 / window);
+
+    // peak power: every core fetches each cycle while fills go to all eight
+    for (int i = 0; i < 96; i++) begin
+      fresh.push_back(fresh_line(i));
+    end
+    stop_cores();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_window[p] = 5;
+      core_sweep[p] = 1'b1;
+      core_sweep_period[p] = 2;
+      foreach (kernel[i]) begin
+        core_filler[p].push_back(fetch_address(kernel[i], 1'b0));
+        core_filler[p].push_back(fetch_address(kernel[i], 1'b1));
+      end
+      foreach (fresh[i]) begin
+        core_add(p, fetch_address(fresh[i], 1'b0));
+      end
+    end
+    peak_from = $realtime;
+    wait_pending('1, 20000, "peak phase");
+    peak_to = $realtime;
+    $display("FIGURE peak_from_ns %0d", longint'(peak_from));
+    $display("FIGURE peak_to_ns %0d", longint'(peak_to));
+
+    // counters and drain
+    quiesce();
+    ring_quiet();
+    read_registers();
+    clear_counters();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  // random traffic with collisions
+  task automatic test_random(int variant);
+    address_t pool[$];
+    int sets;
+    int tags;
+    int duration;
+    int set;
+    int core;
+
+    texture_percent = 50;
+    l2_latency_min = 1;
+    l2_latency_max = variant == 1 ? 30 : 6;
+    l2_random_order = 1'b1;
+    l2_gap_percent = 15;
+    power_up();
+    ring_background = 1'b1;
+
+    sets = variant == 1 ? 4 : 2;
+    tags = WAYS + (variant == 1 ? 4 : 2);
+    duration = variant == 1 ? 12000 : 12000;
+    for (int s = 0; s < sets; s++) begin
+      set = (s * 7 + variant) % SETS;
+      for (int t = 0; t < tags; t++) begin
+        random_pool.push_back(make_address(make_line(64'h5000 + t, set), 1'b0, 6'b0));
+        random_pool.push_back(make_address(make_line(64'h5000 + t, set), 1'b1, 6'b0));
+        pool.push_back(make_address(make_line(64'h5000 + t, set), 1'($urandom), 6'($urandom)));
+      end
+    end
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (variant == 1 && p >= 6) begin
+        pool.shuffle();
+        foreach (pool[i]) begin
+          core_add(p, pool[i]);
+        end
+      end else begin
+        core_random_percent[p] = variant == 1 ? 70 : 90;
+      end
+    end
+    for (int step = 0; step < duration / 100; step++) begin
+      clocks(100);
+      @(negedge clk);
+      core = $urandom_range(PARTITIONS - 1);
+      core_hammer_address[core] = random_pool[$urandom_range(random_pool.size() - 1)];
+      core_hammer_until[core] = cycle + $urandom_range(24, 4);
+      if (variant == 1 && core_pending[6].size() == 0) begin
+        pool.shuffle();
+        foreach (pool[i]) begin
+          core_add(6, pool[i]);
+          core_add(7, pool[pool.size() - 1 - i]);
+        end
+      end
+    end
+
+    quiesce();
+    ring_quiet();
+    read_registers();
+    sleep_and_wake(3000);
+    read_registers();
+  endtask
+
+  // DR-1: a second partition misses the line of an open, closing and freed table entry
+  task automatic test_dr1();
+    line_t line;
+    line_t lines[$];
+    line_t fresh[$];
+    longint start;
+    longint end_fill;
+    longint span;
+    longint latency;
+    longint worst;
+    int first;
+    int second;
+    int offsets;
+    int resident;
+
+    texture_percent = 30;
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    power_up();
+    ring_background = 1'b1;
+
+    // sweep of the second partition's first miss over the entry's life
+    offsets = 0;
+    span = 0;
+    for (int offset = 0; offset <= offsets; offset++) begin
+      line = fresh_line(offset);
+      first = offset % PARTITIONS;
+      second = (first + 1 + offset % (PARTITIONS - 1)) % PARTITIONS;
+      @(negedge clk);
+      start = cycle;
+      core_add(first, fetch_address(line, 1'b0));
+      while (cycle < start + offset) begin
+        @(negedge clk);
+      end
+      core_add(second, fetch_address(line, 1'b0));
+      wait_idle('1, 3000, "DR-1 sweep");
+      if (!l2_requests_of.exists(line) || l2_requests_of[line] > 2) begin
+        fail("DR-1 sweep", $sformatf("line %h was requested %0d times", line,
+                                     l2_requests_of.exists(line) ? l2_requests_of[line] : 0));
+      end
+      if (offset == 0 && line_fills.exists(line)) begin
+        span = line_fills[line][0].beat3 - start;
+        offsets = int'(span) + 4;
+        $display("DR-1 sweep: the entry of the first miss is freed %0d cycles after its fetch, sweeping %0d offsets",
+                 span + 1, offsets + 1);
+      end
+    end
+
+    // the second partition misses the line in every cycle of the entry's life
+    for (int trial = 0; trial < PARTITIONS; trial++) begin
+      line = fresh_line(trial + 3);
+      first = trial;
+      second = (trial + 3) % PARTITIONS;
+      @(negedge clk);
+      core_add(first, fetch_address(line, 1'b0));
+      core_hammer_address[second] = fetch_address(line, 1'b1);
+      core_hammer_until[second] = cycle + span + 6;
+      core_add(second, fetch_address(line, 1'b1));
+      wait_idle('1, 3000, "DR-1 every cycle");
+    end
+
+    // a lookup of every line of a full set while a fill replaces one of them; the other three slots
+    // wait for slow fills, so that the evicted line cannot reserve a slot of its own
+    for (int trial = 0; trial < PARTITIONS; trial++) begin
+      lines.delete();
+      fresh.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        lines.push_back(fresh_line(9 + trial));
+      end
+      line = fresh_line(9 + trial);
+
+      // one line at a time, so that each fill takes the next way in pseudo-LRU order and the set is full
+      foreach (lines[i]) begin
+        @(negedge clk);
+        core_add(trial, fetch_address(lines[i], 1'b0));
+        core_add(trial, fetch_address(lines[i], 1'b1));
+        wait_idle('1, 3000, "fill around lookups");
+      end
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        fresh.push_back(fresh_line(20 + slot));
+        l2_extra_latency[fresh[slot - 1]] = 300;
+      end
+      @(negedge clk);
+      foreach (fresh[i]) begin
+        core_add(trial, fetch_address(fresh[i], 1'b0));
+      end
+      while (!l2_request_cycles.exists(fresh[SLOTS - 2])) begin
+        @(negedge clk);
+      end
+
+      l2_latency_min = 1 + trial;
+      l2_latency_max = 1 + trial;
+      @(negedge clk);
+      for (int half = 0; half < 2; half++) begin
+        foreach (lines[i]) begin
+          core_filler[trial].push_back(fetch_address(lines[i], 1'(half)));
+        end
+        core_filler[trial].push_back(fetch_address(line, 1'(half)));
+      end
+      core_filler_index[trial] = $urandom_range(WAYS);
+      while (!line_fills.exists(line)) begin
+        @(negedge clk);
+      end
+      end_fill = line_fills[line][0].beat3;
+      while (cycle < end_fill + 4 + WAYS + 1) begin
+        @(negedge clk);
+      end
+      core_filler[trial].delete();
+      clocks(8);
+      resident = 0;
+      lines.push_back(line);
+      foreach (lines[i]) begin
+        if (last_hit[trial].exists(lines[i]) && last_hit[trial][lines[i]] >= end_fill + 4) begin
+          resident++;
+        end
+      end
+      if (resident > WAYS) begin
+        fail("fill around lookups", $sformatf("%0d lines of one set hit in partition %0d within %0d cycles after the fill, the set has %0d ways",
+                                              resident, trial, WAYS + 1, WAYS));
+      end
+      @(negedge clk);
+      core_add(trial, fetch_address(line, 1'b1));
+      wait_idle('1, 3000, "fill around lookups");
+
+      // a lookup that read the old tag must not reserve the filled line again; a line evicted by the
+      // fill can take the freed slot and evict the filled line in turn, but not within 24 cycles
+      resident = 0;
+      foreach (l2_request_cycles[line][i]) begin
+        if (l2_request_cycles[line][i] <= end_fill + 24) begin
+          resident++;
+        end
+      end
+      if (resident != 1) begin
+        fail("fill around lookups", $sformatf("line %h was requested %0d times by one partition up to 24 cycles after its fill",
+                                              line, resident));
+      end
+      quiesce();
+    end
+
+    // fill latency seen by a core that fetches the line in every cycle
+    l2_latency_min = 3;
+    l2_latency_max = 3;
+    worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      line = fresh_line(20 + trial);
+      @(negedge clk);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        core_hammer_address[p] = fetch_address(line, 1'(trial));
+        core_hammer_until[p] = cycle + 80;
+      end
+      clocks(90);
+      if (!line_fills.exists(line)) begin
+        fail("fill latency", $sformatf("line %h was never filled", line));
+      end else begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (!first_hit[p].exists(line)) begin
+            fail("fill latency", $sformatf("partition %0d never hit line %h", p, line));
+          end else begin
+            latency = first_hit[p][line] - line_fills[line][0].beat3;
+            if (latency > worst) begin
+              worst = latency;
+            end
+          end
+        end
+      end
+    end
+    $display("fill latency: the first hit was accepted %0d cycles after the last beat at the L2 port", worst);
+    if (worst > FILL_WRITE_LIMIT - 1) begin
+      fail("fill latency", $sformatf("first hit %0d cycles after the last beat, so the write took more than %0d cycles",
+                                     worst, FILL_WRITE_LIMIT));
+    end
+
+    // back-to-back fills into every partition under a hit in every cycle
+    lines.delete();
+    for (int i = 0; i < 4; i++) begin
+      lines.push_back(fresh_line(30 + i));
+    end
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      foreach (lines[i]) begin
+        core_add(p, fetch_address(lines[i], 1'b0));
+      end
+    end
+    wait_idle('1, 3000, "back-to-back fills");
+    for (int trial = 0; trial < 6; trial++) begin
+      l2_latency_min = 1 + trial;
+      l2_latency_max = 1 + trial;
+      fresh.delete();
+      for (int i = 0; i < 3; i++) begin
+        fresh.push_back(fresh_line(40 + i + 3 * trial));
+      end
+      @(negedge clk);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        foreach (lines[i]) begin
+          core_filler[p].push_back(fetch_address(lines[i], 1'b0));
+        end
+        core_sweep[p] = 1'b1;
+        core_window[p] = 3;
+        core_sweep_period[p] = 3;
+        foreach (fresh[i]) begin
+          core_add(p, fetch_address(fresh[i], 1'b0));
+        end
+      end
+      wait_pending('1, 3000, "back-to-back fills");
+      quiesce();
+    end
+
+    ring_quiet();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  task automatic random_traffic(int sets, int extra_tags, int percent);
+    int set;
+    random_pool.delete();
+    for (int s = 0; s < sets; s++) begin
+      set = (s * 5 + 3) % SETS;
+      for (int t = 0; t < WAYS + extra_tags; t++) begin
+        random_pool.push_back(make_address(make_line(64'h7000 + t, set), 1'b0, 6'b0));
+        random_pool.push_back(make_address(make_line(64'h7000 + t, set), 1'b1, 6'b0));
+      end
+    end
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_random_percent[p] = percent;
+    end
+  endtask
+
+  // each reset of rst_n alone, in traffic, with the credit on the first allowed edge
+  task automatic test_reset_clk();
+    real offsets[6];
+    longint requests_before;
+    bit woken;
+
+    offsets[0] = 0.001;
+    offsets[1] = period_ns - 0.020;
+    offsets[2] = period_ns * 0.5;
+    offsets[3] = period_ns - 0.005;
+    offsets[4] = 0.011;
+    offsets[5] = period_ns * 0.8;
+    texture_percent = 60;
+    l2_latency_min = 2;
+    l2_latency_max = 20;
+    l2_random_order = 1'b1;
+    power_up();
+    ring_background = 1'b1;
+    random_traffic(3, 3, 80);
+    clocks(1500);
+    for (int k = 0; k < 6; k++) begin
+      l2_auto_credit = 1'b0;
+      l2_initial_credits = 1;
+      if (k == 4) begin
+        while (l2_fill_valid !== 1'b1) begin
+          @(posedge clk);
+        end
+      end
+      if (k == 5) begin
+        u_power.raise_request();
+        clocks(6);
+      end
+      assert_reset(offsets[k]);
+      clocks(RESET_LOW_CYCLES + k);
+      release_reset();
+      requests_before = l2_request_count;
+      if (k == 5) begin
+        clocks(200);
+        if (pwr_sleep_ack !== 1'b1) begin
+          fail("rail reset state", "the block woke after reset although the sleep request was high");
+        end
+        u_power.set_rail(1'b0);
+        clocks(40);
+        u_power.wake(800, woken);
+      end
+      wait_wake(800);
+      clocks(150);
+      if (l2_request_count - requests_before != 1) begin
+        fail("reset credit", $sformatf("%0d L2 requests after reset %0d with the one credit sent on edge %0d, expected 1",
+                                       l2_request_count - requests_before, k, L2_FIRST_EDGE));
+      end
+      l2_auto_credit = 1'b1;
+      l2_initial_credits = L2_MAX_CREDITS;
+      l2_credits_queued += L2_MAX_CREDITS - 1;
+      clocks(1200);
+    end
+    quiesce();
+    ring_quiet();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  // ring protocol and ring_rst_n alone in mid traffic
+  task automatic test_ring();
+    logic [15:0] value;
+    bit error;
+    logic [7:0] address;
+
+    texture_percent = 40;
+    l2_latency_min = 2;
+    l2_latency_max = 12;
+    power_up();
+    random_traffic(4, 2, 70);
+    clocks(200);
+
+    // accesses back to back, each sent as soon as the last reply arrived
+    for (int i = 0; i < 48; i++) begin
+      address = i % 3 == 0 ? REG_MISS_COUNT + 8'(i % PARTITIONS) : (i % 3 == 1 ? REG_PARITY_COUNT + 8'(i % PARTITIONS) : 8'(i % 5));
+      if (i % 7 == 3) begin
+        u_ring.write(address, 16'($urandom), error);
+      end else begin
+        u_ring.read(address, value, error);
+      end
+      if (error) begin
+        fail("ring back to back", $sformatf("access %0d to %h got no reply or an error", i, address));
+      end
+    end
+
+    // a frame for another node meeting this node's reply
+    for (int delay = 0; delay < 16; delay++) begin
+      fork
+        begin
+          u_ring.read(REG_MISS_COUNT + 8'(delay % PARTITIONS), value, error);
+          if (error) begin
+            fail("ring forward", $sformatf("read with a frame passing %0d cycles later got no reply", delay));
+          end
+        end
+        begin
+          repeat (delay + 2) @(posedge ring_clk);
+          u_ring.send(make_frame(delay % 2 == 1, 1'($urandom), 1'b0, 5'($urandom_range(31, 1)), 8'($urandom), 16'($urandom)));
+        end
+      join
+      repeat (3) @(posedge ring_clk);
+    end
+
+    // ring reset alone while an access is crossing, then an access on the first allowed edge
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          if (k % 2 == 1) begin
+            u_ring.write(REG_MISS_COUNT + 8'(k), 16'($urandom), error);
+          end else begin
+            u_ring.read(REG_PARITY_COUNT + 8'(k), value, error);
+          end
+        end
+        begin
+          repeat (k + 1) @(posedge ring_clk);
+          #(0.7 + 0.37 * k);
+          ring_rst_n = 1'b0;
+        end
+      join
+      repeat (2) @(posedge ring_clk);
+      u_ring.send(make_frame(1'b0, 1'b0, 1'b0, 5'd0, REG_ID, 16'h0));
+      u_ring.send(make_frame(1'b0, 1'b0, 1'b0, 5'd3, REG_ID, 16'h0));
+      repeat (2 + k % 3) @(posedge ring_clk);
+      #(1.1);
+      ring_rst_n = 1'b1;
+      wait (ring_edges_high == RING_FIRST_EDGE - 2);
+      u_ring.read(k % 2 == 1 ? REG_MISS_COUNT + 8'(k) : REG_ID, value, error);
+      if (error) begin
+        fail("ring reset", $sformatf("access on the first allowed edge after ring reset %0d got no reply or an error", k));
+      end
+      repeat (4) @(posedge ring_clk);
+    end
+
+    ring_background = 1'b1;
+    clocks(2000);
+    quiesce();
+    ring_quiet();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  // rail off and on with sleep requests at awkward moments
+  task automatic test_rail();
+    bit acked;
+    bit woken;
+    line_t line;
+    int waited;
+    int drops[7];
+
+    drops[0] = 1;
+    drops[1] = 2;
+    drops[2] = 3;
+    drops[3] = 5;
+    drops[4] = 8;
+    drops[5] = 13;
+    drops[6] = 21;
+    texture_percent = 60;
+    l2_latency_min = 2;
+    l2_latency_max = 40;
+    l2_random_order = 1'b1;
+
+    // power-up with the rail off keeps the block off
+    u_power.set_rail(1'b0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clocks(8);
+    #(0.29);
+    ring_rst_n = 1'b1;
+    release_reset();
+    ring_background = 1'b1;
+    clocks(300);
+    if (pwr_sleep_ack !== 1'b1) begin
+      fail("rail power-up", "the block left the off state with rail_good low");
+    end
+    u_power.set_rail(1'b1);
+    wait_wake(800);
+    random_traffic(4, 4, 80);
+
+    // sleep while misses wait for fills
+    clocks(600);
+    sleep_and_wake(4000);
+    clocks(300);
+
+    // sleep while table entries wait for credits
+    l2_auto_credit = 1'b0;
+    clocks(400);
+    u_power.raise_request();
+    clocks(300);
+    if (pwr_sleep_ack !== 1'b0) begin
+      fail("rail drain", "pwr_sleep_ack rose while misses waited for L2 credits");
+    end
+    l2_auto_credit = 1'b1;
+    l2_credits_queued += L2_MAX_CREDITS;
+    u_power.wait_ack(1'b1, 4000, acked);
+    if (!acked) begin
+      fail("rail drain", "no acknowledge after the credits returned");
+    end else begin
+      clocks(20);
+      u_power.set_rail(1'b0);
+      clocks(60);
+      u_power.wake(800, woken);
+    end
+    wait_wake(800);
+
+    // request dropped during the drain
+    foreach (drops[i]) begin
+      clocks(200);
+      u_power.raise_request();
+      clocks(drops[i]);
+      u_power.drop_request();
+      clocks(40);
+      if (pwr_sleep_ack === 1'b1) begin
+        u_power.raise_request();
+        clocks(10);
+        u_power.set_rail(1'b0);
+        clocks(40);
+        u_power.wake(800, woken);
+        wait_wake(800);
+      end
+      line = fresh_line(i);
+      @(negedge clk);
+      core_add(0, fetch_address(line, 1'b0));
+      waited = 0;
+      while (core_pending[0].size() > 0 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (core_pending[0].size() > 0) begin
+        fail("rail abort", $sformatf("a miss was never filled after the sleep request was dropped after %0d cycles", drops[i]));
+        core_pending[0].delete();
+      end
+    end
+
+    // sleep again right after a wake
+    sleep_and_wake(4000);
+    clocks($urandom_range(3));
+    sleep_and_wake(4000);
+
+    // reset while the rail is off keeps the clamps on
+    u_power.sleep(4000, acked);
+    clocks(30);
+    assert_reset(0.23);
+    clocks(6);
+    release_reset();
+    clocks(200);
+    if (pwr_sleep_ack !== 1'b1) begin
+      fail("rail reset state", "pwr_sleep_ack fell after a reset while the rail was off");
+    end
+    u_power.drop_request();
+    clocks(200);
+    if (pwr_sleep_ack !== 1'b1) begin
+      fail("rail reset state", "the block woke with rail_good low");
+    end
+
+    // rail_good bounces while the request is high
+    u_power.raise_request();
+    for (int i = 0; i < 3; i++) begin
+      u_power.set_rail(1'b1);
+      clocks($urandom_range(20, 2));
+      u_power.set_rail(1'b0);
+      clocks($urandom_range(20, 2));
+    end
+    clocks(100);
+    if (pwr_sleep_ack !== 1'b1) begin
+      fail("rail handshake", "the block woke while the sleep request was high");
+    end
+
+    // self test requested while the rail is off is ignored
+    ring_quiet();
+    ring_write(REG_BIST_CTRL, 16'h00FF);
+    read_registers();
+    u_power.wake(800, woken);
+    wait_wake(800);
+    read_registers();
+    ring_background = 1'b1;
+
+    // reset while the request is high and the rail is on
+    clocks(300);
+    u_power.raise_request();
+    clocks(3);
+    assert_reset(0.31);
+    clocks(5);
+    release_reset();
+    clocks(200);
+    if (pwr_sleep_ack !== 1'b1) begin
+      fail("rail reset state", "the block woke after reset although the sleep request was high");
+    end
+    u_power.set_rail(1'b0);
+    clocks(50);
+    u_power.wake(800, woken);
+    wait_wake(800);
+    clocks(500);
+
+    quiesce();
+    ring_quiet();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  // built-in self test, the reference model checks the status it reads
+  task automatic bist_run(logic [7:0] mask);
+    logic [15:0] value;
+    int polls;
+    int waited;
+    ring_write(REG_BIST_CTRL, {8'h00, mask});
+    ring_read(REG_BIST_CTRL, value);
+    if ((value[7:0] & mask) != mask) begin
+      fail("self test", $sformatf("BIST_CTRL busy %b right after starting %b", value[7:0], mask));
+    end
+    polls = 0;
+    while ((value[7:0] & mask) != 0 && polls < 400) begin
+      repeat (8) @(posedge ring_clk);
+      ring_read(REG_BIST_CTRL, value);
+      polls++;
+    end
+    if ((value[7:0] & mask) != 0) begin
+      fail("self test", $sformatf("self test of %b still busy after %0d polls", mask, polls));
+    end
+    waited = 0;
+    while ((fetch_req_ready & mask) != mask && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if ((fetch_req_ready & mask) != mask) begin
+      fail("self test", $sformatf("fetch ports %b not ready %0d cycles after the self test", mask, waited));
+    end
+    ring_read(REG_BIST_STATUS, value);
+    progress_mark = cycle;
+  endtask
+
+  task automatic test_bist();
+    logic [15:0] value;
+    bit acked;
+    bit woken;
+
+    texture_percent = 40;
+    l2_latency_min = 2;
+    l2_latency_max = 30;
+    power_up();
+
+    // idle
+    bist_run(8'hFF);
+
+    // in traffic, with fills outstanding
+    random_traffic(4, 4, 80);
+    clocks(400);
+    bist_run(8'h05);
+    clocks(300);
+    bist_run(8'hA0);
+    clocks(300);
+
+    // stuck data bit in partition 5
+    @(negedge clk);
+    core_stop(5);
+    wait_idle(8'h20, 400, "self test");
+    clocks(8);
+    icf_ram_fault_pkg::data_stuck_scope = "u_partition5.";
+    icf_ram_fault_pkg::data_stuck_bit = 17;
+    icf_ram_fault_pkg::data_stuck_value = 1'b1;
+    icf_ram_fault_pkg::data_stuck_enable = 1'b1;
+    bist_fault_mask = 8'h20;
+    bist_run(8'h30);
+    icf_ram_fault_pkg::data_stuck_enable = 1'b0;
+    bist_fault_mask = 8'h00;
+    core_random_percent[5] = 80;
+
+    // flipped tag bit in partition 6
+    @(negedge clk);
+    core_stop(6);
+    wait_idle(8'h40, 400, "self test");
+    clocks(8);
+    icf_ram_fault_pkg::tag_flip_scope = "u_partition6.";
+    icf_ram_fault_pkg::tag_flip_bit = 3;
+    icf_ram_fault_pkg::tag_flip_enable = 1'b1;
+    bist_fault_mask = 8'h40;
+    bist_run(8'h40);
+    icf_ram_fault_pkg::tag_flip_enable = 1'b0;
+    bist_fault_mask = 8'h00;
+    core_random_percent[6] = 80;
+
+    // passing again once the faults are gone
+    bist_run(8'h60);
+    clocks(300);
+
+    // sleep request during the self test
+    ring_write(REG_BIST_CTRL, 16'h0081);
+    u_power.sleep(6000, acked);
+    clocks(40);
+    u_power.wake(800, woken);
+    wait_wake(800);
+    read_registers();
+
+    // status is cleared by reset
+    bist_run(8'h18);
+    assert_reset(0.2);
+    clocks(6);
+    release_reset();
+    wait_wake(800);
+    read_registers();
+
+    quiesce();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  // tag parity errors and misses at full rate, read back exactly through the ring
+  task automatic test_parity();
+    int duration;
+    bit woken;
+
+    duration = 3000;
+    texture_percent = 40;
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+    l2_auto_credit = 1'b0;
+    l2_initial_credits = 0;
+    power_up();
+
+    // every lookup in every partition meets a flipped tag bit, and no fill writes a tag meanwhile
+    icf_ram_fault_pkg::tag_flip_scope = "";
+    icf_ram_fault_pkg::tag_flip_bit = 5;
+    icf_ram_fault_pkg::tag_flip_enable = 1'b1;
+    parity_fault_mask = 8'hFF;
+    random_traffic(16, 0, 100);
+    clocks(duration);
+    stop_cores();
+    wait_idle('1, 200, "parity");
+    clocks(8);
+    icf_ram_fault_pkg::tag_flip_enable = 1'b0;
+    parity_fault_mask = 8'h00;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (accept_count[p] < duration - 20) begin
+        fail("parity", $sformatf("fetch port %0d took %0d requests in %0d cycles at full rate", p, accept_count[p], duration));
+      end
+    end
+    read_registers();
+    clear_counters();
+    read_registers();
+
+    // one partition only
+    icf_ram_fault_pkg::tag_flip_scope = "u_partition3.";
+    icf_ram_fault_pkg::tag_flip_bit = 40;
+    icf_ram_fault_pkg::tag_flip_enable = 1'b1;
+    parity_fault_mask = 8'h08;
+    random_traffic(16, 0, 100);
+    clocks(1000);
+    stop_cores();
+    wait_idle('1, 200, "parity");
+    clocks(8);
+    icf_ram_fault_pkg::tag_flip_enable = 1'b0;
+    parity_fault_mask = 8'h00;
+    read_registers();
+
+    // both counters saturate, in a longer run of its own
+    if ($test$plusargs("saturate")) begin
+      clear_counters();
+      icf_ram_fault_pkg::tag_flip_scope = "u_partition2.";
+      icf_ram_fault_pkg::tag_flip_bit = 7;
+      icf_ram_fault_pkg::tag_flip_enable = 1'b1;
+      parity_fault_mask = 8'h04;
+      random_traffic(16, 0, 100);
+      clocks(COUNT_MAX + 200);
+      stop_cores();
+      wait_idle('1, 200, "parity");
+      clocks(8);
+      icf_ram_fault_pkg::tag_flip_enable = 1'b0;
+      parity_fault_mask = 8'h00;
+      read_registers();
+    end
+
+    // credits return and the reserved slots fill
+    l2_auto_credit = 1'b1;
+    l2_credits_queued += L2_MAX_CREDITS;
+    wait_l2_drained(6000);
+    clocks(200);
+    wait_l2_drained(6000);
+    random_traffic(4, 0, 60);
+    clocks(1000);
+    quiesce();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  // table full, every slot busy and no credit
+  task automatic test_table();
+    line_t common[$];
+    line_t line;
+    longint requests_before;
+
+    texture_percent = 30;
+    l2_latency_min = 2;
+    l2_latency_max = 16;
+    l2_random_order = 1'b1;
+    l2_auto_credit = 1'b0;
+    l2_initial_credits = 0;
+    power_up();
+    ring_background = 1'b1;
+
+    for (int i = 0; i < 2; i++) begin
+      common.push_back(fresh_line(50 + i));
+    end
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_window[p] = 6;
+      for (int i = 0; i < 4; i++) begin
+        line = fresh_line(p * 4 + i);
+        core_add(p, fetch_address(line, 1'b0));
+      end
+      foreach (common[i]) begin
+        core_add(p, fetch_address(common[i], 1'b1));
+      end
+    end
+
+    // no credit, no request
+    clocks(300);
+    if (l2_request_count != 0) begin
+      fail("credit", $sformatf("%0d L2 requests without a credit", l2_request_count));
+    end
+
+    // three credits, three requests, and no fill returned
+    l2_hold_fills = 1'b1;
+    l2_credits_queued += 3;
+    clocks(100);
+    if (l2_request_count != 3) begin
+      fail("credit", $sformatf("%0d L2 requests after three credits", l2_request_count));
+    end
+
+    // every entry requested
+    l2_credits_queued += L2_MAX_CREDITS - 3;
+    clocks(200);
+    if (l2_request_count != TABLE_ENTRIES) begin
+      fail("table full", $sformatf("%0d L2 requests with the table full, expected %0d", l2_request_count, TABLE_ENTRIES));
+    end
+    if (l2_in_flight != TABLE_ENTRIES) begin
+      fail("table full", $sformatf("%0d lines in flight, expected %0d", l2_in_flight, TABLE_ENTRIES));
+    end
+
+    // a line already in the table is merged while the table is full
+    requests_before = l2_request_count;
+    @(negedge clk);
+    core_add(7, fetch_address(common[0], 1'b0));
+    clocks(200);
+
+    // fills return and every line completes
+    l2_hold_fills = 1'b0;
+    l2_auto_credit = 1'b1;
+    wait_idle('1, 8000, "table full");
+    $display("table full: %0d L2 requests for %0d distinct lines", l2_request_count, l2_requests_of.size());
+    clocks(50);
+    ring_quiet();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
+  // run control
+  task automatic finish_run();
+    $display("run %s: %0d hits, %0d misses, %0d L2 requests, %0d texture transfers, %0d fetch responses cut by the clamps",
+             run_name, hit_count.sum(), miss_count.sum(), l2_request_count, tex_transfers, clamp_losses);
+    if (max_hit_latency < 0) begin
+      fail("bench", "no hit in this run");
+    end
+    $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+    if (tex_transfers > 0) begin
+      $display("FIGURE tex_latency_cycles %0d", tex_max_latency);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed, first %s", error_count, first_error);
+      $error("bench failed: %s", first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    string test;
+    int seed;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+      run_name = $sformatf("%s seed %0d", test, seed);
+    end else begin
+      run_name = test;
+    end
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog", $sformatf("run %s did not end within %0.0f ns", run_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "random": test_random(1);
+      "collisions": test_random(2);
+      "dr1": test_dr1();
+      "reset": test_reset_clk();
+      "ring": test_ring();
+      "rail": test_rail();
+      "bist": test_bist();
+      "parity": test_parity();
+      "table": test_table();
+      default: fail("bench", $sformatf("unknown test %s", test));
+    endcase
+    clocks(20);
+    finish_run();
+  end
+
+endmodule

@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_partition0",
     "plusargs": [
       "+test=workload",

@@ -60,3 +60,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# the peak phase of the workload: every core fetching each cycle while fills go to all eight
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

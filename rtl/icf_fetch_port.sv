@@ -23,7 +23,6 @@ module icf_fetch_port
 );
 
   logic accept;
-  logic request_clk;
   logic response_enable;
   logic response_clk;
   logic [ROWS-1:0][DATA_WORD_W-1:0] response_data;
@@ -42,14 +41,9 @@ module icf_fetch_port
     end
   end
 
-  icf_clock_gate u_request_gate (
-    .clk(clk),
-    .enable(accept),
-    .scan_enable(scan_en),
-    .gated_clk(request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  // the request loads every cycle and request_valid qualifies it, because fetch_req_valid arrives too
+  // late for a clock gate's enable
+  always_ff @(posedge clk) begin
     request_line <= fetch_req_addr[ADDR_W-1:OFFSET_W];
     request_half <= fetch_req_addr[OFFSET_W-1];
   end

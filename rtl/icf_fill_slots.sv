@@ -55,6 +55,7 @@ module icf_fill_slots
   logic update;
   logic [WAYS-1:0] update_way;
   logic [WAYS-2:0] update_row;
+  logic plru_reset;
   logic [WAYS-2:0] plru [SETS];
   logic [SLOT_W-1:0] order [SLOTS];
   logic [SLOT_W-1:0] head;
@@ -64,7 +65,6 @@ module icf_fill_slots
   logic load;
   logic sent;
   logic [SLOT_W-1:0] miss_slot;
-  logic miss_clk;
 
   // tree pseudo-LRU, node n at row bit n-1, set bit points to the upper half
   function automatic logic [WAYS-1:0] plru_victim(input logic [WAYS-2:0] row, input logic [WAYS-1:0] reserved);
@@ -174,12 +174,19 @@ module icf_fill_slots
   assign update_way = select_hit ? select_hit_way : victim_way;
   assign update_row = plru_update(select_row, update_way);
 
+  // pseudo-LRU rows
+  // the rows clear one cycle after rst_n, from a register, because rst_n arrives too late for the row
+  // gates' enables. A reset lasts several cycles, so no lookup reaches cycle 3 in the cycle after it.
+  always_ff @(posedge clk) begin
+    plru_reset <= ~rst_n;
+  end
+
   for (genvar set = 0; set < SETS; set++) begin : g_plru
     logic row_enable;
     logic row_clk;
     logic [WAYS-2:0] row;
 
-    assign row_enable = (update & (select_set == set)) | ~rst_n;
+    assign row_enable = (update & (select_set == set)) | plru_reset;
 
     icf_clock_gate u_row_gate (
       .clk(clk),
@@ -189,7 +196,7 @@ module icf_fill_slots
     );
 
     always_ff @(posedge row_clk) begin
-      if (!rst_n) begin
+      if (plru_reset) begin
         row <= '0;
       end else begin
         row <= update_row;
@@ -276,16 +283,13 @@ module icf_fill_slots
     end
   end
 
-  icf_clock_gate u_miss_gate (
-    .clk(clk),
-    .enable(load),
-    .scan_enable(scan_en),
-    .gated_clk(miss_clk)
-  );
-
-  always_ff @(posedge miss_clk) begin
-    miss_slot <= order[head];
-    miss_line <= slot_line[order[head]];
+  // the miss register holds through a multiplexer, because miss_ready arrives too late for a clock
+  // gate's enable
+  always_ff @(posedge clk) begin
+    if (load) begin
+      miss_slot <= order[head];
+      miss_line <= slot_line[order[head]];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,6 @@ module icf_fill_writer
   logic [LINE_W-1:0] beat_line;
   logic [1:0] beat_number;
   logic [BEAT_W-1:0] beat_data;
-  logic beat_clk;
   logic [SLOTS-1:0] match;
   logic [BANKS-1:0] beat_bank;
   logic [PAIRS-1:0] match_macro;
@@ -52,14 +51,9 @@ module icf_fill_writer
     end
   end
 
-  icf_clock_gate u_beat_gate (
-    .clk(clk),
-    .enable(fill_valid),
-    .scan_enable(scan_en),
-    .gated_clk(beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // line, beat and data load every cycle and beat_valid qualifies them, because fill_valid arrives too
+  // late for a clock gate's enable
+  always_ff @(posedge clk) begin
     beat_line <= fill_line;
     beat_number <= fill_beat;
     beat_data <= fill_data;

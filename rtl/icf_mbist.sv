@@ -133,7 +133,9 @@ module icf_mbist
   assign test_bit = march_write & element[0];
 
   // read data is checked the cycle after the read
-  // the data macros are compared in the way pairs, whose result comes one cycle later than the tags'
+  // the way pairs register these controls once more and compare the data macros there, so their result
+  // comes two cycles later than the tags'. The last data result still sets ctl_bist_fail long before the
+  // test invalidation ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_data <= 1'b0;

@@ -22,8 +22,28 @@ module icf_way_pair
   localparam int PARTS = 16;
   localparam int PART_W = DATA_WORD_W / PARTS;
 
+  logic pair_test_enable;
+  logic pair_test_access;
+  logic pair_test_write;
+  logic [DATA_ADDR_W-1:0] pair_test_address;
+  logic pair_test_bit;
+  logic pair_test_check;
+  logic pair_test_expect;
   logic [1:0][DATA_WORD_W-1:0] read_data;
   logic [1:0][PARTS-1:0] partial_mismatch;
+
+  // memory test controls, one register stage in the pair
+  // the sequencer's registers cannot reach all eight pairs in one cycle, so the data macros run the test
+  // one cycle behind the tag macros
+  always_ff @(posedge clk) begin
+    pair_test_enable <= test_enable;
+    pair_test_access <= test_access;
+    pair_test_write <= test_write;
+    pair_test_address <= test_address;
+    pair_test_bit <= test_bit;
+    pair_test_check <= test_check;
+    pair_test_expect <= test_expect;
+  end
 
   // macro a (MY, bit 0) and macro b (R0, bit 1) face each other across the channel
   icf_data_ram u_data_ram_a (
@@ -33,11 +53,11 @@ module icf_way_pair
     .write_enable(write_enable[0]),
     .write_address(write_address),
     .write_data(write_data),
-    .test_enable(test_enable),
-    .test_access(test_access),
-    .test_write(test_write),
-    .test_address(test_address),
-    .test_bit(test_bit),
+    .test_enable(pair_test_enable),
+    .test_access(pair_test_access),
+    .test_write(pair_test_write),
+    .test_address(pair_test_address),
+    .test_bit(pair_test_bit),
     .read_data(read_data[0])
   );
 
@@ -48,11 +68,11 @@ module icf_way_pair
     .write_enable(write_enable[1]),
     .write_address(write_address),
     .write_data(write_data),
-    .test_enable(test_enable),
-    .test_access(test_access),
-    .test_write(test_write),
-    .test_address(test_address),
-    .test_bit(test_bit),
+    .test_enable(pair_test_enable),
+    .test_access(pair_test_access),
+    .test_write(pair_test_write),
+    .test_address(pair_test_address),
+    .test_bit(pair_test_bit),
     .read_data(read_data[1])
   );
 
@@ -63,7 +83,7 @@ module icf_way_pair
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 2; macro++) begin
       for (int part = 0; part < PARTS; part++) begin
-        partial_mismatch[macro][part] <= test_check & (|(read_data[macro][PART_W*part +: PART_W] ^ {PART_W{test_expect}}));
+        partial_mismatch[macro][part] <= pair_test_check & (|(read_data[macro][PART_W*part +: PART_W] ^ {PART_W{pair_test_expect}}));
       end
     end
   end

@@ -17,9 +17,11 @@ module icf_l2_port
   input  logic [1:0]           l2_fill_beat,
   input  logic [BEAT_W-1:0]    l2_fill_data,
 
-  // new entries from the table
+  // new entries from the table, in its decision cycle
+  input  logic                 grant_valid,
   input  logic                 allocate_valid,
   input  logic [ENTRY_W-1:0]   allocate_entry,
+  input  logic [LINE_W-1:0]    allocate_line,
 
   // line of the request being sent
   output logic [ENTRY_W-1:0]   request_entry,
@@ -42,7 +44,18 @@ module icf_l2_port
   logic [ENTRY_W:0]          next_read_pointer;
   logic [ENTRY_W-1:0]        head_entry;
   logic                      queue_empty;
+  logic                      queue_last;
+  logic                      credit_held;
+  logic                      send_queued;
+  logic                      send_direct;
   logic                      send;
+  logic [ENTRY_W-1:0]        second_pointer;
+  logic [ENTRY_W-1:0]        first_entry;
+  logic [ENTRY_W-1:0]        second_entry;
+  logic                      head_takes_new;
+  logic                      request_load;
+  logic [COUNT_W-1:0]        count_kept;
+  logic [COUNT_W-1:0]        count_spent;
   logic                      request_valid;
   logic [ENTRY_W-1:0]        sent_entry;
   logic [LINE_W-1:0]         sent_line;
@@ -64,15 +77,22 @@ module icf_l2_port
   end
 
   // credit counter
+  // the send decision comes late in the table's decision cycle, so it only picks one of two sums
+  assign credit_held = credit_count != '0;
+  assign count_kept = credit_count + COUNT_W'(credit);
+  assign count_spent = count_kept - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= '0;
     end else begin
-      credit_count <= credit_count + COUNT_W'(credit) - COUNT_W'(send);
+      credit_count <= send ? count_spent : count_kept;
     end
   end
 
   // request queue in allocation order
+  // every allocation is written at the write pointer in its decision cycle. one that is sent at once
+  // is read out in the same cycle, so both pointers move and the queue stays empty.
   for (genvar k = 0; k < TABLE_ENTRIES; k++) begin : gen_queue
     logic               slot_clk;
     logic [ENTRY_W-1:0] stored_entry;
@@ -92,8 +112,14 @@ module icf_l2_port
   end
 
   assign queue_empty = write_pointer == read_pointer;
-  assign send = credit_count != '0 && !queue_empty;
-  assign next_read_pointer = read_pointer + (ENTRY_W + 1)'(send);
+  assign queue_last = write_pointer == read_pointer + 1'b1;
+
+  // the oldest queued request goes first. an allocation into an empty queue with a credit in hand
+  // bypasses the queue and loads the request register in its decision cycle.
+  assign send_queued = credit_held && !queue_empty;
+  assign send_direct = credit_held && queue_empty && allocate_valid;
+  assign send = send_queued || send_direct;
+  assign next_read_pointer = send ? read_pointer + 1'b1 : read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,12 +132,20 @@ module icf_l2_port
   end
 
   // head of the queue in a register of its own, so the request's line is read from the table without
-  // the queue's multiplexer in front; an entry queued into an empty queue is taken directly
+  // the queue's multiplexer in front. both candidates are read ahead of the late send decision, and an
+  // entry queued as the only one is taken directly.
+  assign second_pointer = read_pointer[ENTRY_W-1:0] + 1'b1;
+  assign first_entry = queue[read_pointer[ENTRY_W-1:0]];
+  assign second_entry = queue[second_pointer];
+  assign head_takes_new = allocate_valid && (send ? queue_last : queue_empty);
+
   always_ff @(posedge clk) begin
-    if (allocate_valid && write_pointer == next_read_pointer) begin
+    if (head_takes_new) begin
       head_entry <= allocate_entry;
+    end else if (send) begin
+      head_entry <= second_entry;
     end else begin
-      head_entry <= queue[next_read_pointer[ENTRY_W-1:0]];
+      head_entry <= first_entry;
     end
   end
 
@@ -126,16 +160,25 @@ module icf_l2_port
     end
   end
 
+  // the gate opens on every grant that could be sent at once, because the allocation itself comes too
+  // late for a clock gate's enable; request_valid qualifies the contents
+  assign request_load = send_queued || (credit_held && grant_valid);
+
   icf_clock_gate u_request_gate (
     .clk(clk),
-    .enable(send),
+    .enable(request_load),
     .scan_enable(scan_en),
     .gated_clk(request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    sent_entry <= request_entry;
-    sent_line <= request_line;
+    if (send_queued) begin
+      sent_entry <= request_entry;
+      sent_line <= request_line;
+    end else begin
+      sent_entry <= allocate_entry;
+      sent_line <= allocate_line;
+    end
   end
 
   // request port register

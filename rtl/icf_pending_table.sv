@@ -13,7 +13,7 @@ module icf_pending_table
   input  logic [PARTITIONS-1:0]     grant_set,
   output logic                      grant_taken,
 
-  // new entry, to the request queue
+  // new entry, to the l2 port
   output logic                      allocate_valid,
   output logic [ENTRY_W-1:0]        allocate_entry,
 
@@ -117,18 +117,9 @@ module icf_pending_table
     assign subscribers[k] = stored_subscribers;
   end
 
-  // new entry for the request queue
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      allocate_valid <= 1'b0;
-    end else begin
-      allocate_valid <= allocate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    allocate_entry <= first_free_entry;
-  end
+  // new entry for the l2 port, in the decision cycle
+  assign allocate_valid = allocate;
+  assign allocate_entry = first_free_entry;
 
   // read ports
   assign request_line = line[request_entry];

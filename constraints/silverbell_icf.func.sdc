@@ -79,6 +79,10 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[72]}]
 set_output_delay {*}$ring_outside -max 2500 [get_ports {scan_out[72]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[72]}]
 set_false_path -to [get_ports scan_out*]
+# with scan_en held low no scan flop takes its scan input, so the paths from the scan inputs are
+# false as well. the partitions' timing views keep their scan input arcs without that condition, which
+# is why the case analysis alone does not remove them.
+set_false_path -from [get_ports scan_in*]
 
 # asynchronous inputs
 # rst_n, ring_rst_n, pwr_sleep_req and pwr_rail_good each enter a two-flop synchronizer, so only the

@@ -96,7 +96,7 @@ set_dont_touch [get_cells -hierarchical {*u_input_gate/* *u_output_clamp/* *u_id
 # partition boundaries
 # each partition's fetch clamps, input gates and port buffers stand in the always-on strip on its
 # outer edge, over its own span: the cells on the partition's fetch pins and on its fetch ports.
-# the cells on its other pins, but the shared reset, stand in its band of the spine.
+# the cells on its other pins, its reset included, stand in its band of the spine.
 set strip_cells {}
 set band_cells {}
 for {set index 0} {$index < 8} {incr index} {
@@ -105,7 +105,7 @@ for {set index 0} {$index < 8} {incr index} {
     set spine_cells {}
     foreach iterm [$partition getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || $pin eq "rst_n"} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         if {[string match fetch_* $pin]} {
             lappend fetch_cells {*}[neighbours [$iterm getNet] $partition]
         } else {
@@ -173,15 +173,18 @@ repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 detailed_placement
 
 # timing repair
-# the synchronized reset and the clamp enable leave one register each and reach every register, clamp
-# and input gate of the top across the whole die, so no buffering of those nets meets a cycle. their
-# paths are left out of this session while the repair works on the paths that it can close, and are
-# timed again for the reports.
-set die_wide_sources [get_cells $::env(TOP_DIE_WIDE_SOURCES)]
-set_false_path -from $die_wide_sources
+# a register named in TOP_DIE_WIDE_SOURCES reaches registers, clamps and input gates across the whole
+# die, where no buffering meets a cycle. its paths are left out of this session while the repair works
+# on the paths that it can close, and are timed again for the reports.
+set die_wide_sources [get_cells -quiet $::env(TOP_DIE_WIDE_SOURCES)]
+if {[llength $die_wide_sources]} {
+    set_false_path -from $die_wide_sources
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-unset_path_exceptions -from $die_wide_sources
+if {[llength $die_wide_sources]} {
+    unset_path_exceptions -from $die_wide_sources
+}
 
 # strips and bands
 # the regions are made once placement and repair are done, and take in every cell that stands in

@@ -20,8 +20,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # the worst path of each step goes to a report of its own, and its slack to the log
 proc report_flow {name args} {
     upvar reports reports
-    set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
-    if {[llength $ends] == 0} {
+    if {[catch {find_timing_paths -path_delay max -group_path_count 1 {*}$args} ends] || [llength $ends] == 0} {
         puts [format "flow %-18s no path" $name]
         return
     }
@@ -30,7 +29,7 @@ proc report_flow {name args} {
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     report_checks -path_delay max {*}$args -fields {cap fanout} > $reports/3_place_$name.rpt
 }
-set die_wide_sources [get_cells $::env(TOP_DIE_WIDE_SOURCES)]
+set die_wide_sources [get_cells -quiet $::env(TOP_DIE_WIDE_SOURCES)]
 set partitions [get_cells u_partition*]
 set fetch_inputs [get_ports {fetch*_req_valid fetch*_req_addr*}]
 set fetch_data [get_ports fetch*_rsp_data*]
@@ -48,11 +47,13 @@ report_flow l2_out -to [get_ports {l2_req_valid l2_req_data*}]
 report_flow l2_in -from [get_ports {l2_req_credit l2_fill_*}]
 report_flow miss_arbiter -from [get_cells u_miss_arbiter.*] -to [get_cells u_miss_arbiter.*]
 report_flow miss_table -from [get_cells u_miss_arbiter.*] -to [get_cells u_pending_table.*]
-report_flow partition_reset -from [get_cells u_rail_sequencer.partition_rst_n*] -to $partitions
+report_flow partition_reset -from [get_cells -quiet {u_rail_sequencer.partition_rst_n* gen_boundary*.u_boundary.reset_q*}] -to $partitions
 report_flow ring -to [get_ports ring_out_*]
 report_flow ring_crossing -from [get_clocks ring_clk] -to [get_clocks clk]
-report_flow clamp_enable -from $die_wide_sources -to [concat $fetch_data $fetch_control]
-report_flow die_wide -from $die_wide_sources
+if {[llength $die_wide_sources]} {
+    report_flow clamp_enable -from $die_wide_sources -to [concat $fetch_data $fetch_control]
+    report_flow die_wide -from $die_wide_sources
+}
 
 # failing ends by their worst path
 # each failing end counts once, under the start and end of its worst path with bit indices and

@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# design and both corners
+# setup is timed at the slow corner and hold at the fast one, each with its own partition view. a stage
+# after the clock tree sets clock_tree_built first, so that the port delays follow the built tree.
+read_db $::env(STAGE_INPUT)
+define_corners slow fast
+foreach corner {slow fast} {
+    set libs [expr {$corner eq "fast" ? $::env(KIT_FAST_LIBS) : $::env(KIT_SLOW_LIBS)}]
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+}
+read_liberty -corner slow $::env(TOP_PARTITION_SLOW_LIB)
+read_liberty -corner fast $::env(TOP_PARTITION_FAST_LIB)
+read_sdc $::env(TOP_SDC)
+
+# layout rules
+set_thread_count $::env(TOP_THREADS)
+source $::env(KIT_RC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(TOP_SMALL_CELLS)
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+
+# die-wide registers
+# a register named in TOP_DIE_WIDE_SOURCES reaches the whole die, where no buffering of its net meets a
+# cycle, so repair leaves its paths out and they are timed for the reports only
+proc without_die_wide_paths {script} {
+    set sources [get_cells -quiet $::env(TOP_DIE_WIDE_SOURCES)]
+    if {[llength $sources]} {
+        set_false_path -from $sources
+    }
+    uplevel 1 $script
+    if {[llength $sources]} {
+        unset_path_exceptions -from $sources
+    }
+}
+
+# hold repair
+# the delay cells, which the kit's list of unused cells bars, serve hold repair alone
+proc repair_hold {} {
+    unset_dont_use $::env(TOP_HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -allow_setup_violations
+    set_dont_use $::env(TOP_HOLD_CELLS)
+}
+
+# slack at both corners
+proc report_stage_slack {stage} {
+    set reports $::env(STAGE_DIR)/reports
+    file mkdir $reports
+    foreach corner {slow fast} {
+        puts [format "%s %s: worst setup %.1f ps, setup tns %.1f ps, worst hold %.1f ps" $stage $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+    report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} > $reports/${stage}_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} > $reports/${stage}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}

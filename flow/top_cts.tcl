@@ -1,0 +1,152 @@
+source $::env(FLOW_DIR)/top_corners.tcl
+source $::env(FLOW_DIR)/top_nets.tcl
+set block [ord::get_db_block]
+set halo $::env(TOP_PARTITION_HALO)
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# regions
+# the strips, bands and data flow boxes have placed their cells; from here on they would only keep
+# the cells that repair adds out of the strips, far from the clamps and ports they serve, so they go
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# partition clock gates
+# each partition's gate stands in its spine band right at the partition's clock pin, the middle of the
+# spine edge, so that the gated net is a stub and the tree reaches the pin through the gate alone
+foreach partition [$block getInsts] {
+    if {![[$partition getMaster] isBlock]} continue
+    set pin [$partition findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$gate getMaster] getWidth] / 2}]
+    if {[$partition getOrient] eq "MX"} {
+        set y [expr {[$box yMin] - [ord::microns_to_dbu [expr {$halo + $row_height}]]}]
+    } else {
+        set y [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "clock gate [$gate getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] for [$partition getName]"
+}
+detailed_placement
+
+# clock trees
+# clk enters the south edge in the channel between partitions 5 and 6, so its buffered trunk climbs that
+# channel to the spine centre and the tree spreads east and west along the spine. each partition's clock
+# pin is a sink whose own tree delay comes from its timing view, so the tree balances the partitions'
+# registers against the top's own.
+clock_tree_synthesis -root_buf $::env(TOP_CLOCK_ROOT_BUFFER) -buf_list $::env(TOP_CLOCK_BUFFERS) \
+    -max_skew $::env(TOP_CLOCK_MAX_SKEW)
+detailed_placement
+
+# trunk
+# the buffers from the clock port to the tree's first branch, with their places
+set net [[$block findBTerm clk] getNet]
+while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} break
+    set buffer [lindex $loads 0]
+    lassign [$buffer getLocation] x y
+    puts [format "clock trunk: %s (%s) at %.1f %.1f" [$buffer getName] [[$buffer getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set net [[$buffer findITerm Y] getNet]
+}
+puts "clock trunk: first branch drives [llength $loads] pins"
+
+# constraints on the built tree
+# the port delays count from the registers' mean clock arrival once the tree stands
+set clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# wires of a global route
+# the tree is built on estimates by placement, under which the top's registers come about 130 ps
+# earlier than on the routes; the balance below and the repair go by the routes
+keep_buses_high
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+report_clock_skew -corner slow
+report_clock_skew -corner fast
+report_stage_slack 4_cts_before_repair
+
+# partition clock balance
+# each partition's registers are to be clocked with the top's at their mean arrival, at the slow corner.
+# the registers in a partition come the partition's least tree delay after its clock pin, as its timing
+# view gives it. a partition that comes earlier gets a chain of delay buffers in front of its clock gate.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    expr {($early + $late) / 2}
+}
+
+proc partition_tree_delay {lib} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set at [string first {min_clock_tree_path} $text [string first {pin("clk")} $text]]
+    regexp -start $at {values\("([^"]*)"\)} $text -> values
+    tcl::mathfunc::min {*}[split $values ,]
+}
+
+set tree_delay [partition_tree_delay $::env(TOP_PARTITION_SLOW_LIB)]
+set mean [mean_clock_arrival clk slow]
+global_route -start_incremental
+foreach partition [$block getInsts] {
+    if {![[$partition getMaster] isBlock]} continue
+    set name [$partition getName]
+    set pin [get_pins $name/clk]
+    set gate [[[[$partition findITerm clk] getNet] getFirstOutput] getInst]
+    while {![string match ICG* [[$gate getMaster] getName]]} {
+        set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set gate_clock [get_pins [plain_name $gate]/CLK]
+    lassign [$gate getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set early [expr {$mean - [clock_arrival $pin slow] - $tree_delay}]
+    set cells 0
+    set step 0
+    while {$early > $step / 2 && $cells < $::env(TOP_CLOCK_DELAY_MAX)} {
+        set before [clock_arrival $pin slow]
+        insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $gate_clock -location $location \
+            -buffer_name partition_clock_delay -net_name partition_clock_delay
+        set step [expr {[clock_arrival $pin slow] - $before}]
+        set early [expr {$early - $step}]
+        incr cells
+    }
+    puts [format "clock balance: %s, %d delay cells, its registers %.1f ps from the top's mean" $name $cells [expr {-$early}]]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_skew -corner slow
+report_clock_latency -include_internal_latency
+report_stage_slack 4_cts_balanced
+
+# timing repair
+# setup at the slow corner, hold at the fast one with a margin for the routed wires. while some paths
+# miss by far, repair takes them as out of reach and trades the others' slack for area by downsizing,
+# so it sizes up only. hold is repaired where setup already misses too, since a hold miss holds at any
+# clock period.
+global_route -start_incremental
+without_die_wide_paths {
+    repair_timing -setup -repair_tns 100 -skip_size_down
+    repair_hold
+}
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_slack 4_cts
+
+save_stage 4_cts

@@ -1,0 +1,64 @@
+# long buses
+# the nets of a bus from its ports and registers up to the next register, gate or port, repeaters
+# included: the texture pipe's spans and the fill broadcast from the spine centre to the partitions
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc bus_nets {port_pattern register_pattern} {
+    set block [ord::get_db_block]
+    set heads {}
+    foreach bterm [$block getBTerms] {
+        if {$port_pattern ne "" && [string match $port_pattern [$bterm getName]]} {
+            lappend heads [$bterm getNet]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp $register_pattern [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend heads [$iterm getNet]
+                }
+            }
+        }
+    }
+    set found {}
+    while {[llength $heads]} {
+        set heads [lassign $heads net]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_repeater $inst]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend heads [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc texture_nets {} {
+    bus_nets tex_in_* {^u_texture_pipe\.(stage1|out)_data}
+}
+
+proc broadcast_nets {} {
+    bus_nets "" {^u_fill_broadcast\.broadcast_}
+}
+
+# bus layers
+# the texture wires run over the partitions on M6 and M7, and the fill broadcast along the spine on
+# them too, leaving the lower layers to the rest; a layer range for each net is the router's own
+# command, given by a hook
+proc keep_buses_high {} {
+    if {![info exists ::env(ROUTER_NET_LAYERS)]} {
+        puts "bus layers: no hook for a layer range per net, the router chooses"
+        return
+    }
+    source $::env(ROUTER_NET_LAYERS)
+    set nets [concat [texture_nets] [broadcast_nets]]
+    route_nets_on_layers $nets $::env(TOP_BUS_LAYERS)
+    puts "bus layers: [llength $nets] nets on $::env(TOP_BUS_LAYERS)"
+}

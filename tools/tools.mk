@@ -35,3 +35,6 @@ BENCH_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -v $(BENCH_CELLS) --top $(BENCH_T
 prove_equal = $(EQUIV_EXE) --config $(1) > $(2) 2>&1
 
 export THREADS
+
+# per-net layer ranges for the top's long buses, sourced by the global-route stage
+export ROUTER_NET_LAYERS = $(ROOT)/tools/net_layers.tcl

@@ -7,6 +7,7 @@ module icf_fill_slots
   input  logic ctl_sleep,
   input  logic reserve_allowed,
   input  logic run_next,
+  input  logic lookups_empty,
   input  logic [LINE_W-1:0] request_line,
   input  logic [LINE_W-1:0] compare_line,
   input  logic select_valid,
@@ -62,8 +63,13 @@ module icf_fill_slots
   logic [SLOT_W-1:0] tail;
   logic [SLOT_W:0] count;
   logic order_clk;
+  logic queue_empty;
+  logic port_open;
+  logic push;
+  logic pop;
   logic load;
   logic sent;
+  logic drain_done;
   logic [SLOT_W-1:0] miss_slot;
 
   // tree pseudo-LRU, node n at row bit n-1, set bit points to the upper half
@@ -246,7 +252,14 @@ module icf_fill_slots
   assign slots_empty = ~|slot_busy;
 
   // miss order
-  assign load = (~miss_valid | miss_ready) & (count != 0);
+  // a reservation meeting an empty queue and a free miss port goes straight into the miss register and
+  // is not queued. The order entry is still written on every reservation, because miss_ready arrives too
+  // late for a clock gate's enable, and an entry that is not queued is overwritten by the next one.
+  assign queue_empty = count == 0;
+  assign port_open = ~miss_valid | miss_ready;
+  assign push = reserve & ~(queue_empty & port_open);
+  assign pop = port_open & ~queue_empty;
+  assign load = pop | (port_open & reserve);
   assign sent = miss_valid & miss_ready;
 
   icf_clock_gate u_order_gate (
@@ -266,9 +279,9 @@ module icf_fill_slots
       tail <= '0;
       count <= '0;
     end else begin
-      head <= head + SLOT_W'(load);
-      tail <= tail + SLOT_W'(reserve);
-      count <= count + (SLOT_W + 1)'(reserve) - (SLOT_W + 1)'(load);
+      head <= head + SLOT_W'(pop);
+      tail <= tail + SLOT_W'(push);
+      count <= count + (SLOT_W + 1)'(push) - (SLOT_W + 1)'(pop);
     end
   end
 
@@ -287,16 +300,26 @@ module icf_fill_slots
   // gate's enable
   always_ff @(posedge clk) begin
     if (load) begin
-      miss_slot <= order[head];
-      miss_line <= slot_line[order[head]];
+      if (queue_empty) begin
+        miss_slot <= free_index;
+        miss_line <= select_line;
+      end else begin
+        miss_slot <= order[head];
+        miss_line <= slot_line[order[head]];
+      end
     end
   end
+
+  // idle
+  // while asleep no fetch is accepted, and idle also waits for the lookups in flight. In the first cycle
+  // of ctl_sleep a fetch can still be accepted, so idle is held low for that cycle.
+  assign drain_done = sleep ? lookups_empty : ~ctl_sleep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_idle <= 1'b0;
     end else begin
-      ctl_idle <= run_next & ~|slot_busy & ~reserve & ~miss_valid;
+      ctl_idle <= run_next & ~|slot_busy & ~reserve & ~miss_valid & drain_done;
     end
   end
 

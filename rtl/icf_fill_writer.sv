@@ -14,8 +14,8 @@ module icf_fill_writer
   output logic [WAYS-1:0] data_write_way,
   output logic [PAIRS-1:0] data_write_enable,
   output logic [DATA_ADDR_W-1:0] data_write_address,
-  output logic [DATA_WORD_W-1:0] data_write_low,
-  output logic [DATA_WORD_W-1:0] data_write_high,
+  output logic data_gather,
+  output logic [DATA_WORD_W-1:0] data_write_beat,
   output logic [WAYS-1:0] tag_write_way,
   output logic [TAG_MACROS-1:0] tag_write_enable,
   output logic [TAG_ADDR_W-1:0] tag_write_address,
@@ -38,7 +38,6 @@ module icf_fill_writer
   logic [WAYS-1:0] gather_way;
   logic [TAG_ADDR_W-1:0] gather_set;
   logic [TAG_WORD_W-1:0] gather_word;
-  logic [BEAT_W-1:0] gather_data;
   logic write_half;
   logic write_tag;
 
@@ -85,6 +84,7 @@ module icf_fill_writer
   end
 
   // first beat of each half waits one cycle for its partner
+  // the low row's way pairs hold their own copies of its data, loaded with data_gather
   assign gather = beat_valid & ~beat_number[0];
 
   icf_clock_gate u_gather_gate (
@@ -99,7 +99,6 @@ module icf_fill_writer
     gather_macro <= match_macro;
     gather_set <= beat_line[TAG_ADDR_W-1:0];
     gather_word <= line_word;
-    gather_data <= beat_data;
   end
 
   // half line write, with the tag on the second half
@@ -118,8 +117,8 @@ module icf_fill_writer
   assign slot_free = {SLOTS{write_tag}} & gather_slot;
 
   assign data_write_address = {gather_set, beat_number[1]};
-  assign data_write_low = gather_data;
-  assign data_write_high = beat_data;
+  assign data_gather = gather;
+  assign data_write_beat = beat_data;
   assign tag_write_address = gather_set;
   assign tag_write_word = gather_word;
 

@@ -32,6 +32,7 @@ module icf_partition
 );
 
   logic ready_next;
+  logic accept_next;
   logic reserve_allowed;
   logic request_valid;
   logic [LINE_W-1:0] request_line;
@@ -59,12 +60,13 @@ module icf_partition
   logic [WAYS-1:0] data_write_way;
   logic [PAIRS-1:0] data_write_enable;
   logic [DATA_ADDR_W-1:0] data_write_address;
-  logic [DATA_WORD_W-1:0] data_write_low;
-  logic [DATA_WORD_W-1:0] data_write_high;
+  logic data_gather;
+  logic [DATA_WORD_W-1:0] data_write_beat;
   logic [WAYS-1:0] tag_write_way;
   logic [TAG_MACROS-1:0] tag_write_enable;
   logic [TAG_ADDR_W-1:0] tag_write_address;
   logic [TAG_WORD_W-1:0] tag_write_word;
+  logic lookups_empty;
   logic drained;
   logic test_enable;
   logic test_data_access;
@@ -78,6 +80,9 @@ module icf_partition
 
   assign scan_out = '0;
 
+  // no fetch is accepted while the partition drains for sleep
+  assign accept_next = ready_next & ~ctl_sleep;
+
   icf_fetch_port u_fetch_port (
     .clk(clk),
     .rst_n(rst_n),
@@ -88,7 +93,7 @@ module icf_partition
     .fetch_rsp_valid(fetch_rsp_valid),
     .fetch_rsp_hit(fetch_rsp_hit),
     .fetch_rsp_data(fetch_rsp_data),
-    .ready_next(ready_next),
+    .ready_next(accept_next),
     .request_valid(request_valid),
     .request_line(request_line),
     .request_half(request_half),
@@ -130,6 +135,7 @@ module icf_partition
     .ctl_sleep(ctl_sleep),
     .reserve_allowed(reserve_allowed),
     .run_next(ready_next),
+    .lookups_empty(lookups_empty),
     .request_line(request_line),
     .compare_line(compare_line),
     .select_valid(select_valid),
@@ -163,8 +169,8 @@ module icf_partition
     .data_write_way(data_write_way),
     .data_write_enable(data_write_enable),
     .data_write_address(data_write_address),
-    .data_write_low(data_write_low),
-    .data_write_high(data_write_high),
+    .data_gather(data_gather),
+    .data_write_beat(data_write_beat),
     .tag_write_way(tag_write_way),
     .tag_write_enable(tag_write_enable),
     .tag_write_address(tag_write_address),
@@ -173,7 +179,8 @@ module icf_partition
   );
 
   // memory test waits for an empty pipeline and no busy slot
-  assign drained = ~request_valid & ~compare_valid & ~select_valid & slots_empty;
+  assign lookups_empty = ~request_valid & ~compare_valid & ~select_valid;
+  assign drained = lookups_empty & slots_empty;
 
   icf_mbist u_mbist (
     .clk(clk),
@@ -200,13 +207,17 @@ module icf_partition
   // pair k holds ways 2k and 2k+1, or with two banks way k's two banks
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     for (genvar pair = 0; pair < ROW_PAIRS; pair++) begin : g_pair
-      icf_way_pair u_way_pair (
+      icf_way_pair #(
+        .GATHER(row == 0)
+      ) u_way_pair (
         .clk(clk),
+        .scan_en(scan_en),
+        .gather(data_gather),
         .read_enable({data_read_enable[(2 * pair + 1) % BANKS], data_read_enable[(2 * pair) % BANKS]}),
         .read_address(data_read_address),
         .write_enable(data_write_enable[2 * pair +: 2]),
         .write_address(data_write_address),
-        .write_data(row == 0 ? data_write_low : data_write_high),
+        .write_data(data_write_beat),
         .select(select_way_bank[2 * pair +: 2]),
         .test_enable(test_enable),
         .test_access(test_data_access),

@@ -1,7 +1,15 @@
 module icf_way_pair
   import icf_pkg::*;
+#(
+  parameter bit GATHER = 1'b0
+)
 (
   input  logic clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the low row gathers
+  input  logic scan_en,
+  input  logic gather,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0] read_enable,
   input  logic [DATA_ADDR_W-1:0] read_address,
   input  logic [1:0] write_enable,
@@ -29,6 +37,7 @@ module icf_way_pair
   logic pair_test_bit;
   logic pair_test_check;
   logic pair_test_expect;
+  logic [DATA_WORD_W-1:0] macro_write_data;
   logic [1:0][DATA_WORD_W-1:0] read_data;
   logic [1:0][PARTS-1:0] partial_mismatch;
 
@@ -45,6 +54,30 @@ module icf_way_pair
     pair_test_expect <= test_expect;
   end
 
+  // write data
+  // the low row writes the first beat of the half, which each of its pairs holds in its own register in
+  // the channel, because one register cannot reach the four channels along the outer edge in the write
+  // cycle. The high row writes the fill input register directly.
+  if (GATHER) begin : g_gather
+    logic gather_clk;
+    logic [DATA_WORD_W-1:0] gather_data;
+
+    icf_clock_gate u_gather_gate (
+      .clk(clk),
+      .enable(gather),
+      .scan_enable(scan_en),
+      .gated_clk(gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+      gather_data <= write_data;
+    end
+
+    assign macro_write_data = gather_data;
+  end else begin : g_direct
+    assign macro_write_data = write_data;
+  end
+
   // macro a (MY, bit 0) and macro b (R0, bit 1) face each other across the channel
   icf_data_ram u_data_ram_a (
     .clk(clk),
@@ -52,7 +85,7 @@ module icf_way_pair
     .read_address(read_address),
     .write_enable(write_enable[0]),
     .write_address(write_address),
-    .write_data(write_data),
+    .write_data(macro_write_data),
     .test_enable(pair_test_enable),
     .test_access(pair_test_access),
     .test_write(pair_test_write),
@@ -67,7 +100,7 @@ module icf_way_pair
     .read_address(read_address),
     .write_enable(write_enable[1]),
     .write_address(write_address),
-    .write_data(write_data),
+    .write_data(macro_write_data),
     .test_enable(pair_test_enable),
     .test_access(pair_test_access),
     .test_write(pair_test_write),

@@ -68,30 +68,80 @@ proc center_of_inst {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# macros on the nearest leaf
-# distance is taken from the leaf buffer to the macro's clock pin, which lies on the macro's channel edge;
-# a macro hung one buffer earlier than the registers doubled the hold misses, because the read data
-# reaches registers in its own channel within a few gates
+# macro clock buffers
+# a macro hung on a register leaf after the build lands at the end of that leaf's wire with 25 fF more
+# load, about 50 ps after the registers that write it, and every macro input then needed hold buffers
+# (2,900 at the fast corner). So each facing pair of macros gets a buffer of its own beside its clock
+# pins, fed from the tree above the nearest leaf buffer: the macros are clocked a little before the
+# registers around them, which gives the macro inputs their hold and the read paths more time
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 set leaves [tree_leaves [[$block findBTerm clk] getNet]]
 puts "register tree leaves: [llength $leaves]"
-foreach entry $macro_clocks {
-    lassign $entry iterm old_name
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf net center
-        lassign $center x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+
+# pairs of clock pins, nearest first
+set reach [ord::microns_to_dbu $::env(PARTITION_MACRO_CLOCK_REACH)]
+set open_pins [lmap entry $macro_clocks {lindex $entry 0}]
+set clusters {}
+while {[llength $open_pins]} {
+    set first [lindex $open_pins 0]
+    set open_pins [lrange $open_pins 1 end]
+    set best -1
+    set best_distance $reach
+    for {set index 0} {$index < [llength $open_pins]} {incr index} {
+        set gap [distance [pin_center $first] [pin_center [lindex $open_pins $index]]]
+        if {$gap <= $best_distance} {
+            set best $index
+            set best_distance $gap
         }
     }
-    $iterm connect $best
+    if {$best >= 0} {
+        lappend clusters [list $first [lindex $open_pins $best]]
+        set open_pins [lreplace $open_pins $best $best]
+    } else {
+        lappend clusters [list $first]
+    }
 }
+
+set buffer_master [[ord::get_db] findMaster $::env(PARTITION_MACRO_CLOCK_BUFFER)]
+set count 0
+set macro_buffers {}
+foreach cluster $clusters {
+    set xs [lmap iterm $cluster {lindex [pin_center $iterm] 0}]
+    set ys [lmap iterm $cluster {lindex [pin_center $iterm] 1}]
+    set center [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net leaf_center
+        set gap [distance $center $leaf_center]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    set feed [[[$best getFirstOutput] getInst] findITerm A]
+    incr count
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$feed getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $cluster {
+        $iterm connect $net
+    }
+    $buffer setLocation {*}$center
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $buffer [$best getFirstOutput] [lindex $cluster 0]]
+}
+puts "macro clock buffers: $count for [llength $macro_clocks] macros"
 
 # constraints again on the built tree
 # the port budgets follow the mean clock arrival at the registers, which only the built tree gives
@@ -99,6 +149,32 @@ set ::clock_tree_built 1
 read_layout_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# macro clock lead
+# each macro buffer moves up the tree, one buffer at a time, until its macros are clocked at least the
+# lead before the leaf beside them, by the slow corner's arrivals
+proc arrival {iterm} {
+    return [get_property [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+foreach entry $macro_buffers {
+    lassign $entry buffer leaf_output macro_pin
+    set input [$buffer findITerm A]
+    set levels 1
+    while {[arrival $macro_pin] > [arrival $leaf_output] - $::env(PARTITION_MACRO_CLOCK_LEAD)} {
+        set driver [[[$input getNet] getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $upper
+        incr levels
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %d levels above its leaf, %.1f ps before it" [$buffer getName] $levels \
+        [expr {[arrival $leaf_output] - [arrival $macro_pin]}]]
+}
 report_corner_slack "clock tree, before repair"
 
 # repair
@@ -106,7 +182,9 @@ report_corner_slack "clock tree, before repair"
 # inputs need 50 ps of hold
 repair_design
 repair_timing -setup -skip_vt_swap
+unset_dont_use $::env(PARTITION_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+set_dont_use $::env(PARTITION_HOLD_CELLS)
 fill_groups
 detailed_placement
 check_placement -verbose

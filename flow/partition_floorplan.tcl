@@ -108,13 +108,13 @@ proc fence {name x_low y_low x_high y_high} {
 # wires from the pins to them filled the channel's vertical tracks; so the cells that drive the macros'
 # inputs are fenced beside the write data pins and all others beside the read data pins
 set halo $::env(PARTITION_MACRO_HALO)
-set read_top $::env(PARTITION_READ_ZONE)
-lassign $::env(PARTITION_WRITE_ZONE) write_bottom write_top
 set pair_count 0
 set fenced_read 0
 set fenced_write 0
 for {set row 0} {$row < $::env(PARTITION_PAIR_ROWS)} {incr row} {
     set y [lindex $row_y $row]
+    set read_top [lindex $::env(PARTITION_READ_ZONE) $row]
+    lassign [lrange $::env(PARTITION_WRITE_ZONE) [expr {2 * $row}] [expr {2 * $row + 1}]] write_bottom write_top
     for {set pair 0} {$pair < $row_pairs} {incr pair} {
         set name [format $::env(PARTITION_PAIR_INSTANCE) $row $pair]
         set left [snap [expr {$pair_gap / 2 + $pair * ($pair_width + $pair_gap)}] $site_width]
@@ -133,7 +133,7 @@ for {set row 0} {$row < $::env(PARTITION_PAIR_ROWS)} {incr row} {
             if {[string first $name/ [plain_name $inst]] != 0 || [[$inst getMaster] isBlock]} {
                 continue
             }
-            if {[drives_macro_input $inst]} {
+            if {[drives_macro_input $inst] || [string first $name/$::env(PARTITION_PAIR_WRITE_CELLS) [plain_name $inst]] == 0} {
                 $write_group addInst $inst
                 incr fenced_write
             } else {
@@ -216,6 +216,48 @@ set east_of_clock [concat [bits ctl_*] [bits scan_en] [bits test_mode] [bits sca
 place_pin -pin_name clk -layer M3 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
 spread_pins $west_of_clock $height 1.0 [expr {$width / 2 - 1.0}]
 spread_pins $east_of_clock $height [expr {$width / 2 + 1.0}] [expr {$width - 1.0}]
+
+# port register fences
+# each fence spans the pins of its register's bits, in the rows along their edge
+proc pin_span {names} {
+    set xs {}
+    foreach name $names {
+        lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
+        lappend xs [ord::dbu_to_microns $x]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc fence_cells {group pattern {index_low 0} {index_high 1000000}} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [plain_name $inst]
+        if {![string match $pattern $name]} {
+            continue
+        }
+        if {[regexp {\[([0-9]+)\]} $name -> index] && ($index < $index_low || $index > $index_high)} {
+            continue
+        }
+        $group addInst $inst
+        incr count
+    }
+    return $count
+}
+
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set response_top [expr {$::env(PARTITION_RESPONSE_ROWS) * $row_height}]
+set half [expr {[llength $rsp_data] / 2}]
+lassign [pin_span [lrange $rsp_data 0 [expr {$half - 1}]]] low_left low_right
+lassign [pin_span [lrange $rsp_data $half end]] high_left high_right
+set low_group [fence response_low [snap $low_left $site_width] 0 [snap $low_right $site_width] $response_top]
+set high_group [fence response_high [snap $high_left $site_width] 0 [snap $high_right $site_width] $response_top]
+set low_count [fence_cells $low_group $::env(PARTITION_RESPONSE_CELLS) 0 [expr {$half - 1}]]
+set high_count [fence_cells $high_group $::env(PARTITION_RESPONSE_CELLS) $half [expr {2 * $half - 1}]]
+puts "response register bits fenced under the fetch pins: $low_count low, $high_count high"
+
+set fill_bottom [expr {$height - $::env(PARTITION_FILL_INPUT_ROWS) * $row_height}]
+set fill_group [fence fill_input 0 $fill_bottom $width $height]
+puts "fill input register bits fenced under the spine pins: [fence_cells $fill_group $::env(PARTITION_FILL_INPUT_CELLS)]"
 
 # taps
 # rows are cut around the macros with the halo, and a row piece that got no tap from the checkerboard

@@ -18,7 +18,9 @@ report_corner_slack "global route, before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/5_groute_paths_before.rpt
 repair_design
 repair_timing -setup -skip_vt_swap
+unset_dont_use $::env(PARTITION_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+set_dont_use $::env(PARTITION_HOLD_CELLS)
 fill_groups
 detailed_placement
 check_placement -verbose

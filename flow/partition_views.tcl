@@ -10,7 +10,16 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 set_layout_rules
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+
+# wires
+# a routed database is extracted; a globally routed one is routed again, as its stage did, and its
+# wires estimated from the routes
+if {$::env(VIEW_STAGE) eq "route"} {
+    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+} else {
+    global_route -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -global_routing
+}
 
 # timing view of this corner
 write_timing_model -library_name icf_partition_$corner -cell_name icf_partition $::env(VIEW_DIR)/icf_partition.$corner.lib

@@ -7,11 +7,11 @@ module icf_fill_broadcast
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // beat from the fill port register at the west edge
-  input  logic                  port_valid,
-  input  logic [ENTRY_W-1:0]    port_entry,
-  input  logic [1:0]            port_beat,
-  input  logic [BEAT_W-1:0]     port_data,
+  // beat from the fill relay register, midway from the west edge
+  input  logic                  relay_valid,
+  input  logic [ENTRY_W-1:0]    relay_entry,
+  input  logic [1:0]            relay_beat,
+  input  logic [BEAT_W-1:0]     relay_data,
 
   // lookup by id at the spine centre
   output logic                  lookup_valid,
@@ -31,26 +31,27 @@ module icf_fill_broadcast
   logic [BEAT_W-1:0] lookup_data;
   logic              broadcast_clk;
 
-  // centre register, so the hop from the west edge has a cycle of its own
+  // centre register, so the hop from the relay has a cycle of its own
+  // its gate is enabled by the relay register, half the way from the west edge to the centre
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= port_valid;
+      lookup_valid <= relay_valid;
     end
   end
 
   icf_clock_gate u_lookup_gate (
     .clk(clk),
-    .enable(port_valid),
+    .enable(relay_valid),
     .scan_enable(scan_en),
     .gated_clk(lookup_clk)
   );
 
   always_ff @(posedge lookup_clk) begin
-    lookup_entry <= port_entry;
-    lookup_beat <= port_beat;
-    lookup_data <= port_data;
+    lookup_entry <= relay_entry;
+    lookup_beat <= relay_beat;
+    lookup_data <= relay_data;
   end
 
   // one valid per partition, so the spine carries no logic

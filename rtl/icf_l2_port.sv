@@ -27,11 +27,11 @@ module icf_l2_port
   output logic [ENTRY_W-1:0]   request_entry,
   input  logic [LINE_W-1:0]    request_line,
 
-  // fill port register
-  output logic                 fill_valid,
-  output logic [ENTRY_W-1:0]   fill_entry,
-  output logic [1:0]           fill_beat,
-  output logic [BEAT_W-1:0]    fill_data
+  // fill relay register, midway between the west edge and the spine centre
+  output logic                 relay_valid,
+  output logic [ENTRY_W-1:0]   relay_entry,
+  output logic [1:0]           relay_beat,
+  output logic [BEAT_W-1:0]    relay_data
 );
 
   localparam int COUNT_W = $clog2(TABLE_ENTRIES + 1);
@@ -53,7 +53,6 @@ module icf_l2_port
   logic [ENTRY_W-1:0]        first_entry;
   logic [ENTRY_W-1:0]        second_entry;
   logic                      head_takes_new;
-  logic                      request_load;
   logic [COUNT_W-1:0]        count_kept;
   logic [COUNT_W-1:0]        count_spent;
   logic                      request_valid;
@@ -62,6 +61,15 @@ module icf_l2_port
   logic                      request_clk;
   logic                      port_clk;
   logic                      fill_clk;
+  logic                      relay_clk;
+  logic                      fill_valid;
+  logic [ENTRY_W-1:0]        fill_entry;
+  logic [1:0]                fill_beat;
+  logic [BEAT_W-1:0]         fill_data;
+  logic                      allocated_valid;
+  logic [ENTRY_W-1:0]        allocated_entry;
+  logic [LINE_W-1:0]         allocated_line;
+  logic                      allocated_clk;
   logic [ENTRY_W-1:0]        port_entry;
   logic [LINE_W-1:0]         port_line;
 
@@ -90,22 +98,46 @@ module icf_l2_port
     end
   end
 
+  // allocation register
+  // the table's decision ends here, so the queue, the credit count and the request register work
+  // from registers in the next cycle. the gate opens on every grant, because the allocation itself
+  // comes too late for a clock gate's enable; allocated_valid qualifies the contents.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated_valid <= 1'b0;
+    end else begin
+      allocated_valid <= allocate_valid;
+    end
+  end
+
+  icf_clock_gate u_allocated_gate (
+    .clk(clk),
+    .enable(grant_valid),
+    .scan_enable(scan_en),
+    .gated_clk(allocated_clk)
+  );
+
+  always_ff @(posedge allocated_clk) begin
+    allocated_entry <= allocate_entry;
+    allocated_line <= allocate_line;
+  end
+
   // request queue in allocation order
-  // every allocation is written at the write pointer in its decision cycle. one that is sent at once
-  // is read out in the same cycle, so both pointers move and the queue stays empty.
+  // every allocation is written at the write pointer in the cycle after its decision. one that is
+  // sent at once is read out in the same cycle, so both pointers move and the queue stays empty.
   for (genvar k = 0; k < TABLE_ENTRIES; k++) begin : gen_queue
     logic               slot_clk;
     logic [ENTRY_W-1:0] stored_entry;
 
     icf_clock_gate u_gate (
       .clk(clk),
-      .enable(allocate_valid && write_pointer[ENTRY_W-1:0] == k),
+      .enable(allocated_valid && write_pointer[ENTRY_W-1:0] == k),
       .scan_enable(scan_en),
       .gated_clk(slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      stored_entry <= allocate_entry;
+      stored_entry <= allocated_entry;
     end
 
     assign queue[k] = stored_entry;
@@ -115,9 +147,9 @@ module icf_l2_port
   assign queue_last = write_pointer == read_pointer + 1'b1;
 
   // the oldest queued request goes first. an allocation into an empty queue with a credit in hand
-  // bypasses the queue and loads the request register in its decision cycle.
+  // bypasses the queue and loads the request register in the cycle after its decision.
   assign send_queued = credit_held && !queue_empty;
-  assign send_direct = credit_held && queue_empty && allocate_valid;
+  assign send_direct = credit_held && queue_empty && allocated_valid;
   assign send = send_queued || send_direct;
   assign next_read_pointer = send ? read_pointer + 1'b1 : read_pointer;
 
@@ -126,7 +158,7 @@ module icf_l2_port
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + (ENTRY_W + 1)'(allocate_valid);
+      write_pointer <= write_pointer + (ENTRY_W + 1)'(allocated_valid);
       read_pointer <= next_read_pointer;
     end
   end
@@ -137,11 +169,11 @@ module icf_l2_port
   assign second_pointer = read_pointer[ENTRY_W-1:0] + 1'b1;
   assign first_entry = queue[read_pointer[ENTRY_W-1:0]];
   assign second_entry = queue[second_pointer];
-  assign head_takes_new = allocate_valid && (send ? queue_last : queue_empty);
+  assign head_takes_new = allocated_valid && (send ? queue_last : queue_empty);
 
   always_ff @(posedge clk) begin
     if (head_takes_new) begin
-      head_entry <= allocate_entry;
+      head_entry <= allocated_entry;
     end else if (send) begin
       head_entry <= second_entry;
     end else begin
@@ -160,13 +192,9 @@ module icf_l2_port
     end
   end
 
-  // the gate opens on every grant that could be sent at once, because the allocation itself comes too
-  // late for a clock gate's enable; request_valid qualifies the contents
-  assign request_load = send_queued || (credit_held && grant_valid);
-
   icf_clock_gate u_request_gate (
     .clk(clk),
-    .enable(request_load),
+    .enable(send),
     .scan_enable(scan_en),
     .gated_clk(request_clk)
   );
@@ -176,8 +204,8 @@ module icf_l2_port
       sent_entry <= request_entry;
       sent_line <= request_line;
     end else begin
-      sent_entry <= allocate_entry;
-      sent_line <= allocate_line;
+      sent_entry <= allocated_entry;
+      sent_line <= allocated_line;
     end
   end
 
@@ -226,20 +254,45 @@ module icf_l2_port
     fill_data <= l2_fill_data;
   end
 
+  // fill relay
+  // a register about a quarter of the die width from the west edge, so that the way from the port
+  // register to the spine centre is two hops of about 320 um, each with a cycle of its own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      relay_valid <= 1'b0;
+    end else begin
+      relay_valid <= fill_valid;
+    end
+  end
+
+  icf_clock_gate u_relay_gate (
+    .clk(clk),
+    .enable(fill_valid),
+    .scan_enable(scan_en),
+    .gated_clk(relay_clk)
+  );
+
+  always_ff @(posedge relay_clk) begin
+    relay_entry <= fill_entry;
+    relay_beat <= fill_beat;
+    relay_data <= fill_data;
+  end
+
   // protocol checks
-  credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  // each check waits for a known, released reset, so an unknown start does not fire it
+  credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_count <= COUNT_W'(TABLE_ENTRIES));
 
-  queue_limit: assert property (@(posedge clk) disable iff (!rst_n)
-    !allocate_valid || write_pointer - read_pointer != (ENTRY_W + 1)'(TABLE_ENTRIES));
+  queue_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !allocated_valid || write_pointer - read_pointer != (ENTRY_W + 1)'(TABLE_ENTRIES));
 
   // every beat but the first follows the previous beat of the same line in the cycle before
-  fill_beat_follows: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  fill_beat_follows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(fill_valid && fill_beat != 2'd0)
     || ($past(fill_valid) && $past(fill_beat) + 2'd1 == fill_beat && $past(fill_entry) == fill_entry));
 
   // every beat but the last is followed by the next beat of the same line in the cycle after
-  fill_beat_continues: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  fill_beat_continues: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !($past(fill_valid) && $past(fill_beat) != 2'd3)
     || (fill_valid && fill_beat == $past(fill_beat) + 2'd1 && fill_entry == $past(fill_entry)));
 

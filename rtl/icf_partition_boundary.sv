@@ -61,23 +61,45 @@ module icf_partition_boundary
   output logic                            miss_valid,
   output logic [LINE_W-1:0]               miss_line,
   output logic                            ctl_idle,
-  output logic                            ctl_bist_done,
-  output logic                            ctl_bist_fail,
-  output logic                            ctl_parity_error,
-  output logic [CHAINS_PER_PARTITION-1:0] scan_out
+  output logic [CHAINS_PER_PARTITION-1:0] scan_out,
+
+  // registered in the band, towards the ring registers
+  output logic                            band_bist_done,
+  output logic                            band_bist_fail,
+  output logic                            band_parity_event,
+  output logic                            band_miss_event
 );
 
-  localparam int INPUT_W = 1 + ADDR_W + 1 + 1 + LINE_W + 2 + BEAT_W + 1 + 1 + 1 + 1 + CHAINS_PER_PARTITION;
-  localparam int OUTPUT_W = 1 + 1 + 1 + HALF_W + 1 + LINE_W + 1 + 1 + 1 + CHAINS_PER_PARTITION;
+  localparam int GROUP_W = 128;
+  localparam int DATA_GROUPS = HALF_W / GROUP_W;
+  localparam int FILL_GROUPS = BEAT_W / GROUP_W;
+  localparam int FETCH_IN_W = 1 + ADDR_W;
+  localparam int BAND_IN_W = 1 + 1 + LINE_W + 2 + 1 + 1 + 1 + 1 + CHAINS_PER_PARTITION;
+  localparam int INPUT_W = FETCH_IN_W + BAND_IN_W + BEAT_W;
+  localparam int FETCH_OUT_W = 1 + 1 + 1;
+  localparam int BAND_OUT_W = 1 + LINE_W + 1 + 1 + 1 + CHAINS_PER_PARTITION;
+  localparam int OUTPUT_W = FETCH_OUT_W + HALF_W + BAND_OUT_W;
 
-  logic open_q;
-  logic reset_q;
-  logic run_q;
-  logic sleep_q;
-  logic open;
-  logic clock_run;
-  logic ctl_sleep;
-  logic idle_clamped;
+  logic                   open_q;
+  logic [FILL_GROUPS-1:0] fill_open_q;
+  logic                   fetch_open_q;
+  logic [DATA_GROUPS-1:0] data_open_q;
+  logic                   reset_q;
+  logic                   run_q;
+  logic                   sleep_q;
+  logic                   bist_start_q;
+  logic                   open;
+  logic [FILL_GROUPS-1:0] fill_open;
+  logic                   fetch_open;
+  logic [DATA_GROUPS-1:0] data_open;
+  logic [HALF_W-1:0]      data_enable;
+  logic [BEAT_W-1:0]      fill_enable;
+  logic                   clock_run;
+  logic                   ctl_sleep;
+  logic                   idle_clamped;
+  logic                   ctl_bist_done;
+  logic                   ctl_bist_fail;
+  logic                   ctl_parity_error;
 
   // local copies of the reset and the rail controls
   // each partition's clamps, input gates, clock gate and reset pin are driven from registers in its own
@@ -91,11 +113,34 @@ module icf_partition_boundary
     sleep_q <= rail_sleep;
   end
 
+  // clamp enable copies
+  // every copy takes the same value on the same edge as open_q. the fill data gates in the band and
+  // the fetch clamps and gates in the always-on strip on the outer edge get one copy per group of
+  // about 128 bits, so no enable net runs from the band across the partition to the strip.
+  always_ff @(posedge clk) begin
+    fill_open_q <= {FILL_GROUPS{rst_n && rail_open}};
+    fetch_open_q <= rst_n && rail_open;
+    data_open_q <= {DATA_GROUPS{rst_n && rail_open}};
+  end
+
   // test mode holds the rail-on state after the copies, so shift never depends on them
   assign open = test_mode || open_q;
+  assign fill_open = {FILL_GROUPS{test_mode}} | fill_open_q;
+  assign fetch_open = test_mode || fetch_open_q;
+  assign data_open = {DATA_GROUPS{test_mode}} | data_open_q;
   assign partition_rst_n = test_mode || reset_q;
   assign clock_run = test_mode || run_q;
   assign ctl_sleep = !test_mode && sleep_q;
+
+  // bist start
+  // registered here on its way from the ring registers, so neither span crosses the die in a cycle
+  always_ff @(posedge clk) begin
+    if (!band_rst_n) begin
+      bist_start_q <= 1'b0;
+    end else begin
+      bist_start_q <= ctl_bist_start;
+    end
+  end
 
   // partition clock
   icf_clock_gate u_clock_gate (
@@ -105,17 +150,26 @@ module icf_partition_boundary
     .gated_clk(partition_clk)
   );
 
+  // one enable copy per group of data bits
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : gen_data_group
+    assign data_enable[GROUP_W*g +: GROUP_W] = {GROUP_W{data_open[g]}};
+  end
+
+  for (genvar g = 0; g < FILL_GROUPS; g++) begin : gen_fill_group
+    assign fill_enable[GROUP_W*g +: GROUP_W] = {GROUP_W{fill_open[g]}};
+  end
+
   // inputs driven low while the partition is off
   icf_clamp #(
     .WIDTH(INPUT_W),
     .IDLE(1'b0)
   ) u_input_gate (
-    .enable(open),
-    .d({fetch_req_valid, fetch_req_addr, miss_ready, fill_valid, fill_line, fill_beat, fill_data,
-        ctl_sleep, ctl_bist_start, scan_en, test_mode, scan_in}),
+    .enable({{FETCH_IN_W{fetch_open}}, {BAND_IN_W{open}}, fill_enable}),
+    .d({fetch_req_valid, fetch_req_addr, miss_ready, fill_valid, fill_line, fill_beat, ctl_sleep, bist_start_q,
+        scan_en, test_mode, scan_in, fill_data}),
     .q({part_fetch_req_valid, part_fetch_req_addr, part_miss_ready, part_fill_valid, part_fill_line,
-        part_fill_beat, part_fill_data, part_ctl_sleep, part_ctl_bist_start, part_scan_en,
-        part_test_mode, part_scan_in})
+        part_fill_beat, part_ctl_sleep, part_ctl_bist_start, part_scan_en, part_test_mode, part_scan_in,
+        part_fill_data})
   );
 
   // outputs held idle while the partition is off
@@ -123,7 +177,7 @@ module icf_partition_boundary
     .WIDTH(OUTPUT_W),
     .IDLE(1'b0)
   ) u_output_clamp (
-    .enable(open),
+    .enable({{FETCH_OUT_W{fetch_open}}, data_enable, {BAND_OUT_W{open}}}),
     .d({part_fetch_req_ready, part_fetch_rsp_valid, part_fetch_rsp_hit, part_fetch_rsp_data,
         part_miss_valid, part_miss_line, part_ctl_bist_done, part_ctl_bist_fail,
         part_ctl_parity_error, part_scan_out}),
@@ -143,6 +197,22 @@ module icf_partition_boundary
   // idle registered in the band, so the sequencer's drain check does not cross the die
   always_ff @(posedge clk) begin
     ctl_idle <= idle_clamped;
+  end
+
+  // bist status and events registered in the band
+  // each event is kept, one cycle later, so the counters stay exact at one event per cycle
+  always_ff @(posedge clk) begin
+    if (!band_rst_n) begin
+      band_bist_done <= 1'b0;
+      band_bist_fail <= 1'b0;
+      band_parity_event <= 1'b0;
+      band_miss_event <= 1'b0;
+    end else begin
+      band_bist_done <= ctl_bist_done;
+      band_bist_fail <= ctl_bist_fail;
+      band_parity_event <= ctl_parity_error;
+      band_miss_event <= fetch_rsp_valid && !fetch_rsp_hit;
+    end
   end
 
 endmodule

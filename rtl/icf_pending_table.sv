@@ -129,7 +129,7 @@ module icf_pending_table
   // protocol checks
   assign fill_state = state[fill_entry];
 
-  fill_entry_in_use: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_entry_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !fill_valid || (fill_beat == 2'd0 ? fill_state == OPEN : fill_state == CLOSED));
 
 endmodule

@@ -137,7 +137,7 @@ module icf_ring_node (
   end
 
   // protocol check: one access outstanding on the ring
-  single_access: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  single_access: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     !(in_valid && !in_reply && in_hop == 5'd0 && busy));
 
 endmodule

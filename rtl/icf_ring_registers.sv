@@ -14,12 +14,11 @@ module icf_ring_registers
   output logic                  read_error,
   output logic [15:0]           read_data,
 
-  // partition events and status, after the clamps
-  input  logic [PARTITIONS-1:0] parity_error,
-  input  logic [PARTITIONS-1:0] response_valid,
-  input  logic [PARTITIONS-1:0] response_hit,
-  input  logic [PARTITIONS-1:0] bist_done,
-  input  logic [PARTITIONS-1:0] bist_fail,
+  // partition events and status, registered in each partition's band
+  input  logic [PARTITIONS-1:0] band_parity_event,
+  input  logic [PARTITIONS-1:0] band_miss_event,
+  input  logic [PARTITIONS-1:0] band_bist_done,
+  input  logic [PARTITIONS-1:0] band_bist_fail,
   output logic [PARTITIONS-1:0] bist_start,
 
   // rail status
@@ -40,6 +39,8 @@ module icf_ring_registers
   logic                      write_strobe;
   logic [PARTITIONS-1:0]     parity_event;
   logic [PARTITIONS-1:0]     miss_event;
+  logic [PARTITIONS-1:0]     bist_done;
+  logic [PARTITIONS-1:0]     bist_fail;
   logic [PARTITIONS-1:0]     bist_done_last;
   logic [PARTITIONS-1:0]     bist_busy;
   logic [15:0]               parity_count [PARTITIONS];
@@ -79,14 +80,20 @@ module icf_ring_registers
     read_data <= rst_n ? read_value : 16'h0000;
   end
 
-  // event registers
+  // event and status registers
+  // the band registers and these make two stages from each partition, so an event at a partition's
+  // pins in cycle t is counted at the edge that ends cycle t + 2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity_event <= '0;
       miss_event <= '0;
+      bist_done <= '0;
+      bist_fail <= '0;
     end else begin
-      parity_event <= parity_error;
-      miss_event <= response_valid & ~response_hit;
+      parity_event <= band_parity_event;
+      miss_event <= band_miss_event;
+      bist_done <= band_bist_done;
+      bist_fail <= band_bist_fail;
     end
   end
 

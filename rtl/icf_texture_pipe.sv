@@ -11,28 +11,23 @@ module icf_texture_pipe #(
 
   logic             stage1_valid;
   logic [WIDTH-1:0] stage1_data;
-  logic             stage1_clk;
   logic             stage2_clk;
 
   // no reset, so traffic of the other block passes through a reset of this one
-  always_ff @(posedge clk) begin
-    stage1_valid <= in_valid;
-    out_valid <= stage1_valid;
-  end
 
   // stage 1
-  icf_clock_gate u_stage1_gate (
-    .clk(clk),
-    .enable(in_valid),
-    .scan_enable(scan_en),
-    .gated_clk(stage1_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
+  // loaded in every cycle, because the port's budget leaves no time for a clock gate's enable this
+  // far from the east edge
+  always_ff @(posedge clk) begin
+    stage1_valid <= in_valid;
     stage1_data <= in_data;
   end
 
   // stage 2
+  always_ff @(posedge clk) begin
+    out_valid <= stage1_valid;
+  end
+
   icf_clock_gate u_stage2_gate (
     .clk(clk),
     .enable(stage1_valid),

@@ -105,9 +105,10 @@ module silverbell_icf
   logic [PARTITIONS-1:0]             miss_free;
   logic [PARTITIONS-1:0]             ctl_idle;
   logic [PARTITIONS-1:0]             ctl_bist_start;
-  logic [PARTITIONS-1:0]             ctl_bist_done;
-  logic [PARTITIONS-1:0]             ctl_bist_fail;
-  logic [PARTITIONS-1:0]             ctl_parity_error;
+  logic [PARTITIONS-1:0]             band_bist_done;
+  logic [PARTITIONS-1:0]             band_bist_fail;
+  logic [PARTITIONS-1:0]             band_parity_event;
+  logic [PARTITIONS-1:0]             band_miss_event;
   logic [PARTITIONS-1:0]             partition_clk;
   logic [PARTITIONS-1:0]             partition_rst_n;
   logic [PARTITIONS-1:0]             band_rst_n;
@@ -151,10 +152,10 @@ module silverbell_icf
   logic [3:0]                        allocate_entry;
   logic [3:0]                        request_entry;
   logic [LINE_W-1:0]                 request_line;
-  logic                              port_fill_valid;
-  logic [3:0]                        port_fill_entry;
-  logic [1:0]                        port_fill_beat;
-  logic [BEAT_W-1:0]                 port_fill_data;
+  logic                              relay_valid;
+  logic [3:0]                        relay_entry;
+  logic [1:0]                        relay_beat;
+  logic [BEAT_W-1:0]                 relay_data;
   logic                              lookup_valid;
   logic [3:0]                        lookup_entry;
   logic [1:0]                        lookup_beat;
@@ -535,10 +536,11 @@ module silverbell_icf
       .miss_valid(miss_valid[p]),
       .miss_line(miss_line[p]),
       .ctl_idle(ctl_idle[p]),
-      .ctl_bist_done(ctl_bist_done[p]),
-      .ctl_bist_fail(ctl_bist_fail[p]),
-      .ctl_parity_error(ctl_parity_error[p]),
-      .scan_out(scan_out[CHAINS*p +: CHAINS])
+      .scan_out(scan_out[CHAINS*p +: CHAINS]),
+      .band_bist_done(band_bist_done[p]),
+      .band_bist_fail(band_bist_fail[p]),
+      .band_parity_event(band_parity_event[p]),
+      .band_miss_event(band_miss_event[p])
     );
   end
 
@@ -602,21 +604,21 @@ module silverbell_icf
     .allocate_line(grant_line),
     .request_entry(request_entry),
     .request_line(request_line),
-    .fill_valid(port_fill_valid),
-    .fill_entry(port_fill_entry),
-    .fill_beat(port_fill_beat),
-    .fill_data(port_fill_data)
+    .relay_valid(relay_valid),
+    .relay_entry(relay_entry),
+    .relay_beat(relay_beat),
+    .relay_data(relay_data)
   );
 
-  // fill lookup at the centre and broadcast
+  // fill relay to the centre, lookup at the centre and broadcast
   icf_fill_broadcast u_fill_broadcast (
     .clk(clk),
     .rst_n(broadcast_rst_n),
     .scan_en(scan_en),
-    .port_valid(port_fill_valid),
-    .port_entry(port_fill_entry),
-    .port_beat(port_fill_beat),
-    .port_data(port_fill_data),
+    .relay_valid(relay_valid),
+    .relay_entry(relay_entry),
+    .relay_beat(relay_beat),
+    .relay_data(relay_data),
     .lookup_valid(lookup_valid),
     .lookup_entry(lookup_entry),
     .lookup_beat(lookup_beat),
@@ -667,11 +669,10 @@ module silverbell_icf
     .access_acknowledge(access_acknowledge),
     .read_error(read_error),
     .read_data(read_data),
-    .parity_error(ctl_parity_error),
-    .response_valid(fetch_rsp_valid),
-    .response_hit(fetch_rsp_hit),
-    .bist_done(ctl_bist_done),
-    .bist_fail(ctl_bist_fail),
+    .band_parity_event(band_parity_event),
+    .band_miss_event(band_miss_event),
+    .band_bist_done(band_bist_done),
+    .band_bist_fail(band_bist_fail),
     .bist_start(ctl_bist_start),
     .rail_on(rail_on),
     .rail_status(rail_status)

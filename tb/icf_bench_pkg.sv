@@ -17,6 +17,9 @@ package icf_bench_pkg;
   localparam int RING_REPLY_LIMIT = 40;
   localparam int CLAMP_GRACE = 16;
 
+  // March C- makes ten passes over the 64 words of a data macro, and the tags are invalidated after it
+  localparam int BIST_MIN_CYCLES = 10 * 64 + INVALIDATION_CYCLES;
+
   // inputs change this long after the clock edge, as they would through the port delay, so that no
   // register on a gated clock races the bench
   localparam real DRIVE_DELAY_NS = 0.03;

@@ -46,7 +46,7 @@ module icf_core_model
   end
 
   function automatic int find_pending(int id);
-    foreach (core_pending[INDEX][i]) begin
+    for (int i = 0; i < core_pending[INDEX].size(); i++) begin
       if (core_pending[INDEX][i].id == id) begin
         return i;
       end

@@ -108,6 +108,9 @@ module icf_ref_model
   bit access_running = 1'b0;
   bit abandoned = 1'b0;
   logic [31:0] abandoned_frame;
+  bit abandon_open = 1'b0;
+  int abandon_ring_edges = 0;
+  longint abandon_until = -1;
 
   // registers
   longint total[COUNTERS];
@@ -115,9 +118,14 @@ module icf_ref_model
   longint base_low[COUNTERS];
   longint base_high[COUNTERS];
   longint slack[COUNTERS];
+  longint reset_cycle = -1;
+  longint before_reset_low[COUNTERS];
+  longint before_reset_high[COUNTERS];
+  longint before_reset_slack[COUNTERS];
   bit parity_uncertain[PARTITIONS];
   int bist_state[PARTITIONS];
   longint bist_changed[PARTITIONS];
+  longint bist_requested[PARTITIONS];
   bit bist_expect_fail[PARTITIONS];
 
   // transaction trace for debugging a run, between +trace_from and +trace_to cycles
@@ -131,6 +139,9 @@ module icf_ref_model
   initial begin
     for (int c = 0; c < COUNTERS; c++) begin
       total[c] = 0;
+      before_reset_low[c] = 0;
+      before_reset_high[c] = 0;
+      before_reset_slack[c] = 0;
       base_low[c] = 0;
       base_high[c] = 0;
       slack[c] = 0;
@@ -142,6 +153,7 @@ module icf_ref_model
       parity_uncertain[p] = 1'b0;
       bist_state[p] = BIST_NONE;
       bist_changed[p] = 0;
+      bist_requested[p] = 0;
       bist_expect_fail[p] = 1'b0;
     end
     for (int i = 0; i < 16; i++) begin
@@ -222,6 +234,7 @@ module icf_ref_model
     longint miss;
     bit found;
     bit rail_off;
+    int lost;
     logic [3:0] id;
     logic [1:0] beat;
 
@@ -279,21 +292,26 @@ module icf_ref_model
         if (low_edges == 0 && high_edges > RESET_ACTED_EDGES && l2_in_flight > 0) begin
           fail("rail drain", $sformatf("pwr_sleep_ack rose with %0d L2 requests still unfilled", l2_in_flight));
         end
+        // the fetch port stays closed while the partition drains, so the end of a self test is not
+        // seen there, and only one too short to have ended is an error
         for (int p = 0; p < PARTITIONS; p++) begin
-          if (low_edges == 0 && high_edges > RESET_ACTED_EDGES && bist_state[p] == BIST_RUNNING) begin
-            fail("rail drain", $sformatf("pwr_sleep_ack rose while partition %0d ran its self test", p));
+          if (low_edges == 0 && high_edges > RESET_ACTED_EDGES && bist_state[p] == BIST_RUNNING
+              && cycle < bist_requested[p] + BIST_MIN_CYCLES) begin
+            fail("rail drain", $sformatf("pwr_sleep_ack rose %0d cycles after partition %0d started its self test",
+                                         cycle - bist_requested[p], p));
           end
+          // the fetch port is closed while the partition drains, and the drain waits for the lookups,
+          // so only the responses that a reset cuts are excused
           invalidate(p);
-          while (lost_due[p].size() > 0) begin
-            void'(lost_due[p].pop_front());
-            clamp_losses++;
-            slack[PARTITIONS + p]++;
+          lost = lost_due[p].size() + lookups[p].size();
+          if (lost > 0 && low_edges == 0 && high_edges > RESET_ACTED_EDGES) begin
+            fail("rail drain", $sformatf("%0d fetches taken by port %0d got no response before the rail went off",
+                                         lost, p));
           end
-          while (lookups[p].size() > 0) begin
-            void'(lookups[p].pop_front());
-            clamp_losses++;
-            slack[PARTITIONS + p]++;
-          end
+          clamp_losses += lost;
+          slack[PARTITIONS + p] += lost;
+          lost_due[p].delete();
+          lookups[p].delete();
           if (bist_state[p] != BIST_NONE) begin
             bist_state[p] = BIST_NONE;
             bist_changed[p] = cycle;
@@ -396,7 +414,7 @@ module icf_ref_model
               miss = first_miss[p][line];
               found = 1'b0;
               if (line_fills.exists(line)) begin
-                foreach (line_fills[line][i]) begin
+                for (int i = 0; i < line_fills[line].size(); i++) begin
                   if (line_fills[line][i].beat0 > miss && line_fills[line][i].beat3 < lookup.accepted) begin
                     found = 1'b1;
                   end
@@ -597,8 +615,16 @@ module icf_ref_model
       end
     end
 
-    // counters
+    // counters, with the bases from before the reset kept for a read carried out in its first cycles
     if (!rst_n) begin
+      if (low_edges == 1) begin
+        reset_cycle = cycle;
+        for (int c = 0; c < COUNTERS; c++) begin
+          before_reset_low[c] = base_low[c];
+          before_reset_high[c] = base_high[c];
+          before_reset_slack[c] = slack[c];
+        end
+      end
       for (int c = 0; c < COUNTERS; c++) begin
         base_low[c] = total[c];
         base_high[c] = total[c];
@@ -612,17 +638,34 @@ module icf_ref_model
         end
       end
     end
+    if (abandon_open) begin
+      abandon_write(abandoned_frame);
+      if (abandon_until >= 0 && cycle >= abandon_until) begin
+        abandon_open = 1'b0;
+      end
+    end
     for (int c = 0; c < COUNTERS; c++) begin
       history[c][cycle % HISTORY] = total[c];
     end
   end
 
   // register predictions
+  // a read carried out before the synchronized reset acts returns the count from before the reset
   function automatic void check_counter(int counter, logic [15:0] value, longint requested, longint replied);
     longint low;
     longint high;
+    longint earlier_low;
+    longint earlier_high;
     low = saturate(total_at(counter, requested - 4) - base_high[counter]);
     high = saturate(total_at(counter, replied) - base_low[counter] + slack[counter]);
+    if (reset_cycle >= requested - 4 && reset_cycle <= replied) begin
+      earlier_low = saturate(total_at(counter, requested - 4) - before_reset_high[counter]);
+      earlier_high = saturate(total_at(counter, reset_cycle + 1) - before_reset_low[counter]
+                              + before_reset_slack[counter]);
+      if (value >= earlier_low && value <= earlier_high) begin
+        return;
+      end
+    end
     if (value < low || value > high) begin
       fail("ring counter", $sformatf("%s_COUNT[%0d] read %0d, expected %0d to %0d",
                                      counter < PARTITIONS ? "PARITY" : "MISS", counter % PARTITIONS, value, low, high));
@@ -725,6 +768,7 @@ module icf_ref_model
           bist_changed[p] = cycle;
           if (rail_on) begin
             bist_state[p] = BIST_RUNNING;
+            bist_requested[p] = requested;
             bist_expect_fail[p] = bist_fault_mask[p];
           end else if (!rail_off) begin
             bist_state[p] = BIST_UNKNOWN;
@@ -747,7 +791,8 @@ module icf_ref_model
     end
   endfunction
 
-  // an abandoned write may or may not have been done in the clk domain
+  // an abandoned write may or may not have been done in the clk domain, at any clk edge until the
+  // request that the ring reset drops is seen low there
   function automatic void abandon_write(logic [31:0] frame);
     int counter;
     logic [7:0] address;
@@ -795,12 +840,24 @@ module icf_ref_model
     if (ring_low_edges >= RESET_ACTED_EDGES) begin
       ring_reset_acted = 1'b1;
     end
+
+    // the node's reset passes two synchronizer flops, and a late one adds an edge, so the node may raise
+    // the request of an abandoned access until the third edge after ring_rst_n is first sampled low
+    if (abandon_open && abandon_until < 0) begin
+      abandon_ring_edges++;
+      if (abandon_ring_edges >= 3) begin
+        abandon_until = cycle + RESET_ACTED_EDGES;
+      end
+    end
     if (!ring_rst_n) begin
       forwards.delete();
       if (access_open) begin
         abandoned = 1'b1;
         abandoned_frame = access_frame;
         access_open = 1'b0;
+        abandon_open = 1'b1;
+        abandon_ring_edges = 0;
+        abandon_until = -1;
         abandon_write(access_frame);
       end
     end

@@ -279,14 +279,21 @@ module silverbell_icf_tb;
     progress_mark = cycle;
   endtask
 
-  task automatic power_up();
+  // the clk side of the ring handshake has no reset of its own and is idle only once the ring reset
+  // has passed both synchronizers, so the clk domain is released after that
+  task automatic power_on_reset();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    clocks(8);
+    repeat (RESET_ACTED_EDGES) @(posedge ring_clk);
     #(0.29);
     ring_rst_n = 1'b1;
+    clocks(RESET_LOW_CYCLES);
     release_reset();
     progress_mark = cycle;
+  endtask
+
+  task automatic power_up();
+    power_on_reset();
     wait_wake(800);
   endtask
 
@@ -749,7 +756,7 @@ module silverbell_icf_tb;
       // a lookup that read the old tag must not reserve the filled line again; a line evicted by the
       // fill can take the freed slot and evict the filled line in turn, but not within 24 cycles
       resident = 0;
-      foreach (l2_request_cycles[line][i]) begin
+      for (int i = 0; i < l2_request_cycles[line].size(); i++) begin
         if (l2_request_cycles[line][i] <= end_fill + 24) begin
           resident++;
         end
@@ -853,6 +860,8 @@ module silverbell_icf_tb;
   // each reset of rst_n alone, in traffic, with the credit on the first allowed edge
   task automatic test_reset_clk();
     real offsets[6];
+    logic [15:0] value;
+    bit error;
     longint requests_before;
     bit woken;
 
@@ -906,6 +915,24 @@ module silverbell_icf_tb;
       l2_credits_queued += L2_MAX_CREDITS - 1;
       clocks(1200);
     end
+
+    // ring accesses carried out while the clk domain is in reset get an error reply and have no effect
+    ring_quiet();
+    assert_reset(0.3);
+    clocks(RESET_ACTED_EDGES);
+    u_ring.read(REG_MISS_COUNT + 8'd1, value, error);
+    if (!error) begin
+      fail("ring in reset", "a read carried out while rst_n was asserted got no error");
+    end
+    u_ring.write(REG_BIST_CTRL, 16'h00FF, error);
+    if (!error) begin
+      fail("ring in reset", "a write carried out while rst_n was asserted got no error");
+    end
+    release_reset();
+    wait_wake(800);
+    ring_background = 1'b1;
+    clocks(600);
+
     quiesce();
     ring_quiet();
     read_registers();
@@ -1015,12 +1042,7 @@ module silverbell_icf_tb;
 
     // power-up with the rail off keeps the block off
     u_power.set_rail(1'b0);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    clocks(8);
-    #(0.29);
-    ring_rst_n = 1'b1;
-    release_reset();
+    power_on_reset();
     ring_background = 1'b1;
     clocks(300);
     if (pwr_sleep_ack !== 1'b1) begin
@@ -1182,6 +1204,37 @@ module silverbell_icf_tb;
     progress_mark = cycle;
   endtask
 
+  // the fault hook finds a macro by a part of its instance path
+  task automatic single_macro_faults();
+    @(negedge clk);
+    core_stop(0);
+    wait_idle(8'h01, 400, "self test");
+    clocks(8);
+    bist_fault_mask = 8'h01;
+    icf_ram_fault_pkg::data_stuck_bit = 200;
+    icf_ram_fault_pkg::data_stuck_value = 1'b0;
+    for (int row = 0; row < ROWS; row++) begin
+      for (int pair = 0; pair < ROW_PAIRS; pair++) begin
+        for (int macro = 0; macro < 2; macro++) begin
+          icf_ram_fault_pkg::data_stuck_scope = $sformatf("u_partition0.g_row[%0d].g_pair[%0d].u_way_pair.u_data_ram_%s.",
+                                                          row, pair, macro == 0 ? "a" : "b");
+          icf_ram_fault_pkg::data_stuck_enable = 1'b1;
+          bist_run(8'h01);
+          icf_ram_fault_pkg::data_stuck_enable = 1'b0;
+        end
+      end
+    end
+    icf_ram_fault_pkg::tag_flip_bit = 38;
+    for (int macro = 0; macro < TAG_MACROS; macro++) begin
+      icf_ram_fault_pkg::tag_flip_scope = $sformatf("u_partition0.g_tag[%0d].", macro);
+      icf_ram_fault_pkg::tag_flip_enable = 1'b1;
+      bist_run(8'h01);
+      icf_ram_fault_pkg::tag_flip_enable = 1'b0;
+    end
+    bist_fault_mask = 8'h00;
+    core_random_percent[0] = 80;
+  endtask
+
   task automatic test_bist();
     logic [15:0] value;
     bit acked;
@@ -1231,6 +1284,10 @@ module silverbell_icf_tb;
     icf_ram_fault_pkg::tag_flip_enable = 1'b0;
     bist_fault_mask = 8'h00;
     core_random_percent[6] = 80;
+
+    // a fault in any one macro of partition 0 alone fails its self test, so that no macro's compare is
+    // left out of the result
+    single_macro_faults();
 
     // passing again once the faults are gone
     bist_run(8'h60);
@@ -1335,6 +1392,48 @@ module silverbell_icf_tb;
     sleep_and_wake(3000);
   endtask
 
+  // every way of every set holds a line: each core fetches eight new lines of every set, the next line
+  // of a set only after the last one hit, so that each fill takes the pseudo-LRU victim and the eight
+  // fills of a set take its eight ways. Then every half of every line must hit.
+  task automatic every_way_resident();
+    line_t lines[$];
+    longint misses_before[PARTITIONS];
+    longint hits_before[PARTITIONS];
+
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        lines.push_back(fresh_line(set));
+      end
+    end
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_window[p] = 8;
+      foreach (lines[i]) begin
+        core_add(p, fetch_address(lines[i], 1'b0));
+      end
+    end
+    wait_idle('1, 12000, "every way");
+
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      misses_before[p] = miss_count[p];
+      hits_before[p] = hit_count[p];
+      core_window[p] = 16;
+      foreach (lines[i]) begin
+        core_add(p, fetch_address(lines[i], 1'b1));
+        core_add(p, fetch_address(lines[i], 1'b0));
+      end
+    end
+    wait_idle('1, 4000, "every way");
+    clocks(2);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (miss_count[p] != misses_before[p] || hit_count[p] - hits_before[p] != 2 * lines.size()) begin
+        fail("every way", $sformatf("partition %0d answered %0d of %0d fetches of resident lines with a miss",
+                                    p, miss_count[p] - misses_before[p], 2 * lines.size()));
+      end
+    end
+  endtask
+
   // table full, every slot busy and no credit
   task automatic test_table();
     line_t common[$];
@@ -1401,6 +1500,8 @@ module silverbell_icf_tb;
     wait_idle('1, 8000, "table full");
     $display("table full: %0d L2 requests for %0d distinct lines", l2_request_count, l2_requests_of.size());
     clocks(50);
+
+    every_way_resident();
     ring_quiet();
     read_registers();
     sleep_and_wake(3000);
@@ -1440,6 +1541,17 @@ module silverbell_icf_tb;
       run_name = test;
     end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+
+    // the design's assertions are disabled by its synchronized resets, which a four-state simulator
+    // holds unknown until each synchronizer has seen two edges
+    $assertoff;
+    fork
+      begin
+        repeat (RESET_ACTED_EDGES) @(posedge clk);
+        repeat (RESET_ACTED_EDGES) @(posedge ring_clk);
+        $asserton;
+      end
+    join_none
 
     fork
       begin

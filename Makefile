@@ -74,7 +74,7 @@ check-gate: metrics-partition metrics-top
 check: check-floorplan check-selftest check-gate
 
 # sign-off groups that need only the sources, and the early checks on the placed levels
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 ci-function:
 	signoff run signoff/icf_partition.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function_partition
 	signoff run signoff/silverbell_icf.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function_top

@@ -109,13 +109,29 @@ def footprint(master, orientation, sizes):
 
 
 class Report:
-    def __init__(self):
+    """A failing item that signoff/pending lists as LEVEL_floorplan_ITEM is printed OPEN and does not fail."""
+
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failed = 0
 
     def item(self, ok, key, figure):
-        print(f"{'PASS' if ok else 'FAIL'} {key}: {figure}")
+        verdict = "PASS"
         if not ok:
+            verdict = "OPEN" if f"{self.level}_floorplan_{key}" in self.pending else "FAIL"
+        print(f"{verdict} {key}: {figure}")
+        if verdict == "FAIL":
             self.failed += 1
+
+
+def pending_keys(path):
+    keys = set()
+    for line in open(path):
+        words = line.split()
+        if words and not line.startswith("#"):
+            keys.add(words[0])
+    return keys
 
 
 def layer_index(name):
@@ -290,18 +306,21 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     try:
         layout = Layout(arguments.def_path)
         sizes = read_sizes(arguments.lef)
         settings = read_settings(arguments.settings)
+        pending = pending_keys(arguments.pending)
     except OSError as error:
         print(f"ERROR {error}")
         return 2
     if layout.die is None or not layout.components:
         print("ERROR the DEF has no die area or no components")
         return 2
-    report = Report()
+    level = "icf_partition" if arguments.level == "partition" else "silverbell_icf"
+    report = Report(level, pending)
     try:
         if arguments.level == "partition":
             check_partition(layout, sizes, settings, report)

@@ -8,6 +8,8 @@ module icf_fill_writer
   input  logic [LINE_W-1:0] fill_line,
   input  logic [1:0] fill_beat,
   input  logic [BEAT_W-1:0] fill_data,
+  input  logic test_data_one,
+  input  logic test_data_zero,
   input  logic [SLOTS-1:0][LINE_W-1:0] slot_line,
   input  logic [SLOTS-1:0][WAYS-1:0] slot_way,
   input  logic [SLOTS-1:0] slot_sent,
@@ -51,11 +53,12 @@ module icf_fill_writer
   end
 
   // line, beat and data load every cycle and beat_valid qualifies them, because fill_valid arrives too
-  // late for a clock gate's enable
+  // late for a clock gate's enable. During the memory test the data takes the march background, which
+  // both macro rows then write from here or from their gathered copy
   always_ff @(posedge clk) begin
     beat_line <= fill_line;
     beat_number <= fill_beat;
-    beat_data <= fill_data;
+    beat_data <= (fill_data | {BEAT_W{test_data_one}}) & ~{BEAT_W{test_data_zero}};
   end
 
   // slot of the line, and the way and bank it writes

@@ -15,6 +15,8 @@ module icf_mbist
   output logic test_bit,
   output logic test_check,
   output logic test_expect,
+  output logic test_data_one,
+  output logic test_data_zero,
   output logic run_next,
   output logic reserve_allowed,
   output logic ctl_bist_done,
@@ -131,6 +133,19 @@ module icf_mbist
   assign test_write = march_write | (mode == MODE_INVALIDATE) | (mode == MODE_TEST_INVALIDATE);
   assign test_address = address;
   assign test_bit = march_write & element[0];
+
+  // data macro background
+  // the fill input register holds the element's solid background through the march, one cycle after the
+  // state that writes it, as the way pairs' registered controls expect
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_data_one <= 1'b0;
+      test_data_zero <= 1'b0;
+    end else begin
+      test_data_one <= (mode_next == MODE_MARCH) & element_next[0];
+      test_data_zero <= (mode_next == MODE_MARCH) & ~element_next[0];
+    end
+  end
 
   // read data is checked the cycle after the read
   // the way pairs register these controls once more and compare the data macros there, so their result

@@ -76,6 +76,8 @@ module icf_partition
   logic test_bit;
   logic test_check;
   logic test_expect;
+  logic test_data_one;
+  logic test_data_zero;
   logic [ROWS-1:0][ROW_PAIRS-1:0] data_mismatch;
 
   assign scan_out = '0;
@@ -163,6 +165,8 @@ module icf_partition
     .fill_line(fill_line),
     .fill_beat(fill_beat),
     .fill_data(fill_data),
+    .test_data_one(test_data_one),
+    .test_data_zero(test_data_zero),
     .slot_line(slot_line),
     .slot_way(slot_way),
     .slot_sent(slot_sent),
@@ -197,6 +201,8 @@ module icf_partition
     .test_bit(test_bit),
     .test_check(test_check),
     .test_expect(test_expect),
+    .test_data_one(test_data_one),
+    .test_data_zero(test_data_zero),
     .run_next(ready_next),
     .reserve_allowed(reserve_allowed),
     .ctl_bist_done(ctl_bist_done),
@@ -223,7 +229,6 @@ module icf_partition
         .test_access(test_data_access),
         .test_write(test_write),
         .test_address(test_address),
-        .test_bit(test_bit),
         .test_check(test_check),
         .test_expect(test_expect),
         .pair_data(pair_data[row][pair]),

@@ -20,7 +20,6 @@ module icf_way_pair
   input  logic test_access,
   input  logic test_write,
   input  logic [DATA_ADDR_W-1:0] test_address,
-  input  logic test_bit,
   input  logic test_check,
   input  logic test_expect,
   output logic [DATA_WORD_W-1:0] pair_data,
@@ -34,9 +33,14 @@ module icf_way_pair
   logic pair_test_access;
   logic pair_test_write;
   logic [DATA_ADDR_W-1:0] pair_test_address;
-  logic pair_test_bit;
   logic pair_test_check;
   logic pair_test_expect;
+  logic macro_test_enable;
+  logic macro_test_access;
+  logic macro_test_write;
+  logic [DATA_ADDR_W-1:0] macro_test_address;
+  logic macro_test_check;
+  logic macro_test_expect;
   logic [DATA_WORD_W-1:0] macro_write_data;
   logic [1:0][DATA_WORD_W-1:0] read_data;
   logic [1:0][PARTS-1:0] partial_mismatch;
@@ -49,7 +53,6 @@ module icf_way_pair
     pair_test_access <= test_access;
     pair_test_write <= test_write;
     pair_test_address <= test_address;
-    pair_test_bit <= test_bit;
     pair_test_check <= test_check;
     pair_test_expect <= test_expect;
   end
@@ -57,14 +60,25 @@ module icf_way_pair
   // write data
   // the low row writes the first beat of the half, which each of its pairs holds in its own register in
   // the channel, because one register cannot reach the four channels along the outer edge in the write
-  // cycle. The high row writes the fill input register directly.
+  // cycle. The high row writes the fill input register directly. During the memory test both take the
+  // background from the fill input register, so the low row's gathered copy is one cycle later, and its
+  // macros take their test controls through a second register stage to match
   if (GATHER) begin : g_gather
+    logic gather_enable;
     logic gather_clk;
     logic [DATA_WORD_W-1:0] gather_data;
+    logic late_test_enable;
+    logic late_test_access;
+    logic late_test_write;
+    logic [DATA_ADDR_W-1:0] late_test_address;
+    logic late_test_check;
+    logic late_test_expect;
+
+    assign gather_enable = gather | pair_test_enable;
 
     icf_clock_gate u_gather_gate (
       .clk(clk),
-      .enable(gather),
+      .enable(gather_enable),
       .scan_enable(scan_en),
       .gated_clk(gather_clk)
     );
@@ -73,9 +87,30 @@ module icf_way_pair
       gather_data <= write_data;
     end
 
+    always_ff @(posedge clk) begin
+      late_test_enable <= pair_test_enable;
+      late_test_access <= pair_test_access;
+      late_test_write <= pair_test_write;
+      late_test_address <= pair_test_address;
+      late_test_check <= pair_test_check;
+      late_test_expect <= pair_test_expect;
+    end
+
     assign macro_write_data = gather_data;
+    assign macro_test_enable = late_test_enable;
+    assign macro_test_access = late_test_access;
+    assign macro_test_write = late_test_write;
+    assign macro_test_address = late_test_address;
+    assign macro_test_check = late_test_check;
+    assign macro_test_expect = late_test_expect;
   end else begin : g_direct
     assign macro_write_data = write_data;
+    assign macro_test_enable = pair_test_enable;
+    assign macro_test_access = pair_test_access;
+    assign macro_test_write = pair_test_write;
+    assign macro_test_address = pair_test_address;
+    assign macro_test_check = pair_test_check;
+    assign macro_test_expect = pair_test_expect;
   end
 
   // macro a (MY, bit 0) and macro b (R0, bit 1) face each other across the channel
@@ -86,11 +121,10 @@ module icf_way_pair
     .write_enable(write_enable[0]),
     .write_address(write_address),
     .write_data(macro_write_data),
-    .test_enable(pair_test_enable),
-    .test_access(pair_test_access),
-    .test_write(pair_test_write),
-    .test_address(pair_test_address),
-    .test_bit(pair_test_bit),
+    .test_enable(macro_test_enable),
+    .test_access(macro_test_access),
+    .test_write(macro_test_write),
+    .test_address(macro_test_address),
     .read_data(read_data[0])
   );
 
@@ -101,11 +135,10 @@ module icf_way_pair
     .write_enable(write_enable[1]),
     .write_address(write_address),
     .write_data(macro_write_data),
-    .test_enable(pair_test_enable),
-    .test_access(pair_test_access),
-    .test_write(pair_test_write),
-    .test_address(pair_test_address),
-    .test_bit(pair_test_bit),
+    .test_enable(macro_test_enable),
+    .test_access(macro_test_access),
+    .test_write(macro_test_write),
+    .test_address(macro_test_address),
     .read_data(read_data[1])
   );
 
@@ -116,7 +149,7 @@ module icf_way_pair
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 2; macro++) begin
       for (int part = 0; part < PARTS; part++) begin
-        partial_mismatch[macro][part] <= pair_test_check & (|(read_data[macro][PART_W*part +: PART_W] ^ {PART_W{pair_test_expect}}));
+        partial_mismatch[macro][part] <= macro_test_check & (|(read_data[macro][PART_W*part +: PART_W] ^ {PART_W{macro_test_expect}}));
       end
     end
   end

@@ -19,52 +19,59 @@ module icf_miss_arbiter
   input  logic                              grant_taken
 );
 
+  localparam int DEPTH = SLOTS;
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int CREDIT_W = $clog2(DEPTH + 1);
+
   logic [PARTITIONS-1:0]             accept;
-  logic [PARTITIONS-1:0]             full;
   logic [PARTITIONS-1:0]             arrive;
   logic [LINE_W-1:0]                 band_line [PARTITIONS];
-  logic [PARTITIONS-1:0]             arrived;
-  logic [PARTITIONS-1:0]             held;
   logic [PARTITIONS-1:0]             taken;
   logic [PARTITIONS-1:0]             taken_q;
-  logic [LINE_W-1:0]                 centre_line [PARTITIONS];
+  logic [PARTITIONS-1:0]             held;
+  logic [LINE_W-1:0]                 head_line [PARTITIONS];
+  logic [PARTITIONS-1:0]             compared;
   logic [PARTITIONS-1:0]             same_line [PARTITIONS];
+  logic [PARTITIONS-1:0]             granted;
+  logic [PARTITIONS-1:0]             merged;
   logic [PARTITIONS-1:0]             eligible;
   logic [PARTITIONS-1:0]             priority_mask;
   logic [PARTITIONS-1:0]             masked;
   logic [PARTITIONS-1:0]             pick_from;
   logic [PARTITIONS-1:0]             grant;
-  logic [PARTITIONS-1:0]             next_set;
   logic [LINE_W-1:0]                 next_line;
 
-  // one-entry buffers in the bands
-  // the flag behind miss_ready, the line and an arrival pulse are registered in the partition's band,
-  // and only registers cross to the centre. the band flag is cleared from a registered copy of the
-  // grant's outcome, one cycle after the centre's own flag.
   assign accept = miss_valid & miss_ready;
   assign taken = grant_set & {PARTITIONS{grant_taken}};
 
+  // band stage
+  // each band holds one credit for every free entry of its queue at the centre, so miss_ready comes
+  // from a register of its own and a miss can be taken in every cycle. a taken miss comes back as a
+  // registered credit from the centre.
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_band
-    logic              band_full;
-    logic              band_arrive;
-    logic              line_clk;
-    logic [LINE_W-1:0] stored_line;
+    logic [CREDIT_W-1:0] credits;
+    logic                ready;
+    logic                band_arrive;
+    logic                line_clk;
+    logic [LINE_W-1:0]   stored_line;
 
     always_ff @(posedge clk) begin
       if (!band_rst_n[p]) begin
-        band_full <= 1'b0;
+        credits <= CREDIT_W'(DEPTH);
+        ready <= 1'b1;
         band_arrive <= 1'b0;
       end else begin
-        band_full <= (band_full && !taken_q[p]) || accept[p];
+        credits <= credits - CREDIT_W'(accept[p]) + CREDIT_W'(taken_q[p]);
+        ready <= accept[p] ? credits > CREDIT_W'(1) || taken_q[p] : credits != '0 || taken_q[p];
         band_arrive <= accept[p];
       end
     end
 
-    // the line follows the port while the buffer is free and holds once it is full, so the gate is
-    // enabled by the band's own flag rather than by the partition's miss_valid
+    // the line follows the port while a credit is in hand, so the gate is enabled by the band's own
+    // flag rather than by the partition's miss_valid
     icf_clock_gate u_gate (
       .clk(clk),
-      .enable(!band_full),
+      .enable(ready),
       .scan_enable(scan_en),
       .gated_clk(line_clk)
     );
@@ -73,50 +80,69 @@ module icf_miss_arbiter
       stored_line <= miss_line[p];
     end
 
-    assign full[p] = band_full;
+    assign buffer_free[p] = ready;
     assign arrive[p] = band_arrive;
     assign band_line[p] = stored_line;
+
+    credits_in_range: assert property (@(posedge clk) disable iff (band_rst_n[p] !== 1'b1)
+      credits <= CREDIT_W'(DEPTH));
   end
 
-  assign buffer_free = ~full;
+  // queues at the centre
+  // a miss is written one cycle after it leaves the band, into the entry at the write pointer. that
+  // entry loads the band's line in every cycle while it is empty, so no gate waits for the long wire.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_queue
+    logic [DEPTH-1:0]     valid;
+    logic [POINTER_W-1:0] write_pointer;
+    logic [POINTER_W-1:0] read_pointer;
+    logic [LINE_W-1:0]    entry_line [DEPTH];
 
-  // centre copies
-  // a line reaches the centre one cycle after its arrival pulse leaves the band; it is held there
-  // from the cycle after that, once its compares with every other line are registered. the copy
-  // follows the band while the partition holds nothing at the centre.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrived <= '0;
-      held <= '0;
-      taken_q <= '0;
-    end else begin
-      arrived <= arrive;
-      held <= (held & ~taken) | arrived;
-      taken_q <= taken;
-    end
-  end
-
-  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_centre
-    logic              centre_clk;
-    logic [LINE_W-1:0] stored_line;
-
-    icf_clock_gate u_gate (
-      .clk(clk),
-      .enable(!held[p]),
-      .scan_enable(scan_en),
-      .gated_clk(centre_clk)
-    );
-
-    always_ff @(posedge centre_clk) begin
-      stored_line <= band_line[p];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= '0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        for (int k = 0; k < DEPTH; k++) begin
+          if (arrive[p] && write_pointer == POINTER_W'(k)) begin
+            valid[k] <= 1'b1;
+          end else if (taken[p] && read_pointer == POINTER_W'(k)) begin
+            valid[k] <= 1'b0;
+          end
+        end
+        write_pointer <= write_pointer + POINTER_W'(arrive[p]);
+        read_pointer <= read_pointer + POINTER_W'(taken[p]);
+      end
     end
 
-    assign centre_line[p] = stored_line;
+    for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+      logic entry_clk;
+      logic [LINE_W-1:0] stored_line;
+
+      icf_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_pointer == POINTER_W'(k) && !valid[k]),
+        .scan_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored_line <= band_line[p];
+      end
+
+      assign entry_line[k] = stored_line;
+    end
+
+    assign held[p] = valid[read_pointer];
+    assign head_line[p] = entry_line[read_pointer];
+
+    queue_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !arrive[p] || !valid[write_pointer]);
   end
 
-  // pairwise line compare, registered
-  // a held line does not change, so each pair is compared in every cycle and the registered result
-  // is exact from the cycle a line is held
+  // pairwise compare of the queue heads, registered
+  // a head that is not taken stays, so a compare registered in one cycle is exact in the next for
+  // every head that was not in that cycle's table stage
   for (genvar i = 0; i < PARTITIONS; i++) begin : gen_row
     for (genvar j = 0; j < PARTITIONS; j++) begin : gen_column
       if (i == j) begin : gen_self
@@ -125,7 +151,7 @@ module icf_miss_arbiter
         logic same_q;
 
         always_ff @(posedge clk) begin
-          same_q <= centre_line[i] == centre_line[j];
+          same_q <= head_line[i] == head_line[j];
         end
 
         assign same_line[i][j] = same_q;
@@ -135,7 +161,18 @@ module icf_miss_arbiter
     end
   end
 
-  // round-robin pick among held buffers not already in the table stage
+  // merge, in the table stage
+  // every head that was held in the grant cycle and holds the granted line joins the grant
+  always_comb begin
+    merged = '0;
+    for (int i = 0; i < PARTITIONS; i++) begin
+      merged = merged | ({PARTITIONS{granted[i]}} & same_line[i] & compared);
+    end
+  end
+
+  assign grant_set = granted | merged;
+
+  // round-robin pick among held heads not in the table stage
   assign eligible = held & ~grant_set;
   assign masked = eligible & priority_mask;
   assign pick_from = (masked != '0) ? masked : eligible;
@@ -149,15 +186,10 @@ module icf_miss_arbiter
     end
   end
 
-  // merge every eligible buffer holding the granted line
   always_comb begin
-    next_set = '0;
     next_line = '0;
     for (int i = 0; i < PARTITIONS; i++) begin
-      if (grant[i]) begin
-        next_set = next_set | (same_line[i] & eligible);
-        next_line = next_line | centre_line[i];
-      end
+      next_line = next_line | ({LINE_W{grant[i]}} & head_line[i]);
     end
   end
 
@@ -165,10 +197,14 @@ module icf_miss_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-      grant_set <= '0;
+      granted <= '0;
+      compared <= '0;
+      taken_q <= '0;
     end else begin
       grant_valid <= grant != '0;
-      grant_set <= next_set;
+      granted <= grant;
+      compared <= eligible;
+      taken_q <= taken;
     end
   end
 

@@ -38,3 +38,6 @@ export THREADS
 
 # per-net layer ranges for the top's long buses, sourced by the global-route stage
 export ROUTER_NET_LAYERS = $(ROOT)/tools/net_layers.tcl
+
+# the top's repair works to the electrical limits only, not against crosstalk noise
+export ROUTER_REPAIR_LIMITS = $(ROOT)/tools/repair_limits.tcl

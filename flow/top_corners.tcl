@@ -22,6 +22,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(TOP_SMALL_CELLS)
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
+# repair to the limits alone
+# on global routes the router's repair also buffers the nets into and over the partitions against
+# noise from their neighbours, which no limit of sign-off asks for; that took 11,460 buffers at the
+# top and chains of them on every long span. a hook of the router's own settings turns it off.
+if {[info exists ::env(ROUTER_REPAIR_LIMITS)]} {
+    source $::env(ROUTER_REPAIR_LIMITS)
+    repair_to_limits_only
+}
+
 # die-wide registers
 # a register named in TOP_DIE_WIDE_SOURCES reaches the whole die, where no buffering of its net meets a
 # cycle, so repair leaves its paths out and they are timed for the reports only

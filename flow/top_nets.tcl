@@ -48,17 +48,24 @@ proc broadcast_nets {} {
     bus_nets "" {^u_fill_broadcast\.broadcast_}
 }
 
+# the reset and rail handshake pins on the west edge, to and from their synchronizers and the rail
+# sequencer at the spine centre
+proc handshake_nets {} {
+    set acknowledge {^u_rail_sequencer\.acknowledge_port}
+    lsort -unique [concat [bus_nets rst_n $acknowledge] [bus_nets pwr_* $acknowledge]]
+}
+
 # bus layers
-# the texture wires run over the partitions on M6 and M7, and the fill broadcast along the spine on
-# them too, leaving the lower layers to the rest; a layer range for each net is the router's own
-# command, given by a hook
+# the texture wires run over the partitions on M6 and M7, and the fill broadcast and the half die
+# from the reset and rail pins to the spine centre on them too, leaving the lower layers to the rest;
+# a layer range for each net is the router's own command, given by a hook
 proc keep_buses_high {} {
     if {![info exists ::env(ROUTER_NET_LAYERS)]} {
         puts "bus layers: no hook for a layer range per net, the router chooses"
         return
     }
     source $::env(ROUTER_NET_LAYERS)
-    set nets [concat [texture_nets] [broadcast_nets]]
+    set nets [concat [texture_nets] [broadcast_nets] [handshake_nets]]
     route_nets_on_layers $nets $::env(TOP_BUS_LAYERS)
     puts "bus layers: [llength $nets] nets on $::env(TOP_BUS_LAYERS)"
 }

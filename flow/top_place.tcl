@@ -5,6 +5,13 @@ set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAY
 # the top's nets are long and its own cells few, so repair takes no inverter or buffer under x6
 set_dont_use {INVx1_* INVx2_* INVx3_* INVx4_* INVx5_* INVxp* BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* HB*}
 
+# wire estimate and the price of speed
+# the top's long nets are routed on M4 and above, so placement and its repair use the M4 and M5 wire
+# values that its report uses. its own cells cover about 1% of the core, so repair may spend area
+# freely for speed.
+set_wire_rc -signal -layers {M4 M5}
+set_opt_config -area_per_period 20
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -80,6 +87,21 @@ proc neighbours {net skip} {
     return $found
 }
 
+# the gates that a clamp enable copy drives before its clamps: the test mode override
+proc enable_gates {register} {
+    set found {}
+    foreach iterm [$register getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [neighbours [$iterm getNet] $register] {
+            if {![[$load getMaster] isSequential] && ![string match *clamp* [$load getName]] \
+                && ![string match *input_gate* [$load getName]]} {
+                lappend found $load
+            }
+        }
+    }
+    return $found
+}
+
 # spine
 # a band along each partition's spine edge holds its other clamps, input gates and clock gate; the
 # middle of the spine holds the data flow between the partitions
@@ -117,24 +139,67 @@ for {set index 0} {$index < 8} {incr index} {
             lappend fetch_cells {*}[neighbours [$bterm getNet] NULL]
         }
     }
-    dict set strip_cells $index [lsort -unique [lmap inst $fetch_cells { $inst getName }]]
-    dict set band_cells $index [lsort -unique [lmap inst $spine_cells { $inst getName }]]
+
+    # band and strip registers
+    # the copies of the reset and the rail controls, the bist and event registers and the miss buffer
+    # stand in the band, the fetch port's clamp enable copies in the strip beside their clamps, each
+    # with its test mode gate
+    set boundary "^gen_boundary\\W+$index\\W+\\.u_boundary\\."
+    lappend spine_cells {*}[cells_named "$boundary\(band_|bist_start_q|ctl_idle|reset_q|run_q|sleep_q\)"]
+    lappend spine_cells {*}[cells_named "^u_miss_arbiter\\.gen_band\\W+$index\\W+\\."]
+    foreach register [cells_named "$boundary\(open_q|fill_open_q\)"] {
+        lappend spine_cells $register {*}[enable_gates $register]
+    }
+    foreach register [cells_named "$boundary\(fetch_open_q|data_open_q\)"] {
+        lappend fetch_cells $register {*}[enable_gates $register]
+    }
+    dict set strip_cells $index [lsort -unique $fetch_cells]
+    dict set band_cells $index [lsort -unique $spine_cells]
+}
+
+# strips and bands
+# the regions stand before global placement, so that the timing-driven placement sees each clamp,
+# gate and register where it will stay. the buffers that the repairs add are taken into the region
+# they stand in before each legalization, since the legalizer keeps every other cell out of a region.
+for {set index 0} {$index < 8} {incr index} {
+    lassign [partition_box $index] west south east north
+    if {$index < 4} {
+        make_region fetch$index [list $west [expr {$north + $halo}] $east $die_height] [dict get $strip_cells $index]
+        make_region boundary$index [list $west $flow_top $east $spine_top] [dict get $band_cells $index]
+    } else {
+        make_region fetch$index [list $west 0 $east [expr {$south - $halo}]] [dict get $strip_cells $index]
+        make_region boundary$index [list $west $spine_bottom $east $flow_bottom] [dict get $band_cells $index]
+    }
 }
 
 # data flow
 # the l2 port registers at the west end (the request queue and its line register stay free to sit by
-# the table), the fill broadcast register at the centre, and the two texture stages where the spans
-# fit the port budgets. the boxes are kept small, since the buffers that placement adds stay outside
-# them.
+# the table) with the gates on its ports, the fill relay between the port and the centre, the fill
+# lookup and broadcast registers and the table's allocation register at the centre, the miss
+# arbiter's centre stage on its west side and the reset synchronizer and rail sequencer on its east
+# side, from where they reach every band, and the two texture stages where the spans fit the port
+# budgets. the boxes are kept small, so that the repeaters between them spread along the spine.
 proc flow_box {centre half_width} {
     upvar flow_bottom bottom flow_top top die_width width
     set west [expr {max(0.0, $centre - $half_width)}]
     set east [expr {min($width, $centre + $half_width)}]
     list $west $bottom $east $top
 }
-make_region l2_port [flow_box 0 40] \
-    [cells_named {^u_l2_port\.(port_|l2_req_valid|credit\$|fill_|u_port_gate|u_fill_gate)}]
-make_region fill_broadcast [flow_box [expr {$die_width / 2}] 15] [cells_named {^u_fill_broadcast\.}]
+set l2_cells [cells_named {^u_l2_port\.(port_|l2_req_valid|credit\$|fill_|u_port_gate|u_fill_gate)}]
+foreach bterm [$block getBTerms] {
+    if {[string match l2_* [$bterm getName]]} {
+        lappend l2_cells {*}[neighbours [$bterm getNet] NULL]
+    }
+}
+make_region l2_port [flow_box 0 40] [lsort -unique $l2_cells]
+make_region fill_relay [flow_box [expr {$die_width * $::env(TOP_FILL_RELAY_X)}] 15] \
+    [cells_named {^u_l2_port\.(relay_|u_relay_gate)}]
+make_region centre [flow_box [expr {$die_width / 2}] 20] \
+    [cells_named {^(u_fill_broadcast\.|u_l2_port\.(allocated_|u_allocated_gate))}]
+make_region miss_arbiter [flow_box [expr {$die_width / 2 - 37}] 15] \
+    [cells_named {^u_miss_arbiter\.(gen_centre|gen_row|held|arrived|grant_|taken_q|priority)}]
+make_region control [flow_box [expr {$die_width / 2 + 35}] 12] \
+    [cells_named {^(u_rail_sequencer\.|u_reset_sync/)}]
 make_region texture_stage1 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE1_X)}] 15] \
     [cells_named {^u_texture_pipe\.(stage1_|u_stage1_gate)}]
 make_region texture_stage2 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE2_X)}] 15] \
@@ -170,6 +235,7 @@ puts "clamps: $clamp_buffers output buffers"
 # cut into repeated pieces of at most the repeater spacing
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+adopt_into_regions
 detailed_placement
 
 # timing repair
@@ -186,31 +252,6 @@ if {[llength $die_wide_sources]} {
     unset_path_exceptions -from $die_wide_sources
 }
 
-# strips and bands
-# the regions are made once placement and repair are done, and take in every cell that stands in
-# their boxes, because the legalizer keeps all other cells out of a region; cells are looked up again
-# by name, since placement may have rebuilt some of them
-proc existing {names} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-for {set index 0} {$index < 8} {incr index} {
-    lassign [partition_box $index] west south east north
-    if {$index < 4} {
-        make_region fetch$index [list $west [expr {$north + $halo}] $east $die_height] [existing [dict get $strip_cells $index]]
-        make_region boundary$index [list $west $flow_top $east $spine_top] [existing [dict get $band_cells $index]]
-    } else {
-        make_region fetch$index [list $west 0 $east [expr {$south - $halo}]] [existing [dict get $strip_cells $index]]
-        make_region boundary$index [list $west $spine_bottom $east $flow_bottom] [existing [dict get $band_cells $index]]
-    }
-}
 adopt_into_regions
 
 detailed_placement

@@ -2,3 +2,8 @@ run,level,commit,stage,cells,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,
 p1,icf_partition,e90be67,placement,16538,58.0,-46.0,-540,44 (ideal clock),34% of gcells over capacity (worst 411%),not routed,47460,runs/p1_partition_first_placement.rst
 p2,icf_partition,1cab203,global route,20496,56.5,+20.4 (placed) / -320 (global route),0 (placed) / -33700 (global route),25 (ideal clock),73 tracks on 73 gcell edges,not routed,49636,runs/p2_partition_channel_fences.rst
 t1,silverbell_icf,affcd6c,placement,33319,n/a,-1609,-3286000,19 (ideal clock),0 (global route),not routed,464580,runs/t1_top_first_placement.rst
+p3,icf_partition,d025388,global route,26410,58.1,-12.7 (placed) / -299.1 (global route),-27 (placed) / -121118 (global route),+4.8 (fast),676 tracks on 579 gcell edges,not routed,49636,runs/p3_partition_scan_clock_groute.rst
+t2,silverbell_icf,128bbc2,global route,55117,n/a,-454 (global route),-585000 (global route),+15 (fast),0,not routed,464580,runs/t2_top_clock_groute.rst
+p4,icf_partition,c8dc20b,global route,26280,58.4,-208.1 (global route),-65222 (global route),+4.9 (fast),1054 tracks,not routed,49636,runs/p4_partition_macro_clock.rst
+p5,icf_partition,5166093,global route,25205,58.3,-155.9 (global route),-63343 (global route),-29.2 (fast),1733 tracks,not routed,49636,runs/p4_partition_macro_clock.rst
+t3,silverbell_icf,2e4f36e,global route,41325,n/a,-38.2 (placed) / -339.8 (global route),-2060 (placed) / -568000 (global route),+15.1 (fast),0,not routed,464580,runs/t3_top_fenced_bands.rst

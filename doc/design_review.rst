@@ -1,15 +1,19 @@
 Silverbell-ICF design review
 ============================
 
-Each row below is a case that failed on the reviewed architecture, with the fix that the
-specification now holds and the test or run that covers it. Rows DR-1 to DR-10 come from the review
-before design work, rows R2-1 to R2-6 from a second review of the specification, and rows C-1 to C-7
-are changes made to the reviewed architecture since, each with the failing case that it avoids.
-Coverage marked planned has not run yet.
+Each row is a case that failed on the reviewed architecture, with the fix that the specification now
+holds and the test or run that covers it. Rows DR-1 to DR-10 come from the review before design work,
+rows R2-1 to R2-6 from a second review of the specification, row M-1 from the protocol models, and rows
+C-1 to C-14 are later changes to the architecture, each with the failing case that it avoids. Row O-1
+is an open conflict. Bench runs are named as in the testbench (``workload``, ``random``,
+``collisions``, ``dr1``, ``reset``, ``ring``, ``rail``, ``bist``, ``parity``, ``table``), and every
+one of them passes on the current RTL. Both Murphi models pass, and each of their fault variants fails
+as it must. The own checks ``check-xprop``, ``check-rail-off`` and ``check-fill-latency`` pass.
+Coverage marked planned has not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 35 8 30 20
+   :widths: 7 35 8 28 22
 
    * - Id
      - Failing case
@@ -22,78 +26,79 @@ Coverage marked planned has not run yet.
        hits stale bytes in half 0. A join in the cycle that the fourth beat frees the entry leaves
        B's slot waiting for ever, so the rail can never be turned off.
      - high
-     - An entry closes to new subscribers when its first beat is looked up, and a miss is judged
-       against the entry's state at the end of its decision cycle. A miss to a closed entry's line
-       waits in its buffer until the entry is freed, then takes a new entry.
-     - Murphi model of the miss and fill messages (planned). Bench sweep with a second partition
-       missing the line in every cycle from the first request to one cycle after the entry is
-       freed, checking data and slot release (planned).
+     - An entry closes when its first beat is looked up, and a grant is judged against the entry's
+       state at the end of its decision cycle. A miss to a closed entry's line waits until the entry
+       is freed, then takes a new entry.
+     - Model ``fill_protocol``, pass. Bench ``dr1`` (sweep of the second miss over the entry's life,
+       and a miss in every cycle of it), pass.
    * - DR-2
      - At a kernel launch all eight cores miss every line. One miss taken per cycle costs eight
        cycles per line, against one line every four cycles.
      - medium
-     - The grant takes every buffered miss to the granted line in the same cycle.
-     - Bench sustained workload, kernel-launch phase, figure ``fill_cycles_per_line`` at most 4
-       (planned)
+     - The grant takes every queued miss to the granted line in the same cycle.
+     - Bench ``workload``, every kernel line requested once, pass. The throughput itself is open
+       (O-1).
    * - DR-3
      - The two half writes of a fill are two cycles apart. A hit taken just before the first meets
        both stalls and is answered after 6 cycles, against at most 5.
      - medium
      - Superseded by C-1. Lookups never stall, so every hit is answered after 4 cycles.
-     - Figure ``hit_latency_cycles`` at most 5 in every bench run, fill-heavy phases included
-       (planned)
+     - ``hit_latency_cycles`` 4 in every bench run, pass
    * - DR-4
      - The fill latency counted only the second beat of a half line. The first beat waits for its
        partner, and one idle cycle between beats put its write at edge 8, against at most 7.
      - medium
-     - The L2 sends a line's beats on consecutive cycles, checked by an assertion. The centre
-       register reaches every partition in one cycle, so the first beat is written at edge 5.
-     - Fill latency check of the first and second beat of each half line, beat-order assertion,
-       placed timing of both long hops (planned)
+     - The L2 sends a line's beats on consecutive cycles, checked by assertions. The path has
+       exactly the registers that the placed top needed (C-9), so the first beat is written at edge
+       7 and the second at edge 6.
+     - ``check-fill-latency``, pass (7 and 6). Beat-order assertions in every bench run, pass.
+       Timing of the hops, open: run t3 misses the broadcast into the partitions by 339 ps at
+       global route.
    * - DR-5
      - Parity-error and miss counters on the 200 MHz ring clock see events that come up to once per
        clk cycle through a synchronizer, and lose about 95% of them.
      - medium
-     - Saturating counters in the clk domain beside their events. The ring reads a snapshot through
-       the handshake.
-     - Bench run with misses and parity errors at full rate, counts read exactly through the ring
-       (planned)
+     - Saturating counters in the clk domain, fed through band registers. The ring reads a snapshot
+       through the handshake.
+     - Bench ``parity`` (every lookup of every partition with a parity error, counts read exactly),
+       pass
    * - DR-6
      - Resets act some edges after ``rst_n`` moves. Credits sent right after the release are lost,
        so no request ever leaves. A fetch taken in the cycle that the reset arrives is dropped.
        Fills of requests from before a reset come back under reused ids.
      - high
-     - Every ready and accept is gated with the synchronized reset. The L2 is reset by ``rst_n``,
-       sends its first credit at the fourth edge after the release, and never answers a request
-       from before a reset. The texture pipe has no reset.
-     - Bench runs of each reset alone in mid-traffic, with the first credit at the first allowed
-       edge and an access in the first cycle after each reset (planned)
+     - Every ready and accept is gated through the reset copies, which follow the synchronizer. The
+       L2 port registers take the synchronizer's output, so a credit sampled at the fourth edge
+       after the release counts. The L2 answers no request from before a reset. The texture pipe has
+       no reset.
+     - Bench ``reset`` (six offsets of ``rst_n`` to the clock, one credit on the first allowed edge),
+       and ``ring`` (``ring_rst_n`` alone), pass
    * - DR-7
      - In scan shift the rail sequencer's flops take pattern bits, so the clamps close and the
        partitions' scan inputs are forced low in some cycles. Every partition chain fails to shift.
      - high
-     - While ``test_mode`` is high the sequencer's outputs are held at their ON values.
-     - Scan shift simulation through every chain, shifting the sequencer's flops through the OFF
-       state (planned)
+     - While ``test_mode`` is high every band applies the rail-on state after its register copies.
+     - Scan shift simulation through every chain (planned)
    * - DR-8
-     - With the partitions' outer edges on the die edge there is no always-on area for the 4,500
-       fetch clamps, input gates and port buffers. In the spine they double each fetch wire across
-       the partition and break the 235 ps budget.
+     - With the partitions' outer edges on the die edge there is no always-on area for the fetch
+       clamps, input gates and port buffers. In the spine they double each fetch wire across the
+       partition and break the 235 ps budget.
      - high
-     - Always-on strips of 8 um along the north and south die edges hold them, and the clamp is
+     - Always-on strips of 8.1 um along the north and south die edges hold them, and the clamp is
        counted in the fetch budget.
-     - Floorplan check (strips present, clamps and port buffers on the always-on rail), placed
-       timing of the fetch ports (planned)
+     - ``check-floorplan`` on the placed top (strips, pin sides). Run t1, fetch paths through the
+       clamps +67 to +86 ps and fetch inputs +170 ps at placement. Run t3, fetch responses -143 ps at
+       global route, open.
    * - DR-9
      - Eight macro pairs in two rows with 12 um channels need 314 um before halos, against 300 um.
        A channel that carries both the write data and the select outputs through one end needs
        about 530 tracks against about 580, before power and hold buffers.
      - high
-     - Each channel takes its write data at one end and gives its select output at the other. The
-       partition is 310 by 153 um with 10 um channels, set from a congestion map, and the die
-       1,280 by 366 um.
-     - Partition global route with the designed macro placement, no overflow, congestion map kept
-       with the run (planned)
+     - Write data enter each channel at one end and the select leaves at the other, with two fences
+       per channel. The partition is 310.01 by 160.11 um with 11 um channels, set from the congestion
+       maps of run p2.
+     - Runs p2 to p5, global route with 73, 676, 1,054 and 1,733 overflow tracks as the later stages
+       added cells. Routing is open.
    * - DR-10
      - The drop was split 0.6% to a partition and 1.8% to the top. Scaled from measured ASAP7
        grids, the macros alone use about 1.6% of the top's share at 2 W/mm2, while a partition's own
@@ -101,108 +106,179 @@ Coverage marked planned has not run yet.
      - medium
      - The split is 0.4% in a partition and 2.0% in the top, with M8 and M9 as a dense mesh fed at
        the straps under each bump.
-     - Static IR run at each level on the peak workload, with the bumps as sources (planned)
+     - Static IR at each level on the peak phase of ``workload`` (planned)
    * - R2-1
      - Way 3 of a set holds line A and is reserved for line B. A fetch of A reads the tags, then
-       stalls for B's tag write, which frees B's slot. Its compare then runs on the old tags, finds
-       A valid in an unreserved way and returns B's bytes as a hit. A fetch of B at the same moment
-       misses on the old tag, finds no slot for B, and fills B into a second way.
+       stalls for B's tag write, which frees B's slot. Its compare then runs on the old tags and
+       returns B's bytes as a hit. A fetch of B at the same moment fills B into a second way.
      - high
-     - The lookup no longer stalls (C-1). A slot stays reserved through its tag write, and a lookup
-       whose tag read meets a tag write treats that way as invalid and answers a retry miss.
-     - Bench sweep of a lookup of A, B and of other lines of the way against a fill, at every
-       compare cycle around both half writes (planned). Lookup pipeline model (planned).
+     - Lookups never stall (C-1). A slot stays reserved through its tag write, and a lookup whose tag
+       read meets a tag write treats that way as invalid and answers a retry miss.
+     - Model ``lookup_pipeline``, pass. Bench ``dr1`` (every line of a full set looked up around a
+       fill), ``collisions``, pass.
    * - R2-2
      - The rail is off, the clamps on and the acknowledge high, and ``rst_n`` is pulsed, as also
        happens at power-up with ``VDD`` first. A sequencer that resets awake opens the clamps onto
-       unpowered outputs, so unknown misses enter the table and can send false L2 requests.
+       unpowered outputs.
      - high
-     - The sequencer resets to OFF with clamps on, inputs forced low, partitions in reset, clocks
-       stopped and the acknowledge high, and leaves only through the wake sequence (C-3).
-     - Bench rail run with a reset while off, rail-off four-state simulation of the final netlist
-       with a reset while off (planned)
+     - The sequencer resets to OFF and leaves only through the wake sequence (C-3).
+     - Bench ``rail`` (power-up with the rail off, reset while off), ``check-rail-off`` (reset while
+       off, every partition output forced unknown), pass
    * - R2-3
      - The ring has no backpressure. A reply due in the cycle that a frame for another node arrives
-       needs ``ring_out`` at the same time, and one is lost. Two writes to this node in consecutive
-       ring cycles both need the single handshake, and the second is lost or overwrites the first.
+       is lost, and a second write to this node while the first crosses is lost.
      - medium
-     - One access at most is outstanding on the ring, and the master waits for every reply, writes
-       included (C-4). A forwarded frame goes first and the reply waits a cycle. An access during a
-       clk-domain reset gets an error reply.
-     - Bench ring accesses under texture traffic and during each reset, with a frame forwarded in
-       the reply cycle (planned)
+     - One access at most is outstanding on the ring (C-4). A forwarded frame goes first and the
+       reply waits a cycle.
+     - Bench ``ring`` (back-to-back accesses, a frame passing in each of 16 cycles after a read),
+       pass
    * - R2-4
-     - ``rst_n`` falls shortly before a clk edge with a fetch valid and ready. The reset reaches the
-       partition's accept gate before the edge, but the core still samples ready high, so the core
-       counts a fetch that the partition has dropped and pairs the next response with it.
+     - ``rst_n`` falls shortly before a clk edge with a fetch valid and ready. The core counts a
+       fetch that the partition has dropped and pairs the next response with it.
      - high
-     - The assertion of ``rst_n`` is synchronized too, so every ready changes only at a clock edge,
-       and each core drops its outstanding fetches when ``rst_n`` is asserted (C-2).
-     - Bench reset runs with the assertion at several offsets from the clock edge (planned)
+     - The assertion of ``rst_n`` is synchronized too, so every ready changes at a clock edge, and each
+       core drops its outstanding fetches when ``rst_n`` is asserted (C-2).
+     - Bench ``reset``, assertion at six offsets from the clock edge, pass
    * - R2-5
-     - BIST is started by a ring write while partition 0 serves hits and waits for a fill. A fetch in
-       its compare cycle reads March data as a hit, and the fill's write is dropped or upsets the
-       March test. ``ctl_idle`` is undefined, so the rail can be turned off in mid-test.
+     - BIST is started in traffic with a fill outstanding. A fetch reads March data as a hit, and the
+       fill's write is dropped or upsets the test. ``ctl_idle`` is undefined, so the rail can be
+       turned off in mid-test.
      - high
-     - The BIST start lowers ``fetch_req_ready``, stops reservations and waits for the pipeline and
-       every slot to drain. The tags are invalidated before ready rises, and ``ctl_idle`` stays low
-       throughout (C-5).
-     - Bench BIST run started in traffic with a fill outstanding, passing and failing on an injected
-       fault, with a sleep request during the test (planned)
+     - BIST drains the partition first and invalidates the tags after the test, with ready and
+       ``ctl_idle`` low until it ends (C-5).
+     - Bench ``bist`` (in traffic with fills outstanding, stuck data bit, flipped tag bit, each of
+       the 24 macros alone, sleep request during the test), pass
    * - R2-6
      - Line X's writes fall in cycles 1 and 3 and line Y's first write in cycle 5. A fetch taken in
-       cycle 2 is stalled by both and answered after 6 cycles. Ready had to be low in cycle 2, when
-       Y's first beat had not yet reached the partition.
+       cycle 2 is stalled by both and answered after 6 cycles.
      - medium
-     - The lookup no longer stalls (C-1), so back-to-back fills cannot delay a hit.
-     - Bench kernel-launch phase with back-to-back fills, figure ``hit_latency_cycles`` (planned)
+     - Lookups never stall (C-1), so back-to-back fills cannot delay a hit.
+     - Bench ``dr1`` (back-to-back fills under a hit every cycle), ``hit_latency_cycles`` 4, pass
+   * - M-1
+     - ``ctl_idle`` is a register. A reservation made just before ``ctl_sleep`` arrives is not yet
+       in ``ctl_idle`` in the first drain cycle, so a sequencer that acts then turns the rail off with
+       misses on their way to the top.
+     - high
+     - The sequencer tests ``ctl_idle`` only from the eighth cycle of DRAIN. The wait is derived in
+       *Silverbell-ICF specification*, Protocol model.
+     - Model ``fill_protocol`` (variant ``DRAIN_WAIT=0`` fails), bench ``rail`` (sleep with misses
+       waiting for fills and credits), pass
    * - C-1
      - Avoids R2-1, R2-6 and DR-3. Write stalls of the lookup allowed stale hits, and a second stall
        could not be foreseen at the port.
      - high
-     - Lookups never stall and fill writes take the victim way's macros. A lookup ignores reserved
-       ways, a slot is held through its tag write, and a collision that ends as a miss gives a retry
-       miss that reserves nothing. The hit latency is four cycles.
-     - As R2-1 and R2-6, and the lookup pipeline model (planned)
+     - Lookups never stall and fill writes take the victim way's macros. A collision that ends as a
+       miss gives a retry miss that reserves nothing.
+     - As R2-1 and R2-6
    * - C-2
      - Avoids R2-4. An asynchronous reset assertion let a core and its partition disagree on an
        accepted fetch.
      - high
      - Both the assertion and the release of ``rst_n`` and ``ring_rst_n`` pass two-flop
        synchronizers. Cores drop their outstanding fetches on ``rst_n``.
-     - As R2-4, crossing check of both resets (planned)
+     - As R2-4, and ``check-xprop``, pass
    * - C-3
      - Avoids R2-2. A reset while the rail is off opened the clamps onto unpowered outputs.
      - high
-     - The sequencer's reset state is OFF with the acknowledge high, and a wake needs the request
-       low and the rail good.
-     - As R2-2 (planned)
+     - The sequencer's reset state is OFF with the acknowledge high.
+     - As R2-2
    * - C-4
      - Avoids R2-3. A second access, or a reply that meets a forwarded frame, was lost.
      - medium
      - One outstanding access on the whole ring. A new access raises its request only after the
        previous acknowledge has fallen, and a ring reset abandons a pending handshake with no stale
        reply.
-     - As R2-3, and a ring reset with an access pending (planned)
+     - Bench ``ring`` (ring reset in each of eight cycles of a crossing access, then an access on the
+       first allowed edge), pass
    * - C-5
      - Avoids R2-5. BIST in traffic returned test patterns as instructions and met fills.
      - high
-     - BIST drains the partition first and invalidates the tags after the March test, with ready
-       and ``ctl_idle`` low until it ends. A start is acted on only with the rail on.
-     - As R2-5 (planned)
+     - BIST drains the partition first. A new start pulse restarts the test from any state.
+     - As R2-5
    * - C-6
-     - Avoids a combinational path across the partition boundary. With ``miss_ready`` taken from
-       the arbiter's decision, the path runs from the partition's miss register through the clamp,
-       the arbiter and back to the partition in one cycle, and no budget can be set for either
-       level.
+     - Avoids a combinational path across the partition boundary. With ``miss_ready`` taken from the
+       arbiter's decision, the path runs from the partition through the arbiter and back in one cycle.
      - medium
-     - Each miss port ends in a one-entry buffer in the top with a registered ready.
-     - Placed timing of both levels, with the partition budgets taken from the top (planned)
+     - Each miss port ends in a band register in the top with a registered ready.
+     - Run t1 (no path across the boundary among the failing ones)
    * - C-7
-     - Avoids a long path in the top. Round-robin grant, the line compares of eight buffers against
-       16 entries and each other, and the table update in one cycle form the top's deepest logic.
+     - Avoids a long path in the top. Round-robin grant, the line compares of eight misses against
+       each other and 16 entries, and the table update in one cycle form the top's deepest logic.
      - medium
-     - The arbiter has a grant stage and a table stage. The outcome is judged against the table in
-       the table stage, which already holds the previous grant's allocation. Buffers in the table
-       stage are not granted again, so a grant can still be made every cycle.
-     - Murphi model of the messages, bench DR-1 sweep, placed timing of the top (planned)
+     - The arbiter picks in one cycle and registers the compares of the queue heads. In the next
+       cycle the heads with the granted line join the grant and the table judges it.
+     - Model ``fill_protocol`` (two-stage arbiter), bench ``dr1``, pass. Placed timing, open.
+   * - C-8
+     - The partition's row 0 was written from one fill input register at the spine pins, about 150 um
+       away, fanning out over four channels. At global route its write data missed by up to 320 ps
+       (``g_row[1].g_pair[3]...wd_in[51]`` -319.78 ps). The BIST controls each drove all eight pairs.
+     - high
+     - The rows are swapped, so row 0 (bytes 0 to 31, the first beat) lies along the outer edge, and
+       each of its way pairs writes from its own copy of the gathered beat. The BIST controls are
+       registered in each pair.
+     - Run p3 (swap: overflow 1,730 to 676 tracks, slack -459 to -299 ps), run p4 (copies: -208 ps
+       at global route), open. Bench ``bist`` (each of the 24 macros alone), pass.
+   * - C-9
+     - The top's clamp enable, partition resets and rail controls came from single registers that
+       drove the whole die in one cycle, and the fill path crossed the die in two hops. Run t1:
+       -1,609 ps (``open_q`` through the clamps to ``ctl_idle``), 7,444 of 7,801 failing endpoints.
+     - high
+     - Every partition's band holds its own copies of the reset, clamp enables, rail controls, BIST
+       start, BIST status and counter events. The fill path gains a relay register about 320 um from
+       the west edge and a centre register, so the fill latency is now 7 of the 7 allowed.
+     - Runs t1 and t2 (before). ``check-fill-latency``, pass. Run t3, placed -38.2 ps and global
+       route -339.8 ps, open.
+   * - C-10
+     - A buffered miss crossed half the die to the arbiter in the cycle of its grant, with the merge
+       compare in the same cycle. Run t1 missed by 195 ps from ``stored_line`` to ``grant_set``. The
+       first pipelined form kept a one-entry buffer in each band, so a partition handed over a miss
+       only every 6 cycles, and the kernel launch took 6.06 cycles per line.
+     - medium
+     - The miss path is pipelined: a register in the partition's band, a queue of four misses per
+       partition at the centre behind credits returned to the band, a pick with registered compares of
+       the queue heads, then merge and table decision. A partition can hand over a miss every cycle,
+       and a miss taken in cycle m reaches ``l2_req_valid`` in cycle m+6.
+     - Bench ``dr1``, ``table``, pass. ``fill_cycles_per_line`` 4.86 in ``workload`` (O-1). Run t3
+       (one-entry form), arbiter grant line into the table -38.2 ps placed, open.
+   * - C-11
+     - While the rail drained, a fetch taken late in DRAIN was answered after the clamps closed, and
+       its response was lost. Found by the bench ``rail`` run.
+     - high
+     - The partition holds ``fetch_req_ready`` low while ``ctl_sleep`` is high, and ``ctl_idle``
+       waits for the lookups in flight.
+     - Bench ``rail`` (responses cut by the clamps counted, none allowed), pass
+   * - C-12
+     - With the texture registers a third of the die from each edge, each edge span has only what the
+       330 ps port budget leaves of the cycle, and the output span also carries its register's delay.
+     - medium
+     - Stage 1 stands at 0.75 and stage 2 at 0.20 of the die width from the west edge, and stage 1
+       loads every cycle without a clock gate.
+     - Bench ``tex_latency_cycles`` 2 in every run, pass. Run t3, spans met by 60 to 86 ps at
+       placement and missed by 195 to 280 ps at global route, open.
+   * - C-13
+     - The pseudo-LRU row gates and the clock-gate enables took ``rst_n`` and the port inputs in their
+       own cycle, which arrive too late for a gate's enable.
+     - low
+     - The pseudo-LRU rows clear one cycle after ``rst_n`` from a register, and no input port drives a
+       clock-gate enable in its own cycle.
+     - Bench ``reset``, pass
+   * - C-14
+     - A BIST multiplexer on each of the 256 write data bits of every data macro put about 2,000 cells
+       into the channels, where the write and read fences already overflowed at global route (run p2,
+       73 tracks).
+     - medium
+     - The March backgrounds pass through the fill input register and row 0's gathered copies, and
+       the wrappers multiplex only address and controls.
+     - Bench ``bist`` (a fault in each of the 24 macros alone), pass. Run p5, -155.9 ps and 1,733
+       overflow tracks at global route, hold -29.2 ps, open.
+   * - O-1
+     - Kernel launch: all eight cores miss 64 new lines. The block must deliver a line to all
+       subscribers every 4 cycles. Each partition has four slots, and a slot is busy from its
+       reservation to its tag write, 15 cycles plus the L2's delay from request to first beat. Four
+       slots therefore leave no margin at one line every 4 cycles, even at the bench's shortest L2
+       delay, and a refused grant or a gap between fills costs throughput directly.
+     - medium
+     - Open. More slots or a shorter round trip would change the partition's area or the placed
+       timing that C-9 and C-10 bought.
+     - Bench ``workload`` (shortest L2 delay), ``fill_cycles_per_line`` 4.86 against at most 4,
+       fails the target

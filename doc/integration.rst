@@ -2,11 +2,10 @@ Silverbell-ICF integration
 ==========================
 
 Silverbell-ICF is placed on the chip 16 times, once for each shader cluster. Each copy is a hard
-macro of 1,280 by 366 um that serves the eight cores of its cluster, connects them to the L2, carries
-the texture return bus of its cluster from east to west, and is one node of the register ring. The
-function and the timing at the ports are given in *Silverbell-ICF specification* and
-*Silverbell-ICF interface*. This
-document states what the chip must provide to each copy.
+macro of 1,280.2 by 376.9 um that serves the eight cores of its cluster, connects them to the L2,
+carries the texture return bus of its cluster from east to west, and is one node of the register
+ring. The function and the timing at the ports are given in *Silverbell-ICF specification* and
+*Silverbell-ICF interface*. This document states what the chip must provide to each copy.
 
 
 Placements
@@ -40,11 +39,11 @@ bus to the wrong sides.
    * - Bumps
      - The 175 supply sites of the bump plan, on the chip's 50 um grid
 
-The bump sites of a copy lie at x = 40 + 50c um and y = 33 + 50r um from its lower-left corner, which
-is the same set of positions in R0 and MX. The rail of each site follows the copy's orientation. In
-R0, site (c, r) carries ``VSS`` where (c + r) mod 3 = 0, ``VDD_SW`` where it is 1 and ``VDD`` where it
-is 2. In MX the row r becomes 6 - r. A copy must therefore be placed with its lower-left corner on the
-chip's bump grid offset by (40, 33) um.
+The bump sites of a copy lie at x = 40.1 + 50c um and y = 38.5 + 50r um from its lower-left corner
+(c = 0 to 24, r = 0 to 6). Site (c, r) carries ``VSS`` where c + r is even. Of the others, ``VDD``
+takes row 3 and the sites of rows 0 and 6 with c mod 4 = 1, and ``VDD_SW`` the rest. The grid is
+centred on the copy, so R0 and MX give the same positions and the same rail at each. A copy must
+therefore be placed with its lower-left corner on the chip's bump grid offset by (40.1, 38.5) um.
 
 
 Ports and budgets
@@ -130,7 +129,8 @@ obligations are these.
 * When ``rst_n`` is asserted the core drops every fetch still outstanding and expects no response to
   it.
 * The cores share the switched rail. Before the power controller raises ``pwr_sleep_req`` every core
-  must have stopped fetching and received every response.
+  should have stopped fetching. The copy closes its fetch ports early in the drain and answers every
+  fetch it took before the clamps close.
 
 
 L2
@@ -140,7 +140,8 @@ The L2 is reset by the same ``rst_n`` as the copy. Its obligations are these.
 
 * It grants credits with one-cycle pulses on ``l2_req_credit`` and keeps at most 16 outstanding.
 * It sends its first credit and first fill beat no earlier than the fourth rising clk edge at which
-  ``rst_n`` is high. The copy takes a credit at that edge.
+  ``rst_n`` is high. The copy takes a credit at that edge. A credit driven in cycle t allows a
+  request at the port in cycle t+4 at the earliest.
 * It returns one line of four beats for each request, with the request's id, beats 0 to 3 on
   consecutive cycles, and no other line between them. Lines may return in any order.
 * When ``rst_n`` is asserted it drops every request outstanding, ignores requests while ``rst_n`` is
@@ -159,7 +160,7 @@ The controller and the copy run a four-phase handshake, which the power controll
 2. Wait for ``pwr_sleep_ack`` high. Only then may ``VDD_SW`` be turned off.
 3. To wake, turn ``VDD_SW`` on, raise ``pwr_rail_good`` once the rail is within its limits, then
    drop ``pwr_sleep_req``.
-4. Wait for ``pwr_sleep_ack`` low, which comes 44 clk cycles after the copy starts its wake, before
+4. Wait for ``pwr_sleep_ack`` low, which comes 45 clk cycles after the copy starts its wake, before
    raising the request again.
 
 The controller may drop the request before the acknowledge rises, and the copy then returns to
@@ -179,8 +180,9 @@ Register ring
 The ring master addresses this copy's node with a request whose hop count is the number of nodes
 between them. A node forwards a frame one ring_clk cycle after it arrives. The ring has no
 backpressure, so the master must keep one access at most outstanding on the whole ring and wait for
-its reply, a write included, before sending the next. The reply arrives about 5 ring_clk cycles
-after the request reaches the node, plus one cycle for each node it passes. The master is reset by
+its reply, a write included, before sending the next. The reply leaves the node about 6 ring_clk
+cycles after the request reaches it (6 in simulation at the nominal clocks), plus one cycle for each
+node it passes. The master is reset by
 ``ring_rst_n`` too and drops its outstanding access. It sends its first frame no earlier than the
 fourth rising ring_clk edge at which ``ring_rst_n`` is high. A reply with error = 1 means that the
 copy's clk domain was in reset and the access had no effect. The frame format and the register map
@@ -198,7 +200,7 @@ ready. The texture unit and its consumer see a delay of two clk cycles.
 Clocks and resets
 -----------------
 
-``clk`` enters at x = 640 um on the south edge (north in MX) and must be the cluster's clock at
+``clk`` enters at x = 640.1 um on the south edge (north in MX) and must be the cluster's clock at
 666.6 ps. ``ring_clk`` is the ring's clock at 5 ns, asynchronous to ``clk``. Both are timed as ideal
 at the copy's pins with the chosen driver, and the copy's own trees start there. ``rst_n`` must be
 held low for at least 4 clk cycles with ``clk`` running, and ``ring_rst_n`` for at least 4 ring_clk
@@ -227,7 +229,7 @@ in the top's grid from the bump to the partition pins. The chip's drop in the pa
 is outside this budget. At peak, every macro accessed in each cycle, the partitions' macros alone
 draw about 736 mW (1.05 A) from ``VDD_SW``. M8 and M9 carry only power over the whole copy, and the
 chip must route no signal over the copy on those layers. M6 and M7 over the partitions carry the
-copy's own texture wires.
+copy's own texture and fill wires.
 
 
 Views
@@ -256,5 +258,5 @@ Views
      - The two power domains, the switched supply and the clamps as isolation on the parent side
 
 The kit's data macro has a typical-only timing model, so the timing in every view that includes the
-macros is an estimate. The views are built by the Makefile from a clean checkout. None has been
-built at the time of writing.
+macros is an estimate. The views are built by the Makefile from a clean checkout. No run of record
+has routed either level yet, so no hand-off view has been delivered.

@@ -220,8 +220,9 @@ Top ports
      - Chain outputs
 
 ``fetchN_*`` connect to partition N through the always-on strip. ``fetchN_req_ready`` is the
-partition's registered ready, gated by the clamp and by the synchronized ``rst_n``. The response
-ports pass a clamp. No register is added, so the timing at the top ports equals the partition's.
+partition's registered ready, gated by the clamp, whose enable is a register in the partition's band
+that the synchronized ``rst_n`` clears. The response ports pass a clamp. No register is added, so the
+cycles at the top ports equal the partition's.
 
 
 Partition ports
@@ -255,9 +256,10 @@ Partition ports
      - out
      - 1
      - 0
-     - Fetch taken in this cycle. Low in reset, during the 32 cycles of tag invalidation after every
-       reset and after BIST, and from the cycle after ``ctl_bist_start`` until BIST ends. High
-       otherwise. It does not depend on ``fetch_req_valid``.
+     - Fetch taken in this cycle. Low in reset, during the tag invalidation after every reset, from
+       the cycle after ``ctl_bist_start`` until BIST ends, and from the cycle after ``ctl_sleep``
+       rises through the cycle in which it falls. High otherwise. It does not depend on
+       ``fetch_req_valid``.
    * - ``fetch_req_addr``
      - in
      - 48
@@ -282,12 +284,14 @@ Partition ports
      - out
      - 1
      - 0
-     - A reserved slot's miss is offered. Held with ``miss_line`` stable until taken.
+     - A reserved slot's miss is offered, at the earliest in the cycle of the miss response. Held
+       with ``miss_line`` stable until taken.
    * - ``miss_ready``
      - in
      - 1
      -
-     - The top's miss buffer takes the miss in this cycle
+     - The top takes the miss in this cycle. Registered in the top, high while the partition's band
+       holds a credit for its queue at the centre.
    * - ``miss_line``
      - out
      - 41
@@ -317,17 +321,18 @@ Partition ports
      - in
      - 1
      -
-     - No new reservations while high
+     - No new reservations and no fetch taken while high
    * - ``ctl_idle``
      - out
      - 1
      - 0
-     - No slot busy, miss port empty, no invalidation or BIST running
+     - No slot busy or being reserved, miss port empty, no invalidation or BIST running, and while
+       ``ctl_sleep`` is high no lookup in the pipeline. Low in the first cycle of ``ctl_sleep``.
    * - ``ctl_bist_start``
      - in
      - 1
      -
-     - One-cycle pulse that starts BIST
+     - One-cycle pulse that starts BIST, or restarts it from any state
    * - ``ctl_bist_done``
      - out
      - 1
@@ -401,15 +406,16 @@ Miss and fill ports of the partition
 ------------------------------------
 
 The miss port offers one reserved slot's miss at a time, in reservation order. ``miss_valid`` rises
-at the earliest in the cycle after the reservation (the lookup's cycle 3), and holds with
-``miss_line`` stable until a cycle in which ``miss_ready`` is high. ``miss_ready`` may be high with
+at the earliest in the cycle after the reservation (the lookup's cycle 4, with its miss response),
+and holds with ``miss_line`` stable until a cycle in which ``miss_ready`` is high. ``miss_ready`` may be high with
 ``miss_valid`` low.
 
 The top presents a line's four beats on ``fill_valid``, ``fill_line``, ``fill_beat`` and
 ``fill_data`` in the order 0, 1, 2, 3 on consecutive cycles, and only for a line whose miss this
 partition sent and which it has not yet received. The partition cannot refuse a beat. With beat 0 at
 the pins in cycle c, the half lines are written in cycles c+2 (W0) and c+4 (W1, with the tag), and
-the slot is free from cycle c+5. A second line may follow with its beat 0 in cycle c+4.
+the slot is free from cycle c+5. A second line may follow with its beat 0 in cycle c+4. The partition's
+cycle c is cycle f+4 of the top, where beat 0 was at the L2 port in cycle f.
 
 
 L2 protocol
@@ -429,9 +435,11 @@ L2 protocol
      - 0
 
 The L2 grants credits with one-cycle pulses on ``l2_req_credit``, at most one per cycle. The block
-counts them in a 5-bit counter that resets to 0, and sends a request (``l2_req_valid`` high for one
-cycle) only with a credit in hand. A credit and a request in the same cycle leave the count
-unchanged. The L2 keeps at most 16 credits outstanding (credits granted less requests received).
+registers them at the port and counts them in a 5-bit counter that resets to 0, and sends a request
+(``l2_req_valid`` high for one cycle) only with a credit in hand. A credit driven in cycle t can be
+spent from cycle t+2, so its request is at the port in cycle t+4 at the earliest. A credit and a
+request in the same cycle leave the count unchanged. The L2 keeps at most 16 credits outstanding
+(credits granted less requests received).
 
 For each request the L2 returns exactly one line of four beats with the request's id. The rules
 below bind the L2.
@@ -444,9 +452,9 @@ below bind the L2.
   (Reset windows below), and no fill answers a request sent before the last assertion of ``rst_n``.
 
 The block reuses an id only after the fourth beat of its previous fill has been looked up.
-An assertion in the top checks the order of the beats, that each beat follows the previous one of
-its line in the next cycle, and that each id names an entry in use. A beat with the id of a free
-entry reaches no partition.
+Assertions in the top check the order of the beats, that each beat follows the previous one of its
+line in the next cycle, and that beat 0 names an open entry and beats 1 to 3 a closed one. A beat that
+breaks these rules is a fault of the L2, which the block does not filter.
 
 .. list-table:: Top timing of one miss and its fill, uncontended
    :header-rows: 1
@@ -455,25 +463,27 @@ entry reaches no partition.
    * - Cycle
      - Event
    * - m
-     - Partition p's miss taken into its buffer in the top
-   * - m+1
-     - Grant stage
+     - Partition p's miss taken into its band register (the lookup's cycle 4)
    * - m+2
-     - Table stage (decision cycle d). Entry allocated and request queued.
+     - Head of p's queue at the spine centre, pick stage
    * - m+3
-     - ``l2_req_valid`` high, if a credit is in hand and no older request waits
+     - Table stage (decision cycle d). Entry allocated.
+   * - m+5
+     - p's band gets its credit back
+   * - m+6
+     - ``l2_req_valid`` high, if a credit was in hand in m+4 and no older request waits
    * - f
      - Beat 0 at the L2 port (any cycle after the request)
-   * - f+1
-     - Beat 0 looked up by id (F). The entry closes.
-   * - f+2
+   * - f+3
+     - Beat 0 looked up by id at the centre (F). The entry closes.
+   * - f+4
      - Beat 0 at the pins of every subscriber (partition cycle c)
-   * - f+4
-     - Half 0 written in every subscriber (W0), sampled by the macros at edge f+5
-   * - f+4
-     - Beat 3 looked up. The entry is freed at the end of the cycle.
    * - f+6
-     - Half 1 and the tag written (W1). The slot is freed at the end of the cycle.
+     - Half 0 written in every subscriber (W0), sampled by the macros at the end of the cycle. Beat 3
+       looked up, and the entry is freed at the end of the cycle.
+   * - f+8
+     - Half 1 and the tag written (W1). The slot is freed at the end of the cycle. A fetch taken in
+       this cycle is the first to hit.
 
 
 Texture bus
@@ -482,7 +492,8 @@ Texture bus
 ``tex_out_valid`` and ``tex_out_data`` in cycle t+2 equal ``tex_in_valid`` and ``tex_in_data`` in
 cycle t, in every state of the block, through a reset of either clock domain and while the rail is
 off. The bus has no ready. The pipe has no reset, so ``tex_out_valid`` is known two cycles after
-``tex_in_valid`` first is. ``tex_out_data`` holds its value while ``tex_out_valid`` is 0.
+``tex_in_valid`` first is. ``tex_out_data`` holds its value while ``tex_out_valid`` is 0, and the
+first stage loads ``tex_in_data`` in every cycle.
 
 
 Register ring
@@ -536,8 +547,9 @@ it arrived.
    * - Request with hop not 0
      - Forwarded with hop reduced by one
    * - Request with hop 0, node idle
-     - Taken. The access is carried out in the clk domain, and the reply is sent as soon as the
-       acknowledge is seen, about 5 ring_clk cycles after the request arrived (an estimate).
+     - Taken. The access is carried out in the clk domain, and the reply leaves 6 ring_clk cycles
+       after the request arrived (seen in simulation at 5 ns and 666.6 ps). The synchronizers can
+       move it by a cycle.
    * - Request with hop 0 while an access is pending
      - Discarded with no reply and no effect. The ring allows one outstanding access, so this is a
        fault of the ring master.
@@ -556,7 +568,8 @@ Register map
 
 The registers live in the clk domain. A read returns the value held in the clk cycle in which the
 access is carried out, before any event of that cycle. Addresses not listed read 0, and writes to
-them and to read-only registers have no effect. Bits not listed read 0.
+them and to read-only registers have no effect. Bits not listed read 0. A write uses bits [7:0] of
+the frame's data. Its reply returns all 16 bits as sent.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -584,14 +597,15 @@ them and to read-only registers have no effect. Bits not listed read 0.
      - W, R
      - 0
      - Write: [7:0] start mask. For each set bit p, ``ctl_bist_start`` of partition p pulses for
-       one cycle after the access, if the sequencer is in ON and partition p is not busy.
-       Otherwise that bit has no effect. Read: [7:0] busy.
+       one cycle at the partition pins two cycles after the access, if the clamps are open (ON or
+       DRAIN). A partition already busy restarts its test. Otherwise the write has no effect. Read:
+       [7:0] busy.
    * - 0x03
      - BIST_STATUS
      - R
      - 0
      - [7:0] ``ctl_bist_done`` of each partition. [15:8] ``ctl_bist_fail`` of each partition.
-       Read after the clamps, so 0 while the rail is off.
+       Read after the clamps and two registers, so 0 while the rail is off.
    * - 0x10 + p
      - PARITY_COUNT[p]
      - R, W
@@ -605,9 +619,11 @@ them and to read-only registers have no effect. Bits not listed read 0.
      - 16-bit count of partition p's miss responses (``fetch_rsp_valid`` and not
        ``fetch_rsp_hit``), held at 0xFFFF once reached. A write of any value clears it.
 
-Busy bit p is set in the cycle of partition p's start pulse and cleared when its ``ctl_bist_done``
-rises, or by ``rst_n``. The counters count the partition's outputs after the clamps, so nothing is
-counted while the rail is off, and they keep their values through a rail cycle. A clear and an event
+Busy bit p is set with partition p's start pulse, cleared three cycles after its ``ctl_bist_done``
+rises at the pins, and cleared while the clamps are closed or by ``rst_n``. The counters count the
+partition's outputs after the clamps, through a register in the partition's band and one beside the
+counter, so an event at the pins in cycle t is counted at the end of cycle t+2. Nothing is counted
+while the rail is off, and the counts keep their values through a rail cycle. A clear and an event
 in one cycle leave the count at 0.
 
 
@@ -626,7 +642,8 @@ so the block acts on a change two or three cycles later.
      - Block
    * - 1
      - Raises ``pwr_sleep_req`` with the cores quiet
-     - Enters DRAIN. ``ctl_sleep`` high, so no new slot is reserved.
+     - Enters DRAIN in cycle D. ``ctl_sleep`` is high at the partitions from D+1, so no new slot is
+       reserved, and the fetch ports are closed from D+2.
    * - 2
      -
      - Waits at least 8 cycles, and until every ``ctl_idle`` is high and the table is empty
@@ -652,7 +669,9 @@ so the block acts on a change two or three cycles later.
      - May raise ``pwr_sleep_req`` again
      -
 
-``pwr_sleep_ack`` falls and the fetch ports open 44 cycles after the sequencer enters WAKE_CLOCK.
+The clamps close in the cycle after ISOLATE is entered, and the acknowledge rises in the cycle after
+OFF is entered. ``pwr_sleep_ack`` falls and the fetch ports open 45 cycles after the sequencer enters
+WAKE_CLOCK.
 
 .. list-table:: Rail transitions at other moments
    :header-rows: 1
@@ -663,7 +682,8 @@ so the block acts on a change two or three cycles later.
    * - Request rises in WAKE_CLOCK or WAKE_INIT
      - The wake completes to ON, the acknowledge falls, and DRAIN starts in the next cycle.
    * - Request falls in DRAIN
-     - Back to ON. ``ctl_sleep`` falls and reservations resume. The acknowledge stays 0.
+     - Back to ON. ``ctl_sleep`` falls, the fetch ports open again and reservations resume. The
+       acknowledge stays 0.
    * - Request falls in ISOLATE or STOP_RESET
      - The sequence completes to OFF and the acknowledge rises. The block then wakes at once if
        the rail is good.
@@ -674,10 +694,9 @@ so the block acts on a change two or three cycles later.
    * - Request rises with slots waiting for fills, credits at 0 or a miss waiting on a closed
        entry
      - DRAIN waits until every fill has been written.
-   * - A fetch taken in DRAIN
-     - Answered if its response is due before ISOLATE, which DRAIN's minimum of 8 cycles gives to
-       a fetch taken in its first 4 cycles. A later response is lost when the clamps close. The cores
-       must be quiet before the request rises.
+   * - A fetch in DRAIN
+     - Taken only in the first two cycles (D and D+1) and answered by D+5, before the clamps close.
+       ``ctl_idle`` waits for it. The cores should be quiet before the request rises.
    * - ``pwr_rail_good`` low in OFF with the request low
      - The block stays in OFF until the rail is good.
    * - ``pwr_rail_good`` changes in any state but OFF
@@ -689,8 +708,10 @@ so the block acts on a change two or three cycles later.
      - OFF as soon as the synchronized reset takes effect. The acknowledge rises. After the
        release the block wakes by itself if the request is low and the rail good, and stays in OFF
        if the request is high.
-   * - BIST_CTRL written in any state but ON
+   * - BIST_CTRL written in any state but ON or DRAIN
      - No start pulse
+   * - BIST_CTRL written in DRAIN
+     - The test runs, and the drain waits for it, because ``ctl_idle`` is low.
    * - Ring and texture traffic in any state
      - Passed as normal. The counters keep their values.
    * - ``test_mode`` high
@@ -716,21 +737,23 @@ Edge a is the first rising clk edge at which ``rst_n`` is sampled low.
    * - Cycle
      - Effect
    * - a
-     - The block works normally. A transfer in this cycle counts on both sides.
+     - The block works normally. A transfer in this cycle counts on the block's side.
    * - a+1
-     - The synchronized reset is low. Every ready of the top is low, the clamps are on, and the top
-       takes no credit, fill beat or miss.
+     - The synchronized reset is low. The block still works, and a fetch in this cycle is taken.
+       The L2 port registers take no credit or fill beat and send no request at the end of the cycle.
    * - a+2
-     - The top's registers are cleared. The sequencer is in OFF, the partition reset is asserted and
-       the partition clocks stop.
+     - Every ``fetchN_req_ready`` is low and the clamps are on. The partition resets are asserted
+       at the partition pins. The sequencer is in OFF and ``pwr_sleep_ack`` is high.
+   * - a+3
+     - The top's registers are cleared at the end of this cycle. The partitions are reset at the
+       end of this cycle, and their clocks stop after it.
 
 If ``rst_n`` falls close to edge a, the first synchronizer flop can resolve late and every step moves
 one cycle later. The readies still change only at clock edges, so a core and the block agree on
-every transfer. Each core drops every fetch still outstanding when ``rst_n`` is asserted. Their
-responses are not sent. A lookup in the partition pipeline is lost when the clocks stop and is reset
-when they start again. The L2 drops every request outstanding and sends no fill for it, and a
-partial line in the fill path is discarded. The beat-order assertion is not checked while the reset
-is in effect.
+every transfer. Each core drops every fetch still outstanding when ``rst_n`` is asserted, including
+any taken in cycles a and a+1, and their responses are not sent. A lookup in the partition pipeline is
+lost. The L2 drops every request outstanding and sends no fill for it, and a partial line in the fill
+path is discarded. The beat-order assertions are not checked while the reset is in effect.
 
 Release of rst_n
 ~~~~~~~~~~~~~~~~
@@ -745,27 +768,30 @@ request is low and the rail good.
    * - Cycle
      - Effect
    * - 2
-     - The synchronized reset is released. A ring access carried out from this cycle on has no
-       error.
+     - The synchronized reset is released. A credit or fill beat driven in this cycle is taken
+       unless the synchronizer resolved late.
    * - 3
-     - The top's logic runs. The sequencer goes to WAKE_CLOCK and the partition clocks start.
-   * - 3
-     - First cycle in which the L2 may drive a credit or a fill beat (sampled at edge 4). A credit
-       sampled at edge 3 may be lost if the synchronizer resolved late.
+     - The reset copies are released and the top's logic runs. A ring access carried out from this
+       cycle on has no error. The sequencer is in WAKE_CLOCK.
+       First cycle in which the L2 may drive a credit or a fill beat (sampled at edge 4).
+   * - 5
+     - First rising edge of the partition clocks.
    * - 7
      - WAKE_INIT
    * - 8
-     - The partition reset is released at the partition pins (one more register in the top).
-   * - 9 to 40
+     - The partition reset is released at the partition pins.
+   * - 8 to 39
      - Tag invalidation in every partition (edge P = 9)
-   * - 41
+   * - 40
      - The partitions' ready is high behind the clamps.
    * - 47
-     - ON. ``fetchN_req_ready`` is high and ``pwr_sleep_ack`` low. A fetch presented in this cycle
-       is taken and answered in cycle 51.
+     - ON
+   * - 48
+     - ``fetchN_req_ready`` is high and ``pwr_sleep_ack`` low. A fetch presented in this cycle is
+       taken and answered in cycle 52.
 
 The bench sends the first credit in cycle 3 and holds a fetch valid on every port from the release,
-so it is taken in cycle 47. At the partition alone, a fetch is first taken in cycle P+32.
+so it is taken in cycle 48. At the partition alone, a fetch is first taken in cycle P+31.
 
 Reset of ring_rst_n alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,20 +837,20 @@ First allowed cycles
    * - ``l2_req_credit``, ``l2_fill_*``
      - Sampled at the fourth rising clk edge at which ``rst_n`` is high
    * - ``fetchN_req_*``
-     - The first cycle with ``fetchN_req_ready`` high (cycle 47 after a release with the rail good)
+     - The first cycle with ``fetchN_req_ready`` high (cycle 48 after a release with the rail good)
    * - ``ring_in_*``
      - Sampled at the fourth rising ring_clk edge at which ``ring_rst_n`` is high
    * - ``tex_in_*``
      - Any cycle
    * - Partition ``fetch_req_*``
-     - Cycle P+32 after the partition's ``rst_n`` is first sampled high at edge P
+     - Cycle P+31 after the partition's ``rst_n`` is first sampled high at edge P
 
 
 Lookups against fill writes
 ---------------------------
 
 A fill of line B into set s replaces line A in way w. The lookup that reserved the slot compared in
-cycle R. W0 and W1 = W0+2 are the cycles of the two half writes, and W1 also writes the tag. The
+cycle R and made its decision in R+1. W0 and W1 = W0+2 are the cycles of the two half writes, and W1 also writes the tag. The
 outcome of another lookup depends on its compare cycle t (its cycle 2). Line D is held in way w of
 another set, and line E in another way of set s.
 
@@ -899,10 +925,10 @@ Two lookups in consecutive cycles
      - Plain miss
    * - Every slot busy
      - Plain miss
-   * - ``ctl_sleep`` high in cycle t-1
+   * - ``ctl_sleep`` high at the pins in cycle t
      - The lookup comparing in t reserves nothing.
    * - ``ctl_bist_start`` in cycle b
-     - Lookups comparing in cycle b+1 or later reserve nothing. The fetch taken in cycle b is
+     - Lookups comparing in cycle b or later reserve nothing. The fetch taken in cycle b is
        answered normally.
 
 
@@ -912,7 +938,8 @@ Misses to one line
 Two partitions missing one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition p's miss to line X is taken into its buffer in cycle m, and partition q's in cycle m+k.
+Partition p's miss to line X is taken into its band register in cycle m, and partition q's in cycle
+m+k.
 
 .. list-table:: Two partitions miss line X
    :header-rows: 1
@@ -921,20 +948,20 @@ Partition p's miss to line X is taken into its buffer in cycle m, and partition 
    * - k
      - Outcome
    * - 0
-     - One is granted in m+1 in round-robin order and the other is merged in the same grant. One
+     - One is picked in m+2 in round-robin order and the other is merged in the same grant. One
        entry with both subscriber bits, one L2 request. Both partitions receive all four beats in
        the same cycles.
    * - 1
-     - p's entry is allocated in m+2. q's grant in m+2 sees that allocation and q's bit is set in
-       m+3. One L2 request, both receive all four beats.
+     - p's entry is allocated in m+3. q's grant is judged in m+4, sees that allocation and sets q's
+       bit. One L2 request, both receive all four beats.
    * - 2 or more
      - Decided by the state of X's entry in q's decision cycle, as in the next table.
 
 Miss against a table entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Line X has entry E. Its beat 0 is looked up in cycle F, which closes E, and its beat 3 in cycle F+3,
-which frees E. A miss to X from a partition that is not a subscriber has its table decision in
+Line X has entry E. Its beat 0 is looked up in cycle F (f+3), which closes E, and its beat 3 in
+cycle F+3, which frees E. A miss to X from a partition that is not a subscriber has its table decision in
 cycle d.
 
 .. list-table:: Miss to line X in decision cycle d
@@ -946,7 +973,7 @@ cycle d.
    * - d < F
      - E is open. The subscriber bit is set, and the partition receives all four beats.
    * - d = F
-     - E closes in this cycle. The miss waits in its buffer.
+     - E closes in this cycle. The miss waits at the head of its queue.
    * - d = F+1, F+2
      - E is closed. The miss waits.
    * - d = F+3
@@ -955,9 +982,10 @@ cycle d.
    * - d > F+3
      - X is in no entry. A free entry (E included) is allocated and a request queued.
 
-A waiting miss keeps its buffer full, so ``miss_ready`` of that partition stays low and the partition
-offers no other miss meanwhile. The waiting miss is granted again in its round-robin turn and refused
-while its line's entry is closed, and the misses of other partitions are granted in between.
+A waiting miss stays at the head of its partition's queue, and the partition's later misses wait
+behind it. ``miss_ready`` stays high while the band has a credit, so the partition can still hand over
+its other reserved misses. The waiting miss is picked again in its round-robin turn and refused while
+its line's entry is closed, and the misses of other partitions are picked in between.
 
 Other shared resources
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -969,13 +997,14 @@ Other shared resources
    * - Case
      - Outcome
    * - Every table entry in use
-     - A miss to a line in no entry waits in its buffer. Misses to open entries are still merged.
+     - A miss to a line in no entry waits at the head of its queue. Misses to open entries are still
+       merged.
    * - Credit counter at 0
      - Requests wait in the queue in allocation order. Fills keep arriving.
    * - Credit pulse and request in one cycle
      - The count is unchanged.
-   * - Two buffered misses to different lines in one cycle
-     - One is granted, in round-robin order from the partition after the last granted, and the other
+   * - Two held misses to different lines in one cycle
+     - One is picked, in round-robin order from the partition after the last picked, and the other
        in a later cycle.
    * - Counter event and ring clear in one clk cycle
      - The count is 0.
@@ -984,7 +1013,8 @@ Other shared resources
    * - Forwarded frame and reply in one ring cycle
      - The forwarded frame leaves first.
    * - BIST start pulse while a partition runs BIST or its tag invalidation
-     - Ignored by the partition. The top does not send it to a busy partition.
+     - The partition restarts the test from its drain, and ``ctl_bist_done`` stays low until the new
+       test ends.
 
 
 Test ports

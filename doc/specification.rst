@@ -131,23 +131,31 @@ Units
    * - ``icf_fetch_port``
      - Accepts one request a cycle on a valid/ready port and registers it. Returns one response per
        accepted request, in order, exactly four cycles later. Drives ``fetch_req_ready`` from a
-       register.
+       register. Holds the second level of the way select (an OR of the four pairs of each row).
    * - ``icf_tag_lookup``
      - Reads the tag word of every way, checks its parity, compares it with the request and
-       registers a one-hot hit vector. Applies the reservation and collision rules below. Selects the
-       512-bit half line of the hit way and registers the response.
+       registers the one-hot hit vector that drives the way select. Applies the reservation and
+       collision rules below.
    * - ``icf_fill_slots``
      - Four fill slots, each holding a line address, a victim way and a state. Reserves a slot and a
        victim on a clean miss, sends each slot's miss on the miss port in reservation order, and
        frees the slot after its tag write. Keeps the tree pseudo-LRU bits of every set in flops.
+       Drives ``ctl_idle``.
    * - ``icf_fill_writer``
-     - Registers each fill beat at the pins, holds the first beat of a half line for one cycle, and
-       writes the half line to the two data macros of the victim way. Writes the tag with the second
-       half.
+     - Registers each fill beat at the pins, finds its slot, holds the slot, macro and tag word of the
+       first beat of a half line for one cycle, and writes the half line to the two data macros of the
+       victim way. Writes the tag with the second half.
+   * - ``icf_way_pair``
+     - One facing pair of data macros (eight per partition, four in each row) with the first level of
+       the way select, the BIST compare of both macros and a register stage on the BIST controls. Each
+       pair of row 0 also holds its own copy of the gathered first beat.
    * - ``icf_mbist``
-     - Runs March C- on all 24 macros in parallel and reports pass or fail.
+     - Writes every tag invalid after a reset, runs March C- on all 24 macros in parallel, and
+       reports pass or fail.
    * - ``icf_data_ram``, ``icf_tag_ram``
-     - Wrappers around the macros. Each holds the multiplexer that gives the BIST access.
+     - Wrappers around the macros. Each holds the multiplexer of address and controls that gives the
+       BIST access. The tag wrapper also selects the BIST's write data, and the data macros take
+       theirs from the fill write path.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -167,20 +175,26 @@ are both high, and the request is registered at its end.
      - Every tag macro is addressed with the set (tag read).
    * - 2
      - Tag compare and parity check of every way, with the reservation and collision rules, into a
-       registered one-hot hit vector. Every data macro is addressed with ``{set, half}`` (data read).
-       The miss decision and any slot reservation are made in this cycle (compare cycle).
+       registered one-hot hit vector (compare cycle). Every data macro is addressed with
+       ``{set, half}`` (data read). The victim way is chosen and registered.
    * - 3
      - WAYS:1 select of 512 bits, driven by the registered hit vector, into the response register.
+       The miss decision, any slot reservation and the pseudo-LRU update are made and registered
+       (decision cycle). ``ctl_parity_error`` is high in this cycle.
    * - 4
-     - ``fetch_rsp_valid``, ``fetch_rsp_hit`` and ``fetch_rsp_data`` at the port.
+     - ``fetch_rsp_valid``, ``fetch_rsp_hit`` and ``fetch_rsp_data`` at the port. ``miss_valid`` of
+       a reservation made in cycle 3 rises in this cycle if the miss port is free.
 
 The hit latency is four cycles for every lookup, against the limit of five. The tags are read one
 cycle ahead of the data, so the wide select in cycle 3 is driven from a register and follows the
 data read directly.
 
-A reservation made in compare cycle t is seen by the lookup whose compare cycle is t+1. The RTL may
-register the decision into cycle 3, provided it bypasses it to the next compare. The pseudo-LRU bits
-of a set are updated at the end of the compare cycle and are also seen by the next compare.
+The masks that a compare needs (ways reserved in its set, whether a slot holds its line, and the
+set's pseudo-LRU bits) are computed in cycle 1 from the slot state, with slots freed in that cycle
+dropped and the reservation of that cycle added. In cycle 2 the reservation and update made in that
+cycle by the lookup one ahead are added too. A reservation or update made in decision cycle t is
+therefore seen by the lookup whose decision cycle is t+1, as if the slots were read in its compare
+cycle.
 
 Misses and fill slots
 ~~~~~~~~~~~~~~~~~~~~~
@@ -197,8 +211,8 @@ There are three kinds of miss, which look the same at the fetch port.
      - Effect
    * - Clean miss
      - No way hits, no collision (below), no slot of this partition holds the line, a slot is free,
-       the set has a way that no other slot has reserved, ``ctl_sleep`` was low in the cycle before
-       the compare, and no BIST is pending.
+       the set has a way that no other slot has reserved, ``ctl_sleep`` was low at the pins in the
+       compare cycle, and no BIST start pulse came in or before the compare cycle.
      - A slot and a victim way are reserved.
    * - Plain miss
      - No way hits and no collision, but one of the other conditions of a clean miss fails.
@@ -212,14 +226,15 @@ to the half of its subtree that was used less recently, 0 for the lower way numb
 from the root and follows each node bit unless every way below that side is reserved by a slot in
 this set, in which case it takes the other side. A hit moves every node on the path to point away
 from the hit way, and a reservation does the same for the victim. Invalid ways are not preferred.
-``rst_n`` clears the bits to zero, so way 0 is the first victim of each set. BIST and the tag
-invalidation leave them unchanged.
+The bits are cleared to zero one cycle after ``rst_n`` is sampled low, from a register, so way 0 is
+the first victim of each set. A reset lasts at least four cycles, so no lookup reaches its decision
+cycle before the bits are clear. BIST and the tag invalidation leave them unchanged.
 
 A slot goes through four states: free, reserved with its miss waiting for the miss port, waiting for
 its fill, and filling. The miss port offers one slot's miss at a time, in reservation order, with
 ``miss_valid`` and ``miss_line`` from flops. A slot's miss is offered at the earliest in the cycle
-after its reservation. After ``miss_valid`` and ``miss_ready`` are both high the slot waits for its
-fill, which cannot be refused.
+after its reservation, the lookup's cycle 4, together with the miss response. After ``miss_valid``
+and ``miss_ready`` are both high the slot waits for its fill, which cannot be refused.
 
 Fill writes
 ~~~~~~~~~~~
@@ -227,7 +242,7 @@ Fill writes
 The partition sees ``fill_valid`` only for lines that it subscribed to, and finds the slot by
 ``fill_line``. The four beats of a line arrive in the order 0, 1, 2, 3 on consecutive cycles. Beat b
 carries line bytes 32b to 32b+31, with byte j of the beat on ``fill_data[8j+7:8j]``, so beats 0 and
-2 go to the low macros and beats 1 and 3 to the high macros. In the table, cycle c is the cycle in
+2 go to the low macros (row 0) and beats 1 and 3 to the high macros (row 1). In the table, cycle c is the cycle in
 which beat 0 is at the partition's pins.
 
 .. list-table:: Fill writes in the partition
@@ -251,8 +266,12 @@ which beat 0 is at the partition's pins.
        the end of this cycle.
 
 A write uses only the victim way's macros (two data macros, and its tag macro with the second half).
-Writes take priority over lookups, and no stage waits for them. Fills of two lines to one partition
-may follow each other with no gap, so the writes of the second line fall in cycles c+6 and c+8.
+Writes take priority over lookups, and no stage waits for them. The first beat of a half carries
+bytes 0 to 31 and is written to row 0. Each of the four way pairs of row 0 loads its own copy of that
+beat in cycle c+1 (and c+3), because one register at the spine pins cannot reach the four channels
+along the outer edge in the write cycle. Row 1 is written from the fill input register. Fills of two
+lines to one partition may follow each other with no gap, so the writes of the second line fall in
+cycles c+6 and c+8.
 
 Lookups against fill writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,42 +303,52 @@ Tag parity
 A tag word whose parity fails counts as invalid in that way, whatever its valid bit. The check
 covers every way that has no tag collision, reserved ways included. ``ctl_parity_error`` is high for
 one cycle for each lookup in which at least one such way failed, in the lookup's cycle 3, one cycle
-before its response is at the port. A failing word is left in place and is replaced when its way is next chosen
-as a victim.
+before its response is at the port. A failing word is left in place and is replaced when its way is
+next chosen as a victim.
 
 Reset and tag invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` is a synchronous reset, already synchronized by the top. It clears the control state:
-slots, pseudo-LRU bits, pipeline valid bits, the fill input valid bit, the BIST state and the
-outputs. Data registers have no reset. From the first rising edge at which ``rst_n`` is sampled high
-(edge P), the partition writes the all-zero word to every tag macro, one word address per cycle, in
-cycles P to P+31, with ``fetch_req_ready`` low. ``fetch_req_ready`` is high from cycle P+32.
+slots, pipeline valid bits, the fill input valid bit, the BIST state and the outputs. The
+pseudo-LRU bits clear one cycle later, and data registers have no reset. Edge P
+is the first rising edge at which ``rst_n`` is sampled high. The partition writes the all-zero word to
+word address a of every tag macro in cycle P-1+a (a = 0 to 31), so the last write is in cycle P+30,
+and ``fetch_req_ready`` is high from cycle P+31.
 
 BIST
 ~~~~
 
-A one-cycle pulse on ``ctl_bist_start`` starts the memory test. The partition then works through
-these steps.
+A one-cycle pulse on ``ctl_bist_start`` in cycle b starts the memory test from any state, the tag
+invalidation and a running test included. The partition then works through these steps.
 
-1. ``fetch_req_ready`` goes low in the next cycle and ``ctl_idle`` goes low. No slot is reserved
-   by a lookup whose compare cycle follows the pulse.
-2. The partition waits until the lookup pipeline is empty, every slot is free and the miss port
-   holds nothing.
-3. ``icf_mbist`` runs March C- on all 24 macros in parallel through the wrappers' multiplexers.
+1. ``fetch_req_ready`` and ``ctl_idle`` are low from cycle b+1, and ``ctl_bist_done`` and
+   ``ctl_bist_fail`` are cleared. No slot is reserved by a lookup whose decision cycle is b+1 or
+   later. The fetch taken in cycle b is answered normally.
+2. The partition waits until the lookup pipeline is empty and every slot is free.
+3. ``icf_mbist`` runs March C- on all 24 macros (640 cycles). The wrappers' multiplexers give it
+   the macros' address and controls. The solid backgrounds reach the data macros through the fill
+   input register, and row 0's through its gathered copies as well. Each way pair registers the test
+   controls once more, and the pairs of row 0 twice, so the data macros of row 1 run one cycle and
+   those of row 0 two cycles behind the tag macros.
 4. Every tag word is written invalid (32 cycles).
 5. ``ctl_bist_done`` rises with ``ctl_bist_fail`` valid, and ``fetch_req_ready`` and ``ctl_idle``
    rise in the same cycle.
 
-``ctl_bist_done`` and ``ctl_bist_fail`` hold until the next start pulse or reset. A start pulse
-while BIST or the tag invalidation runs is ignored. The March algorithm is given under Test.
+With an empty partition, the drain takes one cycle and ``ctl_bist_done`` rises in cycle b+674.
+``ctl_bist_done`` and ``ctl_bist_fail`` hold until the next start pulse or reset. The March algorithm
+is given under Test.
 
 Sleep
 ~~~~~
 
-While ``ctl_sleep`` is high, misses are answered as plain misses and hits continue. Slots already
-reserved go on to complete their fills. ``ctl_idle`` is high when no slot is busy, the miss port
-holds nothing, and neither the tag invalidation nor BIST is running. It comes from a register.
+While ``ctl_sleep`` is high, misses are answered as plain misses, hits continue and slots already
+reserved complete their fills. ``fetch_req_ready`` is low from the cycle after ``ctl_sleep`` rises and
+rises again in the cycle after ``ctl_sleep`` falls, so every fetch taken in the drain is answered
+before the top closes the clamps. ``ctl_idle`` comes from a register. It is high when the partition is
+in normal operation (no invalidation or BIST), no slot is busy, no reservation is being made, the miss
+port holds nothing and, while ``ctl_sleep`` is high, no lookup is in the pipeline. In the first cycle
+that ``ctl_sleep`` is high, ``ctl_idle`` is computed low.
 
 
 Top
@@ -328,21 +357,27 @@ Top
 Miss path and pending table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition's miss port ends in a one-entry buffer in the top, beside the partition. Its
-``miss_ready`` is high while the buffer is empty and comes from a register, so no combinational path
-crosses the boundary.
+Each partition's miss port ends in a register in its own spine band, and each partition has a queue
+of four misses (one per slot) at the spine centre. The band holds one credit for each free queue
+entry, and ``miss_ready`` is a register that is high while a credit is in hand, so a partition can
+hand over a miss in every cycle and no combinational path crosses the boundary. A taken miss crosses
+to its queue in the next cycle, and a credit returns to the band, through a register, when the table
+takes the miss. Only registers cross between the bands and the centre.
 
 The pending-subscriber table (``icf_pending_table``) holds 16 entries in flops. Each entry holds a
 line address, an 8-bit subscriber vector and a state, which is free, open (allocated, first beat not
 yet looked up) or closed (first beat looked up). The entry number is the request's id on the L2
 port.
 
-The miss arbiter has two stages. In the grant stage it chooses one full buffer in round-robin
-order, starting at the partition after the last one granted, and takes in the same grant every
-other full buffer that holds the same line. Buffers already in the table stage are not chosen. In the
-table stage, one cycle later, the table takes or refuses the grant. This cycle is called the table
-decision cycle d. A refused grant leaves its buffers full, and they are granted again in their
-round-robin turn, so a waiting miss does not hold up the misses of other partitions.
+The miss arbiter (``icf_miss_arbiter``) sees the head of each partition's queue. In the pick stage it
+chooses one head in round-robin order, starting at the partition after the last one picked, and
+registers the compares of every pair of heads. Heads already in the table stage are not picked. In
+the table stage, one cycle later, every head that could be picked in the pick cycle and holds the
+granted line joins the grant, and the table takes or refuses it. This cycle is called the table
+decision cycle d. A refused grant leaves its heads in their queues, and they can be picked again
+from the next cycle, so a waiting miss does not hold up the misses of other partitions. It does hold
+up the later misses in its own queue. A head that arrives after a pick is not merged into that grant
+and is picked on its own later.
 
 .. list-table:: Miss path, uncontended
    :header-rows: 1
@@ -351,21 +386,27 @@ round-robin turn, so a waiting miss does not hold up the misses of other partiti
    * - Cycle
      - Work
    * - m
-     - ``miss_valid`` and ``miss_ready`` high at the partition's miss port. The buffer is loaded at
-       the end of the cycle.
+     - ``miss_valid`` and ``miss_ready`` high at the partition's miss port (the lookup's cycle 4).
+       The band register is loaded at the end of the cycle.
    * - m+1
-     - Grant stage. Round-robin grant and the line compares of the buffers against each other.
+     - The miss crosses to the centre and is written into its queue.
    * - m+2
-     - Table stage (d = m+2). The granted line is compared with every entry. The subscriber bits are
-       set in an open entry, or a free entry is allocated and its request queued. The granted
-       buffers are freed and their ``miss_ready`` rises in the next cycle.
+     - Head of the queue. Pick stage, head compares and grant registered.
    * - m+3
-     - ``l2_req_valid`` at the L2 port, if a credit is in hand and no older request waits.
+     - Table stage (d = m+3). Merge of the heads with the same line. The granted line is compared
+       with every entry. The subscriber bits are set in an open entry, or a free entry is allocated.
+   * - m+4
+     - Allocation register. With the request queue empty and a credit in hand, the request register
+       is loaded directly.
+   * - m+5
+     - Request register. The band gets its credit back.
+   * - m+6
+     - ``l2_req_valid`` at the L2 port.
 
 The outcome is decided against the state that each entry will have at the end of cycle d, which
 includes the closing or freeing by a fill lookup in cycle d. The allocation made by the previous
 grant was written at the end of cycle d-1 and is seen. A free entry is the lowest-numbered one that
-is free at the start of cycle d.
+is free at the start of cycle d, so an entry freed in cycle d is not allocated in that cycle.
 
 .. list-table:: Table decision for a miss to line X in cycle d
    :header-rows: 1
@@ -376,7 +417,8 @@ is free at the start of cycle d.
    * - In an open entry
      - Subscriber bits of the miss and its merged misses are set.
    * - In an entry that closes in cycle d, or is closed
-     - The grant is refused. The misses wait in their buffers and are granted again later.
+     - The grant is refused. The misses stay at the heads of their queues and are picked again
+       later.
    * - In an entry that is freed in cycle d, or in no entry
      - A free entry is allocated with the subscribers and one request is queued. An entry freed in
        cycle d can be allocated from cycle d+1. If no entry is free the misses wait.
@@ -387,11 +429,17 @@ before its first beat was looked up, so every subscriber receives all four beats
 L2 requests and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Requests wait in a queue of entry numbers in allocation order, which holds at most 16. A request is
-sent only with a credit in hand. The credit counter has 5 bits, resets to 0, counts up by one for
-each cycle in which ``l2_req_credit`` is high and down by one for each request. Both may happen in
-one cycle. The L2 never has more than 16 credits outstanding. ``l2_req_valid`` is high for one cycle
-per request, with ``l2_req_data`` = ``{19'b0, id[3:0], line[40:0]}``.
+Each allocation is registered in the cycle after its decision and written to a queue of entry
+numbers in allocation order, which holds at most 16. The oldest queued request is sent first. An
+allocation that meets an empty queue with a credit in hand loads the request register at once. The
+request register and the port register at the west edge follow, so ``l2_req_valid`` comes three
+cycles after the decision.
+
+``l2_req_credit`` is registered at the port. The credit counter has 5 bits, resets to 0, counts up by
+one for each credit and down by one for each request, and both may happen in one cycle. A credit
+driven in cycle t is in the counter from cycle t+2, so the request it allows is at the port in cycle
+t+4 at the earliest. The L2 never has more than 16 credits outstanding. ``l2_req_valid`` is high for
+one cycle per request, with ``l2_req_data`` = ``{19'b0, id[3:0], line[40:0]}``.
 
 Fill path
 ~~~~~~~~~
@@ -407,37 +455,41 @@ L2 port, and edge n is the rising edge at the end of cycle f+n-1.
    * - Edge
      - Work
    * - 1
-     - Beat registered at the west edge.
+     - Beat registered at the west edge (port register).
    * - 2
-     - Carried to the spine centre and looked up by id. Line, beat, data and subscriber vector are
-       registered in the broadcast register. The first beat closes the entry and the fourth frees it.
+     - Relay register, about 320 um from the west edge.
    * - 3
-     - Broadcast along the spine to the fill input register of every partition. ``fill_valid`` of
-       partition p is the beat's valid AND subscriber bit p, passed through the input gates.
+     - Centre register at the spine centre. In cycle f+3 the beat's id reads the table. The first beat
+       closes the entry and the fourth frees it.
    * - 4
-     - A beat that completes its half line (beat 1 or 3) is written with its partner.
+     - Broadcast register. Line, beat, data and one valid per partition (the beat's valid AND the
+       subscriber bit read in cycle f+3).
    * - 5
+     - Fill input register of every subscriber, after the spine and the input gates.
+   * - 6
+     - A beat that completes its half line (beat 1 or 3) is written with its partner.
+   * - 7
      - The first beat of a half line (beat 0 or 2), held for one cycle, is written with its partner.
 
-The fill latency from the L2 port to the macro write in every subscriber is therefore 5 edges for the
-first beat of each half and 4 for the second, against the limit of 7. All subscribers write in the
-same cycle. The two spare edges are kept for one extra register stage on either long hop (west edge
-to centre, or centre to the farthest partition) if placed timing needs one. If a stage is added the
-interface timing moves by one cycle and is corrected there. A beat may pass
-through the path every cycle, so a line reaches all its subscribers every four cycles.
+The fill latency from the L2 port to the macro write in every subscriber is therefore 7 edges for the
+first beat of each half and 6 for the second, against the limit of 7. All subscribers write in the
+same cycle. A beat may pass through the path every cycle, so a line reaches all its subscribers every
+four cycles. Each long hop (west edge to relay, relay to centre, centre to the farthest partition) has
+a cycle of its own.
 
-An assertion in the top checks that each line's four beats arrive in order on consecutive cycles,
-that no other line interleaves, and that each id names an open or closed entry. A beat whose id names
-a free entry is given to no partition.
+Assertions in the top check that each line's four beats arrive in order on consecutive cycles, that no
+other line interleaves, and that each beat's id names an open entry (beat 0) or a closed entry (beats
+1 to 3).
 
 Texture pipe
 ~~~~~~~~~~~~
 
 ``icf_texture_pipe`` carries another block's 512-bit bus through exactly two register stages in the
 top, so ``tex_out_valid`` and ``tex_out_data`` follow ``tex_in_valid`` and ``tex_in_data`` exactly
-two cycles later. Each stage holds a valid bit and 512 data bits. The data registers are clock-gated
-by the valid bit and hold their value otherwise. The pipe has no reset, so the bus passes traffic
-through a reset of this block and while the partitions' rail is off.
+two cycles later. Stage 1 loads in every cycle, because the input span leaves no time for a clock
+gate's enable. Stage 2 is clock-gated by stage 1's valid bit, so ``tex_out_data`` holds its value
+while ``tex_out_valid`` is 0. The pipe has no reset, so the bus passes traffic through a reset of this
+block and while the partitions' rail is off.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -447,18 +499,20 @@ frame enters on ``ring_in`` and leaves on ``ring_out`` one cycle later. A reques
 node (hop count 0) is taken. Any other request is forwarded with its hop count reduced by one, and a
 reply is forwarded unchanged. One access at most is outstanding on the whole ring.
 
-A taken request crosses into the clk domain through one four-phase handshake synchronizer
-(``icf_sync`` on request and acknowledge) and is carried out there in one clk cycle, as a write or as
-a snapshot for a read. The node sends its reply as soon as it sees the acknowledge, about 5
-ring_clk cycles after the request is taken (an estimate until the RTL is simulated). It raises the
-request of a later access only after the previous acknowledge has fallen, so an access never meets
-a handshake that is still returning to idle. If a forwarded frame and a reply are due in the same
-cycle, the forwarded frame goes first and the reply waits for the next cycle without a forwarded
+A taken request crosses into the clk domain through one four-phase handshake (``icf_sync`` on
+request and acknowledge) and is carried out there in one clk cycle, as a write or as a snapshot for
+a read. Only bits [7:0] of the write data cross, which is all that any register takes. The node sends
+its reply in the cycle after it sees the acknowledge. In simulation at 5 ns and 666.6 ps the reply
+leaves 6 ring_clk cycles after the request arrived. The node raises the request of a later access
+only after the previous acknowledge has fallen. If a forwarded frame and a reply are due in the same
+cycle, the forwarded frame goes first and the reply leaves in the next cycle without a forwarded
 frame.
 
-The registers that the ring reads and writes live in the clk domain beside their events. The
-parity-error and miss counters count events that can come every clk cycle, which a counter on the
-200 MHz ring clock would miss. The register map is in *Silverbell-ICF interface*.
+The registers that the ring reads and writes live in the clk domain. The parity-error and miss events
+and the BIST status of each partition pass a register in the partition's band and another beside the
+counters, so an event at a partition's pins in cycle t is counted at the end of cycle t+2. The BIST
+start pulse passes a register beside the counters and one in the band, so it reaches the partition
+two cycles after the write. The register map is in *Silverbell-ICF interface*.
 
 Rail sequencer
 ~~~~~~~~~~~~~~
@@ -540,37 +594,114 @@ are asynchronous and pass an ``icf_sync`` each.
 ``rst_n`` puts the sequencer in OFF. It leaves OFF only through the wake sequence, so a reset while
 the rail is off keeps the clamps on and the acknowledge high. After a reset with the request low and
 the rail good, the block wakes by itself. A change of the request is acted on only in ON, OFF and
-DRAIN. An empty table also means that no request is queued. DRAIN lasts at least 8 cycles, so a
-fetch taken in its first cycles is answered before the clamps close. The partition resets stay
-asserted for 4 cycles with the clocks running on both ways, because the partition reset is
-synchronous. The partition reset passes one more register in the top. The 40 cycles of WAKE_INIT
-cover the partition's 32 cycles of
-tag invalidation with margin, so the clamps open onto a partition that is ready.
+DRAIN. An empty table also means that no request is queued.
 
-While ``test_mode`` is high every sequencer output is held at its ON value (clamps open, no input
-forcing, partition resets released, clocks running, acknowledge low). Shift and capture therefore do
-not depend on the sequencer's scanned flops.
+The sequencer registers its controls, and each partition's spine band registers them again (clamp
+enables, partition reset, clock enable, ``ctl_sleep``), so every control acts one cycle after the
+sequencer's state. The acknowledge passes one more register too, so it changes with the clamps. With
+DRAIN entered in cycle D, ``ctl_sleep`` is at the partition pins in D+1 and the fetch ports are closed
+from D+2. ``ctl_idle`` reaches the sequencer through the partition's register and the band's, and is
+tested from cycle D+7, so ISOLATE comes in D+8 at the earliest and the clamps close in D+9. The wait is
+derived under Protocol model. The partition resets stay asserted for 4 cycles with the clocks running
+on both ways, because the partition reset is synchronous. The 40 cycles of WAKE_INIT cover the
+partition's 32 cycles of tag invalidation with margin, so the clamps open onto a partition that is
+ready. The acknowledge falls and the fetch ports open 45 cycles after the sequencer enters
+WAKE_CLOCK.
+
+While ``test_mode`` is high every band applies the rail-on state after its register copies (clamps
+open, no input forcing, partition reset released, clock running, ``ctl_sleep`` low), and the
+acknowledge is low. Shift and capture therefore do not depend on the sequencer's or the bands'
+scanned flops.
 
 Clamps and input gating
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition output that enters the top, the scan outputs included, passes a clamp
-(``icf_clamp``) on the always-on side. The clamp is an AND gate for an output whose idle value is 0
-and an OR gate for ``ctl_idle``, whose idle value is 1. Every partition input except ``clk`` and
-``rst_n`` passes an AND gate (also ``icf_clamp``) that drives it low while the partition is off. The
-partition clock is stopped by its clock gate in the top, and ``rst_n`` is low while off anyway. The
-fetch clamps, the fetch input gates and the fetch port buffers stand in the always-on strips along
-the north and south die edges, and the clamps of the spine-edge pins stand in the spine.
+(``icf_clamp``, one kit gate per bit) on the always-on side. The clamp is an AND gate for an output
+whose idle value is 0 and an OR gate for ``ctl_idle``, whose idle value is 1. Every partition input
+except ``clk`` and ``rst_n`` passes an AND gate (also ``icf_clamp``) that drives it low while the
+partition is off. The partition clock is stopped by its clock gate in the band, and ``rst_n`` is low
+while off anyway. The fetch clamps, the fetch input gates and the fetch port buffers stand in the
+always-on strips along the north and south die edges, and the clamps of the spine-edge pins stand in
+the band. Every band holds its own registered copies of the clamp enable, one per group of about 128
+bits and one for the fetch controls, all loaded on the same edge, so no enable net runs across the
+partition. ``ctl_idle`` is registered in the band after its clamp.
 
 
 Protocol model
 --------------
 
-The merge, subscribe and fill protocol and the lookup pipeline's use of the slot and tag state are
-to be model-checked in Murphi before the RTL of the table and the fill slots is written. No model
-has run at the time of writing, so this section holds no findings yet. The findings, each decision
-that a model's writer had to take, and what a cut-down model leaves out will be entered here, and
-each counterexample becomes a bench test.
+Two Murphi models, described in the models' own notes, check the merge, subscribe and fill protocol
+(``fill_protocol``, two partitions of two slots, two entries, two credits) and the lookup pipeline's
+use of the slot and tag state (``lookup_pipeline``, one partition, two sets of two ways, two slots).
+Both pass at that size, and each fault variant fails as it must. They leave out the full sizes,
+pseudo-LRU, parity errors, BIST, the tag invalidation, resets in traffic, the ring and a request
+withdrawn during the drain. The findings below are rules of the design, each with the bench test that
+its counterexample became.
+
+.. list-table:: Model findings
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Id
+     - Finding and the rule as built
+     - Counterexample and bench test
+   * - F1
+     - A grant is judged against each entry's state at the end of the decision cycle. A grant that
+       meets its entry in the cycle of the first beat's lookup waits, because that beat's subscriber
+       vector was read without it. A grant that meets its entry in the cycle of the fourth beat's
+       lookup takes another free entry, because only entries free at the start of the cycle are
+       allocated. Each beat is broadcast with the vector read at its lookup.
+     - A merge judged against the present state, or entries that never close, give a partition
+       beats 1 to 3 only. Bench ``dr1``: a second partition's first miss swept over every cycle from
+       the first request to four cycles after the entry is freed, and a miss of the line in every
+       cycle of the entry's life, with every hit's bytes, the request count and slot release checked.
+   * - F2
+     - ``ctl_idle`` is a register, so a reservation made just before ``ctl_sleep`` arrives is not
+       yet in it. With DRAIN entered in cycle D, ``ctl_sleep`` is at the pins in D+1 and the last
+       reservation is made in D+1. Its effect on ``ctl_idle`` passes the partition's register and the
+       band's and reaches the sequencer in D+3, so the sequencer may act from D+3. It tests from D+7,
+       which also lets the last fetch (taken in D+1, answered in D+5) leave the pipeline.
+     - A sequencer that acts in the first drain cycle turns the rail off with two misses on their way
+       to the top. Bench ``rail``: sleep requests while misses wait for fills and for credits, and a
+       request dropped after 1 to 21 cycles of the drain. The reference model fails any acknowledge
+       that rises with an L2 request unfilled, in every run. A sweep of the request over a single
+       clean miss, cycle by cycle, is not in the bench.
+   * - F3
+     - A lookup of the evicted line whose tag read precedes the tag write compares in the tag write
+       cycle, while the slot still masks the way and the way's data macros are busy. One whose tag
+       read falls in the tag write cycle is a retry miss and reserves nothing. One whose tag read
+       follows sees the new tag. "A slot holds the line" and "a slot is free" are judged as if read
+       in the compare cycle, so a slot in its tag write cycle holds its line and is not free.
+     - A slot freed before its tag write, a tag read without collision beside a tag write, or a
+       collided miss that reserves, each reserve a second way for the filled line. Bench ``dr1``:
+       every line of a full set looked up in turn while a fill replaces one of them, with the other
+       slots held by slow fills. At most eight lines of the set may hit afterwards, and the filled line
+       is requested once.
+   * - F4
+     - The data read collision is judged by way, at any address. Within a set the written way is
+       reserved and masked, so the rule acts only between sets that share the way's data macros.
+       The tag read collision is likewise any tag write to the way.
+     - Without it, a hit in one set reads its data in the cycle a fill writes the same way in another
+       set and returns the lost read. Bench ``collisions`` and ``random``: two and four sets hit and
+       filled at random at up to 90% of cycles, every hit's bytes checked by the reference model.
+   * - F5
+     - The arbiter picks one queue head in round-robin order, and in the table stage, a cycle later,
+       every head of the same line from the pick cycle joins the grant, which the table then judges. A
+       refused grant leaves its heads in place. A waiting miss also blocks the misses behind it in its
+       partition's queue, which is not a deadlock. Heads that arrive after a pick are not merged into
+       it.
+     - No counterexample. Bench ``dr1`` and ``table`` (table full, a line merged into a full table).
+   * - F6
+     - A credit and a request in the same cycle leave the counter unchanged. As built, a credit is
+       registered at the port and can be spent two cycles after it is driven.
+     - No counterexample. Bench ``table`` (no request without a credit, exactly three requests for
+       three credits) and ``reset`` (one credit on the first allowed edge gives one request).
+   * - F7
+     - ``ctl_idle`` is a register of "every slot free and the miss port empty", with the lookups
+       added during sleep. A miss in the top's queues or the table always has a busy slot, so the
+       sequencer needs only the table to be empty besides ``ctl_idle``.
+     - No counterexample. Bench ``rail``.
 
 
 Clocks and resets
@@ -587,7 +718,10 @@ west edge and clocks only the ring node, the ring side of the handshake and one 
 two clocks are asynchronous. In shift mode both run at 10 ns from their own ports.
 
 Register groups with an enable are clock-gated through ``icf_clock_gate``, which wraps the kit's
-``ICGx1_ASAP7_75t_R``, with its test enable on ``scan_en``.
+``ICGx1_ASAP7_75t_R``, with its test enable on ``scan_en``. No input port drives a gate's enable in
+its own cycle, because the port's budget leaves no time for it. The registers behind such ports (the
+fetch request, the fill input register, the miss register, the band's miss line and texture stage 1)
+load every cycle or hold through a multiplexer, qualified by their valid bit.
 
 Asynchronous inputs and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,26 +753,30 @@ Reset of the clk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both the assertion and the release of ``rst_n`` pass the two-flop synchronizer, so every ready in
-the top changes only at a clk edge and has no asynchronous path from the port. Every ready and every
-accept in the top is gated with the synchronized reset. ``rst_n`` is held low for at least 4 clk
-cycles.
+the top changes only at a clk edge and has no asynchronous path from the port. ``rst_n`` is held low
+for at least 4 clk cycles. The synchronizer's output drives only the rail sequencer, the L2 port
+registers, one registered copy for each unit of the spine (arbiter, table, request path, fill path,
+ring registers) and one copy in each partition's band. Every reset net therefore stays within one
+region, and every ready and accept is gated through these copies.
 
-When ``rst_n`` is asserted, the synchronized reset follows two or three edges later. Until then the
-block works normally, and a transfer that both sides see at an edge counts for both. From then on
-the top's control state is cleared: table, queue, credit counter, miss buffers, fill path valid
-bits, and the counters and BIST state behind the ring's registers. The clk side of the ring
-handshake is not reset by ``rst_n``, because it must still answer. The sequencer goes to OFF, which
-closes the clamps and stops and resets the partitions. Cores and the L2 are reset by ``rst_n`` and
+Edge a is the first rising clk edge at which ``rst_n`` is sampled low. The block works normally in
+cycles a and a+1, and a transfer in those cycles counts on the block's side. The synchronized reset is
+low in cycle a+1, so the L2 port registers take no credit, fill beat or request at edge a+2. From cycle
+a+2 the clamps are closed, the fetch ports are not ready, the partition resets are asserted at the
+partition pins and the sequencer is in OFF with the acknowledge high. The partition clocks stop after
+edge a+3, which resets the partitions. The reset copies clear the table, request queue, credit
+counter, miss queues and band credits, fill path valid bits, counters and BIST state at edge a+3. The
+clk side of the ring handshake is not reset by ``rst_n``, because it must still answer. Cores and the L2 are reset by ``rst_n`` and
 drop every outstanding transfer when it is asserted, and the L2 never returns a fill for a request
-sent before a reset. The ring node keeps forwarding, and an access that reaches the clk domain
-while its reset is in effect gets an error reply and has no effect. The texture pipe is not reset.
+sent before a reset. The ring node keeps forwarding, and an access carried out while the synchronized
+reset is low gets an error reply and has no effect. The texture pipe is not reset.
 
 Edges after a release are counted from edge 1, the first rising clk edge at which ``rst_n`` is
-sampled high. The synchronized reset is released after edge 2, and the top's logic runs from edge 3.
-The L2 may send its first credit and its first fill beat to be sampled at edge 4, which leaves one
-edge for a synchronizer flop that resolves late. The rail sequencer then wakes the partitions, and
-a fetch is first accepted when ``fetchN_req_ready`` rises (about 47 cycles after edge 1, given in
-*Silverbell-ICF interface*).
+sampled high. The synchronized reset is high in cycle 2 and the copies in cycle 3. The L2 port
+registers take the synchronizer's output itself, so a credit or fill beat sampled at edge 3 already
+counts, and the L2 may send its first one to be sampled at edge 4, which leaves one edge for a
+synchronizer flop that resolves late. The rail sequencer then wakes the partitions, and the fetch
+ports open in cycle 48 (given in *Silverbell-ICF interface*).
 
 Reset of the ring domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -683,12 +821,12 @@ synchronizer.
      - ``ring_clk``
      - ``scan_in[72]``, ``scan_out[72]``
 
-A partition holds about 1,800 flops and the top about 3,200 on ``clk`` and 200 on ``ring_clk``
-(estimates before synthesis), so a clk chain is about 230 flops in a partition and 400 in the top.
+The current RTL synthesizes to 3,005 flops in a partition, so a partition chain holds about 380
+flops. The top had 3,403 flops at its first synthesis (run t1), about 420 for each clk chain.
 One load takes about 4 us at the 100 MHz shift clock. The chains are stitched by location after the
 first global placement. Before stitching, the RTL ties the partitions' ``scan_out`` and the top's
 ``scan_out[72:64]`` to 0. ``scan_en`` is also the test enable of every clock gate, and
-``test_mode`` holds the rail sequencer's outputs at their ON values.
+``test_mode`` holds every band's rail controls at their ON values.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -729,9 +867,9 @@ parallel. N is the number of words (64 for a data macro and 32 for a tag macro).
      - read 0
      - 64
 
-The test takes 10N = 640 operations on the data macros, and the tag macros finish within that time.
-With the drain and the 32 cycles of invalidation a BIST run lasts about 700 clk cycles (an estimate).
-A read that differs from its expected word in any bit of any macro sets ``ctl_bist_fail``. The
+The test takes 10N = 640 cycles on the data macros, and the tag macros finish within that time.
+With a drain of one cycle and the 32 cycles of invalidation, a BIST run lasts 674 clk cycles from the
+start pulse at the partition pins to ``ctl_bist_done``. A read that differs from its expected word in any bit of any macro sets ``ctl_bist_fail``. The
 simulation models of both macros have a fault hook, set from package variables, through which a
 test injects a stuck data bit or a flipped tag bit.
 
@@ -834,9 +972,11 @@ Bump plan
 ~~~~~~~~~
 
 Supply enters by bumps on a 50 um pitch over the whole die, each rail on its own sites, with
-``VSS`` shared. The sites form a grid of 25 columns and 7 rows at x = 40 + 50c um and y = 33 + 50r um
-from the die's south-west corner. Site (c, r) carries ``VSS`` where (c + r) mod 3 = 0,
-``VDD_SW`` where it is 1 and ``VDD`` where it is 2.
+``VSS`` shared. The sites form a grid of 25 columns and 7 rows centred on the die, at
+x = 40.1 + 50c um and y = 38.5 + 50r um from the die's south-west corner. Site (c, r) carries ``VSS``
+where c + r is even. Of the other sites, ``VDD`` takes those of row 3, which lies over the spine, and
+those of rows 0 and 6 with c mod 4 = 1, over the strips. ``VDD_SW`` takes the rest, which lie over
+the partitions.
 
 .. list-table:: Bump sites
    :header-rows: 1
@@ -846,17 +986,18 @@ from the die's south-west corner. Site (c, r) carries ``VSS`` where (c + r) mod 
      - Sites
      - Nearest sites of the same net
    * - ``VSS``
-     - 59
-     - 71 um (diagonal), then 112 um
+     - 88
+     - 71 um (diagonal)
    * - ``VDD_SW``
-     - 58
-     - 71 um (diagonal), then 112 um
+     - 62
+     - 71 um (diagonal), 100 um along a row
    * - ``VDD``
-     - 58
-     - 71 um (diagonal), then 112 um
+     - 25
+     - 100 um along the spine, 200 um along the strips
 
-Each rail's bumps are thus 70 to 110 um apart. At peak the 58 ``VDD_SW`` bumps carry about 18 mA
-each from the macros.
+The grid is centred, so the pattern maps onto itself when the die is mirrored about x. At peak the 62
+``VDD_SW`` bumps carry about 17 mA each from the macros. ``VDD`` feeds only the top's logic, whose
+clamps and buffers in the strips draw little current.
 
 
 Floorplan
@@ -865,41 +1006,14 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The utilization target of 63% counts cells and macros over the core area.
-
-.. list-table:: Partition area
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Item
-     - Size
-     - Area (um2)
-   * - 16 data macros
-     - 33.25 x 46.8 um
-     - 24,898
-   * - 8 tag macros
-     - 6.08 x 11.2 um
-     - 545
-   * - Standard cells (estimate)
-     -
-     - 4,500
-   * - Total
-     -
-     - 29,942
-   * - Core at 63%
-     -
-     - 47,527
-   * - Chosen outline
-     - 310 x 153 um
-     - 47,430 (63.1%)
-
-The width follows from the data macros. They stand in two rows of eight, and in each row the macros
-face each other in pairs (MY and R0) across a logic channel of 10 um. Four pairs take
-4 x (2 x 33.25 + 10) = 306 um, which leaves 4 um for the gaps between neighbouring pairs, which stand
-back to back, and the margins at the sides. The channel width is set from a global-route congestion
-map of the partition. Each channel takes its shared write data from one end and gives its select
-output at the other, which halves the nets at either end. At ``WAYS`` = 8 a pair holds two ways, and
-at ``WAYS`` = 4 the two ``set[5]`` halves of one way.
+The partition is 310.01 by 160.11 um (5,741 sites by 593 rows), a core of 49,636 um2. Its sixteen
+data macros (33.25 by 46.8 um) stand in two rows of eight, and in each row the macros face each other
+in pairs (MY and R0) across a logic channel of 11 um. Four pairs take 4 x (2 x 33.25 + 11) = 310 um,
+so the macros fix the width, and 11 um is the widest channel that fits. A channel of 10 um overflowed
+about 70% more tracks at global route (run p2). Each channel takes its write data at one end and gives
+its select output at the other, with one fence for the write-side cells and one for the read-side
+cells of its way pair. At ``WAYS`` = 8 a pair holds two ways, and at ``WAYS`` = 4 the two ``set[5]``
+halves of one way.
 
 .. list-table:: Partition rows, from the outer edge (partition's own frame)
    :header-rows: 1
@@ -909,25 +1023,40 @@ at ``WAYS`` = 4 the two ``set[5]`` halves of one way.
      - Height (um)
      - Contents
    * - Outer strip
-     - 14.4
-     - High half of the select, response register, fetch pins
-   * - High macro row
+     - 20.0
+     - Second level of the way select, response register (each half under its fetch pins), fetch pins
+   * - Row 0
      - 46.8
-     - Eight high data macros in four pairs
+     - Eight data macros holding bytes 0 to 31 of each half line, in four pairs, each pair's copy of
+       the gathered first beat in its channel
    * - Central band
-     - 45.0
-     - Eight tag macros, tag lookup, low half of the select, fill slots, BIST, control
-   * - Low macro row
+     - 35.7
+     - Eight tag macros, tag lookup, fill slots, BIST, control
+   * - Row 1
      - 46.8
-     - Eight low data macros in four pairs
+     - Eight data macros holding bytes 32 to 63, in four pairs
+   * - Spine strip
+     - 10.8
+     - Fill input register under its pins, write data of row 0 to the four channels, spine pins
    * - Total
-     - 153.0
+     - 160.11
      -
+
+Row 0 lies along the outer edge, far from the fill pins, because its data (the first beat of each
+half) are loaded into each pair's own copy a cycle before the write. Row 1 is written straight from the
+fill input register, which stands beside it. With the rows the other way round, the far row was
+written from the fill input register across about 150 um and four channels in one cycle, and missed
+by 320 ps at global route (run p2). The strip and band heights are set from the global-route
+congestion maps of run p2. At the earlier height of 153 um the same settings overflowed 5,903 tracks.
+
+The utilization is about 58% (57.4% in the floorplan check of run p2, 58.1 to 58.4% in runs p3 to
+p5), against the target of 63%. The macros alone take 25,443 um2, 51.3% of the core. The target assumed about 4,500 um2 of
+cells, and the logic needs about half of that, so the macro rows and the channels fix the outline
+and the utilization falls short. Nothing was added to reach the target.
 
 The fetch pins leave the outer edge, and the miss, fill, control, scan and clock pins the spine edge.
 The partition is laid out once with its outer edge at the south. The south row is placed R0 and the
 north row MX, so every partition's outer edge is on the die edge and its spine edge faces the spine.
-The outline is snapped to the placement row and site grid by the floorplan script.
 
 Die
 ~~~
@@ -940,30 +1069,31 @@ Die
      - Height (um)
      - Contents
    * - South strip
-     - 8
+     - 8.1
      - Always-on. Clamps, input gates and port buffers of fetch ports 4 to 7.
    * - South row
-     - 153
+     - 160.11
      - Partitions 4 to 7
    * - Spine
-     - 44
-     - Miss buffers, arbiter and table, fill path, L2 port logic, texture registers and repeaters,
-       ring node, sequencer, partition clock gates, clamps and input gates of the spine-edge pins
+     - 40.5
+     - Each partition's band (miss register, clamps and input gates of the spine-edge pins, register
+       copies, clock gate), the miss queues, arbiter and table at the centre, L2 port, fill relay,
+       centre and broadcast registers, texture registers and repeaters, ring node, sequencer
    * - North row
-     - 153
+     - 160.11
      - Partitions 0 to 3
    * - North strip
-     - 8
+     - 8.1
      - Always-on. Clamps, input gates and port buffers of fetch ports 0 to 3.
    * - Total
-     - 366
+     - 376.92
      -
 
-Across the die, four partitions of 310 um and three channels of 10 um take 1,270 um, and a margin
-of 5 um at the west and east edges gives 1,280 um. The die is 1,280 by 366 um (3.50:1, against the
-target of about 3.5:1). The channels between neighbours in a row are 10 um, under the limit of
-12 um, and belong to the top. The spine takes the 4 um left over from the nominal 40 um, because it
-carries the densest top routing.
+Across the die, four partitions of 310.014 um, three channels of 10.044 um and edges of 5.022 um give
+1,280.23 um. The die is therefore 1,280.23 by 376.92 um (3.40:1, against the target of about 3.5:1),
+which the floorplan script derives from the partition's abstract. Run t1 placed the top on the first
+partition outline of 153 um, where the die was 1,280.2 by 362.9 um. The channels between neighbours
+in a row are 10.04 um, under the limit of 12 um, and belong to the top.
 
 .. list-table:: Partition placements (lower-left corner of the outline)
    :header-rows: 1
@@ -975,47 +1105,45 @@ carries the densest top routing.
      - Orientation
      - Row
    * - ``u_partition0``
-     - 5
-     - 205
+     - 5.022
+     - 208.71
      - MX
      - north
    * - ``u_partition1``
-     - 325
-     - 205
+     - 325.080
+     - 208.71
      - MX
      - north
    * - ``u_partition2``
-     - 645
-     - 205
+     - 645.138
+     - 208.71
      - MX
      - north
    * - ``u_partition3``
-     - 965
-     - 205
+     - 965.196
+     - 208.71
      - MX
      - north
    * - ``u_partition4``
-     - 5
-     - 8
+     - 5.022
+     - 8.1
      - R0
      - south
    * - ``u_partition5``
-     - 325
-     - 8
+     - 325.080
+     - 8.1
      - R0
      - south
    * - ``u_partition6``
-     - 645
-     - 8
+     - 645.138
+     - 8.1
      - R0
      - south
    * - ``u_partition7``
-     - 965
-     - 8
+     - 965.196
+     - 8.1
      - R0
      - south
-
-The die area is 468,480 um2, of which the partitions take 379,440 um2 and the top 89,040 um2.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -1047,26 +1175,27 @@ Pins by edge
      - ``tex_in_*``
      - 513
 
-The west edge takes 1,062 pins on 366 um, an average spacing of 0.34 um, which fits on the
+The west edge takes 1,062 pins on 377 um, an average spacing of 0.35 um, which fits on the
 horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). A partition's 564 fetch pins spread over
 its 310 um outer edge at about 0.55 um.
 
 Long wires
 ~~~~~~~~~~
 
-The fill broadcast runs from the broadcast register at the spine centre (x = 640 um) to the fill
-input register of every partition in one cycle. The farthest pin is about 480 um away when the fill
-pins are centred on the partition's spine edge, and the far end of a spine edge is 635 um away.
-The west-edge register reaches the centre, about 640 um, in the cycle before.
+The fill path crosses the die in three hops, each with a cycle of its own: from the port register at
+the west edge to the relay register about 320 um east, from the relay to the centre register at the
+spine centre (x = 640 um), and from the broadcast register at the centre to the fill input register of
+every partition. The farthest fill pin is about 480 um from the centre. The miss path has a cycle for
+each of its two hops, from the partition's band to its queue at the centre and, for the credit, back
+to the band.
 
-The texture bus's two registers stand in the spine, the first about a third of the die width from
-the east edge (x = 853 um) and the second a third from the west edge (x = 427 um), so the three
-spans are about 427 um each. Its wires cross the partitions on M6 and M7, and its repeaters stand
-only in top area (spine and channels). The edge spans are the tight ones. Each has the cycle less
-the 330 ps budget outside, 20 ps of uncertainty and a register's timing, about 280 ps, while the
-middle span has about 600 ps. If placed timing fails on an edge span, the registers move toward the
-edges, to about 330 um from the east edge and 300 um from the west, which equalizes the delay per
-unit length.
+The texture bus's two registers stand in the spine, stage 1 at 0.75 of the die width from the west
+edge (about 320 um from the east edge) and stage 2 at 0.20 (about 256 um from the west edge). The
+input span has what the 330 ps budget outside leaves of the cycle, the middle span of about 700 um has
+a whole cycle, and the output span also carries stage 2's own clock-to-output delay, so the edge
+spans are kept short and the output span shorter still. Stage 1 has no clock gate, because its enable
+would come from the input span too late. The bus's wires cross the partitions on M6 and M7, and its
+repeaters stand only in top area (spine and channels).
 
 Layers
 ~~~~~~
@@ -1104,7 +1233,7 @@ registers. The inside of a path gets the period less the budget and the setup un
    * - ``tex_*``
      - 330 ps
      - 316.6 ps
-     - An edge span of about 427 um to or from a texture register
+     - The input span of about 320 um to stage 1, or the output span of about 256 um from stage 2
    * - ``ring_in_*``, ``ring_out_*``
      - 2.0 ns
      - 2.98 ns
@@ -1157,7 +1286,8 @@ cancel. On each port path the two levels share 666.6 - 20 = 646.6 ps.
   or to the die port with its budget outside.
 * The cell delays are those of the slow corner with the 5% late derate: ``BUFx4_ASAP7_75t_R``
   43 ps and ``AND2x4_ASAP7_75t_R`` 39 ps at 20 ps input slew and 6 fF. The wire delays are
-  estimates until the first placement of the top, which replaces them with measured figures.
+  estimates. At the top's first placement (run t1) the fetch paths through the clamps met with +67 to
+  +86 ps and the fetch inputs with +170 ps.
 
 .. list-table:: Partition port budgets (func mode)
    :header-rows: 1
@@ -1188,7 +1318,7 @@ cancel. On each port path the two levels share 666.6 - 20 = 646.6 ps.
      - 400
      - 246
    * - ``rst_n``, ``ctl_sleep``, ``ctl_bist_start`` (in)
-     - Register up to 300 um along the spine, 60 + 150 + 40
+     - Band register, spine wire and input gate, 60 + 150 + 40
      - 300
      - 346
    * - ``ctl_idle``, ``ctl_bist_done``, ``ctl_bist_fail``, ``ctl_parity_error`` (out)
@@ -1214,77 +1344,41 @@ Lookup timing
 The kit's Liberty for ``fakeram7_64x256`` gives a read delay of 218 ps and a setup of 50 ps, in a
 typical-only model, so the figures below are estimates. In cycle 3 the WAYS:1 select of 512 bits
 and the wire in the channels have about 666.6 - 218 - 20 - 15 = 414 ps before the response
-register. In cycle 2 the tag read, the 36-bit compare, the parity check and the reservation masks
-share the cycle in the same way.
+register. The first level of the select stands in each pair's channel and the second level beside the
+response register. In cycle 2 the tag read, the 36-bit compare and the parity check share the cycle
+in the same way. The reservation masks come from registers loaded in cycle 1, and the victim is
+registered at the end of cycle 2, so the reservation and the pseudo-LRU update in cycle 3 start from
+registers.
 
 
 Sizes
 -----
 
-.. list-table:: Cell estimates
+.. list-table:: Cells by level
    :header-rows: 1
-   :widths: 30 25 20 25
+   :widths: 22 16 22 22 18
 
    * - Level
      - Estimate
-     - Macros
-     - Sign-off ceiling (cells)
+     - Synthesized
+     - Placed
+     - Limit
    * - ``icf_partition``
      - 32,000
-     - 24
+     - 10,859 at the first synthesis (run p1), about 15,000 on the current RTL
+     - 20,496 (run p2)
      - 64,000
-   * - ``silverbell_icf``
+   * - ``silverbell_icf``, own cells
      - 28,000
-     - 8 partitions
+     - 18,646 at the first synthesis (run t1)
+     - 33,319 (run t1)
      - 56,000
-   * - Whole block
-     - 284,000
-     - 192
-     -
 
-The whole block is 8 x 32,000 + 28,000 = 284,000 cells. Each level fits the sign-off tools, which
-take about 110,000 synthesized cells in one level.
-
-.. list-table:: Where the cells go (estimates before synthesis, WAYS = 8)
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Group
-     - Partition
-     - Top
-   * - Flops (partition about 1,800, top about 3,400)
-     - 1,800
-     - 3,400
-   * - Write-data distribution and BIST multiplexers of 16 data macros of 256 bits
-     - 5,500
-     -
-   * - BIST read compare of 16 data macros and 8 tag macros
-     - 5,000
-     -
-   * - WAYS:1 select of 512 bits
-     - 2,500
-     -
-   * - Tag compare, parity, slots, pseudo-LRU and control
-     - 2,500
-     -
-   * - Clamps and input gates (8 x 569 clamps, 8 x 362 gates)
-     -
-     - 7,400
-   * - Fetch port buffers
-     -
-     - 4,500
-   * - Repeaters of the texture bus and the fill broadcast
-     -
-     - 9,000
-   * - Table, arbiter, ring node, counters, sequencer
-     -
-     - 2,500
-   * - Buffers, hold repair and scan allowance (the rest of the estimate)
-     - 14,700
-     - 1,200
-   * - Total
-     - 32,000
-     - 28,000
-
-The first synthesis counts the cells of each level. ``WAYS`` is then set within 4 to 8 to come
-nearest 32,000 cells per partition, and the count and the choice are recorded with the runs.
+The current RTL of the partition synthesizes to 14,857 cells with 3,005 registers at ``WAYS`` = 8,
+the registers including the four 256-bit copies of the gathered beat. ``WAYS`` = 4 gives fewer cells,
+so 8 is the value nearest the estimate of 32,000 and stays. The estimate allowed about 5,000 cells
+each for the write-data distribution and the BIST compare, which the way pairs need far less of.
+Nothing was added to reach a size. Of the top's 18,646 cells at the first synthesis, 3,403 were
+registers and 7,556 the two-input gates of the clamps and input gates. The limits are twice the
+estimates, and both levels stay far under the 110,000 synthesized cells that the sign-off tools take
+in one level.

@@ -19,16 +19,24 @@ module icf_fetch_port
   output logic request_half,
   input  logic response_valid,
   input  logic response_hit,
-  input  logic [ROWS-1:0][ROW_PAIRS-1:0][DATA_WORD_W-1:0] response_pair_data
+  input  logic [ROWS-1:0][ROW_PAIRS-1:0][DATA_WORD_W-1:0] response_pair_data,
+  input  logic test_capture,
+  input  logic test_check,
+  input  logic test_expect,
+  output logic test_mismatch
 );
+
+  localparam int PARTS = 32;
+  localparam int PART_W = HALF_W / PARTS;
 
   logic accept;
   logic response_enable;
   logic response_clk;
   logic [ROWS-1:0][DATA_WORD_W-1:0] response_data;
+  logic [PARTS-1:0] partial_mismatch;
 
   assign accept = fetch_req_valid & fetch_req_ready;
-  assign response_enable = response_valid & response_hit;
+  assign response_enable = (response_valid & response_hit) | test_capture;
 
   // ready and request
   always_ff @(posedge clk) begin
@@ -78,6 +86,17 @@ module icf_fetch_port
 
   always_ff @(posedge response_clk) begin
     fetch_rsp_data <= response_data;
+  end
+
+  // memory test compare against the solid background, reduced over two cycles
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      partial_mismatch[part] <= test_check & (|(fetch_rsp_data[PART_W*part +: PART_W] ^ {PART_W{test_expect}}));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_mismatch <= |partial_mismatch;
   end
 
 endmodule

@@ -5,7 +5,7 @@ module icf_mbist
   input  logic rst_n,
   input  logic ctl_bist_start,
   input  logic drained,
-  input  logic [ROWS*ROW_PAIRS-1:0] data_mismatch,
+  input  logic response_mismatch,
   input  logic [TAG_MACROS-1:0][TAG_WORD_W-1:0] tag_read_data,
   output logic test_enable,
   output logic test_data_access,
@@ -13,6 +13,8 @@ module icf_mbist
   output logic test_write,
   output logic [DATA_ADDR_W-1:0] test_address,
   output logic test_bit,
+  output logic [PAIRS-1:0] test_select,
+  output logic test_capture,
   output logic test_check,
   output logic test_expect,
   output logic test_data_one,
@@ -34,21 +36,31 @@ module icf_mbist
   localparam logic [DATA_ADDR_W-1:0] LAST_ADDRESS = '1;
   localparam logic [DATA_ADDR_W-1:0] LAST_TAG_ADDRESS = DATA_ADDR_W'(MACRO_SETS - 1);
 
+  // the low row reads one cycle behind the high row, so each address is read once more than there are
+  // select lines, and reads 1 to PAIRS find both rows on that address
+  localparam int READS = PAIRS + 1;
+  localparam int STEP_W = $clog2(READS + 1);
+  localparam logic [STEP_W-1:0] LAST_READ = STEP_W'(READS - 1);
+  localparam logic [STEP_W-1:0] WRITE_STEP = STEP_W'(READS);
+
   mode_t mode;
   mode_t mode_next;
   logic [DATA_ADDR_W-1:0] address;
   logic [DATA_ADDR_W-1:0] address_next;
   logic [2:0] element;
   logic [2:0] element_next;
-  logic phase;
-  logic phase_next;
+  logic [STEP_W-1:0] step;
+  logic [STEP_W-1:0] step_next;
   logic done_next;
   logic pair_element;
   logic descending;
+  logic address_end;
   logic element_end;
   logic march_read;
   logic march_write;
-  logic check_data;
+  logic select_read;
+  logic capture_delay;
+  logic [1:0] expect_delay;
   logic check_tag;
   logic expect_bit;
   logic [TAG_MACROS-1:0] tag_mismatch;
@@ -57,14 +69,15 @@ module icf_mbist
   assign pair_element = (element != 3'd0) & (element != 3'd5);
   assign descending = (element == 3'd3) | (element == 3'd4);
   assign element_end = descending ? (address == '0) : (address == LAST_ADDRESS);
-  assign march_read = (mode == MODE_MARCH) & (pair_element ? ~phase : (element == 3'd5));
-  assign march_write = (mode == MODE_MARCH) & (pair_element ? phase : (element == 3'd0));
+  assign march_read = (mode == MODE_MARCH) & (pair_element ? (step != WRITE_STEP) : (element == 3'd5));
+  assign march_write = (mode == MODE_MARCH) & (pair_element ? (step == WRITE_STEP) : (element == 3'd0));
+  assign address_end = pair_element ? (step == WRITE_STEP) : ((element == 3'd0) | (step == LAST_READ));
 
   always_comb begin
     mode_next = mode;
     address_next = address;
     element_next = element;
-    phase_next = 1'b0;
+    step_next = '0;
     done_next = ctl_bist_done;
     case (mode)
       MODE_INVALIDATE, MODE_TEST_INVALIDATE: begin
@@ -81,8 +94,9 @@ module icf_mbist
         end
       end
       MODE_MARCH: begin
-        phase_next = pair_element & ~phase;
-        if (~phase_next) begin
+        step_next = step + 1'b1;
+        if (address_end) begin
+          step_next = '0;
           address_next = descending ? address - 1'b1 : address + 1'b1;
           if (element_end) begin
             element_next = element + 1'b1;
@@ -102,7 +116,7 @@ module icf_mbist
       mode_next = MODE_DRAIN;
       address_next = '0;
       element_next = '0;
-      phase_next = 1'b0;
+      step_next = '0;
       done_next = 1'b0;
     end
   end
@@ -112,13 +126,13 @@ module icf_mbist
       mode <= MODE_INVALIDATE;
       address <= '0;
       element <= '0;
-      phase <= 1'b0;
+      step <= '0;
       ctl_bist_done <= 1'b0;
     end else begin
       mode <= mode_next;
       address <= address_next;
       element <= element_next;
-      phase <= phase_next;
+      step <= step_next;
       ctl_bist_done <= done_next;
     end
   end
@@ -147,24 +161,42 @@ module icf_mbist
     end
   end
 
-  // read data is checked the cycle after the read
-  // the way pairs register these controls once more and compare the data macros there, so their result
-  // comes two cycles later than the tags'. The last data result still sets ctl_bist_fail long before the
-  // test invalidation ends.
+  // data macro check at the response register
+  // read n of an address (n from 1 to PAIRS) drives way select line n-1 two cycles later, when both rows
+  // show that address. The response register takes the selected word at the end of that cycle, and the
+  // fetch port compares it against the background in the next
+  assign select_read = march_read & (step != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_data <= 1'b0;
+      test_select <= '0;
+      capture_delay <= 1'b0;
+      test_capture <= 1'b0;
+      test_check <= 1'b0;
+      expect_delay <= '0;
+      test_expect <= 1'b0;
+    end else begin
+      for (int line = 0; line < PAIRS; line++) begin
+        test_select[line] <= select_read & (step == STEP_W'(line + 1));
+      end
+      capture_delay <= select_read;
+      test_capture <= capture_delay;
+      test_check <= test_capture;
+      expect_delay <= {expect_delay[0], ~element[0]};
+      test_expect <= expect_delay[1];
+    end
+  end
+
+  // tag macros are checked the cycle after the read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       check_tag <= 1'b0;
       expect_bit <= 1'b0;
     end else begin
-      check_data <= march_read;
       check_tag <= march_read & (address < DATA_ADDR_W'(MACRO_SETS));
       expect_bit <= ~element[0];
     end
   end
-
-  assign test_check = check_data;
-  assign test_expect = expect_bit;
 
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < TAG_MACROS; macro++) begin
@@ -177,7 +209,7 @@ module icf_mbist
       ctl_bist_fail <= 1'b0;
     end else if (ctl_bist_start) begin
       ctl_bist_fail <= 1'b0;
-    end else if ((|data_mismatch) | (|tag_mismatch)) begin
+    end else if (response_mismatch | (|tag_mismatch)) begin
       ctl_bist_fail <= 1'b1;
     end
   end

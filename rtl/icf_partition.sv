@@ -49,7 +49,7 @@ module icf_partition
   logic [LINE_W-1:0] select_line;
   logic select_hit;
   logic [WAYS-1:0] select_hit_way;
-  logic [PAIRS-1:0] select_way_bank;
+  logic [PAIRS-1:0] select_way_bank_next;
   logic select_retry;
   logic [WAYS-1:0] reserved_way;
   logic [SLOTS-1:0][LINE_W-1:0] slot_line;
@@ -74,11 +74,13 @@ module icf_partition
   logic test_write;
   logic [DATA_ADDR_W-1:0] test_address;
   logic test_bit;
+  logic [PAIRS-1:0] test_select;
+  logic test_capture;
   logic test_check;
   logic test_expect;
+  logic response_mismatch;
   logic test_data_one;
   logic test_data_zero;
-  logic [ROWS-1:0][ROW_PAIRS-1:0] data_mismatch;
 
   assign scan_out = '0;
 
@@ -101,7 +103,11 @@ module icf_partition
     .request_half(request_half),
     .response_valid(select_valid),
     .response_hit(select_hit),
-    .response_pair_data(pair_data)
+    .response_pair_data(pair_data),
+    .test_capture(test_capture),
+    .test_check(test_check),
+    .test_expect(test_expect),
+    .test_mismatch(response_mismatch)
   );
 
   icf_tag_lookup u_tag_lookup (
@@ -117,6 +123,7 @@ module icf_partition
     .tag_write_way(tag_write_way),
     .data_write_way(data_write_way),
     .reserved_way(reserved_way),
+    .test_select(test_select),
     .data_read_enable(data_read_enable),
     .data_read_address(data_read_address),
     .compare_valid(compare_valid),
@@ -125,7 +132,7 @@ module icf_partition
     .select_line(select_line),
     .select_hit(select_hit),
     .select_hit_way(select_hit_way),
-    .select_way_bank(select_way_bank),
+    .select_way_bank_next(select_way_bank_next),
     .select_retry(select_retry),
     .parity_error(ctl_parity_error)
   );
@@ -191,7 +198,7 @@ module icf_partition
     .rst_n(rst_n),
     .ctl_bist_start(ctl_bist_start),
     .drained(drained),
-    .data_mismatch(data_mismatch),
+    .response_mismatch(response_mismatch),
     .tag_read_data(tag_read_data),
     .test_enable(test_enable),
     .test_data_access(test_data_access),
@@ -199,6 +206,8 @@ module icf_partition
     .test_write(test_write),
     .test_address(test_address),
     .test_bit(test_bit),
+    .test_select(test_select),
+    .test_capture(test_capture),
     .test_check(test_check),
     .test_expect(test_expect),
     .test_data_one(test_data_one),
@@ -224,15 +233,12 @@ module icf_partition
         .write_enable(data_write_enable[2 * pair +: 2]),
         .write_address(data_write_address),
         .write_data(data_write_beat),
-        .select(select_way_bank[2 * pair +: 2]),
+        .select_next(select_way_bank_next[2 * pair +: 2]),
         .test_enable(test_enable),
         .test_access(test_data_access),
         .test_write(test_write),
         .test_address(test_address),
-        .test_check(test_check),
-        .test_expect(test_expect),
-        .pair_data(pair_data[row][pair]),
-        .test_mismatch(data_mismatch[row][pair])
+        .pair_data(pair_data[row][pair])
       );
     end
   end

@@ -16,6 +16,7 @@ module icf_tag_lookup
   input  logic [WAYS-1:0] tag_write_way,
   input  logic [WAYS-1:0] data_write_way,
   input  logic [WAYS-1:0] reserved_way,
+  input  logic [PAIRS-1:0] test_select,
   output logic [BANKS-1:0] data_read_enable,
   output logic [DATA_ADDR_W-1:0] data_read_address,
   output logic compare_valid,
@@ -24,7 +25,7 @@ module icf_tag_lookup
   output logic [LINE_W-1:0] select_line,
   output logic select_hit,
   output logic [WAYS-1:0] select_hit_way,
-  output logic [PAIRS-1:0] select_way_bank,
+  output logic [PAIRS-1:0] select_way_bank_next,
   output logic select_retry,
   output logic parity_error
 );
@@ -52,6 +53,7 @@ module icf_tag_lookup
   logic [WAYS-1:0][4:0] byte_fail;
   logic parity_seen;
   logic [WAYS-1:0] select_lost;
+  logic [PAIRS-1:0] select_way_bank;
   logic select_collision;
   logic select_clk;
 
@@ -167,6 +169,10 @@ module icf_tag_lookup
     select_lost <= lost;
     select_collision <= compare_valid & (|tag_collision);
   end
+
+  // the way pairs register their own copies of the select, which the memory test drives with no lookup
+  // in flight
+  assign select_way_bank_next = hit_way_bank | test_select;
 
   icf_clock_gate u_select_gate (
     .clk(clk),

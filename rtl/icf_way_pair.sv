@@ -15,35 +15,25 @@ module icf_way_pair
   input  logic [1:0] write_enable,
   input  logic [DATA_ADDR_W-1:0] write_address,
   input  logic [DATA_WORD_W-1:0] write_data,
-  input  logic [1:0] select,
+  input  logic [1:0] select_next,
   input  logic test_enable,
   input  logic test_access,
   input  logic test_write,
   input  logic [DATA_ADDR_W-1:0] test_address,
-  input  logic test_check,
-  input  logic test_expect,
-  output logic [DATA_WORD_W-1:0] pair_data,
-  output logic test_mismatch
+  output logic [DATA_WORD_W-1:0] pair_data
 );
-
-  localparam int PARTS = 16;
-  localparam int PART_W = DATA_WORD_W / PARTS;
 
   logic pair_test_enable;
   logic pair_test_access;
   logic pair_test_write;
   logic [DATA_ADDR_W-1:0] pair_test_address;
-  logic pair_test_check;
-  logic pair_test_expect;
   logic macro_test_enable;
   logic macro_test_access;
   logic macro_test_write;
   logic [DATA_ADDR_W-1:0] macro_test_address;
-  logic macro_test_check;
-  logic macro_test_expect;
   logic [DATA_WORD_W-1:0] macro_write_data;
   logic [1:0][DATA_WORD_W-1:0] read_data;
-  logic [1:0][PARTS-1:0] partial_mismatch;
+  logic [1:0] select;
 
   // memory test controls, one register stage in the pair
   // the sequencer's registers cannot reach all eight pairs in one cycle, so the data macros run the test
@@ -53,8 +43,6 @@ module icf_way_pair
     pair_test_access <= test_access;
     pair_test_write <= test_write;
     pair_test_address <= test_address;
-    pair_test_check <= test_check;
-    pair_test_expect <= test_expect;
   end
 
   // write data
@@ -71,8 +59,6 @@ module icf_way_pair
     logic late_test_access;
     logic late_test_write;
     logic [DATA_ADDR_W-1:0] late_test_address;
-    logic late_test_check;
-    logic late_test_expect;
 
     assign gather_enable = gather | pair_test_enable;
 
@@ -92,8 +78,6 @@ module icf_way_pair
       late_test_access <= pair_test_access;
       late_test_write <= pair_test_write;
       late_test_address <= pair_test_address;
-      late_test_check <= pair_test_check;
-      late_test_expect <= pair_test_expect;
     end
 
     assign macro_write_data = gather_data;
@@ -101,16 +85,12 @@ module icf_way_pair
     assign macro_test_access = late_test_access;
     assign macro_test_write = late_test_write;
     assign macro_test_address = late_test_address;
-    assign macro_test_check = late_test_check;
-    assign macro_test_expect = late_test_expect;
   end else begin : g_direct
     assign macro_write_data = write_data;
     assign macro_test_enable = pair_test_enable;
     assign macro_test_access = pair_test_access;
     assign macro_test_write = pair_test_write;
     assign macro_test_address = pair_test_address;
-    assign macro_test_check = pair_test_check;
-    assign macro_test_expect = pair_test_expect;
   end
 
   // macro a (MY, bit 0) and macro b (R0, bit 1) face each other across the channel
@@ -143,19 +123,13 @@ module icf_way_pair
   );
 
   // first level of the way select
+  // each pair holds its own copy of the select register in its channel, because one register cannot drive
+  // the 512 select gates of two rows in the cycle of the read. The memory test drives one select line at a
+  // time and checks the data macros at the response register
+  always_ff @(posedge clk) begin
+    select <= select_next;
+  end
+
   assign pair_data = ({DATA_WORD_W{select[0]}} & read_data[0]) | ({DATA_WORD_W{select[1]}} & read_data[1]);
-
-  // memory test compare, reduced over two cycles
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 2; macro++) begin
-      for (int part = 0; part < PARTS; part++) begin
-        partial_mismatch[macro][part] <= macro_test_check & (|(read_data[macro][PART_W*part +: PART_W] ^ {PART_W{macro_test_expect}}));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    test_mismatch <= |partial_mismatch;
-  end
 
 endmodule

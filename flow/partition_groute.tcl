@@ -13,21 +13,154 @@ file mkdir $reports
 global_route -congestion_iterations 50 -allow_congestion
 
 # repair on the global routes
+# the routes stay as they are for every net that repair leaves alone, because a full second route moved
+# wires that repair had timed onto detours
 estimate_parasitics -global_routing
 report_corner_slack "global route, before repair"
+global_route -start_incremental
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/5_groute_paths_before.rpt
+
+# hold is repaired before setup too, because a setup repair that cost hold slack at the macro inputs was
+# taken back whole
 repair_design
+unset_dont_use $::env(PARTITION_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+set_dont_use $::env(PARTITION_HOLD_CELLS)
+repair_timing -setup -skip_vt_swap
+
+# macro clock lead on the global routes
+# the lead set on the placement estimate grows here, where the register leaves gain more wire delay than
+# the macro branches. After the setup repair, each macro buffer is moved so that the worst paths into its
+# loads and out of them miss by about the same: up the tree for an earlier clock, or behind delay buffers
+# for a later one. Measured before the repair, the paths that the repair mends anyway set the moves
+estimate_parasitics -global_routing
+
+proc worst_pin_slack {names {property slack_max}} {
+    set worst 1e6
+    foreach name $names {
+        set slack [get_property [get_pins $name] $property]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $::env(PARTITION_MACRO_CLOCK_DELAY_CELL)]
+set step $::env(PARTITION_MACRO_CLOCK_STEP)
+set delay_count 0
+foreach buffer [$block getInsts] {
+    if {![string match clkbuf_macro_* [$buffer getName]]} {
+        continue
+    }
+    set into {}
+    set out_of {}
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $buffer} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || [lsearch {SE SI} $pin] >= 0} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                lappend into [plain_name $inst]/$pin
+            } elseif {[$iterm isOutputSignal]} {
+                lappend out_of [plain_name $inst]/$pin
+            }
+        }
+    }
+    set into_slack [worst_pin_slack $into]
+    set out_slack [worst_pin_slack $out_of]
+    set hold_slack [worst_pin_slack $into slack_min]
+    set shift [expr {($out_slack - $into_slack) / 2.0}]
+
+    # a later clock may not take hold slack below the margin, because the hold buffers that it would need
+    # at the macro inputs crowd the channels
+    set shift [expr {min($shift, max(0.0, $hold_slack - $::env(PARTITION_HOLD_MARGIN)))}]
+    set input [$buffer findITerm A]
+    set moves 0
+    set advance 0.0
+    if {$shift > $step / 2.0} {
+        set steps [expr {min($::env(PARTITION_MACRO_CLOCK_MAX_STEPS), round($shift / $step))}]
+        set location [$buffer getLocation]
+        for {set index 0} {$index < $steps} {incr index} {
+            incr delay_count
+            set delay [odb::dbInst_create $block $delay_master clkbuf_macro_delay_$delay_count]
+            set net [odb::dbNet_create $block clknet_macro_delay_$delay_count]
+            $net setSigType CLOCK
+            set feed [$input getNet]
+            $input disconnect
+            [$delay findITerm A] connect $feed
+            [$delay findITerm Y] connect $net
+            $input connect $net
+            $delay setLocation {*}$location
+            $delay setPlacementStatus PLACED
+            incr moves
+        }
+    } else {
+        while {-$shift - $advance > $step / 2.0 && $moves > -$::env(PARTITION_MACRO_CLOCK_MAX_STEPS)} {
+            set driver [[[$input getNet] getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set upper [[$driver findITerm A] getNet]
+            set upper_driver [$upper getFirstOutput]
+            if {$upper_driver eq "NULL"} {
+                break
+            }
+            set advance [expr {$advance + [pin_arrival [$driver findITerm Y]] - [pin_arrival $upper_driver]}]
+            $input disconnect
+            $input connect $upper
+            incr moves -1
+        }
+    }
+    puts [format "%s: into %.1f, out of %.1f, hold %.1f, moved %d, %.1f ps" [$buffer getName] $into_slack $out_slack \
+        $hold_slack $moves \
+        [expr {$moves > 0 ? $moves * $step : -$advance}]]
+}
+
+# setup again on the moved clocks, then hold
 repair_timing -setup -skip_vt_swap
 unset_dont_use $::env(PARTITION_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+
+# fill input hold
+# the fill input register fills its fence under the spine pins, where hold repair once found no room and
+# left the fill inputs 29 ps short. A fill input that keeps less than its own margin gets a delay cell
+# beside its input buffer, which stands by the pin outside the fence
+set guarded 0
+foreach port [get_ports fill_*] {
+    set path [lindex [find_timing_paths -from $port -path_delay min -scenes fast] 0]
+    if {$path eq "" || [sta::time_sta_ui [$path slack]] >= $::env(PARTITION_FILL_HOLD_MARGIN)} {
+        continue
+    }
+    set port_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$port_net getITerms] {
+        set input_buffer [$iterm getInst]
+        set output_net [[$input_buffer findITerm Y] getNet]
+        set location [lmap value [$input_buffer getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell $::env(PARTITION_FILL_HOLD_CELL) -net [get_nets [plain_name $output_net]] \
+            -location $location -buffer_name fill_hold
+        incr guarded
+    }
+}
+puts "fill inputs given a delay cell for hold: $guarded"
 set_dont_use $::env(PARTITION_HOLD_CELLS)
 fill_groups
 detailed_placement
 check_placement -verbose
 
-# route again
+# route the repaired nets
 file delete $reports/5_groute_congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/5_groute_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route, after repair"
 report_worst_slack -max
@@ -36,6 +169,8 @@ report_tns
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/5_groute_ends.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/5_groute_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_groute_hold.rpt
+report_checks -path_delay min -scenes fast -from [get_ports fill_*] > $reports/5_groute_fill.rpt
+report_checks -path_delay max -scenes slow -from [get_ports fill_*] >> $reports/5_groute_fill.rpt
 
 save_stage 5_groute
 

@@ -86,7 +86,7 @@ ci-early:
 # the flow at full size, as far as each level goes
 ci-flow:
 	$(MAKE) views-partition PARTITION_VIEW_STAGE=groute
-	$(MAKE) place-top
+	$(MAKE) place-top PARTITION_VIEW_STAGE=groute
 
 ci: ci-function ci-flow ci-early check equiv-partition equiv-top equiv-selftest
 

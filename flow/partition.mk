@@ -10,7 +10,7 @@ PARTITION_FUNC_SDC := $(ROOT)/constraints/icf_partition.func.sdc
 # a stage runs again when the text of its inputs or settings changes, whatever the file dates say; each key
 # also holds the key of the stage before. The build folder is left out, so a run keys alike wherever it lies
 content_key = $(shell { cat $(1) /dev/null; printf '%s' '$(2)'; } | sha256sum | cut -c1-16)
-PARTITION_SETTINGS := $(foreach name,$(filter-out PARTITION_BUILD PARTITION_STAMPS PARTITION_LOGS,$(filter KIT_% PARTITION_% DONT_USE_CELLS TIE_CELLS SYNTH_LIBS SYNTH_MACRO_LIBS THREADS,$(.VARIABLES))),$(name)=$($(name)))
+PARTITION_SETTINGS := $(foreach name,$(filter-out PARTITION_BUILD PARTITION_STAMPS PARTITION_LOGS PARTITION_VIEW_%,$(filter KIT_% PARTITION_% DONT_USE_CELLS TIE_CELLS SYNTH_LIBS SYNTH_MACRO_LIBS THREADS,$(.VARIABLES))),$(name)=$($(name)))
 SYNTH_PARTITION_KEY := $(call content_key,$(PARTITION_RTL) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(PARTITION_FUNC_SDC),$(PARTITION_SETTINGS))
 FLOORPLAN_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,common.tcl partition_scan.tcl partition_floorplan.tcl partition_pdn.tcl partition.vars),$(SYNTH_PARTITION_KEY))
 PLACE_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_place.tcl),$(FLOORPLAN_PARTITION_KEY))
@@ -22,6 +22,11 @@ VIEWS_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_vi
 export FLOW_DIR := $(ROOT)/flow
 $(PARTITION_STAMPS)/%: export STAGE_DIR = $(PARTITION_BUILD)
 $(PARTITION_STAMPS)/%: export PARTITION_SDC = $(PARTITION_FUNC_SDC)
+
+# the top's targets export settings of their own, which make hands on to the partition stages that
+# they need; these lines keep the partition's
+$(PARTITION_STAMPS)/%: export THREADS = $(PARTITION_THREADS)
+$(PARTITION_STAMPS)/%: export SYNTH_MACRO_LIBS = $(KIT_MACRO_LIBS)
 
 # synthesis
 $(PARTITION_STAMPS)/synth.$(SYNTH_PARTITION_KEY): export SYNTH_RTL = $(PARTITION_RTL)

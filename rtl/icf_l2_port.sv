@@ -5,7 +5,7 @@ module icf_l2_port
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 port_rst_n,
+  input  logic                 sync_rst_n,
   input  logic                 scan_en,
 
   // l2 ports
@@ -36,6 +36,7 @@ module icf_l2_port
 
   localparam int COUNT_W = $clog2(TABLE_ENTRIES + 1);
 
+  logic                      port_rst_n;
   logic                      credit;
   logic [COUNT_W-1:0]        credit_count;
   logic [ENTRY_W-1:0]        queue [TABLE_ENTRIES];
@@ -73,9 +74,16 @@ module icf_l2_port
   logic [ENTRY_W-1:0]        port_entry;
   logic [LINE_W-1:0]         port_line;
 
+  // reset copy at the port
+  // the credit and fill port registers take their own copy of the synchronized reset, which releases
+  // in the same cycle as every other copy, so a credit or fill beat counts from edge 4 after the
+  // release. the request port register keeps the synchronizer's output, so that l2_req_valid is low
+  // from the second edge at which rst_n is sampled low.
+  always_ff @(posedge clk) begin
+    port_rst_n <= sync_rst_n;
+  end
+
   // credit port register
-  // the port registers take the synchronizer's output itself, as every other register's reset copy
-  // releases one cycle later, so the first credit and fill edges after a reset do not move
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       credit <= 1'b0;
@@ -211,7 +219,7 @@ module icf_l2_port
 
   // request port register
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!sync_rst_n) begin
       l2_req_valid <= 1'b0;
     end else begin
       l2_req_valid <= request_valid;
@@ -287,12 +295,14 @@ module icf_l2_port
     !allocated_valid || write_pointer - read_pointer != (ENTRY_W + 1)'(TABLE_ENTRIES));
 
   // every beat but the first follows the previous beat of the same line in the cycle before
-  fill_beat_follows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  fill_beat_follows: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || sync_rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(fill_valid && fill_beat != 2'd0)
     || ($past(fill_valid) && $past(fill_beat) + 2'd1 == fill_beat && $past(fill_entry) == fill_entry));
 
   // every beat but the last is followed by the next beat of the same line in the cycle after
-  fill_beat_continues: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  fill_beat_continues: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || sync_rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !($past(fill_valid) && $past(fill_beat) != 2'd3)
     || (fill_valid && fill_beat == $past(fill_beat) + 2'd1 && fill_entry == $past(fill_entry)));
 

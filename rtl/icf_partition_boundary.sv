@@ -8,6 +8,7 @@ module icf_partition_boundary
 
   // rail controls from the sequencer, registered again here
   input  logic                            rail_open,
+  input  logic                            rail_open_lead,
   input  logic                            rail_reset,
   input  logic                            rail_run,
   input  logic                            rail_sleep,
@@ -81,6 +82,7 @@ module icf_partition_boundary
   localparam int OUTPUT_W = FETCH_OUT_W + HALF_W + BAND_OUT_W;
 
   logic                   open_q;
+  logic                   band_open_q;
   logic [FILL_GROUPS-1:0] fill_open_q;
   logic                   fetch_open_q;
   logic [DATA_GROUPS-1:0] data_open_q;
@@ -100,6 +102,7 @@ module icf_partition_boundary
   logic                   ctl_bist_done;
   logic                   ctl_bist_fail;
   logic                   ctl_parity_error;
+  logic [DATA_GROUPS:0]   fetch_open_copies;
 
   // local copies of the reset and the rail controls
   // each partition's clamps, input gates, clock gate and reset pin are driven from registers in its own
@@ -114,13 +117,20 @@ module icf_partition_boundary
   end
 
   // clamp enable copies
-  // every copy takes the same value on the same edge as open_q. the fill data gates in the band and
-  // the fetch clamps and gates in the always-on strip on the outer edge get one copy per group of
-  // about 128 bits, so no enable net runs from the band across the partition to the strip.
+  // the fill data gates in the band and the fetch clamps and gates in the always-on strip on the
+  // outer edge get one copy per group of about 128 bits, so no enable net runs from the band across
+  // the partition to the strip. the strip copies load from a band copy of the sequencer's lead
+  // control, which runs one cycle ahead of rail_open, so no sequencer net reaches the strip. the
+  // synchronized reset still does, so that the fetch ports close two edges after rst_n is sampled low.
+  // every copy changes on the same edge as open_q.
+  always_ff @(posedge clk) begin
+    band_open_q <= rst_n && rail_open_lead;
+  end
+
   always_ff @(posedge clk) begin
     fill_open_q <= {FILL_GROUPS{rst_n && rail_open}};
-    fetch_open_q <= rst_n && rail_open;
-    data_open_q <= {DATA_GROUPS{rst_n && rail_open}};
+    fetch_open_q <= rst_n && band_open_q;
+    data_open_q <= {DATA_GROUPS{rst_n && band_open_q}};
   end
 
   // test mode holds the rail-on state after the copies, so shift never depends on them
@@ -214,5 +224,21 @@ module icf_partition_boundary
       band_miss_event <= fetch_rsp_valid && !fetch_rsp_hit;
     end
   end
+
+  // fetch clamp rule
+  // the timing constraints take the paths from the strip copies to the fetch response ports as false.
+  // that holds only if the partition's fetch_rsp_valid and fetch_rsp_hit are low in the cycle before
+  // a copy changes, in the cycle of its new value and in the next. test mode holds the clamps open
+  // after the copies, so the rule is checked with test mode low.
+  // the partition's outputs are read only inside the checks, so their unknown values while the rail
+  // is off reach no net of the top
+  assign fetch_open_copies = {fetch_open_q, data_open_q};
+
+  fetch_clamp_change_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
+    fetch_open_copies == $past(fetch_open_copies)
+    || (!part_fetch_rsp_valid && !part_fetch_rsp_hit && !$past(part_fetch_rsp_valid) && !$past(part_fetch_rsp_hit)));
+
+  fetch_clamp_change_next_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
+    $past(fetch_open_copies) == $past(fetch_open_copies, 2) || (!part_fetch_rsp_valid && !part_fetch_rsp_hit));
 
 endmodule

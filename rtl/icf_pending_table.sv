@@ -84,7 +84,8 @@ module icf_pending_table
 
   // entry state
   for (genvar k = 0; k < TABLE_ENTRIES; k++) begin : gen_entry
-    logic                  entry_clk;
+    logic                  line_clk;
+    logic                  subscribers_clk;
     logic [LINE_W-1:0]     stored_line;
     logic [PARTITIONS-1:0] stored_subscribers;
 
@@ -100,17 +101,33 @@ module icf_pending_table
       end
     end
 
-    icf_clock_gate u_gate (
+    // the gates open on every grant by the entry's own state register, so no compare reaches an
+    // enable. a free entry loads the granted line and set whether it is allocated or not, as nothing
+    // reads a free entry. an open entry keeps its line and adds the set only on a merge.
+    icf_clock_gate u_line_gate (
       .clk(clk),
-      .enable(write[k]),
+      .enable(grant_valid && state[k] == FREE),
       .scan_enable(scan_en),
-      .gated_clk(entry_clk)
+      .gated_clk(line_clk)
     );
 
-    // a merge rewrites the line with the same value
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge line_clk) begin
       stored_line <= grant_line;
-      stored_subscribers <= grant_set | (stored_subscribers & {PARTITIONS{!allocate}});
+    end
+
+    icf_clock_gate u_subscribers_gate (
+      .clk(clk),
+      .enable(grant_valid && state[k] != CLOSED),
+      .scan_enable(scan_en),
+      .gated_clk(subscribers_clk)
+    );
+
+    always_ff @(posedge subscribers_clk) begin
+      if (state[k] == FREE) begin
+        stored_subscribers <= grant_set;
+      end else if (merge_hit[k]) begin
+        stored_subscribers <= stored_subscribers | grant_set;
+      end
     end
 
     assign line[k] = stored_line;

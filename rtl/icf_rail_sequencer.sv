@@ -15,6 +15,7 @@ module icf_rail_sequencer (
   // partition controls, registered again in each partition's band
   output logic       partition_sleep,
   output logic       partition_open,
+  output logic       partition_open_lead,
   output logic       partition_reset,
   output logic       partition_clock_run,
 
@@ -46,6 +47,7 @@ module icf_rail_sequencer (
   logic               request_sync;
   logic               good_sync;
   logic               open_q;
+  logic               open_lead_q;
   logic               reset_q;
   logic               run_q;
   logic               sleep_q;
@@ -116,10 +118,14 @@ module icf_rail_sequencer (
   end
 
   // state and registered controls, reset into OFF
+  // the open control has a lead copy one cycle ahead, from which the strip copies load through a
+  // band register. it rises in the last cycle of WAKE_INIT, so open_q still rises on entry to ON, and
+  // it falls on entry to ISOLATE, so open_q falls one cycle later, on entry to STOP_RESET.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= OFF;
       timer <= '0;
+      open_lead_q <= 1'b0;
       open_q <= 1'b0;
       reset_q <= 1'b1;
       run_q <= 1'b0;
@@ -128,7 +134,8 @@ module icf_rail_sequencer (
     end else begin
       state <= next_state;
       timer <= next_timer;
-      open_q <= next_state == ON || next_state == DRAIN;
+      open_lead_q <= next_state == ON || next_state == DRAIN || (next_state == WAKE_INIT && next_timer == '0);
+      open_q <= open_lead_q;
       reset_q <= next_state == OFF || next_state == WAKE_CLOCK || next_state == STOP_RESET;
       run_q <= next_state != OFF;
       sleep_q <= next_state == DRAIN;
@@ -148,6 +155,7 @@ module icf_rail_sequencer (
 
   // the bands apply test mode after their copies
   assign partition_open = open_q;
+  assign partition_open_lead = open_lead_q;
   assign partition_reset = reset_q;
   assign partition_clock_run = run_q;
   assign partition_sleep = sleep_q;

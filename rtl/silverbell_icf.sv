@@ -118,6 +118,7 @@ module silverbell_icf
   logic                              broadcast_rst_n;
   logic                              registers_rst_n;
   logic                              partition_open;
+  logic                              partition_open_lead;
   logic                              partition_reset;
   logic                              partition_clock_run;
   logic                              partition_sleep;
@@ -191,8 +192,9 @@ module silverbell_icf
   );
 
   // reset copies, one per unit of the spine; each partition band holds its own in its boundary
-  // the synchronizer output drives only these copies, the rail sequencer and the L2 port registers,
-  // so every reset net stays within one region. the copies release one cycle after the synchronizer.
+  // the synchronizer output drives only these copies, the rail sequencer, the L2 port's own copy and
+  // its request register at the west edge, and the band and strip copies. the copies release one cycle
+  // after the synchronizer.
   always_ff @(posedge clk) begin
     arbiter_rst_n <= rst_n_sync;
     table_rst_n <= rst_n_sync;
@@ -491,6 +493,7 @@ module silverbell_icf
       .scan_en(scan_en),
       .test_mode(test_mode),
       .rail_open(partition_open),
+      .rail_open_lead(partition_open_lead),
       .rail_reset(partition_reset),
       .rail_run(partition_clock_run),
       .rail_sleep(partition_sleep),
@@ -589,7 +592,7 @@ module silverbell_icf
   icf_l2_port u_l2_port (
     .clk(clk),
     .rst_n(request_rst_n),
-    .port_rst_n(rst_n_sync),
+    .sync_rst_n(rst_n_sync),
     .scan_en(scan_en),
     .l2_req_valid(l2_req_valid),
     .l2_req_data(l2_req_data),
@@ -690,6 +693,7 @@ module silverbell_icf
     .table_empty(table_empty),
     .partition_sleep(partition_sleep),
     .partition_open(partition_open),
+    .partition_open_lead(partition_open_lead),
     .partition_reset(partition_reset),
     .partition_clock_run(partition_clock_run),
     .rail_on(rail_on),

@@ -41,10 +41,10 @@ set_output_delay {*}$outside -min 0 $fetch_outputs
 
 # clamp enables to the fetch responses
 # the enable copies of a partition's fetch clamps change only while its fetch_rsp_valid and
-# fetch_rsp_hit are low, in that cycle and the next: the sequencer closes the clamps after the
+# fetch_rsp_hit are low, in the cycles before, of and after the change: the sequencer closes the clamps after the
 # partition has emptied its lookup pipeline, and opens them before any request can be accepted. so
 # valid and hit carry no event from an enable, and fetch_rsp_data, which a core reads only with valid,
-# may settle late. an assertion in icf_partition_boundary checks the rule. fetch_req_ready rises with
+# may settle late. assertions in icf_partition_boundary check the rule. fetch_req_ready rises with
 # the enable and stays timed.
 set_false_path -from [get_cells {gen_boundary*.u_boundary.fetch_open_q* gen_boundary*.u_boundary.data_open_q*}] \
     -to [get_ports {fetch*_rsp_valid fetch*_rsp_hit fetch*_rsp_data*}]

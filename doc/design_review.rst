@@ -4,7 +4,7 @@ Silverbell-ICF design review
 Each row is a case that failed on the reviewed architecture, with the fix that the specification now
 holds and the test or run that covers it. Rows DR-1 to DR-10 come from the review before design work,
 rows R2-1 to R2-6 from a second review of the specification, row M-1 from the protocol models, and rows
-C-1 to C-14 are later changes to the architecture, each with the failing case that it avoids. Row O-1
+C-1 to C-15 are later changes to the architecture, each with the failing case that it avoids. Row O-1
 is an open conflict. Bench runs are named as in the testbench (``workload``, ``random``,
 ``collisions``, ``dr1``, ``reset``, ``ring``, ``rail``, ``bist``, ``parity``, ``table``), and every
 one of them passes on the current RTL. Both Murphi models pass, and each of their fault variants fails
@@ -68,8 +68,9 @@ Coverage marked planned has not run.
        Fills of requests from before a reset come back under reused ids.
      - high
      - Every ready and accept is gated through the reset copies, which follow the synchronizer. The
-       L2 port registers take the synchronizer's output, so a credit sampled at the fourth edge
-       after the release counts. The L2 answers no request from before a reset. The texture pipe has
+       credit and fill port registers take their own copy at the port, released with the others, so
+       a credit sampled at the fourth edge after the release counts, with no edge to spare for a
+       synchronizer flop that resolves late. The L2 answers no request from before a reset. The texture pipe has
        no reset.
      - Bench ``reset`` (six offsets of ``rst_n`` to the clock, one credit on the first allowed edge),
        and ``ring`` (``ring_rst_n`` alone), pass
@@ -268,9 +269,24 @@ Coverage marked planned has not run.
        73 tracks).
      - medium
      - The March backgrounds pass through the fill input register and row 0's gathered copies, and
-       the wrappers multiplex only address and controls.
-     - Bench ``bist`` (a fault in each of the 24 macros alone), pass. Run p5, -155.9 ps and 1,733
-       overflow tracks at global route, hold -29.2 ps, open.
+       the wrappers multiplex only address and controls. The data macros are compared at the
+       response register, one way pair a read, so the test takes 3,232 cycles, and each way pair
+       holds its own copy of the select bits.
+     - Bench ``bist`` (a fault in each of the 24 macros alone), pass. Run p5 (compare in the pairs),
+       -155.9 ps and 1,733 overflow tracks at global route, hold -29.2 ps, open.
+   * - C-15
+     - The constraints take the paths from the fetch clamp enable copies to the fetch response ports
+       as false. A copy that changed next to a response at the port would cut that response, and no
+       timing check would see it.
+     - medium
+     - The paths from the enable copies to the fetch response ports are false. A copy changes only
+       while the partition's ``fetch_rsp_valid`` and ``fetch_rsp_hit`` are low in the cycle before,
+       of and after the change, because the clamps close after the lookups have drained and open
+       before a fetch is taken. The strip copies load from a band register of the sequencer's lead
+       control, so every clamp closes in the cycle that the partition reset reaches its pin.
+       ``fetchN_req_ready`` stays timed.
+     - Assertions ``fetch_clamp_change_idle`` and ``fetch_clamp_change_next_idle`` in every bench
+       run, pass. Timing with the false path, open.
    * - O-1
      - Kernel launch: all eight cores miss 64 new lines. The block must deliver a line to all
        subscribers every 4 cycles. Each partition has four slots, and a slot is busy from its
@@ -281,4 +297,5 @@ Coverage marked planned has not run.
      - Open. More slots or a shorter round trip would change the partition's area or the placed
        timing that C-9 and C-10 bought.
      - Bench ``workload`` (shortest L2 delay), ``fill_cycles_per_line`` 4.86 against at most 4,
-       fails the target
+       fails the target. A register on the request path toward the west edge raised it to 5.09 and
+       was dropped.

@@ -140,8 +140,11 @@ The L2 is reset by the same ``rst_n`` as the copy. Its obligations are these.
 
 * It grants credits with one-cycle pulses on ``l2_req_credit`` and keeps at most 16 outstanding.
 * It sends its first credit and first fill beat no earlier than the fourth rising clk edge at which
-  ``rst_n`` is high. The copy takes a credit at that edge. A credit driven in cycle t allows a
-  request at the port in cycle t+4 at the earliest.
+  ``rst_n`` is high. The copy takes a credit at that edge, with no edge to spare, so ``rst_n`` must
+  rise clear of a clk edge at the copy (released from a clk register, for example). If it rises
+  so close to an edge that the copy's first synchronizer flop resolves late, a credit or beat at
+  the L2's fourth edge is lost. A credit driven in cycle t allows a request at the port in cycle t+4
+  at the earliest.
 * It returns one line of four beats for each request, with the request's id, beats 0 to 3 on
   consecutive cycles, and no other line between them. Lines may return in any order.
 * When ``rst_n`` is asserted it drops every request outstanding, ignores requests while ``rst_n`` is

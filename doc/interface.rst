@@ -220,7 +220,7 @@ Top ports
      - Chain outputs
 
 ``fetchN_*`` connect to partition N through the always-on strip. ``fetchN_req_ready`` is the
-partition's registered ready, gated by the clamp, whose enable is a register in the partition's band
+partition's registered ready, gated by the clamp, whose enable is a register in the always-on strip
 that the synchronized ``rst_n`` clears. The response ports pass a clamp. No register is added, so the
 cycles at the top ports equal the partition's.
 
@@ -279,7 +279,8 @@ Partition ports
      - out
      - 512
      - none
-     - Half line, valid with a hit
+     - Half line, valid with a hit. Changes during BIST while ``fetch_rsp_valid`` is low, and holds
+       the last background read by the test until the next hit.
    * - ``miss_valid``
      - out
      - 1
@@ -337,12 +338,14 @@ Partition ports
      - out
      - 1
      - 0
-     - BIST finished. Held until the next start pulse or reset.
+     - BIST finished. Rises 3,234 cycles after the start pulse in an idle partition (b+2+w+3,232 with
+       a drain that waits w cycles beyond its first). Held until the next start pulse or reset.
    * - ``ctl_bist_fail``
      - out
      - 1
      - 0
-     - BIST found a fault. Valid while ``ctl_bist_done`` is high.
+     - BIST found a fault. Final five cycles after the test's last read, and valid while
+       ``ctl_bist_done`` is high.
    * - ``ctl_parity_error``
      - out
      - 1
@@ -589,7 +592,7 @@ the frame's data. Its reply returns all 16 bits as sent.
      - RAIL
      - R
      - [1] = 1, state OFF
-     - [0] rail on (clamps open, states ON and DRAIN). [1] ``pwr_sleep_ack``. [2]
+     - [0] rail on (states ON, DRAIN and ISOLATE). [1] ``pwr_sleep_ack``. [2]
        ``pwr_sleep_req`` after its synchronizer. [3] ``pwr_rail_good`` after its synchronizer.
        [7:4] sequencer state code. Bits [3:2] read their synchronized inputs in reset too.
    * - 0x02
@@ -597,8 +600,9 @@ the frame's data. Its reply returns all 16 bits as sent.
      - W, R
      - 0
      - Write: [7:0] start mask. For each set bit p, ``ctl_bist_start`` of partition p pulses for
-       one cycle at the partition pins two cycles after the access, if the clamps are open (ON or
-       DRAIN). A partition already busy restarts its test. Otherwise the write has no effect. Read:
+       one cycle at the partition pins two cycles after the access, if the rail-on bit is 1. A
+       partition already busy restarts its test. Otherwise the write has no effect. A pulse from a
+       write in ISOLATE reaches the pins after the input gates have closed and starts no test. Read:
        [7:0] busy.
    * - 0x03
      - BIST_STATUS
@@ -620,7 +624,7 @@ the frame's data. Its reply returns all 16 bits as sent.
        ``fetch_rsp_hit``), held at 0xFFFF once reached. A write of any value clears it.
 
 Busy bit p is set with partition p's start pulse, cleared three cycles after its ``ctl_bist_done``
-rises at the pins, and cleared while the clamps are closed or by ``rst_n``. The counters count the
+rises at the pins, and cleared while the rail-on bit is 0 or by ``rst_n``. The counters count the
 partition's outputs after the clamps, through a register in the partition's band and one beside the
 counter, so an event at the pins in cycle t is counted at the end of cycle t+2. Nothing is counted
 while the rail is off, and the counts keep their values through a rail cycle. A clear and an event
@@ -649,7 +653,7 @@ so the block acts on a change two or three cycles later.
      - Waits at least 8 cycles, and until every ``ctl_idle`` is high and the table is empty
    * - 3
      -
-     - ISOLATE (1 cycle), clamps on, inputs forced low. STOP_RESET (4 cycles), partition resets
+     - ISOLATE (1 cycle). STOP_RESET (4 cycles), clamps on, inputs forced low, partition resets
        asserted.
    * - 4
      -
@@ -669,8 +673,9 @@ so the block acts on a change two or three cycles later.
      - May raise ``pwr_sleep_req`` again
      -
 
-The clamps close in the cycle after ISOLATE is entered, and the acknowledge rises in the cycle after
-OFF is entered. ``pwr_sleep_ack`` falls and the fetch ports open 45 cycles after the sequencer enters
+The clamps close two cycles after ISOLATE is entered, in the same cycle as the partition resets reach
+the partition pins, and the rail-on bit falls one cycle after ISOLATE is entered. The acknowledge
+rises in the cycle after OFF is entered. ``pwr_sleep_ack`` falls and the fetch ports open 45 cycles after the sequencer enters
 WAKE_CLOCK.
 
 .. list-table:: Rail transitions at other moments
@@ -708,8 +713,11 @@ WAKE_CLOCK.
      - OFF as soon as the synchronized reset takes effect. The acknowledge rises. After the
        release the block wakes by itself if the request is low and the rail good, and stays in OFF
        if the request is high.
-   * - BIST_CTRL written in any state but ON or DRAIN
+   * - BIST_CTRL written in any state but ON, DRAIN or ISOLATE
      - No start pulse
+   * - BIST_CTRL written in ISOLATE
+     - The pulse arrives after the clamps and input gates have closed, so no test runs. The busy bit
+       stays 0.
    * - BIST_CTRL written in DRAIN
      - The test runs, and the drain waits for it, because ``ctl_idle`` is low.
    * - Ring and texture traffic in any state
@@ -740,7 +748,8 @@ Edge a is the first rising clk edge at which ``rst_n`` is sampled low.
      - The block works normally. A transfer in this cycle counts on the block's side.
    * - a+1
      - The synchronized reset is low. The block still works, and a fetch in this cycle is taken.
-       The L2 port registers take no credit or fill beat and send no request at the end of the cycle.
+       The L2 port sends no request at the end of the cycle. A credit or fill beat in this cycle is
+       registered at the port and discarded with the rest of the fill path.
    * - a+2
      - Every ``fetchN_req_ready`` is low and the clamps are on. The partition resets are asserted
        at the partition pins. The sequencer is in OFF and ``pwr_sleep_ack`` is high.
@@ -768,12 +777,13 @@ request is low and the rail good.
    * - Cycle
      - Effect
    * - 2
-     - The synchronized reset is released. A credit or fill beat driven in this cycle is taken
-       unless the synchronizer resolved late.
+     - The synchronized reset is released. A credit or fill beat driven in this cycle is not taken.
    * - 3
-     - The reset copies are released and the top's logic runs. A ring access carried out from this
-       cycle on has no error. The sequencer is in WAKE_CLOCK.
-       First cycle in which the L2 may drive a credit or a fill beat (sampled at edge 4).
+     - The reset copies are released, the L2 port's included, and the top's logic runs. A ring access
+       carried out from this cycle on has no error. The sequencer is in WAKE_CLOCK. First cycle in
+       which the L2 may drive a credit or a fill beat (sampled at edge 4), which is taken. If the
+       first synchronizer flop resolves late, every step moves one cycle later and a beat or credit
+       at edge 4 is lost, so ``rst_n`` must rise clear of a clk edge.
    * - 5
      - First rising edge of the partition clocks.
    * - 7

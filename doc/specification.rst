@@ -131,10 +131,12 @@ Units
    * - ``icf_fetch_port``
      - Accepts one request a cycle on a valid/ready port and registers it. Returns one response per
        accepted request, in order, exactly four cycles later. Drives ``fetch_req_ready`` from a
-       register. Holds the second level of the way select (an OR of the four pairs of each row).
+       register. Holds the second level of the way select (an OR of the four pairs of each row), and
+       compares the response register against the BIST background.
    * - ``icf_tag_lookup``
      - Reads the tag word of every way, checks its parity, compares it with the request and
-       registers the one-hot hit vector that drives the way select. Applies the reservation and
+       registers the one-hot hit vector. Sends the hit vector to the way pairs, which register their
+       own copies of it to drive the way select. Applies the reservation and
        collision rules below.
    * - ``icf_fill_slots``
      - Four fill slots, each holding a line address, a victim way and a state. Reserves a slot and a
@@ -147,8 +149,8 @@ Units
        victim way. Writes the tag with the second half.
    * - ``icf_way_pair``
      - One facing pair of data macros (eight per partition, four in each row) with the first level of
-       the way select, the BIST compare of both macros and a register stage on the BIST controls. Each
-       pair of row 0 also holds its own copy of the gathered first beat.
+       its own register of the two select bits, the first level of the way select and a register stage
+       on the BIST controls. Each pair of row 0 also holds its own copy of the gathered first beat.
    * - ``icf_mbist``
      - Writes every tag invalid after a reset, runs March C- on all 24 macros in parallel, and
        reports pass or fail.
@@ -178,7 +180,8 @@ are both high, and the request is registered at its end.
        registered one-hot hit vector (compare cycle). Every data macro is addressed with
        ``{set, half}`` (data read). The victim way is chosen and registered.
    * - 3
-     - WAYS:1 select of 512 bits, driven by the registered hit vector, into the response register.
+     - WAYS:1 select of 512 bits, driven by the hit vector registered in each way pair, into the
+       response register.
        The miss decision, any slot reservation and the pseudo-LRU update are made and registered
        (decision cycle). ``ctl_parity_error`` is high in this cycle.
    * - 4
@@ -326,16 +329,20 @@ invalidation and a running test included. The partition then works through these
    ``ctl_bist_fail`` are cleared. No slot is reserved by a lookup whose decision cycle is b+1 or
    later. The fetch taken in cycle b is answered normally.
 2. The partition waits until the lookup pipeline is empty and every slot is free.
-3. ``icf_mbist`` runs March C- on all 24 macros (640 cycles). The wrappers' multiplexers give it
+3. ``icf_mbist`` runs March C- on all 24 macros (3,200 cycles). The wrappers' multiplexers give it
    the macros' address and controls. The solid backgrounds reach the data macros through the fill
-   input register, and row 0's through its gathered copies as well. Each way pair registers the test
-   controls once more, and the pairs of row 0 twice, so the data macros of row 1 run one cycle and
-   those of row 0 two cycles behind the tag macros.
+   write-data registers (the fill input register, and row 0's gathered copies as well), so no macro
+   input bit has a multiplexer. Each way pair registers the test controls once more, and the pairs
+   of row 0 twice, so the data macros of row 1 run one cycle and those of row 0 two cycles behind
+   the tag macros. The data macros are read one way pair at a time through the way select and
+   checked at the response register. ``fetch_rsp_data`` therefore changes during the test while
+   ``fetch_rsp_valid`` is low, and holds the last background read until the next hit.
 4. Every tag word is written invalid (32 cycles).
 5. ``ctl_bist_done`` rises with ``ctl_bist_fail`` valid, and ``fetch_req_ready`` and ``ctl_idle``
    rise in the same cycle.
 
-With an empty partition, the drain takes one cycle and ``ctl_bist_done`` rises in cycle b+674.
+``ctl_bist_done`` rises in cycle b+2+w+3,232, where w is the number of cycles that the drain waits
+beyond its first. With an empty partition w is 0 and ``ctl_bist_done`` rises in cycle b+3,234.
 ``ctl_bist_done`` and ``ctl_bist_fail`` hold until the next start pulse or reset. The March algorithm
 is given under Test.
 
@@ -576,7 +583,7 @@ are asynchronous and pass an ``icf_sync`` each.
        ``ctl_idle`` is high and the table is empty.
    * - ISOLATE
      - 5
-     - on
+     - open
      - released
      - running
      - 0
@@ -598,10 +605,14 @@ DRAIN. An empty table also means that no request is queued.
 
 The sequencer registers its controls, and each partition's spine band registers them again (clamp
 enables, partition reset, clock enable, ``ctl_sleep``), so every control acts one cycle after the
-sequencer's state. The acknowledge passes one more register too, so it changes with the clamps. With
-DRAIN entered in cycle D, ``ctl_sleep`` is at the partition pins in D+1 and the fetch ports are closed
-from D+2. ``ctl_idle`` reaches the sequencer through the partition's register and the band's, and is
-tested from cycle D+7, so ISOLATE comes in D+8 at the earliest and the clamps close in D+9. The wait is
+sequencer's state. The clamp enable has a lead copy one cycle ahead, which falls on entry to
+ISOLATE and rises in the last cycle of WAKE_INIT. The strip copies load from a band register of the
+lead copy, so every clamp closes one cycle after STOP_RESET is entered, in the same cycle as the
+partition reset reaches its pin, and opens one cycle after ON is entered. The acknowledge passes one
+more register too, so it changes with the partition clocks. With DRAIN entered in cycle D,
+``ctl_sleep`` is at the partition pins in D+1 and the fetch ports are closed from D+2. ``ctl_idle``
+reaches the sequencer through the partition's register and the band's, and is tested from cycle D+7,
+so ISOLATE comes in D+8 at the earliest and the clamps close in D+10. The wait is
 derived under Protocol model. The partition resets stay asserted for 4 cycles with the clocks running
 on both ways, because the partition reset is synchronous. The 40 cycles of WAKE_INIT cover the
 partition's 32 cycles of tag invalidation with margin, so the clamps open onto a partition that is
@@ -625,7 +636,17 @@ while off anyway. The fetch clamps, the fetch input gates and the fetch port buf
 always-on strips along the north and south die edges, and the clamps of the spine-edge pins stand in
 the band. Every band holds its own registered copies of the clamp enable, one per group of about 128
 bits and one for the fetch controls, all loaded on the same edge, so no enable net runs across the
-partition. ``ctl_idle`` is registered in the band after its clamp.
+partition. The copies in the strip load from a band register of the sequencer's lead copy, so only
+the synchronized reset reaches the strip. ``ctl_idle`` is registered in the band after its clamp.
+
+The paths from the fetch clamp enable copies to the fetch response ports (``fetchN_rsp_valid``,
+``fetchN_rsp_hit``, ``fetchN_rsp_data``) are false in the constraints. A copy changes only while the
+partition's ``fetch_rsp_valid`` and ``fetch_rsp_hit`` are low, in the cycle before the change, in the
+cycle of the new value and in the next. The clamps close after the partition has emptied its lookup
+pipeline, and open before any fetch can be taken, so valid and hit carry no event from an enable, and
+``fetch_rsp_data``, which a core reads only with valid, may settle late. The assertions
+``fetch_clamp_change_idle`` and ``fetch_clamp_change_next_idle`` in ``icf_partition_boundary`` check
+the rule with ``test_mode`` low. ``fetchN_req_ready`` rises with the enable and stays timed.
 
 
 Protocol model
@@ -721,7 +742,9 @@ Register groups with an enable are clock-gated through ``icf_clock_gate``, which
 ``ICGx1_ASAP7_75t_R``, with its test enable on ``scan_en``. No input port drives a gate's enable in
 its own cycle, because the port's budget leaves no time for it. The registers behind such ports (the
 fetch request, the fill input register, the miss register, the band's miss line and texture stage 1)
-load every cycle or hold through a multiplexer, qualified by their valid bit.
+load every cycle or hold through a multiplexer, qualified by their valid bit. The pending-table
+entries load through clock gates whose enables come from registers (the grant and the entry's
+state), so no compare reaches an enable.
 
 Asynchronous inputs and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,14 +777,16 @@ Reset of the clk domain alone
 
 Both the assertion and the release of ``rst_n`` pass the two-flop synchronizer, so every ready in
 the top changes only at a clk edge and has no asynchronous path from the port. ``rst_n`` is held low
-for at least 4 clk cycles. The synchronizer's output drives only the rail sequencer, the L2 port
-registers, one registered copy for each unit of the spine (arbiter, table, request path, fill path,
-ring registers) and one copy in each partition's band. Every reset net therefore stays within one
+for at least 4 clk cycles. The synchronizer's output drives only the rail sequencer, the L2 port's
+request register and its own reset copy at the port, one registered copy for each unit of the spine
+(arbiter, table, request path, fill path, ring registers) and the copies in each partition's band
+and strips. Every reset net therefore stays within one
 region, and every ready and accept is gated through these copies.
 
 Edge a is the first rising clk edge at which ``rst_n`` is sampled low. The block works normally in
 cycles a and a+1, and a transfer in those cycles counts on the block's side. The synchronized reset is
-low in cycle a+1, so the L2 port registers take no credit, fill beat or request at edge a+2. From cycle
+low in cycle a+1, so the L2 port sends no request at edge a+2. A credit or fill beat in cycle a+1 is
+still registered at the port and is cleared with the rest of the fill path and the counter. From cycle
 a+2 the clamps are closed, the fetch ports are not ready, the partition resets are asserted at the
 partition pins and the sequencer is in OFF with the acknowledge high. The partition clocks stop after
 edge a+3, which resets the partitions. The reset copies clear the table, request queue, credit
@@ -772,10 +797,12 @@ sent before a reset. The ring node keeps forwarding, and an access carried out w
 reset is low gets an error reply and has no effect. The texture pipe is not reset.
 
 Edges after a release are counted from edge 1, the first rising clk edge at which ``rst_n`` is
-sampled high. The synchronized reset is high in cycle 2 and the copies in cycle 3. The L2 port
-registers take the synchronizer's output itself, so a credit or fill beat sampled at edge 3 already
-counts, and the L2 may send its first one to be sampled at edge 4, which leaves one edge for a
-synchronizer flop that resolves late. The rail sequencer then wakes the partitions, and the fetch
+sampled high. The synchronized reset is high in cycle 2 and the copies in cycle 3, the L2 port's
+copy included. The credit and fill port registers take that copy, so a credit or fill beat counts
+from the one sampled at edge 4, the first that the L2 may send. No edge is left for a synchronizer
+flop that resolves late, so ``rst_n`` must rise clear of a clk edge (*Silverbell-ICF integration*,
+L2). The request port register keeps the synchronizer's output, so that ``l2_req_valid`` is low from
+cycle a+2 after an assertion. The rail sequencer then wakes the partitions, and the fetch
 ports open in cycle 48 (given in *Silverbell-ICF interface*).
 
 Reset of the ring domain alone
@@ -848,28 +875,35 @@ parallel. N is the number of words (64 for a data macro and 32 for a tag macro).
      - 64
    * - 2
      - up
-     - read 0, write 1
-     - 128
+     - read 0 (9 times), write 1
+     - 640
    * - 3
      - up
-     - read 1, write 0
-     - 128
+     - read 1 (9 times), write 0
+     - 640
    * - 4
      - down
-     - read 0, write 1
-     - 128
+     - read 0 (9 times), write 1
+     - 640
    * - 5
      - down
-     - read 1, write 0
-     - 128
+     - read 1 (9 times), write 0
+     - 640
    * - 6
      - either
-     - read 0
-     - 64
+     - read 0 (9 times)
+     - 576
 
-The test takes 10N = 640 cycles on the data macros, and the tag macros finish within that time.
-With a drain of one cycle and the 32 cycles of invalidation, a BIST run lasts 674 clk cycles from the
-start pulse at the partition pins to ``ctl_bist_done``. A read that differs from its expected word in any bit of any macro sets ``ctl_bist_fail``. The
+The 16 data macros share the response register, so each address is read once for each of the eight
+way pairs. Row 0 runs one cycle behind row 1, so each address is read nine times, and reads 1 to 8
+drive select lines 0 to 7 two cycles later, when both rows show that address. The response register
+takes the selected 512-bit word at the end of that cycle, and the fetch port compares it with the
+background in the next, reduced over two cycles. The tag macros are read and checked at every
+address below 32 in the same cycles. The test takes 64 + 4 x 640 + 576 = 3,200 cycles, and with the
+32 cycles of invalidation the test part of a BIST run is 3,232 cycles. With a drain of one cycle a
+run lasts 3,234 clk cycles from the start pulse at the partition pins to ``ctl_bist_done``. A read
+that differs from its expected word in any bit of any macro sets ``ctl_bist_fail``, which is final
+five cycles after the last read and valid while ``ctl_bist_done`` is high. The
 simulation models of both macros have a fault hook, set from package variables, through which a
 test injects a stuck data bit or a flipped tag bit.
 
@@ -1365,7 +1399,7 @@ Sizes
      - Limit
    * - ``icf_partition``
      - 32,000
-     - 10,859 at the first synthesis (run p1), about 15,000 on the current RTL
+     - 10,859 at the first synthesis (run p1), about 15,000 with the BIST compare in the way pairs
      - 20,496 (run p2)
      - 64,000
    * - ``silverbell_icf``, own cells
@@ -1374,10 +1408,11 @@ Sizes
      - 33,319 (run t1)
      - 56,000
 
-The current RTL of the partition synthesizes to 14,857 cells with 3,005 registers at ``WAYS`` = 8,
-the registers including the four 256-bit copies of the gathered beat. ``WAYS`` = 4 gives fewer cells,
+With the BIST compare in the way pairs, the partition synthesized to 14,857 cells with 3,005
+registers at ``WAYS`` = 8, the registers including the four 256-bit copies of the gathered beat. ``WAYS`` = 4 gives fewer cells,
 so 8 is the value nearest the estimate of 32,000 and stays. The estimate allowed about 5,000 cells
-each for the write-data distribution and the BIST compare, which the way pairs need far less of.
+each for the write-data distribution and the BIST compare, which the design needs far less of. The
+count with the compare at the response register has no run of record yet.
 Nothing was added to reach a size. Of the top's 18,646 cells at the first synthesis, 3,403 were
 registers and 7,556 the two-input gates of the clamps and input gates. The limits are twice the
 estimates, and both levels stay far under the 110,000 synthesized cells that the sign-off tools take

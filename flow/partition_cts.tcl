@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/partition_channels.tcl
 read_both_corners
 read_db $::env(STAGE_INPUT)
 read_layout_sdc
@@ -183,7 +184,9 @@ report_corner_slack "clock tree, before repair"
 repair_design
 repair_timing -setup -skip_vt_swap
 unset_dont_use $::env(PARTITION_HOLD_CELLS)
+set before [inst_names]
 repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+clear_channels $before
 set_dont_use $::env(PARTITION_HOLD_CELLS)
 fill_groups
 detailed_placement

@@ -127,8 +127,9 @@ for {set row 0} {$row < $::env(PARTITION_PAIR_ROWS)} {incr row} {
         set channel_left [expr {$left + $data_width + $halo}]
         set channel_right [expr {$right - $halo}]
         set read_group [fence channel_${row}_${pair}_read $channel_left $y $channel_right [expr {$y + $read_top}]]
-        set write_group [fence channel_${row}_${pair}_write $channel_left [expr {$y + $write_bottom}] \
-            $channel_right [expr {$y + $write_top}]]
+        set write_side [expr {$write_bottom >= $data_height ? $::env(PARTITION_BAND_WRITE_SIDE) : 0.0}]
+        set write_group [fence channel_${row}_${pair}_write [snap [expr {$channel_left - $write_side}] $site_width] \
+            [expr {$y + $write_bottom}] [snap [expr {$channel_right + $write_side}] $site_width] [expr {$y + $write_top}]]
         foreach inst [$block getInsts] {
             if {[string first $name/ [plain_name $inst]] != 0 || [[$inst getMaster] isBlock]} {
                 continue
@@ -250,10 +251,12 @@ set half [expr {[llength $rsp_data] / 2}]
 lassign [pin_span [lrange $rsp_data 0 [expr {$half - 1}]]] low_left low_right
 lassign [pin_span [lrange $rsp_data $half end]] high_left high_right
 set low_group [fence response_low [snap $low_left $site_width] 0 [snap $low_right $site_width] $response_top]
-set high_group [fence response_high [snap $high_left $site_width] 0 [snap $high_right $site_width] $response_top]
+set high_bottom $::env(PARTITION_RESPONSE_HIGH_BOTTOM)
+set high_group [fence response_high [snap $high_left $site_width] $high_bottom [snap $high_right $site_width] \
+    [expr {$high_bottom + $response_top}]]
 set low_count [fence_cells $low_group $::env(PARTITION_RESPONSE_CELLS) 0 [expr {$half - 1}]]
 set high_count [fence_cells $high_group $::env(PARTITION_RESPONSE_CELLS) $half [expr {2 * $half - 1}]]
-puts "response register bits fenced under the fetch pins: $low_count low, $high_count high"
+puts "response register bits fenced: $low_count low, $high_count high"
 
 set fill_bottom [expr {$height - $::env(PARTITION_FILL_INPUT_ROWS) * $row_height}]
 set fill_group [fence fill_input 0 $fill_bottom $width $height]

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/partition_channels.tcl
 read_both_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -24,7 +25,9 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 # taken back whole
 repair_design
 unset_dont_use $::env(PARTITION_HOLD_CELLS)
+set before [inst_names]
 repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+clear_channels $before
 set_dont_use $::env(PARTITION_HOLD_CELLS)
 repair_timing -setup -skip_vt_swap
 
@@ -130,7 +133,9 @@ foreach buffer [$block getInsts] {
 # setup again on the moved clocks, then hold
 repair_timing -setup -skip_vt_swap
 unset_dont_use $::env(PARTITION_HOLD_CELLS)
+set before [inst_names]
 repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+clear_channels $before
 
 # fill input hold
 # the fill input register fills its fence under the spine pins, where hold repair once found no room and
@@ -159,6 +164,24 @@ detailed_placement
 check_placement -verbose
 
 # route the repaired nets
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slack "global route, after the first repair"
+
+# second repair
+# routing the repaired nets put some of them on detours that the repair had not timed, and the worst
+# slack fell by about 100 ps; a second round repairs those on their routes and routes only what it changes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_vt_swap
+unset_dont_use $::env(PARTITION_HOLD_CELLS)
+set before [inst_names]
+repair_timing -hold -hold_margin $::env(PARTITION_HOLD_MARGIN)
+clear_channels $before
+set_dont_use $::env(PARTITION_HOLD_CELLS)
+fill_groups
+detailed_placement
+check_placement -verbose
 file delete $reports/5_groute_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/5_groute_congestion.rpt
 estimate_parasitics -global_routing

@@ -130,8 +130,10 @@ proc center_of {inst} {
 }
 
 # stitch
-# the flops are cut into vertical strips of equal count, one chain a strip, and each strip is walked in
-# bands from north to south, turning at the end of every band
+# the flops are cut into vertical strips of equal count, one chain a strip. The west half of a strip is
+# walked in bands from north to south and the east half back from south to north, turning at the end of
+# every band, so that a chain starts and ends by the scan pins on the spine edge; walked one way only,
+# each chain ended on a select register at the outer edge, 150 um from its scan output
 proc stitch_scan_chains {chains band} {
     set block [ord::get_db_block]
     set flops {}
@@ -149,14 +151,19 @@ proc stitch_scan_chains {chains band} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        set keyed {}
-        foreach flop [lrange $flops $first $last] {
-            lassign $flop x y inst
-            set row [expr {($y_top - $y) / $band_dbu}]
-            set along [expr {$row % 2 ? -$x : $x}]
-            lappend keyed [list $row $along $inst]
+        set strip [lrange $flops $first $last]
+        set middle [expr {[llength $strip] / 2}]
+        set ordered {}
+        foreach half [list [lrange $strip 0 [expr {$middle - 1}]] [lrange $strip $middle end]] direction {1 -1} {
+            set keyed {}
+            foreach flop $half {
+                lassign $flop x y inst
+                set row [expr {$direction * (($y_top - $y) / $band_dbu)}]
+                set along [expr {$row % 2 ? -$x : $x}]
+                lappend keyed [list $row $along $inst]
+            }
+            lappend ordered {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
         }
-        set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
         set previous [port_net scan_in\[$chain\]]
         foreach inst $ordered {

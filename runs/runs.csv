@@ -7,3 +7,5 @@ t2,silverbell_icf,128bbc2,global route,55117,n/a,-454 (global route),-585000 (gl
 p4,icf_partition,c8dc20b,global route,26280,58.4,-208.1 (global route),-65222 (global route),+4.9 (fast),1054 tracks,not routed,49636,runs/p4_partition_macro_clock.rst
 p5,icf_partition,5166093,global route,25205,58.3,-155.9 (global route),-63343 (global route),-29.2 (fast),1733 tracks,not routed,49636,runs/p4_partition_macro_clock.rst
 t3,silverbell_icf,2e4f36e,global route,41325,n/a,-38.2 (placed) / -339.8 (global route),-2060 (placed) / -568000 (global route),+15.1 (fast),0,not routed,464580,runs/t3_top_fenced_bands.rst
+p6,icf_partition,4df04a2,global route,21267,57.5,-69.4 (global route),-5054 (global route),+7.2 (fast),654 tracks,not routed,49636,runs/p6_partition_compare_at_response.rst
+p7,icf_partition,134436a,detailed route (failed),21602,57.5,-144.1 (global route),-12172 (global route),+9.0 (fast),17 tracks (13847 over 115%),8059 router violations,49636,runs/p6_partition_compare_at_response.rst

@@ -19,6 +19,10 @@ package icf_bench_pkg;
 
   // March C- makes ten passes over the 64 words of a data macro, and the tags are invalidated after it
   localparam int BIST_MIN_CYCLES = 10 * 64 + INVALIDATION_CYCLES;
+  localparam int DRAIN_IDLE_ACK_CYCLES = 12;
+  localparam int DRAIN_FILL_ACK_CYCLES = 18;
+  localparam int WAKE_ACK_MIN_CYCLES = 47;
+  localparam int WAKE_ACK_MAX_CYCLES = 49;
 
   // inputs change this long after the clock edge, as they would through the port delay, so that no
   // register on a gated clock races the bench

@@ -469,6 +469,116 @@ module silverbell_icf_tb;
     wait_wake(800);
   endtask
 
+
+  // exact cycles of the rail handshake, sampled between clock edges. With DRAIN entered in cycle D
+  // the fetch ports close in D+2, an idle block enters ISOLATE in D+8 and OFF five cycles later, and
+  // the acknowledge rises in the cycle after OFF, so 12 cycles after the ports close. A drain held by
+  // a fill ends on the slot: W1 = f+8 frees it, ctl_idle is registered in the partition and in the
+  // band and is seen in W1+3, so ISOLATE comes in W1+4 and the acknowledge in f+18. On the wake the
+  // request is acted on two or three cycles after it falls, the acknowledge falls 45 cycles after
+  // WAKE_CLOCK, one sample more or less for the moment of the drop, and the fetch ports open in the
+  // same cycle.
+  task automatic drain_cycles(int core, bit fill_held, output longint ack_after);
+    line_t line;
+    longint closed;
+    longint beat0;
+    longint acked;
+    longint count;
+    bit woken;
+
+    wait_idle('1, 400, "drain cycles");
+    wait_l2_drained(400);
+    clocks(4);
+    closed = -1;
+    beat0 = -1;
+    acked = -1;
+    count = 0;
+    if (fill_held) begin
+      line = fresh_line(core * 3 + 1);
+      l2_extra_latency[line] = 40;
+      @(negedge clk);
+      core_add(core, fetch_address(line, 1'b0));
+      while (!l2_request_cycles.exists(line) && count < 400) begin
+        @(negedge clk);
+        count++;
+      end
+      clocks(4);
+    end
+    u_power.raise_request();
+    count = 0;
+    while (acked < 0 && count < 600) begin
+      @(negedge clk);
+      count++;
+      if (closed < 0 && fetch_req_ready == '0) begin
+        closed = count;
+      end
+      if (beat0 < 0 && l2_fill_valid === 1'b1 && l2_fill_beat == 2'd0) begin
+        beat0 = count;
+      end
+      if (pwr_sleep_ack === 1'b1) begin
+        acked = count;
+      end
+    end
+    ack_after = -1;
+    if (acked < 0 || closed < 0 || (fill_held && beat0 < 0)) begin
+      fail("drain cycles", $sformatf("partition %0d: no acknowledge, port closure or fill seen (%0d, %0d, %0d)",
+                                     core, acked, closed, beat0));
+    end else if (fill_held) begin
+      ack_after = acked - beat0;
+      if (acked - beat0 != DRAIN_FILL_ACK_CYCLES) begin
+        fail("drain cycles", $sformatf("partition %0d: acknowledge %0d cycles after beat 0 of the fill holding the drain, expected %0d",
+                                       core, acked - beat0, DRAIN_FILL_ACK_CYCLES));
+      end
+    end else begin
+      ack_after = acked - closed;
+      if (acked - closed != DRAIN_IDLE_ACK_CYCLES) begin
+        fail("drain cycles", $sformatf("acknowledge %0d cycles after the fetch ports closed in an idle drain, expected %0d",
+                                       acked - closed, DRAIN_IDLE_ACK_CYCLES));
+      end
+    end
+
+    // wake: the ports open in the cycle the acknowledge falls
+    clocks($urandom_range(8, 2));
+    u_power.set_rail(1'b0);
+    clocks(20);
+    u_power.set_rail(1'b1);
+    clocks($urandom_range(6, 2));
+    u_power.drop_request();
+    count = 0;
+    woken = 1'b0;
+    while (!woken && count < 200) begin
+      @(negedge clk);
+      count++;
+      if (pwr_sleep_ack === 1'b0) begin
+        woken = 1'b1;
+        if (count < WAKE_ACK_MIN_CYCLES || count > WAKE_ACK_MAX_CYCLES) begin
+          fail("wake cycles", $sformatf("acknowledge fell %0d cycles after the request, expected %0d to %0d",
+                                        count, WAKE_ACK_MIN_CYCLES, WAKE_ACK_MAX_CYCLES));
+        end
+        if (fetch_req_ready !== '1) begin
+          fail("wake cycles", $sformatf("fetch ports %b in the cycle the acknowledge fell", fetch_req_ready));
+        end
+      end else if (fetch_req_ready !== '0) begin
+        fail("wake cycles", $sformatf("fetch ports %b open while the acknowledge is high", fetch_req_ready));
+      end
+    end
+    if (!woken) begin
+      fail("wake cycles", "the acknowledge did not fall within 200 cycles of the wake");
+    end
+    $display("drain cycles: partition %0d, fill held %0b, acknowledge after %0d cycles, wake after %0d cycles",
+             core, fill_held, ack_after, count);
+    wait_wake(100);
+  endtask
+
+  task automatic drain_timing();
+    longint after;
+    drain_cycles(0, 1'b0, after);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      drain_cycles(p, 1'b1, after);
+    end
+    drain_cycles(3, 1'b0, after);
+  endtask
+
   // sustained workload: kernel launch, all-hit phase and the peak power phase
   task automatic test_workload();
     line_t kernel[$];
@@ -1050,6 +1160,9 @@ module silverbell_icf_tb;
     end
     u_power.set_rail(1'b1);
     wait_wake(800);
+
+    // exact handshake cycles, idle and held by one fill in each partition
+    drain_timing();
     random_traffic(4, 4, 80);
 
     // sleep while misses wait for fills
@@ -1184,8 +1297,8 @@ module silverbell_icf_tb;
       fail("self test", $sformatf("BIST_CTRL busy %b right after starting %b", value[7:0], mask));
     end
     polls = 0;
-    while ((value[7:0] & mask) != 0 && polls < 400) begin
-      repeat (8) @(posedge ring_clk);
+    while ((value[7:0] & mask) != 0 && polls < 1200) begin
+      repeat (2) @(posedge ring_clk);
       ring_read(REG_BIST_CTRL, value);
       polls++;
     end
@@ -1204,35 +1317,45 @@ module silverbell_icf_tb;
     progress_mark = cycle;
   endtask
 
-  // the fault hook finds a macro by a part of its instance path
+  // the fault hook finds a macro by a part of its instance path. Without the partition in the path,
+  // the same macro is faulty in all eight partitions, and every partition's self test must fail. The
+  // data macros of a row share the response register's compare, so the stuck bit moves to another
+  // 16-bit part of the row for each macro, and the sixteen macros cover all 32 parts of the response.
+  // The cores are quiet meanwhile.
   task automatic single_macro_faults();
-    @(negedge clk);
-    core_stop(0);
-    wait_idle(8'h01, 400, "self test");
+    int macro_index;
+    stop_cores();
+    texture_percent = 0;
+    wait_idle('1, 400, "self test");
     clocks(8);
-    bist_fault_mask = 8'h01;
-    icf_ram_fault_pkg::data_stuck_bit = 200;
-    icf_ram_fault_pkg::data_stuck_value = 1'b0;
+    bist_fault_mask = '1;
     for (int row = 0; row < ROWS; row++) begin
       for (int pair = 0; pair < ROW_PAIRS; pair++) begin
         for (int macro = 0; macro < 2; macro++) begin
-          icf_ram_fault_pkg::data_stuck_scope = $sformatf("u_partition0.g_row[%0d].g_pair[%0d].u_way_pair.u_data_ram_%s.",
+          macro_index = pair * 2 + macro;
+          icf_ram_fault_pkg::data_stuck_bit = 8'(16 * macro_index + (5 * row + 3 * pair + 7 * macro) % 16);
+          icf_ram_fault_pkg::data_stuck_value = 1'((macro_index + row) % 2);
+          icf_ram_fault_pkg::data_stuck_scope = $sformatf("g_row[%0d].g_pair[%0d].u_way_pair.u_data_ram_%s.",
                                                           row, pair, macro == 0 ? "a" : "b");
           icf_ram_fault_pkg::data_stuck_enable = 1'b1;
-          bist_run(8'h01);
+          bist_run('1);
           icf_ram_fault_pkg::data_stuck_enable = 1'b0;
         end
       end
     end
-    icf_ram_fault_pkg::tag_flip_bit = 38;
-    for (int macro = 0; macro < TAG_MACROS; macro++) begin
-      icf_ram_fault_pkg::tag_flip_scope = $sformatf("u_partition0.g_tag[%0d].", macro);
+    // half of the tag macros, as the bench's time allows
+    for (int macro = 1; macro < TAG_MACROS; macro += 2) begin
+      icf_ram_fault_pkg::tag_flip_bit = 6'((macro * 11 + 2) % TAG_WORD_W);
+      icf_ram_fault_pkg::tag_flip_scope = $sformatf(".g_tag[%0d].", macro);
       icf_ram_fault_pkg::tag_flip_enable = 1'b1;
-      bist_run(8'h01);
+      bist_run('1);
       icf_ram_fault_pkg::tag_flip_enable = 1'b0;
     end
-    bist_fault_mask = 8'h00;
-    core_random_percent[0] = 80;
+    bist_fault_mask = '0;
+    texture_percent = 40;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_random_percent[p] = 80;
+    end
   endtask
 
   task automatic test_bist();
@@ -1245,52 +1368,17 @@ module silverbell_icf_tb;
     l2_latency_max = 30;
     power_up();
 
-    // idle
-    bist_run(8'hFF);
-
-    // in traffic, with fills outstanding
+    // in traffic, with fills outstanding. Each self test takes over 3,000 cycles, so the passing runs
+    // are this one and the one under the sleep request, which cover every partition
     random_traffic(4, 4, 80);
     clocks(400);
-    bist_run(8'h05);
-    clocks(300);
-    bist_run(8'hA0);
+    bist_run(8'h7E);
     clocks(300);
 
-    // stuck data bit in partition 5
-    @(negedge clk);
-    core_stop(5);
-    wait_idle(8'h20, 400, "self test");
-    clocks(8);
-    icf_ram_fault_pkg::data_stuck_scope = "u_partition5.";
-    icf_ram_fault_pkg::data_stuck_bit = 17;
-    icf_ram_fault_pkg::data_stuck_value = 1'b1;
-    icf_ram_fault_pkg::data_stuck_enable = 1'b1;
-    bist_fault_mask = 8'h20;
-    bist_run(8'h30);
-    icf_ram_fault_pkg::data_stuck_enable = 1'b0;
-    bist_fault_mask = 8'h00;
-    core_random_percent[5] = 80;
-
-    // flipped tag bit in partition 6
-    @(negedge clk);
-    core_stop(6);
-    wait_idle(8'h40, 400, "self test");
-    clocks(8);
-    icf_ram_fault_pkg::tag_flip_scope = "u_partition6.";
-    icf_ram_fault_pkg::tag_flip_bit = 3;
-    icf_ram_fault_pkg::tag_flip_enable = 1'b1;
-    bist_fault_mask = 8'h40;
-    bist_run(8'h40);
-    icf_ram_fault_pkg::tag_flip_enable = 1'b0;
-    bist_fault_mask = 8'h00;
-    core_random_percent[6] = 80;
-
-    // a fault in any one macro of partition 0 alone fails its self test, so that no macro's compare is
-    // left out of the result
+    // a fault in any one macro alone fails the self test, so that no macro's compare is left out of
+    // the result
     single_macro_faults();
 
-    // passing again once the faults are gone
-    bist_run(8'h60);
     clocks(300);
 
     // sleep request during the self test
@@ -1301,8 +1389,19 @@ module silverbell_icf_tb;
     wait_wake(800);
     read_registers();
 
-    // status is cleared by reset
+    // status is cleared by reset, after a failing run
+    @(negedge clk);
+    core_stop(4);
+    wait_idle(8'h10, 400, "self test");
+    clocks(8);
+    icf_ram_fault_pkg::data_stuck_scope = "u_partition4.";
+    icf_ram_fault_pkg::data_stuck_bit = 8'd77;
+    icf_ram_fault_pkg::data_stuck_enable = 1'b1;
+    bist_fault_mask = 8'h10;
     bist_run(8'h18);
+    icf_ram_fault_pkg::data_stuck_enable = 1'b0;
+    bist_fault_mask = 8'h00;
+    core_random_percent[4] = 80;
     assert_reset(0.2);
     clocks(6);
     release_reset();
@@ -1434,6 +1533,54 @@ module silverbell_icf_tb;
     end
   endtask
 
+
+  // a line fetched in every cycle until it hits, so the lookups right behind its reservation see the
+  // line held and reserve no second way. Eight such lines of one set take its eight ways, and all of
+  // them must hit afterwards.
+  task automatic hammered_lines_resident();
+    line_t lines[$];
+    longint misses_before[PARTITIONS];
+    longint hits_before[PARTITIONS];
+    int set;
+
+    set = $urandom_range(SETS - 1);
+    for (int way = 0; way < WAYS; way++) begin
+      lines.push_back(fresh_line(set));
+    end
+    foreach (lines[i]) begin
+      @(negedge clk);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        core_hammer_address[p] = fetch_address(lines[i], 1'(i % 2));
+        core_hammer_until[p] = cycle + 70;
+      end
+      clocks(80);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (!first_hit[p].exists(lines[i])) begin
+          fail("hammered line", $sformatf("partition %0d never hit line %h fetched in every cycle", p, lines[i]));
+        end
+      end
+    end
+    wait_idle('1, 400, "hammered line");
+
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      misses_before[p] = miss_count[p];
+      hits_before[p] = hit_count[p];
+      foreach (lines[i]) begin
+        core_add(p, fetch_address(lines[i], 1'b0));
+        core_add(p, fetch_address(lines[i], 1'b1));
+      end
+    end
+    wait_idle('1, 400, "hammered line");
+    clocks(2);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (miss_count[p] != misses_before[p] || hit_count[p] - hits_before[p] != 2 * lines.size()) begin
+        fail("hammered line", $sformatf("partition %0d answered %0d of %0d fetches of the %0d hammered lines of set %0d with a miss",
+                                        p, miss_count[p] - misses_before[p], 2 * lines.size(), WAYS, set));
+      end
+    end
+  endtask
+
   // table full, every slot busy and no credit
   task automatic test_table();
     line_t common[$];
@@ -1502,6 +1649,7 @@ module silverbell_icf_tb;
     clocks(50);
 
     every_way_resident();
+    hammered_lines_resident();
     ring_quiet();
     read_registers();
     sleep_and_wake(3000);

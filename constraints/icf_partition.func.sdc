@@ -19,11 +19,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers
-# every input but the clock comes from an input gate of the top; the timing views are written with
-# sdc_without_drivers set, because a driver would be counted into every arc of the view
+# every input but the clock comes from an input gate of the top, the clock from a buffer of the top's
+# tree; the timing views are written with sdc_without_drivers set, because a driver would be counted
+# into every arc of the view
 if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
     set_driving_cell -lib_cell AND2x4_ASAP7_75t_R -pin Y [get_ports {rst_n fetch_req_valid fetch_req_addr[*]}]
     set_driving_cell -lib_cell AND2x4_ASAP7_75t_R -pin Y [get_ports {miss_ready fill_* ctl_sleep ctl_bist_start scan_in[*]}]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 }
 
 # loads

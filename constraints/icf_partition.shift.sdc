@@ -23,6 +23,7 @@ set_case_analysis 1 [get_ports test_mode]
 if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
     set_driving_cell -lib_cell AND2x4_ASAP7_75t_R -pin Y [get_ports {rst_n fetch_req_valid fetch_req_addr[*]}]
     set_driving_cell -lib_cell AND2x4_ASAP7_75t_R -pin Y [get_ports {miss_ready fill_* ctl_sleep ctl_bist_start scan_in[*]}]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 }
 
 # loads

@@ -17,10 +17,22 @@ set metrics [dict create]
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
+# an endpoint that only a set_max_delay bounds (the first stage of a synchronizer) has no clocked check,
+# yet it is constrained: count it only if no path with a required time ends there
 set unconstrained 0
 foreach line [split $text "\n"] {
-    if {[regexp {unconstrained endpoints} $line]} {
-        regexp {([0-9]+)} $line all unconstrained
+    set pin [string trim $line]
+    if {$pin eq "" || [regexp {unconstrained endpoints} $pin]} {
+        continue
+    }
+    sta::redirect_string_begin
+    report_checks -to [get_pins $pin] -path_delay max -format end
+    set report [sta::redirect_string_end]
+    if {[regexp {\(MET\)|\(VIOLATED\)} $report]} {
+        puts "metrics: $pin is bounded by a maximum delay only"
+    } else {
+        puts "metrics: unconstrained endpoint $pin"
+        incr unconstrained
     }
 }
 dict set metrics unconstrained_endpoints $unconstrained

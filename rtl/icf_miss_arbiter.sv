@@ -20,50 +20,52 @@ module icf_miss_arbiter
 );
 
   localparam int DEPTH = SLOTS;
-  localparam int POINTER_W = $clog2(DEPTH);
-  localparam int CREDIT_W = $clog2(DEPTH + 1);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [PARTITIONS-1:0]             accept;
   logic [PARTITIONS-1:0]             arrive;
   logic [LINE_W-1:0]                 band_line [PARTITIONS];
-  logic [PARTITIONS-1:0]             taken;
-  logic [PARTITIONS-1:0]             taken_q;
+  logic [PARTITIONS-1:0]             arrived;
   logic [PARTITIONS-1:0]             held;
   logic [LINE_W-1:0]                 head_line [PARTITIONS];
-  logic [PARTITIONS-1:0]             compared;
+  logic [LINE_W-1:0]                 upcoming_line [PARTITIONS];
   logic [PARTITIONS-1:0]             same_line [PARTITIONS];
-  logic [PARTITIONS-1:0]             granted;
-  logic [PARTITIONS-1:0]             merged;
+  logic [PARTITIONS-1:0]             taken;
+  logic [PARTITIONS-1:0]             taken_q;
   logic [PARTITIONS-1:0]             eligible;
   logic [PARTITIONS-1:0]             priority_mask;
   logic [PARTITIONS-1:0]             masked;
   logic [PARTITIONS-1:0]             pick_from;
   logic [PARTITIONS-1:0]             grant;
+  logic [PARTITIONS-1:0]             next_set;
   logic [LINE_W-1:0]                 next_line;
 
   assign accept = miss_valid & miss_ready;
-  assign taken = grant_set & {PARTITIONS{grant_taken}};
 
   // band stage
   // each band holds one credit for every free entry of its queue at the centre, so miss_ready comes
-  // from a register of its own and a miss can be taken in every cycle. a taken miss comes back as a
-  // registered credit from the centre.
+  // from a register of its own and a miss can be taken in every cycle. the table's registered verdict
+  // is registered again in the band before it returns the credit, so the wire from the centre ends
+  // at a flop.
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_band
-    logic [CREDIT_W-1:0] credits;
-    logic                ready;
-    logic                band_arrive;
-    logic                line_clk;
-    logic [LINE_W-1:0]   stored_line;
+    logic [COUNT_W-1:0] credits;
+    logic               ready;
+    logic               band_arrive;
+    logic               band_taken;
+    logic               line_clk;
+    logic [LINE_W-1:0]  stored_line;
 
     always_ff @(posedge clk) begin
       if (!band_rst_n[p]) begin
-        credits <= CREDIT_W'(DEPTH);
+        credits <= COUNT_W'(DEPTH);
         ready <= 1'b1;
         band_arrive <= 1'b0;
+        band_taken <= 1'b0;
       end else begin
-        credits <= credits - CREDIT_W'(accept[p]) + CREDIT_W'(taken_q[p]);
-        ready <= accept[p] ? credits > CREDIT_W'(1) || taken_q[p] : credits != '0 || taken_q[p];
+        credits <= credits - COUNT_W'(accept[p]) + COUNT_W'(band_taken);
+        ready <= accept[p] ? credits > COUNT_W'(1) || band_taken : credits != '0 || band_taken;
         band_arrive <= accept[p];
+        band_taken <= taken_q[p];
       end
     end
 
@@ -85,64 +87,90 @@ module icf_miss_arbiter
     assign band_line[p] = stored_line;
 
     credits_in_range: assert property (@(posedge clk) disable iff (band_rst_n[p] !== 1'b1)
-      credits <= CREDIT_W'(DEPTH));
+      credits <= COUNT_W'(DEPTH));
+  end
+
+  // arrival at the centre
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= '0;
+    end else begin
+      arrived <= arrive;
+    end
   end
 
   // queues at the centre
-  // a miss is written one cycle after it leaves the band, into the entry at the write pointer. that
-  // entry loads the band's line in every cycle while it is empty, so no gate waits for the long wire.
+  // entry 0 is the head. the line and the pulse cross from the band into centre registers, and a
+  // miss is written one cycle later into the first entry left free after this cycle's verdict. the
+  // incoming copy loads in every cycle, so no gate waits for the long wire. a taken head shifts the
+  // queue, on the registered verdict only.
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_queue
-    logic [DEPTH-1:0]     valid;
-    logic [POINTER_W-1:0] write_pointer;
-    logic [POINTER_W-1:0] read_pointer;
-    logic [LINE_W-1:0]    entry_line [DEPTH];
+    logic [LINE_W-1:0]  incoming_line;
+    logic [COUNT_W-1:0] count;
+    logic [COUNT_W-1:0] remaining;
+    logic [DEPTH-1:0]   write;
+    logic [DEPTH-1:0]   load;
+    logic [LINE_W-1:0]  entry_line [DEPTH];
+    logic [LINE_W-1:0]  entry_next [DEPTH];
+
+    always_ff @(posedge clk) begin
+      incoming_line <= band_line[p];
+    end
+
+    assign remaining = count - COUNT_W'(taken_q[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid <= '0;
-        write_pointer <= '0;
-        read_pointer <= '0;
+        count <= '0;
       end else begin
-        for (int k = 0; k < DEPTH; k++) begin
-          if (arrive[p] && write_pointer == POINTER_W'(k)) begin
-            valid[k] <= 1'b1;
-          end else if (taken[p] && read_pointer == POINTER_W'(k)) begin
-            valid[k] <= 1'b0;
-          end
-        end
-        write_pointer <= write_pointer + POINTER_W'(arrive[p]);
-        read_pointer <= read_pointer + POINTER_W'(taken[p]);
+        count <= remaining + COUNT_W'(arrived[p]);
       end
     end
 
     for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
-      logic entry_clk;
+      logic              entry_clk;
+      logic [LINE_W-1:0] following_line;
       logic [LINE_W-1:0] stored_line;
+
+      // the last entry has nothing behind it, and after a shift it is free until written
+      if (k < DEPTH - 1) begin : gen_follow
+        assign following_line = entry_line[k+1];
+      end else begin : gen_last
+        assign following_line = incoming_line;
+      end
+
+      assign write[k] = arrived[p] && remaining == COUNT_W'(k);
+      assign load[k] = write[k] || taken_q[p];
+      assign entry_next[k] = write[k] ? incoming_line : following_line;
 
       icf_clock_gate u_gate (
         .clk(clk),
-        .enable(write_pointer == POINTER_W'(k) && !valid[k]),
+        .enable(load[k]),
         .scan_enable(scan_en),
         .gated_clk(entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        stored_line <= band_line[p];
+        stored_line <= entry_next[k];
       end
 
       assign entry_line[k] = stored_line;
     end
 
-    assign held[p] = valid[read_pointer];
-    assign head_line[p] = entry_line[read_pointer];
+    assign held[p] = count != '0;
+    assign head_line[p] = entry_line[0];
+    assign upcoming_line[p] = load[0] ? entry_next[0] : entry_line[0];
 
     queue_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !arrive[p] || !valid[write_pointer]);
+      !arrived[p] || remaining < COUNT_W'(DEPTH));
+
+    verdict_on_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !taken_q[p] || held[p]);
   end
 
-  // pairwise compare of the queue heads, registered
-  // a head that is not taken stays, so a compare registered in one cycle is exact in the next for
-  // every head that was not in that cycle's table stage
+  // pairwise compare of the heads, registered
+  // each pair is compared on the lines the heads take at the edge, so the registered result is
+  // exact for the heads in every cycle
   for (genvar i = 0; i < PARTITIONS; i++) begin : gen_row
     for (genvar j = 0; j < PARTITIONS; j++) begin : gen_column
       if (i == j) begin : gen_self
@@ -151,7 +179,7 @@ module icf_miss_arbiter
         logic same_q;
 
         always_ff @(posedge clk) begin
-          same_q <= head_line[i] == head_line[j];
+          same_q <= upcoming_line[i] == upcoming_line[j];
         end
 
         assign same_line[i][j] = same_q;
@@ -161,19 +189,9 @@ module icf_miss_arbiter
     end
   end
 
-  // merge, in the table stage
-  // every head that was held in the grant cycle and holds the granted line joins the grant
-  always_comb begin
-    merged = '0;
-    for (int i = 0; i < PARTITIONS; i++) begin
-      merged = merged | ({PARTITIONS{granted[i]}} & same_line[i] & compared);
-    end
-  end
-
-  assign grant_set = granted | merged;
-
-  // round-robin pick among held heads not in the table stage
-  assign eligible = held & ~grant_set;
+  // round-robin pick among held heads in neither the table stage nor the verdict register
+  // a head whose verdict says not taken stays, with its compares, and may be picked again at once
+  assign eligible = held & ~grant_set & ~taken_q;
   assign masked = eligible & priority_mask;
   assign pick_from = (masked != '0) ? masked : eligible;
   assign grant = pick_from & (~pick_from + 1'b1);
@@ -186,10 +204,15 @@ module icf_miss_arbiter
     end
   end
 
+  // merge every eligible head holding the granted line
   always_comb begin
+    next_set = '0;
     next_line = '0;
     for (int i = 0; i < PARTITIONS; i++) begin
-      next_line = next_line | ({LINE_W{grant[i]}} & head_line[i]);
+      if (grant[i]) begin
+        next_set = next_set | (same_line[i] & eligible);
+        next_line = next_line | head_line[i];
+      end
     end
   end
 
@@ -197,19 +220,27 @@ module icf_miss_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-      granted <= '0;
-      compared <= '0;
-      taken_q <= '0;
+      grant_set <= '0;
     end else begin
       grant_valid <= grant != '0;
-      granted <= grant;
-      compared <= eligible;
-      taken_q <= taken;
+      grant_set <= next_set;
     end
   end
 
   always_ff @(posedge clk) begin
     grant_line <= next_line;
+  end
+
+  // verdict register
+  // the table's outcome moves the queues one cycle after the table stage
+  assign taken = grant_set & {PARTITIONS{grant_taken}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= '0;
+    end else begin
+      taken_q <= taken;
+    end
   end
 
 endmodule

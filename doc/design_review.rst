@@ -235,12 +235,14 @@ Coverage marked planned has not run.
        first pipelined form kept a one-entry buffer in each band, so a partition handed over a miss
        only every 6 cycles, and the kernel launch took 6.06 cycles per line.
      - medium
-     - The miss path is pipelined: a register in the partition's band, a queue of four misses per
-       partition at the centre behind credits returned to the band, a pick with registered compares of
-       the queue heads, then merge and table decision. A partition can hand over a miss every cycle,
-       and a miss taken in cycle m reaches ``l2_req_valid`` in cycle m+6.
-     - Bench ``dr1``, ``table``, pass. ``fill_cycles_per_line`` 4.86 in ``workload`` (O-1). Run t3
-       (one-entry form), arbiter grant line into the table -38.2 ps placed, open.
+     - The miss path is pipelined: a register in the partition's band, a register at the centre, a
+       queue of four misses per partition behind credits returned through a band register, compares
+       of the queue heads registered before the pick, a registered grant, the table decision and a
+       registered verdict that moves the queue. A partition can hand over a miss every cycle. Granting
+       a head in its arrival cycle, with the compares in front of the pick, gave 4.86 cycles per line
+       but missed placement by about 400 ps, and was dropped.
+     - Bench ``dr1``, ``table``, pass. ``fill_cycles_per_line`` 5.09 in ``workload`` (O-1). Placed
+       timing of the top, open (runs/runs.csv).
    * - C-11
      - While the rail drained, a fetch taken late in DRAIN was answered after the clamps closed, and
        its response was lost. Found by the bench ``rail`` run.
@@ -296,6 +298,6 @@ Coverage marked planned has not run.
      - medium
      - Open. More slots or a shorter round trip would change the partition's area or the placed
        timing that C-9 and C-10 bought.
-     - Bench ``workload`` (shortest L2 delay), ``fill_cycles_per_line`` 4.86 against at most 4,
-       fails the target. A register on the request path toward the west edge raised it to 5.09 and
-       was dropped.
+     - Bench ``workload`` (shortest L2 delay), ``fill_cycles_per_line`` 5.09 against at most 4,
+       fails the target. It was 6.06 with a one-entry miss buffer per partition and 4.86 with the grant
+       in the arrival cycle, which did not place.

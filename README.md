@@ -25,7 +25,7 @@ each row; runs/ holds the records.
 | Top size, own cells | about 28,000 cells, at most 56,000 | 20,793 synthesized, 33,930 placed | t3, 2e4f36e |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 1066676 |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 1066676 |
-| Line delivery at a kernel launch | one line every 4 cycles | 4.86 cycles per line (open) | bench workload, 1066676 |
+| Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 7f84a89 |
 | Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second) | check-fill-latency, 1066676 |
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 1066676 |
 | Partition placed setup slack, slow corner | at least -33 ps | +6.5 ps | p7, 134436a |
@@ -59,11 +59,12 @@ Closed:
 
 Open, each listed in signoff/pending or in the table above with its cause:
 
-* The kernel-launch delivery rate, 4.86 cycles per line against 4. Each partition has four fill
+* The kernel-launch delivery rate, 5.09 cycles per line against 4. Each partition has four fill
   slots, and a slot stays busy about 17 cycles from its reservation through the miss path, the L2
   and the fill path to its tag write, so four lines are in flight at most. Three changes
   (a shorter request path, the miss sent with the miss response, a credit queue per partition)
-  brought it from 6.06 to 4.86. The review table has the detail (row O-1).
+  brought it from 6.06 to 4.86, and the registered grant that placement needs costs it back to 5.09.
+  The review table has the detail (row O-1).
 * The top's placed timing, within 5 ps of the target, and both levels at global route. Neither level
   is routed: the partition's detailed route left 8,059 violations in the channels of the row along
   the spine (run p7).

@@ -22,14 +22,14 @@ each row; runs/ holds the records.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 11,342 synthesized, 18,039 placed (`WAYS` = 8) | p7, 134436a |
-| Top size, own cells | about 28,000 cells, at most 56,000 | 20,793 synthesized, 33,930 placed | t3, 2e4f36e |
+| Top size, own cells | about 28,000 cells, at most 56,000 | 25,564 synthesized, 39,383 placed | t4, 7f84a89 |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 1066676 |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 1066676 |
 | Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 7f84a89 |
 | Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second) | check-fill-latency, 1066676 |
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 1066676 |
 | Partition placed setup slack, slow corner | at least -33 ps | +6.5 ps | p7, 134436a |
-| Top placed setup slack, slow corner | at least -33 ps | -38.2 ps (open) | t3, 2e4f36e |
+| Top placed setup slack, slow corner | at least -33 ps | -106.7 ps (open; -38.2 ps in run t3 with a one-entry miss buffer) | t4, 7f84a89 |
 | Partition setup slack at global route | 0 | -144.1 ps, 17 overflow tracks (open) | p7, 134436a |
 | Top setup slack at global route | 0 | -339.8 ps, no overflow (open) | t3, 2e4f36e |
 | Partition utilization | 63% | 56.6% (open) | p7, 134436a |
@@ -65,9 +65,10 @@ Open, each listed in signoff/pending or in the table above with its cause:
   (a shorter request path, the miss sent with the miss response, a credit queue per partition)
   brought it from 6.06 to 4.86, and the registered grant that placement needs costs it back to 5.09.
   The review table has the detail (row O-1).
-* The top's placed timing, within 5 ps of the target, and both levels at global route. Neither level
-  is routed: the partition's detailed route left 8,059 violations in the channels of the row along
-  the spine (run p7).
+* The top's placed timing, -106.7 ps against -33 ps: the miss arbiter's registered verdict into
+  the compares and the grant (-98 ps), and the fill inputs of the partition views (-107 ps). Both
+  levels at global route. Neither level is routed: the partition's detailed route left 8,059
+  violations in the channels of the row along the spine (run p7).
 * Partition utilization of 56.6% against 63%. The logic needs about half the cell area that the
   target assumed, and the macro rows fix the outline.
 * Scan shift simulation, IR drop, the power grid checks, routing, GDS, LVS and a whole sign-off run

@@ -22,6 +22,7 @@ equiv-partition: export EQUIV_STAGE_DIR = $(BUILD)/icf_partition
 equiv-partition: export EQUIV_RTL = $(PARTITION_RTL)
 equiv-partition: export EQUIV_BLACKBOXES =
 equiv-partition: export EQUIV_CLOCKS = clk
+equiv-partition: export EQUIV_RESETS = rst_n
 equiv-partition:
 	$(call equiv,icf_partition,icf_partition)
 
@@ -30,6 +31,7 @@ equiv-top equiv-selftest: export EQUIV_STAGE_DIR = $(BUILD)/silverbell_icf
 equiv-top equiv-selftest: export EQUIV_RTL = $(TOP_RTL)
 equiv-top equiv-selftest: export EQUIV_BLACKBOXES = icf_partition
 equiv-top equiv-selftest: export EQUIV_CLOCKS = clk ring_clk
+equiv-top equiv-selftest: export EQUIV_RESETS = rst_n ring_rst_n
 equiv-top:
 	$(call equiv,silverbell_icf,silverbell_icf)
 

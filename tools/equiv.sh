@@ -112,6 +112,15 @@ quoted() {
     # complement of its data pin, so registers cannot pair one to one; each power-up of the netlist must
     # then behave as some power-up of the RTL
     echo "mode: replace"
+    # every register clears through a synchronous reset that acts only while the reset is held, and the
+    # top's resets pass two-flop synchronizers, so both designs are compared from a reset held for 4 cycles
+    if [ -n "${EQUIV_RESETS:-}" ]; then
+        echo "reset: {$(for name in $EQUIV_RESETS; do printf '%s: 0, ' "$name"; done | sed 's/, $//')}"
+        echo "reset_cycles: 4"
+        # data registers have no reset on purpose (response, fill and select data); after the reset
+        # each may hold any value, the same in both designs
+        echo "unset_registers: chosen_after_reset"
+    fi
     # the synthesis tool writes the reference in word-level cells
     echo "coarse_cells: true"
     # with two clocks the pulse guard cannot run; crossings are proved by the sign-off crossing check

@@ -23,11 +23,11 @@ each row; runs/ holds the records.
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 11,342 synthesized, 18,039 placed (`WAYS` = 8) | p7, 134436a |
 | Top size, own cells | about 28,000 cells, at most 56,000 | 25,564 synthesized, 39,383 placed | t4, 7f84a89 |
-| Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 1066676 |
-| Hit latency | at most 5 cycles | 4 in every run | bench, 1066676 |
-| Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 7f84a89 |
-| Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second) | check-fill-latency, 1066676 |
-| Texture bus | exactly 2 register stages | 2 in every run | bench, 1066676 |
+| Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 63cb5bc |
+| Hit latency | at most 5 cycles | 4 in every run | bench, 63cb5bc |
+| Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 63cb5bc |
+| Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second) | check-fill-latency, 63cb5bc |
+| Texture bus | exactly 2 register stages | 2 in every run | bench, 63cb5bc |
 | Partition placed setup slack, slow corner | at least -33 ps | +6.5 ps | p7, 134436a |
 | Top placed setup slack, slow corner | at least -33 ps | -106.7 ps (open; -38.2 ps in run t3 with a one-entry miss buffer) | t4, 7f84a89 |
 | Partition setup slack at global route | 0 | -144.1 ps, 17 overflow tracks (open) | p7, 134436a |
@@ -36,7 +36,7 @@ each row; runs/ holds the records.
 | Channels between partitions | at most 12 um | 10.04 to 10.06 um | t3, 2e4f36e |
 | Channels between facing macros | about 10 um | 11 um, set from the congestion map | p2, 1cab203 |
 | SLVT share | at most 28% of cells | 13.4% (partition) | p7, 134436a |
-| Mutants caught (bars 26 of 30, 14 of 20) | | 26 and 18 (partition), 26 and 16 (top) | sign-off, 1066676 |
+| Mutants caught (bars 26 of 30, 14 of 20) | | 26 and 18 (partition), 26 and 15 (top) | sign-off in CI, 63cb5bc |
 | Coverage of lines and branches | 90% | 99.0% and 99.0% (partition), 99.7% and 99.5% (top) | sign-off, cbb2fb2 |
 | Static IR drop | at most 3% at 1.25 times peak power | not run | |
 
@@ -49,13 +49,15 @@ Closed:
 * Two Murphi models of the fill protocol and of the lookup pipeline, which pass at their smallest
   colliding size, and whose broken variants each fail (`make model`).
 * The RTL of both levels at full size, and the self-checking testbench with its reference model. All
-  ten runs pass in Verilator and in the four-state simulator, and the mutant bars and coverage are met
-  at both levels.
+  ten runs pass in Verilator and in the four-state simulator (commit 70953c0), and the mutant bars
+  and coverage are met at both levels.
 * The project's own checks: no unknown control output after reset, the rail-off run with every
   partition output forced unknown, and the fill latency of each beat. Each is seen to fail on its
   bad input.
 * Both levels synthesized and placed on their designed floorplans. The partition meets its placed
   timing.
+* The equivalence of each level's latest netlist (the partition's global route with scan flops, the
+  top's placement) with the RTL, proved by the equivalence checker from a held reset.
 
 Open, each listed in signoff/pending or in the table above with its cause:
 

@@ -74,8 +74,9 @@ Open, each listed in signoff/pending or in the table above with its cause:
 * Partition utilization of 56.6% against 63%. The logic needs about half the cell area that the
   target assumed, and the macro rows fix the outline.
 * Scan shift simulation, IR drop, the power grid checks, routing, GDS, LVS and a whole sign-off run
-  have not been done. The flow has scan, clock tree, routing and GDS stages, of which scan and the
-  clock tree have run at both levels.
+  have not been done. The flow has scan, clock tree, routing and GDS stages. Scan insertion has run
+  in the partition, where its chains are stitched, and the clock tree at both levels. The top's own
+  chains are not stitched yet.
 
 ## Building and testing
 

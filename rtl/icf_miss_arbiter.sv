@@ -30,15 +30,25 @@ module icf_miss_arbiter
   logic [LINE_W-1:0]                 head_line [PARTITIONS];
   logic [LINE_W-1:0]                 upcoming_line [PARTITIONS];
   logic [PARTITIONS-1:0]             same_line [PARTITIONS];
-  logic [PARTITIONS-1:0]             taken;
+  logic [LINE_W-1:0]                 stay_line [PARTITIONS];
+  logic [LINE_W-1:0]                 shift_line [PARTITIONS];
+  logic [LINE_W-1:0]                 verdict_line [PARTITIONS];
+  logic [PARTITIONS-1:0]             verdict_set;
+  logic                              verdict_taken;
   logic [PARTITIONS-1:0]             taken_q;
   logic [PARTITIONS-1:0]             eligible;
+  logic [PARTITIONS-1:0]             eligible_kept;
+  logic [PARTITIONS-1:0]             eligible_taken;
   logic [PARTITIONS-1:0]             priority_mask;
-  logic [PARTITIONS-1:0]             masked;
-  logic [PARTITIONS-1:0]             pick_from;
   logic [PARTITIONS-1:0]             grant;
+  logic [PARTITIONS-1:0]             grant_kept;
+  logic [PARTITIONS-1:0]             grant_taken_case;
   logic [PARTITIONS-1:0]             next_set;
+  logic [PARTITIONS-1:0]             set_kept;
+  logic [PARTITIONS-1:0]             set_taken;
   logic [LINE_W-1:0]                 next_line;
+  logic [LINE_W-1:0]                 line_kept;
+  logic [LINE_W-1:0]                 line_taken;
 
   assign accept = miss_valid & miss_ready;
 
@@ -157,9 +167,18 @@ module icf_miss_arbiter
       assign entry_line[k] = stored_line;
     end
 
+    // head after this edge, for a kept and for a taken head
+    // both come from registers alone, so the verdict only selects between them
     assign held[p] = count != '0;
     assign head_line[p] = entry_line[0];
-    assign upcoming_line[p] = load[0] ? entry_next[0] : entry_line[0];
+    assign stay_line[p] = arrived[p] && count == '0 ? incoming_line : entry_line[0];
+    if (DEPTH > 1) begin : gen_shift
+      assign shift_line[p] = arrived[p] && count == COUNT_W'(1) ? incoming_line : entry_line[1];
+    end else begin : gen_shift_last
+      assign shift_line[p] = incoming_line;
+    end
+    assign verdict_line[p] = verdict_set[p] ? shift_line[p] : stay_line[p];
+    assign upcoming_line[p] = taken_q[p] ? shift_line[p] : stay_line[p];
 
     queue_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !arrived[p] || remaining < COUNT_W'(DEPTH));
@@ -170,17 +189,26 @@ module icf_miss_arbiter
 
   // pairwise compare of the heads, registered
   // each pair is compared on the lines the heads take at the edge, so the registered result is
-  // exact for the heads in every cycle
+  // exact for the heads in every cycle. the verdict is late, and it takes either every head of the
+  // set in the verdict register or none, so both outcomes are compared and the verdict picks one
   for (genvar i = 0; i < PARTITIONS; i++) begin : gen_row
     for (genvar j = 0; j < PARTITIONS; j++) begin : gen_column
       if (i == j) begin : gen_self
         assign same_line[i][j] = 1'b1;
       end else if (i < j) begin : gen_compare
+        logic same_kept;
+        logic same_taken;
         logic same_q;
 
+        assign same_kept = stay_line[i] == stay_line[j];
+        assign same_taken = verdict_line[i] == verdict_line[j];
+
         always_ff @(posedge clk) begin
-          same_q <= upcoming_line[i] == upcoming_line[j];
+          same_q <= verdict_taken ? same_taken : same_kept;
         end
+
+        upcoming_compare: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+          same_q === $past(upcoming_line[i] == upcoming_line[j]));
 
         assign same_line[i][j] = same_q;
       end else begin : gen_mirror
@@ -190,11 +218,24 @@ module icf_miss_arbiter
   end
 
   // round-robin pick among held heads in neither the table stage nor the verdict register
-  // a head whose verdict says not taken stays, with its compares, and may be picked again at once
-  assign eligible = held & ~grant_set & ~taken_q;
-  assign masked = eligible & priority_mask;
-  assign pick_from = (masked != '0) ? masked : eligible;
-  assign grant = pick_from & (~pick_from + 1'b1);
+  // a head whose verdict says not taken stays, with its compares, and may be picked again at once.
+  // the pick and the merge are made for both outcomes of the verdict, which then selects one
+  assign eligible_kept = held & ~grant_set;
+  assign eligible_taken = held & ~grant_set & ~verdict_set;
+  assign eligible = verdict_taken ? eligible_taken : eligible_kept;
+
+  function automatic logic [PARTITIONS-1:0] round_robin(logic [PARTITIONS-1:0] request,
+                                                         logic [PARTITIONS-1:0] mask);
+    logic [PARTITIONS-1:0] masked;
+    logic [PARTITIONS-1:0] pick_from;
+    masked = request & mask;
+    pick_from = (masked != '0) ? masked : request;
+    return pick_from & (~pick_from + 1'b1);
+  endfunction
+
+  assign grant_kept = round_robin(eligible_kept, priority_mask);
+  assign grant_taken_case = round_robin(eligible_taken, priority_mask);
+  assign grant = verdict_taken ? grant_taken_case : grant_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,15 +247,24 @@ module icf_miss_arbiter
 
   // merge every eligible head holding the granted line
   always_comb begin
-    next_set = '0;
-    next_line = '0;
+    set_kept = '0;
+    set_taken = '0;
+    line_kept = '0;
+    line_taken = '0;
     for (int i = 0; i < PARTITIONS; i++) begin
-      if (grant[i]) begin
-        next_set = next_set | (same_line[i] & eligible);
-        next_line = next_line | head_line[i];
+      if (grant_kept[i]) begin
+        set_kept = set_kept | (same_line[i] & eligible_kept);
+        line_kept = line_kept | head_line[i];
+      end
+      if (grant_taken_case[i]) begin
+        set_taken = set_taken | (same_line[i] & eligible_taken);
+        line_taken = line_taken | head_line[i];
       end
     end
   end
+
+  assign next_set = verdict_taken ? set_taken : set_kept;
+  assign next_line = verdict_taken ? line_taken : line_kept;
 
   // grant register, before the table stage
   always_ff @(posedge clk) begin
@@ -232,15 +282,18 @@ module icf_miss_arbiter
   end
 
   // verdict register
-  // the table's outcome moves the queues one cycle after the table stage
-  assign taken = grant_set & {PARTITIONS{grant_taken}};
-
+  // the table's outcome moves the queues one cycle after the table stage. it holds the set in the
+  // table stage and whether the table took it, since the table takes the whole set or none of it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_q <= '0;
+      verdict_set <= '0;
+      verdict_taken <= 1'b0;
     end else begin
-      taken_q <= taken;
+      verdict_set <= grant_set;
+      verdict_taken <= grant_valid & grant_taken;
     end
   end
+
+  assign taken_q = verdict_set & {PARTITIONS{verdict_taken}};
 
 endmodule

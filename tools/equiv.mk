@@ -35,8 +35,9 @@ equiv-top equiv-selftest: export EQUIV_RESETS = rst_n ring_rst_n
 equiv-top:
 	$(call equiv,silverbell_icf,silverbell_icf)
 
-# the top's netlist, which must pass, fails with one gate changed
+# the top's netlists, which must pass, fail with one gate changed in either of them
 equiv-selftest: equiv-top
 	$(call equiv,silverbell_icf_bad,silverbell_icf,bad)
+	$(call equiv,silverbell_icf_bad_synthesis,silverbell_icf,bad_synthesis)
 
 .PHONY: equiv-partition equiv-top equiv-selftest

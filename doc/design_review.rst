@@ -240,7 +240,9 @@ Coverage marked planned has not run.
        of the queue heads registered before the pick, a registered grant, the table decision and a
        registered verdict that moves the queue. A partition can hand over a miss every cycle. Granting
        a head in its arrival cycle, with the compares in front of the pick, gave 4.86 cycles per line
-       but missed placement by about 400 ps, and was dropped.
+       but missed placement by about 400 ps, and was dropped. Run t4 placed at -98 ps from the
+       verdict register into the compares and the grant, so both outcomes of the verdict are now
+       formed ahead of it and the verdict only selects between them.
      - Bench ``dr1``, ``table``, pass. ``fill_cycles_per_line`` 5.09 in ``workload`` (O-1). Placed
        timing of the top, open (runs/runs.csv).
    * - C-11

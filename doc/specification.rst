@@ -386,6 +386,12 @@ from the next cycle, so a waiting miss does not hold up the misses of other part
 up the later misses in its own queue. A head that arrives after a pick is not merged into that grant
 and is picked on its own later.
 
+The table's verdict is registered, and it moves the queues in the cycle after the table stage. It
+arrives late in the pick cycle, and it takes either every head of the set it judged or none of them.
+The pick, the merge and the compares of the heads after the edge are therefore formed for both
+outcomes from registers alone, and the registered verdict selects one of each in a last multiplexer.
+An assertion checks each registered compare against the compare of the heads that it stands for.
+
 .. list-table:: Miss path, uncontended
    :header-rows: 1
    :widths: 12 88

@@ -108,6 +108,7 @@ proc fence {name x_low y_low x_high y_high} {
 # wires from the pins to them filled the channel's vertical tracks; so the cells that drive the macros'
 # inputs are fenced beside the write data pins and all others beside the read data pins
 set halo $::env(PARTITION_MACRO_HALO)
+set channel_edges {}
 set pair_count 0
 set fenced_read 0
 set fenced_write 0
@@ -126,6 +127,9 @@ for {set row 0} {$row < $::env(PARTITION_PAIR_ROWS)} {incr row} {
 
         set channel_left [expr {$left + $data_width + $halo}]
         set channel_right [expr {$right - $halo}]
+        if {$row == 0} {
+            lappend channel_edges [list [expr {$left + $data_width}] $right]
+        }
         set read_group [fence channel_${row}_${pair}_read $channel_left $y $channel_right [expr {$y + $read_top}]]
         set write_side [expr {$write_bottom >= $data_height ? $::env(PARTITION_BAND_WRITE_SIDE) : 0.0}]
         set write_group [fence channel_${row}_${pair}_write [snap [expr {$channel_left - $write_side}] $site_width] \
@@ -151,17 +155,23 @@ if {$pair_count * 2 != [llength [macros_of fakeram7_64x256]]} {
 puts "cells fenced beside the read data pins: $fenced_read, beside the write data pins: $fenced_write"
 
 # tag macros
-# a row of four facing pairs in the middle of the central band, beside the lookup
+# four facing pairs in the middle of the central band, kept off the mouths of the data channels, whose
+# select outputs and write data cross the band there; pairs 0 and 3 stand midway between channels 0 and
+# 1 and channels 2 and 3, and pairs 1 and 2 split the space between channels 1 and 2 in thirds
 set tag_master [[ord::get_db] findMaster fakeram_32x46]
 set tag_width [ord::dbu_to_microns [$tag_master getWidth]]
 set tag_height [ord::dbu_to_microns [$tag_master getHeight]]
 set tag_pair_width [expr {2 * $tag_width + $::env(PARTITION_TAG_CHANNEL)}]
-set tag_pair_gap [expr {2 * $::env(PARTITION_TAG_CHANNEL)}]
-set tag_row_width [expr {4 * $tag_pair_width + 3 * $tag_pair_gap}]
 set band_bottom [expr {[tcl::mathfunc::min {*}$row_y] + $data_height}]
 set band_top [tcl::mathfunc::max {*}$row_y]
 puts [format "central band %.2f um high" [expr {$band_top - $band_bottom}]]
 set tag_y [snap [expr {($band_bottom + $band_top - $tag_height) / 2}] 0.048]
+set middle_gap [expr {[lindex $channel_edges 2 0] - [lindex $channel_edges 1 1]}]
+set tag_centers [list \
+    [expr {([lindex $channel_edges 0 1] + [lindex $channel_edges 1 0]) / 2}] \
+    [expr {[lindex $channel_edges 1 1] + $middle_gap / 3}] \
+    [expr {[lindex $channel_edges 1 1] + 2 * $middle_gap / 3}] \
+    [expr {([lindex $channel_edges 2 1] + [lindex $channel_edges 3 0]) / 2}]]
 
 set tag_macros [macros_of fakeram_32x46]
 if {[llength $tag_macros] != 8} {
@@ -171,8 +181,7 @@ foreach inst $tag_macros {
     if {![regexp $::env(PARTITION_TAG_WAY_PATTERN) [plain_name $inst] -> way]} {
         error "no way index in [plain_name $inst]"
     }
-    set pair [expr {$way / 2}]
-    set left [expr {($width - $tag_row_width) / 2 + $pair * ($tag_pair_width + $tag_pair_gap)}]
+    set left [expr {[lindex $tag_centers [expr {$way / 2}]] - $tag_pair_width / 2}]
     if {$way % 2 == 0} {
         put_macro $inst [snap $left $site_width] $tag_y MY
     } else {
@@ -258,9 +267,70 @@ set low_count [fence_cells $low_group $::env(PARTITION_RESPONSE_CELLS) 0 [expr {
 set high_count [fence_cells $high_group $::env(PARTITION_RESPONSE_CELLS) $half [expr {2 * $half - 1}]]
 puts "response register bits fenced: $low_count low, $high_count high"
 
+# fill input register
+# each bit stands under its own pin: in one fence along the whole edge the placer drew the bits towards
+# the middle of their loads, up to 150 um from their pins, and the fill inputs needed 170 ps of setup
+# inside the partition. The bits are taken in runs along the edge, and each run gets a fence that ends
+# halfway to the pins of the next run
+proc fill_input_pin {inst} {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return ""
+    }
+    set nets [list [$data getNet]]
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    foreach net $nets {
+        foreach bterm [$net getBTerms] {
+            if {[string match fill_* [$bterm getName]]} {
+                return $bterm
+            }
+        }
+    }
+    return ""
+}
+
+set fill_bits {}
+foreach inst [$block getInsts] {
+    if {![string match $::env(PARTITION_FILL_INPUT_CELLS) [plain_name $inst]]} {
+        continue
+    }
+    set bterm [fill_input_pin $inst]
+    if {$bterm eq ""} {
+        error "no fill pin found for [plain_name $inst]"
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    lappend fill_bits [list [ord::dbu_to_microns $pin_x] $inst]
+}
+set fill_bits [lsort -real -index 0 $fill_bits]
 set fill_bottom [expr {$height - $::env(PARTITION_FILL_INPUT_ROWS) * $row_height}]
-set fill_group [fence fill_input 0 $fill_bottom $width $height]
-puts "fill input register bits fenced under the spine pins: [fence_cells $fill_group $::env(PARTITION_FILL_INPUT_CELLS)]"
+set run $::env(PARTITION_FILL_INPUT_RUN)
+set run_count [expr {([llength $fill_bits] + $run - 1) / $run}]
+for {set index 0} {$index < $run_count} {incr index} {
+    set first [expr {$index * $run}]
+    set last [expr {min([llength $fill_bits], $first + $run) - 1}]
+    if {$index == 0} {
+        set run_left 0.0
+    } else {
+        set run_left [expr {([lindex $fill_bits [expr {$first - 1}] 0] + [lindex $fill_bits $first 0]) / 2}]
+    }
+    if {$last == [llength $fill_bits] - 1} {
+        set run_right $width
+    } else {
+        set run_right [expr {([lindex $fill_bits $last 0] + [lindex $fill_bits [expr {$last + 1}] 0]) / 2}]
+    }
+    set run_group [fence fill_input_$index [snap $run_left $site_width] $fill_bottom [snap $run_right $site_width] $height]
+    foreach bit [lrange $fill_bits $first $last] {
+        $run_group addInst [lindex $bit 1]
+    }
+}
+puts "fill input register bits fenced under their pins: [llength $fill_bits] in $run_count runs"
 
 # taps
 # rows are cut around the macros with the halo, and a row piece that got no tap from the checkerboard

@@ -92,3 +92,5 @@ ci: ci-function ci-flow ci-early check equiv-partition equiv-top equiv-selftest
 
 .PHONY: check check-floorplan check-selftest check-gate ci ci-function ci-early ci-flow
 include tools/sim.mk
+include scripts/measure.mk
+include tools/netlist_sim.mk

@@ -1,12 +1,16 @@
 Verification checks
 ===================
 
-Three short four-state simulations of the top check what the testbench does not: unknown values
-after reset, the partitions' rail switched off, and the fill latency. Each is a make target that fails
-when its simulation cannot be built or run, ends without its pass line, or finds a fault. Each runs in
-a few seconds on two threads, and its files are written under ``build/verification``. The benches are
-in ``tests/`` and drive only the top's ports, except where a check below says that it reaches inside.
-``make sim-selftest`` shows that each check fails on a bad input.
+Short four-state simulations check what the testbench does not: unknown values after reset, the
+partitions' rail switched off, the fill latency, and scan shift through every chain. The first three
+run on the RTL and on the top's netlists, and the scan shift runs on the layout netlists of both
+levels. Scripts then measure the layouts for the targets that the sign-off command does not judge, and
+time the top flat with every partition beneath it. Each is a make target that fails when its input is
+missing, its run cannot be built or ends early, a line it reads cannot be parsed, or it finds a fault.
+The simulations run on two threads in seconds, under ``build/verification``, and the measurements
+under ``build/measure``. The benches are in ``tests/`` and drive only the top's ports, except where a
+check below says that it reaches inside. Each check has a self-test target that shows it failing on a
+bad input.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -22,11 +26,22 @@ in ``tests/`` and drive only the top's ports, except where a check below says th
        ``SIM_TOP_NETLIST``
    * - ``check-fill-latency``
      - Fill latency of every beat to every subscriber, on the RTL or on ``SIM_TOP_NETLIST``
-   * - ``sim-selftest``
+   * - ``check-rail-off-layout``, ``check-fill-latency-layout``
+     - The same two benches on the top's latest layout netlist, ``RAIL_OFF_TOP_NETLIST``
+   * - ``check-scan-partition``, ``check-scan-top``
+     - Scan shift through every chain of the level's final netlist, in the order of its chain file
+   * - ``views-partition-layout``, ``views-top-layout``
+     - Netlist, parasitics and chain order of a level's latest layout database
+   * - ``flat-timing-slow``, ``flat-timing-fast``
+     - Setup at the slow corner and hold at the fast corner of the top with the partitions' netlists
+   * - ``measure-partition``, ``measure-top``, ``measure-layers``
+     - Utilization, channels, threshold mix, supply rails and wire length per layer
+   * - ``sim-selftest``, ``scan-selftest``, ``rail-off-layout-selftest``, ``flat-timing-selftest``,
+       ``measure-selftest``
      - Each check on a bad input, which it must fail
 
 The netlist runs use the kit's cell models where the kit keeps them. The kit has models of the
-regular threshold voltage only, so a run-time copy under ``build/verification/cells`` renames them
+regular threshold voltage only, so a run-time copy under ``build/verification`` renames them
 for the other threshold voltages. Timing checks and specify paths are off.
 
 Unknown control outputs after reset
@@ -73,7 +88,7 @@ check fails when any of the following is seen.
    * - Ring
      - A forwarded frame that differs from the frame sent with its hop count lowered by one, a reply
        to the identity read that is wrong or missing, or a frame with no match
-   * - Fetch outputs and ``scan_out`` while off
+   * - Fetch outputs and ``scan_out[63:0]`` while off
      - Any bit that is not 0, which shows an open clamp, also during and after the reset
    * - Partition inputs while off
      - Any bit but the clock and reset that is not 0
@@ -113,6 +128,143 @@ sent.
 The check measures the latency of the logic only. The timing of the two long hops in the placed
 design is left to the timing runs.
 
+Scan shift
+----------
+
+Every chain is loaded and unloaded through its scan ports in one shift of twice the longest chain's
+length plus one cycle, with ``scan_en`` and ``test_mode`` high and both clocks at 10 ns. The chain
+order comes from the chain file that the layout flow traces on its database, one line for each flop
+with its chain, position, cell and the count of inversions from the scan input to its scan input pin,
+and one end line for each chain with the count at its scan output. The kit's scan flops have only an
+inverting output, so a chain inverts once at every flop. ``scripts/scan_shift_setup.py`` reads the
+chain file, checks that every flop it names is in the netlist as the same cell, and writes the
+bench's chain table and a copy of the netlist without its fill, tap and decap cells. At the top it
+also traces each partition chain through the top's netlist, from ``scan_in[8p+k]`` through buffers,
+inverters and the input gate to the pin of ``u_partitionP``, and from that partition's scan output
+through its clamp to ``scan_out[8p+k]``, so that a partition chain at the top is the partition's
+chain file with the top's inversions on either side. The partitions are their final netlist.
+
+The bench drives a random pattern, the same for every run of one seed. After shift edge t, the
+output of a chain of n flops must show the bit that entered at edge t - n + 1, inverted once for
+every inversion of the chain. In the middle of the shift the bench also reads the inverting output
+of every flop of every chain and compares it with the bit that the flop's place in the chain file
+gives it, so a chain file whose order or inversions differ from the netlist fails flop by flop.
+
+At the top the rail sequencer and every band's copies of the rail controls are scan flops, and in
+shift they take pattern bits, which would close the clamps and gate the partitions' scan inputs if
+``test_mode`` did not hold the rail-on state (review row DR-7). The bench therefore starts with a
+reset of 12 cycles, which leaves the sequencer in OFF and every band with its clamps on, partition
+reset asserted and clock stopped, and records each of these registers. The resets stay low through
+the shift. The pattern is then set so that at the middle of the shift every one of these registers
+holds its OFF value again, while every chain is half loaded, and the bench checks that they do.
+
+.. list-table:: Scan shift failures
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Where
+     - Failure
+   * - Setup
+     - A missing netlist or chain file, an unparsed line, a flop that is not in the netlist or is
+       another cell, a chain that changes clock, a top scan path that reaches a cell other than a
+       buffer, an inverter or a clamp, a scan port with no chain (the run is still made, and the bench
+       fails it)
+   * - Scan outputs
+     - A bit other than the expected one, or unknown, after the chain's length
+   * - Flops in the middle of the shift
+     - A flop that holds another bit than its place in the chain file gives
+   * - Rail registers
+     - Unknown after the reset, or not in their OFF value in the middle of the shift
+
+The check reports each chain's length, the bits compared and those that were wrong. A top whose own
+chains are not stitched yet can be run by hand with ``--chains none``, which shifts the partition
+chains through the top and fails on each of the top's own ports.
+
+Layout netlists
+---------------
+
+``check-rail-off-layout`` and ``check-fill-latency-layout`` run the benches of the rail switched off
+and of the fill latency on a copy of the top's layout netlist without its unconnected cells, with the
+partitions as their RTL beneath it. The rail-off bench forces every partition output unknown while
+the rail is off, as on the RTL, and requires the scan outputs of the partition chains
+(``scan_out[63:0]``) to stay at 0. The top's own chains end on ``scan_out[72:64]`` on the always-on
+rail, so those outputs are free. Every net of the top netlist that is not a partition output or a
+clamp's data input must stay known, which includes any buffer that layout puts between a partition's
+output pin and its clamp. Such a buffer is an always-on cell whose input floats while the rail is off,
+so the check reports it. On the first globally routed top with its chains stitched it reported 97
+such nets, behind hold buffers that repair had put between partition outputs and their clamps. The
+fill latency run writes its two figures to a JSON through ``scripts/collect_figures.py``.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads the partition's netlist once and the top's netlist, links the top,
+and reads the top's SPEF and the partition's SPEF for each of ``u_partition0`` to ``u_partition7``
+with ``-path``. Each corner is timed in a session of its own with the functional constraints of the
+top. The partition's timing view is not read, so every path inside a partition is timed on its
+netlist. Once the top's clock tree is built the SDC is read after the parasitics with
+``clock_tree_built`` set, so that the port budgets count from the mean clock arrival at the
+registers of both levels, and every clock is propagated. Before that the top's clock is one placed
+net, and every clock stays ideal.
+
+The inputs are by default the netlists and SPEFs that ``views-partition-layout`` and
+``views-top-layout`` write from each level's newest database. A routed database is extracted with the
+kit's rules, and a globally routed or placed one gets wires estimated from its routes or its
+placement. A layout with shorts or opens is not extracted unless ``VIEW_ALLOW_FAULTS=1``. A sign-off
+run folder may be given instead for either level (``FLAT_PARTITION_RUN``, ``FLAT_TOP_RUN``), whose
+``OUT/layout/final.v`` and ``OUT/parasitics/CORNER.spef`` are then read. The estimated parasitics
+are the same at both corners.
+
+.. list-table:: Flat timing figures
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Meaning
+   * - ``flat_setup_slack_ps``, ``flat_hold_slack_ps``
+     - Worst slack anywhere, with its start and end point
+   * - ``flat_setup_tns_ps``, ``flat_hold_tns_ps``, ``..._failing_endpoints``
+     - Total negative slack and the count of failing endpoints
+   * - ``flat_setup_boundaryP_slack_ps``, ``flat_hold_boundaryP_slack_ps``
+     - Worst path through a pin of ``u_partitionP``, either way, with its start and end point
+   * - ``flat_unannotated_nets``
+     - Nets with loads and without parasitics, other than constants from a tie cell or a buffer of one
+
+``scripts/check_flat_timing.py`` reads the figures from the log and writes them to a JSON. It fails
+when the log holds an error or lacks a figure, when a net has no parasitics, and when the worst slack
+or the worst boundary slack is negative, unless ``signoff/pending`` lists
+``silverbell_icf_flat_setup_slack_ps`` or the like.
+
+Layout figures
+--------------
+
+``scripts/check_floorplan.py`` prints the partition's utilization, the widest and narrowest channel
+between facing data macros, the widest and narrowest channel between neighbouring partitions at the
+top, and the always-on strips, as ``FIGURE`` lines and in a JSON. ``scripts/measure_layout.py`` reads
+the same DEF for the threshold mix and the supply rails, and a routed DEF for the signal wire length
+on each layer. ``measure-partition`` and ``measure-top`` read each level's newest DEF, and
+``measure-layers`` the routed ones. On the partition's globally routed DEF the rail check found 21
+instances without a supply, the macro clock buffers that the clock tree stage adds after the supplies
+are connected.
+
+.. list-table:: Layout figures and limits
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Limit and how it is measured
+   * - ``LEVEL_slvt_share_pct``
+     - At most 28%. SLVT cells over the placed standard cells, without fill, decaps, taps, macros and
+       partitions
+   * - ``LEVEL_rail_NET_instances``, ``LEVEL_rail_wrong_instances``, ``LEVEL_rail_unconnected_instances``
+     - In a partition every instance with a supply pin is on ``VDD`` and ``VSS``, which the top joins
+       to ``VDD_SW``. At the top the eight partitions are on ``VDD_SW`` and every other instance on
+       ``VDD``. Read from the special nets of the DEF, where ``*`` stands for every instance with that
+       pin
+   * - ``LEVEL_wire_um_LAYER``
+     - Signal wire length of the routed DEF on each layer, in um. Partitions up to M5, the top up to
+       M7
+
 Bad inputs
 ----------
 
@@ -131,3 +283,25 @@ Bad inputs
    * - ``check-fill-latency``
      - Three idle cycles between the beats of each line, with the beat-order assertion dropped. A
        beat written after more than 7 cycles must be reported.
+
+.. list-table:: Layout checks
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Bad input and the failure it must give
+   * - ``scan-selftest``
+     - A chain file with a line that lacks its inversion count (``tests/cases``), which the setup must
+       refuse. The partition's chain file with the flops at positions 100 and 101 of every chain
+       swapped, whose flops must be reported out of place. The top's netlist with every load of
+       ``test_mode`` tied low, whose partition chains must fail, because the bands' rail controls then
+       follow their scanned copies
+   * - ``rail-off-layout-selftest``
+     - The top's layout netlist with the clamp on partition 0's ``fetch_rsp_valid`` held open. The
+       bench must report an open clamp while the rail is off
+   * - ``flat-timing-selftest``
+     - The top's SPEF without the parasitics of every tenth net, which must be reported as nets
+       without parasitics
+   * - ``measure-selftest``
+     - The top's DEF with partition 3 on ``VDD``, the partition's DEF with every cell turned to SLVT,
+       and the routed partition's DEF with its M5 wires moved to M6. Each must fail its limit

@@ -5,6 +5,7 @@ Prints one line per item (PASS or FAIL, key, figure) and exits 1 if any item fai
 """
 
 import argparse
+import json
 import re
 import sys
 
@@ -111,15 +112,21 @@ def footprint(master, orientation, sizes):
 class Report:
     """A failing item that signoff/pending lists as LEVEL_floorplan_ITEM is printed OPEN and does not fail."""
 
-    def __init__(self, level, pending):
+    def __init__(self, level, pending, group="floorplan"):
         self.level = level
         self.pending = pending
+        self.group = group
         self.failed = 0
+        self.figures = {}
+
+    def figure(self, name, value):
+        self.figures[name] = value
+        print(f"FIGURE {name} {value}")
 
     def item(self, ok, key, figure):
         verdict = "PASS"
         if not ok:
-            verdict = "OPEN" if f"{self.level}_floorplan_{key}" in self.pending else "FAIL"
+            verdict = "OPEN" if f"{self.level}_{self.group}_{key}" in self.pending else "FAIL"
         print(f"{verdict} {key}: {figure}")
         if verdict == "FAIL":
             self.failed += 1
@@ -159,6 +166,7 @@ def check_partition(layout, sizes, settings, report):
         width, height = sizes[master]
         area += width * height
     utilization = 100.0 * area / core
+    report.figure("partition_utilization_pct", round(utilization, 1))
     low, high = PARTITION_UTILIZATION_PCT
     report.item(low <= utilization <= high, "utilization", f"{utilization:.1f}% of {core:.0f} um2 (target 63%)")
 
@@ -169,6 +177,7 @@ def check_partition(layout, sizes, settings, report):
     for name, (master, x, y, orientation) in data.items():
         rows.setdefault(round(y, 1), []).append((x, name, orientation, master))
     widest = 0.0
+    narrowest = None
     facing = True
     for y, macros in sorted(rows.items()):
         macros.sort()
@@ -178,9 +187,12 @@ def check_partition(layout, sizes, settings, report):
             left_width, _ = footprint(left[3], left[2], sizes)
             channel = right[0] - (left[0] + left_width)
             widest = max(widest, channel)
+            narrowest = channel if narrowest is None else min(narrowest, channel)
             if left[2] != "FN" or right[2] != "N":
                 facing = False
                 print(f"  pair {left[1]} {left[2]} / {right[1]} {right[2]} does not face its channel")
+    report.figure("partition_macro_channel_widest_um", round(widest, 2))
+    report.figure("partition_macro_channel_narrowest_um", None if narrowest is None else round(narrowest, 2))
     report.item(facing and len(rows) == 2, "macro_orientation", f"{len(rows)} rows, pairs MY and R0: {facing}")
     report.item(0 < widest <= MAX_CHANNEL_UM, "channel_width", f"widest {widest:.2f} um (limit {MAX_CHANNEL_UM})")
 
@@ -249,17 +261,23 @@ def check_top(layout, sizes, settings, report):
     report.item(orientation_ok, "partition_orientation",
                 " ".join(f"{p}:{partitions[p][2]}" for p in range(8)) + " (north MX, south R0)")
     widest = 0.0
+    narrowest = None
     order_ok = True
     for row in (range(4), range(4, 8)):
         row = list(row)
         for left, right in zip(row, row[1:]):
             gap = partitions[right][0] - (partitions[left][0] + partitions[left][3])
             widest = max(widest, gap)
+            narrowest = gap if narrowest is None else min(narrowest, gap)
             order_ok = order_ok and gap > 0
+    report.figure("top_channel_widest_um", round(widest, 2))
+    report.figure("top_channel_narrowest_um", round(narrowest, 2))
     report.item(order_ok and widest <= MAX_CHANNEL_UM, "channel_width", f"widest {widest:.2f} um (limit {MAX_CHANNEL_UM})")
     north_strip = y1 - max(partitions[p][1] + partitions[p][4] for p in range(4))
     south_strip = min(partitions[p][1] for p in range(4, 8)) - y0
     strips_ok = all(STRIP_UM[0] <= strip <= STRIP_UM[1] for strip in (north_strip, south_strip))
+    report.figure("top_strip_north_um", round(north_strip, 2))
+    report.figure("top_strip_south_um", round(south_strip, 2))
     report.item(strips_ok, "always_on_strips", f"north {north_strip:.1f} um, south {south_strip:.1f} um")
 
     # pin sides
@@ -307,6 +325,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--json", help="also write the figures to this file")
     arguments = parser.parse_args()
     try:
         layout = Layout(arguments.def_path)
@@ -329,6 +348,11 @@ def main():
     except (KeyError, ValueError) as error:
         print(f"ERROR {error!r}")
         return 2
+    if arguments.json:
+        report.figures["def"] = arguments.def_path
+        with open(arguments.json, "w") as out:
+            json.dump(report.figures, out, indent=2)
+            out.write("\n")
     print(f"floorplan check: {report.failed} failed")
     return 1 if report.failed else 0
 

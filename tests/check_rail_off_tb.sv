@@ -117,7 +117,8 @@ module check_rail_off_tb;
         fail($sformatf("clamps open while the rail is off: ready %b valid %b hit %b", fetch_req_ready, fetch_rsp_valid, fetch_rsp_hit));
       end
       if (fetch_rsp_data !== '0) fail("fetch data not held at 0 while the rail is off");
-      if (scan_out !== '0) fail("scan_out not held at 0 while the rail is off");
+      // the top's own chains end on scan_out[72:64], on the always-on rail, and stay free in a stitched netlist
+      if (scan_out[63:0] !== '0) fail("partition scan_out not held at 0 while the rail is off");
       if (l2_req_valid !== 1'b0) fail("l2 request while the rail is off");
       if (pwr_sleep_ack !== 1'b1) fail("pwr_sleep_ack dropped while the rail is off");
       if (`CHECK_PARTITION_INPUTS(0) !== '0) fail("partition 0 inputs not low while the rail is off");

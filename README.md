@@ -30,7 +30,7 @@ each row; runs/ holds the records.
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 63cb5bc |
 | Partition placed setup slack, slow corner | at least -33 ps | +6.5 ps | p7, 134436a |
 | Top placed setup slack, slow corner | at least -33 ps | -106.7 ps (open; -38.2 ps in run t3 with a one-entry miss buffer) | t4, 7f84a89 |
-| Partition setup slack at global route | 0 | -144.1 ps, 17 overflow tracks (open) | p7, 134436a |
+| Partition setup slack at global route | 0 | -173.6 ps, no overflow, 17,189 tracks over 115% (open) | p8, 44d8b2c |
 | Top setup slack at global route | 0 | -339.8 ps, no overflow (open) | t3, 2e4f36e |
 | Partition utilization | 63% | 56.6% (open) | p7, 134436a |
 | Channels between partitions | at most 12 um | 10.04 to 10.06 um | t3, 2e4f36e |
@@ -56,8 +56,9 @@ Closed:
   bad input.
 * Both levels synthesized and placed on their designed floorplans. The partition meets its placed
   timing.
-* The equivalence of each level's latest netlist (the partition's global route with scan flops, the
-  top's placement) with the RTL, proved by the equivalence checker from a held reset.
+* The equivalence of each level's netlists with the RTL, in two jobs: the RTL against the synthesized
+  netlist from a held reset, and the synthesized netlist against the latest layout register by
+  register (commit 8a835f9; each job under 15 s on the netlists of the last CI run).
 
 Open, each listed in signoff/pending or in the table above with its cause:
 
@@ -73,8 +74,19 @@ Open, each listed in signoff/pending or in the table above with its cause:
   violations in the channels of the row along the spine (run p7).
 * Partition utilization of 56.6% against 63%. The logic needs about half the cell area that the
   target assumed, and the macro rows fix the outline.
-* Scan shift simulation, IR drop, the power grid checks, routing, GDS, LVS and a whole sign-off run
-  have not been done. The flow has scan, clock tree, routing and GDS stages. Scan insertion has run
+* Routing: the partition's detailed route on the floorplan of run p8 leaves 140 router violations and
+  stops at extraction on 54 shorts, so it has no GDS or final views yet. The top is not routed; its
+  scan stitching, power intent, bump sources and route settings are kept on the branch
+  `top-layout-wip`, which has not run in CI (global route -297.3 ps there).
+* The own checks added in `scripts/measure.mk` and `tools/netlist_sim.mk` (scan shift through every
+  chain, flat timing, layout figures, rail-off and fill latency on layout netlists) run from make
+  outside CI, see doc/verification_checks.rst. On today's databases they find: 21 macro clock
+  buffers of the partition with no supply connection, hold buffers between partition outputs and
+  their clamps on the top's global route (branch above), and flat setup about 300 ps short at the
+  fill inputs.
+* IR drop, the power grid checks, GDS, LVS, a whole sign-off run and the RTL freeze have not been
+  done. Scan shift simulation has run on the partition's global route and on the stitched top of the
+  branch above, and passed. The flow has scan, clock tree, routing and GDS stages. Scan insertion has run
   in the partition, where its chains are stitched, and the clock tree at both levels. The top's own
   chains are not stitched yet.
 

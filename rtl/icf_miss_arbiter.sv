@@ -21,6 +21,8 @@ module icf_miss_arbiter
 
   localparam int DEPTH = SLOTS;
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  // copies of each queue's head selects, one for each group of about ten line bits
+  localparam int SELECT_COPIES = 4;
 
   logic [PARTITIONS-1:0]             accept;
   logic [PARTITIONS-1:0]             arrive;
@@ -118,6 +120,11 @@ module icf_miss_arbiter
     logic [LINE_W-1:0]  incoming_line;
     logic [COUNT_W-1:0] count;
     logic [COUNT_W-1:0] remaining;
+    logic [COUNT_W-1:0] count_next;
+    logic               held_q;
+    logic [SELECT_COPIES-1:0] stay_incoming_q;
+    logic [SELECT_COPIES-1:0] shift_incoming_q;
+    logic [SELECT_COPIES-1:0] verdict_copy_q;
     logic [DEPTH-1:0]   write;
     logic [DEPTH-1:0]   load;
     logic [LINE_W-1:0]  entry_line [DEPTH];
@@ -128,14 +135,30 @@ module icf_miss_arbiter
     end
 
     assign remaining = count - COUNT_W'(taken_q[p]);
+    assign count_next = remaining + COUNT_W'(arrived[p]);
 
+    // the head's state after the next edge is decoded ahead from the count and the arrival pulse that
+    // the edge loads, so the head's line select, its held flag and the pick start at registers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
+        held_q <= 1'b0;
+        stay_incoming_q <= '0;
+        shift_incoming_q <= '0;
+        verdict_copy_q <= '0;
       end else begin
-        count <= remaining + COUNT_W'(arrived[p]);
+        count <= count_next;
+        held_q <= count_next != '0;
+        stay_incoming_q <= {SELECT_COPIES{arrive[p] && count_next == '0}};
+        shift_incoming_q <= {SELECT_COPIES{arrive[p] && count_next == COUNT_W'(1)}};
+        verdict_copy_q <= {SELECT_COPIES{grant_set[p]}};
       end
     end
+
+    head_flags_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      held_q == (count != '0) && stay_incoming_q == {SELECT_COPIES{arrived[p] && count == '0}}
+      && shift_incoming_q == {SELECT_COPIES{arrived[p] && count == COUNT_W'(1)}}
+      && verdict_copy_q == {SELECT_COPIES{verdict_set[p]}});
 
     for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
       logic              entry_clk;
@@ -169,15 +192,19 @@ module icf_miss_arbiter
 
     // head after this edge, for a kept and for a taken head
     // both come from registers alone, so the verdict only selects between them
-    assign held[p] = count != '0;
+    assign held[p] = held_q;
     assign head_line[p] = entry_line[0];
-    assign stay_line[p] = arrived[p] && count == '0 ? incoming_line : entry_line[0];
-    if (DEPTH > 1) begin : gen_shift
-      assign shift_line[p] = arrived[p] && count == COUNT_W'(1) ? incoming_line : entry_line[1];
-    end else begin : gen_shift_last
-      assign shift_line[p] = incoming_line;
+    // each copy of a select drives one group of the line's bits
+    for (genvar b = 0; b < LINE_W; b++) begin : gen_select_bit
+      localparam int C = b * SELECT_COPIES / LINE_W;
+      assign stay_line[p][b] = stay_incoming_q[C] ? incoming_line[b] : entry_line[0][b];
+      if (DEPTH > 1) begin : gen_shift
+        assign shift_line[p][b] = shift_incoming_q[C] ? incoming_line[b] : entry_line[1][b];
+      end else begin : gen_shift_last
+        assign shift_line[p][b] = incoming_line[b];
+      end
+      assign verdict_line[p][b] = verdict_copy_q[C] ? shift_line[p][b] : stay_line[p][b];
     end
-    assign verdict_line[p] = verdict_set[p] ? shift_line[p] : stay_line[p];
     assign upcoming_line[p] = taken_q[p] ? shift_line[p] : stay_line[p];
 
     queue_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -59,7 +59,10 @@ proc set_layout_rules {} {
     set_routing_layers -signal $::env(PARTITION_SIGNAL_LAYERS) -clock $::env(PARTITION_CLOCK_LAYERS)
 }
 
+# cells that a stage created (clock and repair buffers) join the supplies by the rules the power grid stage
+# stored in the database, before the stage's database is written
 proc save_stage {name} {
+    global_connect
     write_db $::env(STAGE_DIR)/$name.odb
     write_def $::env(STAGE_DIR)/$name.def
 }

@@ -88,9 +88,14 @@ ci-flow:
 	$(MAKE) views-partition PARTITION_VIEW_STAGE=groute
 	$(MAKE) place-top PARTITION_VIEW_STAGE=groute
 
-ci: ci-function ci-flow ci-early check equiv-partition equiv-top equiv-selftest
+# the project's own simulations and layout measurements that the flow's latest layouts support, each with
+# its self test; a miss that signoff/pending lists is reported OPEN and does not fail the run
+ci-own: check-xprop check-xprop-netlist check-rail-off check-fill-latency sim-selftest \
+	check-scan-partition measure-partition measure-top flat-timing flat-timing-selftest
 
-.PHONY: check check-floorplan check-selftest check-gate ci ci-function ci-early ci-flow
+ci: ci-function ci-flow ci-early check ci-own equiv-partition equiv-top equiv-selftest
+
+.PHONY: check check-floorplan check-selftest check-gate ci ci-function ci-early ci-flow ci-own
 include tools/sim.mk
 include scripts/measure.mk
 include tools/netlist_sim.mk

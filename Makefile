@@ -91,7 +91,8 @@ ci-flow:
 # the project's own simulations and layout measurements that the flow's latest layouts support, each with
 # its self test; a miss that signoff/pending lists is reported OPEN and does not fail the run
 ci-own: check-xprop check-xprop-netlist check-rail-off check-fill-latency sim-selftest \
-	check-scan-partition measure-partition measure-top flat-timing flat-timing-selftest
+	check-scan-partition measure-partition measure-top flat-timing flat-timing-selftest \
+	check-rail-off-layout check-fill-latency-layout rail-off-layout-selftest
 
 ci: ci-function ci-flow ci-early check ci-own equiv-partition equiv-top equiv-selftest
 

@@ -11,3 +11,5 @@ p6,icf_partition,4df04a2,global route,21267,57.5,-69.4 (global route),-5054 (glo
 p7,icf_partition,134436a,detailed route (failed),21602,57.5,-144.1 (global route),-12172 (global route),+9.0 (fast),17 tracks (13847 over 115%),8059 router violations,49636,runs/p6_partition_compare_at_response.rst
 t4,silverbell_icf,7f84a89,placement,39383,n/a,-106.7 (placed),n/a,+19.4 (ideal clock),n/a,not routed,481772,runs/t4_top_registered_grant.rst
 p8,icf_partition,44d8b2c,detailed route (sample),n/a,57.1,-173.6 (global route),n/a,+9.5 (fast),0 tracks (17189 over 115%),140 router violations after 10 rounds; extraction stopped on 54 shorts,49636,runs/p8_partition_tag_pairs.rst
+t4a,silverbell_icf,10086cf,placement,n/a,n/a,-208.0,n/a,n/a,n/a,not routed,481772,runs/t4a_top_head_selects.rst
+t4b,silverbell_icf,2faf02b,placement,n/a,n/a,-170.6,n/a,n/a,n/a,not routed,481772,runs/t4a_top_head_selects.rst

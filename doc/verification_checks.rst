@@ -305,3 +305,44 @@ Bad inputs
    * - ``measure-selftest``
      - The top's DEF with partition 3 on ``VDD``, the partition's DEF with every cell turned to SLVT,
        and the routed partition's DEF with its M5 wires moved to M6. Each must fail its limit
+
+Bench checks seen to fail
+-------------------------
+
+The testbench's checks added for surviving mutants and for the second review's cases were each run
+once against a hand-mutated copy of the RTL, ``tests/cases/bench_hand_mutants.patch``, which selects
+one mutation with ``+hand_mutant=N``. Runs of the arbiter's compare mutations had the design's
+assertions off, as the sign-off mutant runs have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - N
+     - Mutation
+     - Check that fails, run
+   * - 18
+     - No tag invalidation at the end of the memory test
+     - Tag upset after the March test, parity count 63 against 0 (``bist``)
+   * - 26, 261, 262
+     - One line bit of the arbiter's kept or taken compare stuck
+     - Merge sweep: a core never hits, and the round-robin pick-order check fires (``table``)
+   * - 28
+     - A partition's clock gate held open by its scan enable
+     - Macro clock edges while the rail is off (``rail``, ``reset``)
+   * - 105
+     - The ring's request raised a second time
+     - Exact memory-test length at the fetch port, 3,248 cycles against 3,233 (``bist``)
+   * - 301
+     - No reservation mask in the lookup's miss check
+     - ``tag_write_lookups``: line A hits in the cycle before B's tag write (``dr1``)
+   * - 401, 403
+     - The ring's reply two cycles late, or lost behind a forwarded frame
+     - Ring reply delay (``ring``)
+   * - 402
+     - The wake two cycles late
+     - Timed wake after ``pwr_rail_good`` (``rail``)
+
+The guard of the reset case that checks every port valid and ready just before ``rst_n`` falls was not
+seen to fail. The macro models hold their read data while the chip enable is low, where the kit's tag
+macro model returns unknown, so a design that relied on held read data would not be caught.

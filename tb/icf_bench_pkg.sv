@@ -24,6 +24,19 @@ package icf_bench_pkg;
   localparam int WAKE_ACK_MIN_CYCLES = 47;
   localparam int WAKE_ACK_MAX_CYCLES = 49;
 
+  // an idle partition's fetch port is low from the cycle after the start pulse until ctl_bist_done
+  // rises, 3,234 cycles after it
+  localparam int BIST_READY_LOW_CYCLES = 3233;
+
+  // the march reads the tag words for the last time by cycle 2,913 after the start pulse, and the final
+  // invalidation writes word a in cycle 3,202 + a, counted from the port's first low cycle less one
+  localparam int UPSET_AFTER_FALL = 2999;
+  localparam int UPSET_ADDRESS = 3;
+
+  // a ring reply leaves 6 ring cycles after its request, one more or less for the synchronizers, and
+  // one more for each forwarded frame that goes ahead of it
+  localparam int RING_REPLY_CYCLES = 6;
+
   // inputs change this long after the clock edge, as they would through the port delay, so that no
   // register on a gated clock races the bench
   localparam real DRIVE_DELAY_NS = 0.03;
@@ -153,6 +166,14 @@ package icf_bench_pkg;
   address_t core_hammer_address[PARTITIONS];
   longint core_hammer_until[PARTITIONS] = '{default: 0};
   int core_random_percent[PARTITIONS] = '{default: 0};
+
+  // fetches presented in given cycles, ahead of everything else, each accepted in its cycle
+  typedef struct {
+    longint at;
+    address_t address;
+  } scripted_t;
+
+  scripted_t core_script[PARTITIONS][$];
   address_t random_pool[$];
   int core_next_id[PARTITIONS] = '{default: 0};
   int core_in_flight[PARTITIONS] = '{default: 0};
@@ -171,13 +192,21 @@ package icf_bench_pkg;
     core_pending[core].push_back(item);
   endfunction
 
+  function automatic void core_at(int core, longint at, address_t address);
+    scripted_t item;
+    item.at = at;
+    item.address = address;
+    core_script[core].push_back(item);
+  endfunction
+
   function automatic bit core_idle(int core);
     return core_pending[core].size() == 0 && core_in_flight[core] == 0 && core_hammer_until[core] <= cycle
-           && core_random_percent[core] == 0 && core_filler[core].size() == 0;
+           && core_random_percent[core] == 0 && core_filler[core].size() == 0 && core_script[core].size() == 0;
   endfunction
 
   function automatic void core_stop(int core);
     core_pending[core].delete();
+    core_script[core].delete();
     core_filler[core].delete();
     core_filler_index[core] = 0;
     core_hammer_until[core] = 0;
@@ -196,6 +225,7 @@ package icf_bench_pkg;
   int l2_initial_credits = L2_MAX_CREDITS;
   int l2_credits_queued = 0;
   bit l2_hold_fills = 1'b0;
+  bit l2_beat0_blocked[longint];
   int l2_extra_latency[line_t];
   int l2_outstanding = 0;
 
@@ -223,6 +253,15 @@ package icf_bench_pkg;
   longint accept_count[PARTITIONS] = '{default: 0};
   longint max_hit_latency = -1;
   longint clamp_losses = 0;
+
+  // outcome of every lookup while recording, by the cycle in which it was accepted: 1 hit, 0 miss
+  bit outcome_recording = 1'b0;
+  int lookup_outcome[PARTITIONS][longint];
+
+  // ring reply delays seen, in ring cycles from the request, and checked at the specified clocks only
+  bit ring_reply_timed = 1'b1;
+  longint ring_reply_min = -1;
+  longint ring_reply_max = -1;
 
   // measurement windows
   longint hit_window_start = -1;

@@ -73,6 +73,17 @@ module icf_core_model
     int best;
     int count;
     present.kind = KIND_NONE;
+    while (core_script[INDEX].size() > 0 && core_script[INDEX][0].at <= cycle) begin
+      fail("core script", $sformatf("core %0d could not present %h in cycle %0d", INDEX,
+                                    core_script[INDEX][0].address, core_script[INDEX][0].at));
+      void'(core_script[INDEX].pop_front());
+    end
+    if (core_script[INDEX].size() > 0 && core_script[INDEX][0].at == cycle + 1) begin
+      present.kind = KIND_OTHER;
+      present_address = core_script[INDEX][0].address;
+      void'(core_script[INDEX].pop_front());
+      return;
+    end
     window = core_window[INDEX];
     if (window > core_pending[INDEX].size()) begin
       window = core_pending[INDEX].size();
@@ -177,6 +188,10 @@ module icf_core_model
     end
     if (present_valid && present.kind == KIND_OTHER && core_hammer_until[INDEX] <= cycle
         && core_random_percent[INDEX] == 0 && core_filler[INDEX].size() == 0) begin
+      present_valid = 1'b0;
+    end
+    // a scripted fetch is presented in its own cycle, in place of whatever waits
+    if (present_valid && core_script[INDEX].size() > 0 && core_script[INDEX][0].at == cycle + 1) begin
       present_valid = 1'b0;
     end
     if (!present_valid) begin

@@ -84,7 +84,7 @@ module icf_l2_model
       end else begin
         beat = -1;
         if (!l2_hold_fills && high_edges >= L2_FIRST_EDGE - 1 && requests.size() > 0
-            && $urandom_range(99) >= l2_gap_percent) begin
+            && !l2_beat0_blocked.exists(cycle + 1) && $urandom_range(99) >= l2_gap_percent) begin
           pick = -1;
           foreach (requests[i]) begin
             if (pick < 0 && requests[i].ready <= cycle + 1) begin

@@ -106,6 +106,7 @@ module icf_ref_model
   longint access_clk = 0;
   bit access_in_reset = 1'b0;
   bit access_running = 1'b0;
+  int forwards_met = 0;
   bit abandoned = 1'b0;
   logic [31:0] abandoned_frame;
   bit abandon_open = 1'b0;
@@ -385,6 +386,9 @@ module icf_ref_model
           lookup = lookups[p].pop_front();
           line = line_of(lookup.address);
           latency = cycle - lookup.accepted;
+          if (outcome_recording) begin
+            lookup_outcome[p][lookup.accepted] = fetch_rsp_hit[p] === 1'b1;
+          end
           if (latency != HIT_LATENCY) begin
             fail("fetch latency", $sformatf("fetch%0d response for %h after %0d cycles, expected %0d",
                                             p, lookup.address, latency, HIT_LATENCY));
@@ -828,6 +832,7 @@ module icf_ref_model
     forward_t forward;
     bit must_error;
     bit must_run;
+    longint reply_delay;
 
     ring_cycle++;
     if (!ring_rst_n) begin
@@ -878,9 +883,23 @@ module icf_ref_model
           fail("ring forward", $sformatf("forwarded frame %h, expected %h", frame, forwards[0].frame));
         end
         void'(forwards.pop_front());
+        if (access_open) begin
+          forwards_met++;
+        end
       end else if (access_open && frame_reply(frame) && frame_hop(frame) == 0
                    && frame_address(frame) == frame_address(access_frame)) begin
         access_open = 1'b0;
+        reply_delay = ring_cycle - access_ring;
+        if (ring_reply_min < 0 || reply_delay < ring_reply_min) begin
+          ring_reply_min = reply_delay;
+        end
+        if (reply_delay > ring_reply_max) begin
+          ring_reply_max = reply_delay;
+        end
+        if (ring_reply_timed && (reply_delay < RING_REPLY_CYCLES - 1 || reply_delay > RING_REPLY_CYCLES + 1 + forwards_met)) begin
+          fail("ring reply", $sformatf("reply %h left %0d ring cycles after its request, expected %0d, one more or less",
+                                       frame, reply_delay, RING_REPLY_CYCLES));
+        end
         must_error = !access_running;
         must_run = !access_in_reset;
         if (frame_write(frame) != frame_write(access_frame)) begin
@@ -932,6 +951,7 @@ module icf_ref_model
           fail("bench", "a second ring access was sent while one was outstanding");
         end
         access_open = 1'b1;
+        forwards_met = 0;
         abandoned = 1'b0;
         access_frame = frame;
         access_ring = ring_cycle;

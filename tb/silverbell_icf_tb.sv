@@ -239,6 +239,75 @@ module silverbell_icf_tb;
     end
   end
 
+  // the switched rail is off once the block has acknowledged and the controller reports the rail bad,
+  // and the partition clocks are then stopped, so a macro model that sees a clock edge reports it. The
+  // check starts once the first reset has set the sequencer and its clock gate controls.
+  longint reset_low_edges = 0;
+  bit supply_armed = 1'b0;
+  int unsigned off_edges_reported = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_low_edges++;
+    end else begin
+      reset_low_edges = 0;
+    end
+    if (reset_low_edges > RESET_ACTED_EDGES + 2) begin
+      supply_armed = 1'b1;
+    end
+    icf_ram_fault_pkg::supply_off = supply_armed && pwr_rail_good === 1'b0 && pwr_sleep_ack === 1'b1;
+    if (icf_ram_fault_pkg::off_clock_edges != off_edges_reported) begin
+      fail("rail off", $sformatf("%0d macro clock edges while the switched rail was off, the first at %s",
+                                 icf_ram_fault_pkg::off_clock_edges - off_edges_reported, icf_ram_fault_pkg::off_clock_path));
+      off_edges_reported = icf_ram_fault_pkg::off_clock_edges;
+      icf_ram_fault_pkg::off_clock_path = "";
+    end
+  end
+
+  // self test windows at the fetch ports, sampled at the end of each cycle. With bist_exact_mask set
+  // when the port falls, the window must last exactly BIST_READY_LOW_CYCLES. A tag upset armed for
+  // the window is applied after the march's last tag read and before the final invalidation, which
+  // must clear it.
+  logic [PARTITIONS-1:0] bist_exact_mask = '0;
+  logic [PARTITIONS-1:0] ready_sampled = '0;
+  logic [PARTITIONS-1:0] window_exact = '0;
+  longint ready_fell[PARTITIONS];
+  longint bist_windows = 0;
+  bit upset_armed = 1'b0;
+  longint upset_at = -1;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (rst_n !== 1'b1 || pwr_sleep_ack !== 1'b0) begin
+        window_exact[p] = 1'b0;
+      end else if (ready_sampled[p] === 1'b1 && fetch_req_ready[p] === 1'b0) begin
+        ready_fell[p] = cycle;
+        window_exact[p] = bist_exact_mask[p];
+        if (p == 0 && upset_armed && bist_exact_mask[0]) begin
+          upset_at = cycle + UPSET_AFTER_FALL;
+          upset_armed = 1'b0;
+        end
+      end else if (ready_sampled[p] === 1'b0 && fetch_req_ready[p] === 1'b1 && window_exact[p]) begin
+        window_exact[p] = 1'b0;
+        bist_windows++;
+        if (cycle - ready_fell[p] != BIST_READY_LOW_CYCLES) begin
+          fail("self test cycles", $sformatf("fetch port %0d was low for %0d cycles in a self test of an idle partition, expected %0d",
+                                             p, cycle - ready_fell[p], BIST_READY_LOW_CYCLES));
+        end
+      end
+      ready_sampled[p] = fetch_req_ready[p];
+    end
+  end
+
+  always @(negedge clk) begin
+    if (upset_at >= 0 && cycle >= upset_at) begin
+      icf_ram_fault_pkg::tag_upset_enable = cycle < upset_at + 3;
+      if (!icf_ram_fault_pkg::tag_upset_enable) begin
+        upset_at = -1;
+      end
+    end
+  end
+
   // addresses
   function automatic line_t fresh_line(int set);
     tag_counter++;
@@ -544,6 +613,16 @@ module silverbell_icf_tb;
     u_power.set_rail(1'b1);
     clocks($urandom_range(6, 2));
     u_power.drop_request();
+    timed_wake("wake cycles", count);
+    $display("drain cycles: partition %0d, fill held %0b, acknowledge after %0d cycles, wake after %0d cycles",
+             core, fill_held, ack_after, count);
+    wait_wake(100);
+  endtask
+
+  // the last wake condition has just been met: the acknowledge falls 47 to 49 cycles later, and the
+  // fetch ports stay closed until that cycle and open in it
+  task automatic timed_wake(string what, output int count);
+    bit woken;
     count = 0;
     woken = 1'b0;
     while (!woken && count < 200) begin
@@ -552,22 +631,19 @@ module silverbell_icf_tb;
       if (pwr_sleep_ack === 1'b0) begin
         woken = 1'b1;
         if (count < WAKE_ACK_MIN_CYCLES || count > WAKE_ACK_MAX_CYCLES) begin
-          fail("wake cycles", $sformatf("acknowledge fell %0d cycles after the request, expected %0d to %0d",
-                                        count, WAKE_ACK_MIN_CYCLES, WAKE_ACK_MAX_CYCLES));
+          fail(what, $sformatf("acknowledge fell %0d cycles after the last wake condition, expected %0d to %0d",
+                               count, WAKE_ACK_MIN_CYCLES, WAKE_ACK_MAX_CYCLES));
         end
         if (fetch_req_ready !== '1) begin
-          fail("wake cycles", $sformatf("fetch ports %b in the cycle the acknowledge fell", fetch_req_ready));
+          fail(what, $sformatf("fetch ports %b in the cycle the acknowledge fell", fetch_req_ready));
         end
       end else if (fetch_req_ready !== '0) begin
-        fail("wake cycles", $sformatf("fetch ports %b open while the acknowledge is high", fetch_req_ready));
+        fail(what, $sformatf("fetch ports %b open while the acknowledge is high", fetch_req_ready));
       end
     end
     if (!woken) begin
-      fail("wake cycles", "the acknowledge did not fall within 200 cycles of the wake");
+      fail(what, "the acknowledge did not fall within 200 cycles of the wake");
     end
-    $display("drain cycles: partition %0d, fill held %0b, acknowledge after %0d cycles, wake after %0d cycles",
-             core, fill_held, ack_after, count);
-    wait_wake(100);
   endtask
 
   task automatic drain_timing();
@@ -739,6 +815,130 @@ module silverbell_icf_tb;
     read_registers();
   endtask
 
+  // lookups placed cycle by cycle around a tag write, in every partition at once. Way w holds line A,
+  // the pseudo-LRU victim of its full set, and is reserved for line B, whose beat 0 is at the L2 port
+  // in cycle f, so W0 = f+6 and W1 = f+8. The other three slots wait for slow fills, so that A cannot
+  // reserve. A is fetched in its first half, which W1 does not write, so only the reservation keeps the
+  // lookup of A that compares in W1 from a hit. A fetch accepted in cycle a compares in a+2, and the
+  // interface's table gives its answer:
+  // A misses from the reservation on, B misses until it compares in W1+2, and a lookup whose tag read
+  // falls in W1 is a retry miss. B is requested once.
+  task automatic tag_write_lookups();
+    line_t lines[$];
+    line_t slow[$];
+    line_t line_a;
+    line_t line_b;
+    longint reserved;
+    longint beat0;
+    longint offsets[$];
+    bit expect_hit[$];
+    bit is_b[$];
+    int set;
+
+    for (int form = 0; form < 2; form++) begin
+      set = 17 + 3 * form;
+      lines.delete();
+      slow.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        lines.push_back(fresh_line(set));
+      end
+      line_a = lines[0];
+      line_b = fresh_line(set);
+
+      // the set filled one line at a time, so the first line is the next victim
+      foreach (lines[i]) begin
+        @(negedge clk);
+        for (int p = 0; p < PARTITIONS; p++) begin
+          core_add(p, fetch_address(lines[i], 1'b0));
+          core_add(p, fetch_address(lines[i], 1'b1));
+        end
+        wait_idle('1, 3000, "tag write lookups");
+      end
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        slow.push_back(fresh_line(set + 1 + slot));
+        l2_extra_latency[slow[slot - 1]] = 150;
+      end
+      @(negedge clk);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        foreach (slow[i]) begin
+          core_add(p, fetch_address(slow[i], 1'b0));
+        end
+      end
+      while (!l2_request_cycles.exists(slow[SLOTS - 2])) begin
+        @(negedge clk);
+      end
+      clocks(8);
+
+      // B misses, and its fill waits until released
+      l2_hold_fills = 1'b1;
+      @(negedge clk);
+      reserved = cycle + 3;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        core_at(p, reserved, fetch_address(line_b, 1'b0));
+      end
+      while (!l2_request_cycles.exists(line_b)) begin
+        @(negedge clk);
+      end
+      clocks(2);
+      @(negedge clk);
+      l2_hold_fills = 1'b0;
+      outcome_recording = 1'b1;
+      while (!line_fills.exists(line_b)) begin
+        @(negedge clk);
+      end
+      beat0 = line_fills[line_b][0].beat0;
+      offsets.delete();
+      expect_hit.delete();
+      is_b.delete();
+      if (form == 0) begin
+        offsets = '{5, 6, 7, 8, 9};
+        is_b = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+        expect_hit = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+      end else begin
+        offsets = '{5, 6, 7, 8};
+        is_b = '{1'b0, 1'b1, 1'b0, 1'b1};
+        expect_hit = '{1'b0, 1'b0, 1'b0, 1'b1};
+      end
+      if (cycle >= beat0 + offsets[0]) begin
+        fail("tag write lookups", $sformatf("beat 0 of B in cycle %0d was seen too late in cycle %0d", beat0, cycle));
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        foreach (offsets[i]) begin
+          core_at(p, beat0 + offsets[i], fetch_address(is_b[i] ? line_b : line_a, is_b[i] ? 1'(i % 2) : 1'b0));
+        end
+      end
+      clocks(16);
+      outcome_recording = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        foreach (offsets[i]) begin
+          if (!lookup_outcome[p].exists(beat0 + offsets[i])) begin
+            fail("tag write lookups", $sformatf("partition %0d took no fetch in cycle f+%0d", p, offsets[i]));
+          end else if (lookup_outcome[p][beat0 + offsets[i]] != expect_hit[i]) begin
+            fail("tag write lookups", $sformatf("partition %0d: the fetch of %s accepted in f+%0d, which compares in W1%0d, gave %0d hits, expected %0d",
+                                                p, is_b[i] ? "B" : "A", offsets[i], offsets[i] - 6,
+                                                lookup_outcome[p][beat0 + offsets[i]], expect_hit[i]));
+          end
+        end
+        if (last_hit[p].exists(line_a) && last_hit[p][line_a] > reserved) begin
+          fail("tag write lookups", $sformatf("partition %0d hit A, accepted in cycle %0d after B reserved its way", p, last_hit[p][line_a]));
+        end
+        lookup_outcome[p].delete();
+      end
+      @(negedge clk);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        core_add(p, fetch_address(line_b, 1'b1));
+        core_add(p, fetch_address(line_a, 1'b0));
+      end
+      wait_idle('1, 3000, "tag write lookups");
+      if (l2_requests_of[line_b] != 1) begin
+        fail("tag write lookups", $sformatf("line B was requested %0d times", l2_requests_of[line_b]));
+      end
+      $display("tag write lookups: form %0d, beat 0 of B in cycle %0d, %0d fetches placed in every partition around W1",
+               form, beat0, offsets.size());
+      quiesce();
+    end
+  endtask
+
   // DR-1: a second partition misses the line of an open, closing and freed table entry
   task automatic test_dr1();
     line_t line;
@@ -878,6 +1078,8 @@ module silverbell_icf_tb;
       quiesce();
     end
 
+    tag_write_lookups();
+
     // fill latency seen by a core that fetches the line in every cycle
     l2_latency_min = 3;
     l2_latency_max = 3;
@@ -1001,7 +1203,23 @@ module silverbell_icf_tb;
         u_power.raise_request();
         clocks(6);
       end
-      assert_reset(offsets[k]);
+      if (k == 1 || k == 3) begin
+        @(negedge clk);
+        for (int p = 0; p < PARTITIONS; p++) begin
+          core_hammer_address[p] = random_pool[$urandom_range(random_pool.size() - 1)];
+          core_hammer_until[p] = cycle + 12;
+        end
+        clocks(4);
+        @(posedge clk);
+        #(offsets[k] - 0.001);
+        if (fetch_req_valid !== '1 || fetch_req_ready !== '1) begin
+          fail("reset in a transfer", $sformatf("valid %b and ready %b just before rst_n falls", fetch_req_valid, fetch_req_ready));
+        end
+        #(0.001);
+        rst_n = 1'b0;
+      end else begin
+        assert_reset(offsets[k]);
+      end
       clocks(RESET_LOW_CYCLES + k);
       release_reset();
       requests_before = l2_request_count;
@@ -1092,6 +1310,30 @@ module silverbell_icf_tb;
       repeat (3) @(posedge ring_clk);
     end
 
+    // a read of this node followed by a frame for another node in every one of the next cycles, so
+    // that the reply waits for the first cycle without a forwarded frame, then a write the same way
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] frames[$];
+      logic [31:0] reply;
+      bit replied;
+      int length;
+      length = 2 + 4 * n;
+      frames.delete();
+      for (int i = 0; i < length; i++) begin
+        if (i % 3 == 2) begin
+          frames.push_back(make_frame(1'b1, 1'($urandom), 1'($urandom), 5'($urandom), 8'($urandom), 16'($urandom)));
+        end else begin
+          frames.push_back(make_frame(1'b0, 1'($urandom), 1'b0, 5'($urandom_range(31, 1)), 8'($urandom), 16'($urandom)));
+        end
+      end
+      u_ring.access_then_frames(1'(n % 2), n % 2 == 0 ? REG_ID : REG_MISS_COUNT + 8'(n),
+                                16'($urandom), frames, reply, replied);
+      if (!replied || frame_error(reply)) begin
+        fail("ring forward", $sformatf("access followed by %0d frames for other nodes got no reply or an error", length));
+      end
+      repeat (3) @(posedge ring_clk);
+    end
+
     // ring reset alone while an access is crossing, then an access on the first allowed edge
     for (int k = 0; k < 8; k++) begin
       fork
@@ -1159,6 +1401,7 @@ module silverbell_icf_tb;
       fail("rail power-up", "the block left the off state with rail_good low");
     end
     u_power.set_rail(1'b1);
+    timed_wake("rail power-up", waited);
     wait_wake(800);
 
     // exact handshake cycles, idle and held by one fill in each partition
@@ -1254,11 +1497,22 @@ module silverbell_icf_tb;
       fail("rail handshake", "the block woke while the sleep request was high");
     end
 
-    // self test requested while the rail is off is ignored
+    // self test requested while the rail is off is ignored, and a second reset pulse in the off state,
+    // with the request low, leaves it only through the wake sequence once the rail is good
     ring_quiet();
     ring_write(REG_BIST_CTRL, 16'h00FF);
     read_registers();
-    u_power.wake(800, woken);
+    u_power.drop_request();
+    clocks(20);
+    assert_reset(0.41);
+    clocks(RESET_LOW_CYCLES + 1);
+    release_reset();
+    clocks(120);
+    if (pwr_sleep_ack !== 1'b1 || fetch_req_ready !== '0) begin
+      fail("rail reset state", "the block left the off state after a reset with rail_good low");
+    end
+    u_power.set_rail(1'b1);
+    timed_wake("rail reset state", waited);
     wait_wake(800);
     read_registers();
     ring_background = 1'b1;
@@ -1327,7 +1581,9 @@ module silverbell_icf_tb;
     stop_cores();
     texture_percent = 0;
     wait_idle('1, 400, "self test");
-    clocks(8);
+    wait_l2_drained(6000);
+    clocks(12);
+    bist_exact_mask = '1;
     bist_fault_mask = '1;
     for (int row = 0; row < ROWS; row++) begin
       for (int pair = 0; pair < ROW_PAIRS; pair++) begin
@@ -1343,14 +1599,26 @@ module silverbell_icf_tb;
         end
       end
     end
-    // half of the tag macros, as the bench's time allows
+    // half of the tag macros, as the bench's time allows. In the last run a parity bit of one word of
+    // every tag macro is upset after the march has read it, so the final invalidation must clear it,
+    // or the lookups of that set that follow count parity errors
     for (int macro = 1; macro < TAG_MACROS; macro += 2) begin
       icf_ram_fault_pkg::tag_flip_bit = 6'((macro * 11 + 2) % TAG_WORD_W);
       icf_ram_fault_pkg::tag_flip_scope = $sformatf(".g_tag[%0d].", macro);
       icf_ram_fault_pkg::tag_flip_enable = 1'b1;
+      if (macro == TAG_MACROS - 1) begin
+        icf_ram_fault_pkg::tag_upset_scope = "";
+        icf_ram_fault_pkg::tag_upset_address = 5'(UPSET_ADDRESS);
+        icf_ram_fault_pkg::tag_upset_bit = 6'(TAG_PARITY_LSB);
+        upset_armed = 1'b1;
+      end
       bist_run('1);
       icf_ram_fault_pkg::tag_flip_enable = 1'b0;
     end
+    if (upset_armed || upset_at >= 0) begin
+      fail("self test", "the tag upset after the march was not applied");
+    end
+    bist_exact_mask = '0;
     bist_fault_mask = '0;
     texture_percent = 40;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -1581,6 +1849,186 @@ module silverbell_icf_tb;
     end
   endtask
 
+  // merge of lines that differ in one bit
+  // in a star trial the centre partition misses line S and the seven others line O = S with bit b
+  // inverted, all in one cycle, so the eight heads meet in the pick stage. The round-robin pointer
+  // stands at the centre, which is picked first and compared with every other head, and a false merge
+  // leaves a partition subscribed to a line that it did not ask for, whose own line then never fills.
+  // In the taken form every partition misses a common line Z one cycle before, and the star heads are
+  // compared as the queues shift on Z's verdict. The pointer moves to the partition after each pick:
+  // a kept star with centre c leaves it at c+2, a taken one at c+2 as well with Z picked at c-1, and a
+  // lone miss of partition q at q+1. Each round of one bit takes every partition as the centre once, so
+  // every pair meets once with each partition's line holding the bit, which finds either operand of
+  // the pair's compare stuck at either value in that bit. A trial's misses
+  // must reserve, so no fill may write a tag while their tags are read: the L2 starts no line whose
+  // beat 0 would fall 5 to 8 cycles before the trial's first fetch.
+
+  typedef struct {
+    line_t centre;
+    line_t other;
+    line_t common;
+    bit taken;
+  } merge_trial_t;
+
+  bit merge_used[line_t];
+  line_t merge_lines[$];
+  merge_trial_t merge_trials[$];
+  int merge_pointer;
+  longint merge_next_at;
+  scripted_t merge_later[PARTITIONS][$];
+
+  // a fetch that the core repeats until it hits, added once the trial's own fetch has been taken
+  always @(negedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      while (merge_later[p].size() > 0 && merge_later[p][0].at <= cycle) begin
+        core_add(p, merge_later[p][0].address);
+        void'(merge_later[p].pop_front());
+      end
+    end
+  end
+
+  function automatic void merge_repeat(int core, longint at, address_t address);
+    scripted_t item;
+    item.at = at;
+    item.address = address;
+    merge_later[core].push_back(item);
+  endfunction
+
+  function automatic line_t merge_line(int bit_index, bit value);
+    line_t line;
+    do begin
+      line = {$urandom, $urandom};
+      line[bit_index] = value;
+    end while (merge_used.exists(line) || merge_used.exists(line ^ (line_t'(1) << bit_index)) || l2_requests_of.exists(line));
+    merge_used[line] = 1'b1;
+    return line;
+  endfunction
+
+  // the trial's first fetch is placed 12 cycles ahead, and the next trial follows after its spacing
+  task automatic merge_slot(int spacing, bit taken, output longint at);
+    while (cycle < merge_next_at - 12) begin
+      @(negedge clk);
+    end
+    at = merge_next_at;
+    merge_next_at += spacing;
+    for (longint c = at - 8; c <= at - 5 + taken; c++) begin
+      l2_beat0_blocked[c] = 1'b1;
+    end
+  endtask
+
+  task automatic merge_lone(int core);
+    line_t line;
+    longint at;
+    line = merge_line(0, 1'($urandom));
+    merge_lines.push_back(line);
+    merge_slot(8, 1'b0, at);
+    core_at(core, at, fetch_address(line, 1'($urandom)));
+    merge_repeat(core, at + 2, fetch_address(line, 1'b0));
+    merge_pointer = (core + 1) % PARTITIONS;
+  endtask
+
+  task automatic merge_star(int bit_index, bit value, bit taken);
+    line_t common;
+    line_t centre_line;
+    line_t other_line;
+    longint at;
+    int centre;
+
+    centre = taken ? (merge_pointer + 1) % PARTITIONS : merge_pointer;
+    other_line = merge_line(bit_index, value);
+    centre_line = other_line ^ (line_t'(1) << bit_index);
+    merge_used[centre_line] = 1'b1;
+    merge_lines.push_back(other_line);
+    merge_lines.push_back(centre_line);
+    common = '0;
+    if (taken) begin
+      common = merge_line(0, 1'($urandom));
+      merge_lines.push_back(common);
+    end
+    merge_trials.push_back('{centre: centre_line, other: other_line, common: common, taken: taken});
+    merge_slot(taken ? 19 : 12, taken, at);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (taken) begin
+        core_at(p, at, fetch_address(common, 1'($urandom)));
+        merge_repeat(p, at + 3, fetch_address(common, 1'b0));
+      end
+      core_at(p, at + taken, fetch_address(p == centre ? centre_line : other_line, 1'($urandom)));
+      merge_repeat(p, at + 3, fetch_address(p == centre ? centre_line : other_line, 1'b1));
+    end
+    merge_pointer = (centre + 2) % PARTITIONS;
+  endtask
+
+  task automatic merge_sweep();
+    longint requests_before;
+    int bad;
+
+    stop_cores();
+    wait_idle('1, 400, "merge sweep");
+    wait_l2_drained(6000);
+    clocks(12);
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    l2_random_order = 1'b0;
+    l2_gap_percent = 0;
+    requests_before = l2_request_count;
+    merge_lines.delete();
+    merge_trials.delete();
+    merge_next_at = cycle + 16;
+    merge_lone(PARTITIONS - 1);
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int bit_index = 0; bit_index < LINE_W; bit_index++) begin
+        if (taken == 0) begin
+          for (int star = 0; star < 4; star++) begin
+            merge_star(bit_index, 1'(bit_index % 2), 1'b0);
+          end
+          merge_lone(merge_pointer);
+          for (int star = 0; star < 4; star++) begin
+            merge_star(bit_index, 1'(bit_index % 2), 1'b0);
+          end
+        end else begin
+          for (int star = 0; star < PARTITIONS; star++) begin
+            merge_star(bit_index, 1'((bit_index + 1) % 2), 1'b1);
+          end
+        end
+      end
+    end
+    clocks(16);
+    wait_idle('1, 3000, "merge sweep");
+    l2_beat0_blocked.delete();
+    bad = 0;
+    foreach (merge_lines[i]) begin
+      if (!l2_requests_of.exists(merge_lines[i]) || l2_requests_of[merge_lines[i]] != 1) begin
+        bad++;
+        if (bad <= 4) begin
+          fail("merge sweep", $sformatf("line %h was requested %0d times, expected once", merge_lines[i],
+                                        l2_requests_of.exists(merge_lines[i]) ? l2_requests_of[merge_lines[i]] : 0));
+        end
+      end
+    end
+    // the pick order is round robin from the partition after the last pick, so the centre's line is
+    // requested before the others' line, and after the common line in the taken form
+    foreach (merge_trials[i]) begin
+      if (l2_requests_of.exists(merge_trials[i].centre) && l2_requests_of.exists(merge_trials[i].other)
+          && l2_request_cycles[merge_trials[i].centre][0] > l2_request_cycles[merge_trials[i].other][0]) begin
+        bad++;
+        if (bad <= 4) begin
+          fail("merge sweep", $sformatf("centre line %h was requested after the other partitions' line %h, so the round-robin pick did not start at the centre",
+                                        merge_trials[i].centre, merge_trials[i].other));
+        end
+      end
+      if (merge_trials[i].taken && l2_requests_of.exists(merge_trials[i].centre) && l2_requests_of.exists(merge_trials[i].common)
+          && l2_request_cycles[merge_trials[i].common][0] > l2_request_cycles[merge_trials[i].centre][0]) begin
+        bad++;
+        if (bad <= 4) begin
+          fail("merge sweep", $sformatf("common line %h was requested after the centre's line %h", merge_trials[i].common,
+                                        merge_trials[i].centre));
+        end
+      end
+    end
+    $display("merge sweep: %0d trials, %0d lines, %0d L2 requests, %0d lines not requested once or out of order",
+             merge_trials.size(), merge_lines.size(), l2_request_count - requests_before, bad);
+  endtask
+
   // table full, every slot busy and no credit
   task automatic test_table();
     line_t common[$];
@@ -1650,6 +2098,7 @@ module silverbell_icf_tb;
 
     every_way_resident();
     hammered_lines_resident();
+    merge_sweep();
     ring_quiet();
     read_registers();
     sleep_and_wake(3000);
@@ -1666,6 +2115,7 @@ module silverbell_icf_tb;
     if (tex_transfers > 0) begin
       $display("FIGURE tex_latency_cycles %0d", tex_max_latency);
     end
+    $display("ring replies after %0d to %0d ring cycles, %0d exact self test windows", ring_reply_min, ring_reply_max, bist_windows);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1689,6 +2139,15 @@ module silverbell_icf_tb;
       run_name = test;
     end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    begin
+      real clk_ns;
+      real ring_ns;
+      clk_ns = 0.6666;
+      ring_ns = 5.0;
+      void'($value$plusargs("period_ns=%f", clk_ns));
+      void'($value$plusargs("ring_period_ns=%f", ring_ns));
+      ring_reply_timed = clk_ns > 0.66 && clk_ns < 0.67 && ring_ns == 5.0;
+    end
 
     // the design's assertions are disabled by its synchronized resets, which a four-state simulator
     // holds unknown until each synchronizer has seen two edges

@@ -22,7 +22,10 @@ module fakeram7_64x256 (
   endfunction
 
   // read before write
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
+    if (icf_ram_fault_pkg::supply_off) begin
+      icf_ram_fault_pkg::clock_edge(path);
+    end
     if (ce_in) begin
       rd_out <= faulty(memory[addr_in]);
       if (we_in) begin

@@ -9,6 +9,7 @@ module fakeram_32x46 (
 
   logic [45:0] memory [32];
   string path;
+  bit upset_done = 1'b0;
 
   initial begin
     path = $sformatf("%m");
@@ -22,12 +23,22 @@ module fakeram_32x46 (
   endfunction
 
   // read before write
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
+    if (icf_ram_fault_pkg::supply_off) begin
+      icf_ram_fault_pkg::clock_edge(path);
+    end
     if (ce_in) begin
       rd_out <= faulty(memory[addr_in]);
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
+    end
+    if (!icf_ram_fault_pkg::tag_upset_enable) begin
+      upset_done = 1'b0;
+    end else if (!upset_done && icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::tag_upset_scope)) begin
+      memory[icf_ram_fault_pkg::tag_upset_address][icf_ram_fault_pkg::tag_upset_bit] <=
+        ~memory[icf_ram_fault_pkg::tag_upset_address][icf_ram_fault_pkg::tag_upset_bit];
+      upset_done = 1'b1;
     end
   end
 

@@ -11,6 +11,17 @@ package icf_ram_fault_pkg;
   bit [5:0] tag_flip_bit = 0;
   string tag_flip_scope = "";
 
+  // one stored tag bit upset, once in each matching macro while enabled
+  bit tag_upset_enable = 1'b0;
+  bit [4:0] tag_upset_address = 0;
+  bit [5:0] tag_upset_bit = 0;
+  string tag_upset_scope = "";
+
+  // the switched rail is off: a macro must then see no clock edge
+  bit supply_off = 1'b0;
+  int unsigned off_clock_edges = 0;
+  string off_clock_path = "";
+
   // an empty pattern matches every instance
   function automatic bit scope_match(string path, string pattern);
     int length;
@@ -24,6 +35,13 @@ package icf_ram_fault_pkg;
       end
     end
     return 1'b0;
+  endfunction
+
+  function automatic void clock_edge(string path);
+    off_clock_edges++;
+    if (off_clock_path == "") begin
+      off_clock_path = path;
+    end
   endfunction
 
 endpackage

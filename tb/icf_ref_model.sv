@@ -76,6 +76,10 @@ module icf_ref_model
 
   // rail handshake
   logic ack_previous = 1'b1;
+  // the rail inputs as sampled at the last clk edge; a ring reply is checked at a ring_clk edge, and an
+  // input that moved since the last clk edge has not yet reached the change times below
+  logic req_at_edge = 1'b0;
+  logic good_at_edge = 1'b0;
   longint ack_high_edges = 0;
   longint req_high_edges = 0;
   longint req_low_edges = 0;
@@ -329,6 +333,8 @@ module icf_ref_model
       end
     end
     ack_previous = pwr_sleep_ack;
+    req_at_edge = pwr_sleep_req;
+    good_at_edge = pwr_rail_good;
     if (pwr_sleep_ack === 1'b1) begin
       ack_high_edges++;
     end else begin
@@ -681,9 +687,9 @@ module icf_ref_model
     bit req_stable;
     bit good_stable;
     int p;
-    ack_stable = ack_change < requested - 8;
-    req_stable = req_change < requested - 8;
-    good_stable = good_change < requested - 8;
+    ack_stable = ack_change < requested - 8 && pwr_sleep_ack === ack_previous;
+    req_stable = req_change < requested - 8 && pwr_sleep_req === req_at_edge;
+    good_stable = good_change < requested - 8 && pwr_rail_good === good_at_edge;
     if (address == REG_ID) begin
       if (value != ID_VALUE) begin
         fail("ring register", $sformatf("ID read %h, expected %h", value, ID_VALUE));

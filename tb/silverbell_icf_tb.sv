@@ -1604,7 +1604,7 @@ module silverbell_icf_tb;
     // or the lookups of that set that follow count parity errors
     for (int macro = 1; macro < TAG_MACROS; macro += 2) begin
       icf_ram_fault_pkg::tag_flip_bit = 6'((macro * 11 + 2) % TAG_WORD_W);
-      icf_ram_fault_pkg::tag_flip_scope = $sformatf(".g_tag[%0d].", macro);
+      icf_ram_fault_pkg::tag_flip_scope = $sformatf("g_tag[%0d].", macro);
       icf_ram_fault_pkg::tag_flip_enable = 1'b1;
       if (macro == TAG_MACROS - 1) begin
         icf_ram_fault_pkg::tag_upset_scope = "";

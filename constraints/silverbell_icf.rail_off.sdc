@@ -44,10 +44,12 @@ set_output_delay {*}$outside -min 0 $fetch_outputs
 # fetch_rsp_hit are low, in the cycles before, of and after the change: the sequencer closes the clamps after the
 # partition has emptied its lookup pipeline, and opens them before any request can be accepted. so
 # valid and hit carry no event from an enable, and fetch_rsp_data, which a core reads only with valid,
-# may settle late. assertions in icf_partition_boundary check the rule. fetch_req_ready rises with
-# the enable and stays timed.
+# may settle late. assertions in icf_partition_boundary check the rule. the band's miss event
+# register samples the same clamped valid and hit, so it sees no event from an enable either.
+# fetch_req_ready rises with the enable and stays timed.
 set_false_path -from [get_cells {gen_boundary*.u_boundary.fetch_open_q* gen_boundary*.u_boundary.data_open_q*}] \
-    -to [get_ports {fetch*_rsp_valid fetch*_rsp_hit fetch*_rsp_data*}]
+    -to [concat [get_ports {fetch*_rsp_valid fetch*_rsp_hit fetch*_rsp_data*}] \
+        [get_cells gen_boundary*.u_boundary.band_miss_event*]]
 
 # l2 request and fill
 set l2_inputs [get_ports {l2_req_credit l2_fill_*}]
@@ -97,6 +99,12 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[72]}]
 set_output_delay {*}$ring_outside -max 2500 [get_ports {scan_out[72]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[72]}]
 set_false_path -to [get_ports scan_out*]
+# with scan_en held low no scan flop takes its scan input, so the paths from the scan inputs are
+# false as well, as in the functional mode
+set_false_path -from [get_ports scan_in*]
+# no path into a partition's scan inputs is captured either: the partition is off, and its input gates
+# hold the pins low
+set_false_path -to [get_pins u_partition*/scan_in*]
 
 # asynchronous inputs
 # rst_n, ring_rst_n, pwr_sleep_req and pwr_rail_good each enter a two-flop synchronizer, so only the
@@ -118,6 +126,7 @@ set_false_path -hold -to [get_ports pwr_sleep_ack]
 # crosses back through two ring_clk flops, so the way into ring_clk is bounded well inside one ring
 # period. hold is not checked on either way, since neither side samples the other's bus as it changes.
 set_max_delay 1200 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# the answer into ring_clk, within one ring period
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -94,6 +94,7 @@ set_false_path -hold -from $async_inputs
 # crosses back through two ring_clk flops, so the way into ring_clk is bounded well inside one ring
 # period. hold is not checked on either way, since neither side samples the other's bus as it changes.
 set_max_delay 1200 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# the answer into ring_clk, within one ring period
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

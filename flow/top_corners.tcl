@@ -6,20 +6,47 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $::env(STAGE_INPUT)
 define_corners slow fast
 foreach corner {slow fast} {
-    set libs [expr {$corner eq "fast" ? $::env(KIT_FAST_LIBS) : $::env(KIT_SLOW_LIBS)}]
+    if {$corner eq "fast"} {
+        set libs [concat $::env(KIT_FAST_LIBS) $::env(KIT_SLVT_FAST_LIBS)]
+    } else {
+        set libs [concat $::env(KIT_SLOW_LIBS) $::env(KIT_SLVT_SLOW_LIBS)]
+    }
     foreach lib $libs {
         read_liberty -corner $corner $lib
     }
 }
 read_liberty -corner slow $::env(TOP_PARTITION_SLOW_LIB)
 read_liberty -corner fast $::env(TOP_PARTITION_FAST_LIB)
-read_sdc $::env(TOP_SDC)
+
+# constraints
+# the layout leaves the scan enable free, so that hold repair also covers the shift paths between the
+# scan flops; the functional mode holds it low only at sign-off
+proc read_top_sdc {} {
+    read_sdc $::env(TOP_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+read_top_sdc
 
 # layout rules
 set_thread_count $::env(TOP_THREADS)
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(TOP_SMALL_CELLS)
+set_dont_use $::env(KIT_SLVT_CELLS)
+
+# switched outputs
+# each partition output reaches its clamp over one net, which placement marked; no repair may buffer it
+set switched 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [get_nets [plain_name [$iterm getNet]]]
+            incr switched
+        }
+    }
+}
+puts "switched outputs: $switched nets kept as they are"
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # repair to the limits alone
@@ -44,6 +71,10 @@ proc without_die_wide_paths {script} {
         unset_path_exceptions -from $sources
     }
 }
+
+# setup repair
+# SLVT cells serve setup repair alone
+source $::env(FLOW_DIR)/top_threshold.tcl
 
 # hold repair
 # the delay cells, which the kit's list of unused cells bars, serve hold repair alone

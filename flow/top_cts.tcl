@@ -68,7 +68,7 @@ puts "clock trunk: first branch drives [llength $loads] pins"
 # constraints on the built tree
 # the port delays count from the registers' mean clock arrival once the tree stands
 set clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_top_sdc
 
 # wires of a global route
 # the tree is built on estimates by placement, under which the top's registers come about 130 ps
@@ -140,7 +140,7 @@ report_stage_slack 4_cts_balanced
 # clock period.
 global_route -start_incremental
 without_die_wide_paths {
-    repair_timing -setup -repair_tns 100 -skip_size_down
+    repair_setup_in_two_steps -repair_tns 100 -skip_size_down
     repair_hold
 }
 detailed_placement

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/top_setup.tcl
+source $::env(FLOW_DIR)/top_scan.tcl
 
 proc snap {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
@@ -27,14 +28,40 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set die_width [snap [expr {[lindex $columns 3] + $partition_width + $edge}] $site_width]
 
+# track alignment
+# the partition's pins are short M3 stubs at its edges, reached by a via onto one of its own M4 tracks
+# inside the stub. the partition was laid out on the kit's tracks from its own origin, so each row of
+# partitions stands on a row position where those tracks fall on the top's: a multiple of the M4 pitch
+# for the south row, and for the mirrored north row one where the flipped tracks do. off the grid the
+# router found no way into the pins on one edge.
+set file [open $::env(KIT_TRACKS)]
+regexp {make_tracks M4 [^\n]*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} [read $file] -> track_offset track_pitch
+close $file
+proc aligned_row {y orientation} {
+    upvar row_height row partition_height height track_offset offset track_pitch pitch
+    set row_dbu [ord::microns_to_dbu $row]
+    set pitch_dbu [ord::microns_to_dbu $pitch]
+    set shift [expr {$orientation eq "MX" ? [ord::microns_to_dbu $height] - 2 * [ord::microns_to_dbu $offset] : 0}]
+    set planned [expr {round($y / $row)}]
+    for {set step 0} {$step < 64} {incr step} {
+        foreach rows [list [expr {$planned - $step}] [expr {$planned + $step}]] {
+            if {($rows * $row_dbu + $shift) % $pitch_dbu == 0} {
+                return [ord::dbu_to_microns [expr {$rows * $row_dbu}]]
+            }
+        }
+    }
+    error "no row position near $y um puts the partition on the M4 tracks"
+}
+
 # rows, south to north
-set strip [snap $::env(TOP_STRIP_HEIGHT) $row_height]
-set south_y $strip
+# the strips are as tall as each other, so the die maps onto itself mirrored about x
+set south_y [aligned_row $::env(TOP_STRIP_HEIGHT) R0]
 set spine_bottom [expr {$south_y + $partition_height}]
-set north_y [snap [expr {$spine_bottom + $::env(TOP_SPINE_HEIGHT)}] $row_height]
+set north_y [aligned_row [expr {$spine_bottom + $::env(TOP_SPINE_HEIGHT)}] MX]
 set spine_top $north_y
 set north_top [expr {$north_y + $partition_height}]
-set die_height [snap [expr {$north_top + $strip}] $row_height]
+set die_height [ord::dbu_to_microns [expr {[ord::microns_to_dbu $north_top] + [ord::microns_to_dbu $south_y]}]]
+set strip $south_y
 
 # the core stands two sites and one row inside the die, so that the supply straps, which reach the
 # core's edge and snap a few nm past it, stay inside the die
@@ -45,6 +72,11 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -site $::env(KIT_SITE)
 source $::env(KIT_TRACKS)
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+
+# scan flops
+# every flop becomes its scan twin now, so that placement and the regions see the final cells; the
+# chains are stitched after a first placement
+swap_scan_flops
 puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um" \
     $die_width $die_height $partition_width $partition_height]
 puts [format "floorplan: strips %.3f um, spine %.3f um (%.3f to %.3f), channels %.3f um, edges %.3f um" \

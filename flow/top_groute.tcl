@@ -31,7 +31,7 @@ report_stage_slack 5_1_groute_before_repair
 global_route -start_incremental
 without_die_wide_paths {
     repair_design
-    repair_timing -setup -repair_tns 100 -skip_size_down
+    repair_setup_in_two_steps -repair_tns 100 -skip_size_down
     repair_hold
 }
 detailed_placement

@@ -60,6 +60,10 @@ proc handshake_nets {} {
 # from the reset and rail pins to the spine centre on them too, leaving the lower layers to the rest;
 # a layer range for each net is the router's own command, given by a hook
 proc keep_buses_high {} {
+    if {![info exists ::env(TOP_BUS_LAYERS)] || $::env(TOP_BUS_LAYERS) eq ""} {
+        puts "bus layers: no range set, the router chooses"
+        return
+    }
     if {![info exists ::env(ROUTER_NET_LAYERS)]} {
         puts "bus layers: no hook for a layer range per net, the router chooses"
         return

@@ -86,14 +86,24 @@ foreach net {VDD VDD_SW VSS} {
 set plan [open $::env(STAGE_DIR)/bumps.csv w]
 puts $plan "net,x_um,y_um,feed_layer,feed_x_um,feed_y_um"
 set counts {}
+set feeds {}
 foreach bump $bumps {
     lassign $bump net x y
     dict incr counts $net
     foreach strap [lsort -real -unique [dict get $straps $net]] {
         if {abs($strap - $x) <= $pad / 2} {
             puts $plan [format "%s,%.3f,%.3f,M9,%.3f,%.3f" $net $x $y $strap $y]
+            dict lappend feeds $net [format {["M9", %.3f, %.3f]} $strap $y]
         }
     }
 }
 close $plan
+
+# the same feed points as the sources of sign-off's drop analysis, for its [power] table
+set sources [open $::env(STAGE_DIR)/bump_sources.toml w]
+puts $sources "# feed points under the bumps, written by flow/top_pdn.tcl"
+foreach net {VDD VDD_SW VSS} {
+    puts $sources "sources.$net = \[\n    [join [dict get $feeds $net] ",\n    "],\n\]"
+}
+close $sources
 puts "bumps: $columns x $rows sites at $pitch um, [join [lmap {net count} $counts {list $net $count}] {, }]"

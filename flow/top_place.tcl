@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/top_setup.tcl
+source $::env(FLOW_DIR)/top_scan.tcl
+source $::env(FLOW_DIR)/top_threshold.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # drive strengths
@@ -145,7 +147,7 @@ for {set index 0} {$index < 8} {incr index} {
     # stand in the band, the fetch port's clamp enable copies in the strip beside their clamps, each
     # with its test mode gate
     set boundary "^gen_boundary\\W+$index\\W+\\.u_boundary\\."
-    lappend spine_cells {*}[cells_named "$boundary\(band_|bist_start_q|ctl_idle|reset_q|run_q|sleep_q\)"]
+    lappend spine_cells {*}[cells_named "$boundary\(band_(?!miss_event)|bist_start_q|ctl_idle|reset_q|run_q|sleep_q\)"]
     lappend spine_cells {*}[cells_named "^u_miss_arbiter\\.gen_band\\W+$index\\W+\\."]
     foreach register [cells_named "$boundary\(open_q|fill_open_q\)"] {
         lappend spine_cells $register {*}[enable_gates $register]
@@ -153,6 +155,10 @@ for {set index 0} {$index < 8} {incr index} {
     foreach register [cells_named "$boundary\(fetch_open_q|data_open_q\)"] {
         lappend fetch_cells $register {*}[enable_gates $register]
     }
+
+    # the miss event register samples the clamped fetch response beside its clamps; its one bit then
+    # crosses to the counters in the spine with a cycle to itself
+    lappend fetch_cells {*}[cells_named "${boundary}band_miss_event"]
     dict set strip_cells $index [lsort -unique $fetch_cells]
     dict set band_cells $index [lsort -unique $spine_cells]
 }
@@ -205,6 +211,36 @@ make_region texture_stage1 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAG
 make_region texture_stage2 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE2_X)}] 15] \
     [cells_named {^u_texture_pipe\.(out_|u_stage2_gate)}]
 
+# first placement for the scan order
+# a quick placement without timing gives every flop a place; the chains and the scan enable tree are
+# then built by location, and the timed placement below starts again with them in
+global_placement -density $::env(TOP_PLACE_DENSITY)
+stitch_top_chains $::env(TOP_SCAN_COLUMN)
+build_scan_enable_tree $::env(TOP_SCAN_ENABLE_BUFFER) $::env(TOP_SCAN_ENABLE_FANOUT)
+
+# switched outputs
+# each partition output reaches its clamp over one net, which no repair may buffer: a buffer there would
+# stand on the always-on rail with its input unpowered while the rail is off. its hold and load are
+# repaired after the clamp.
+set switched 0
+set shared {}
+for {set index 0} {$index < 8} {incr index} {
+    foreach iterm [[$block findInst u_partition$index] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set loads [neighbours $net [$iterm getInst]]
+        if {[llength $loads] != 1 || ![string match *clamp* [[lindex $loads 0] getName]] || [llength [$net getBTerms]]} {
+            lappend shared [plain_name $net]
+        }
+        set_dont_touch [get_nets [plain_name $net]]
+        incr switched
+    }
+}
+puts "switched outputs: $switched nets kept as they are, [llength $shared] of them reach more than one clamp"
+if {[llength $shared]} {
+    error "partition outputs that reach more than their clamp: [join [lrange $shared 0 9] {, }]"
+}
+
 # global placement
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 
@@ -247,7 +283,7 @@ if {[llength $die_wide_sources]} {
     set_false_path -from $die_wide_sources
 }
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_setup_in_two_steps -repair_tns 100
 if {[llength $die_wide_sources]} {
     unset_path_exceptions -from $die_wide_sources
 }

@@ -20,35 +20,32 @@ if {$guided == 0} {
 }
 
 # detailed route
-detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -output_drc $reports/5_2_route_drc.rpt -verbose 1
+# one call of the router ends after a few rounds, so it is called again while the count of violations
+# falls; a call that starts where the last one stopped only counts, so each call draws a seed of its
+# own. what stays is left to the ECO stage
+proc route_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
+
+set report $reports/5_2_route_drc.rpt
+set before -1
+for {set call 1} {$call <= $::env(TOP_ROUTE_CALLS)} {incr call} {
+    detailed_route -output_drc $report -verbose 1 -or_seed [expr {$call - 1}]
+    set violations [route_violations $report]
+    puts "route call $call: $violations violations"
+    if {$violations == 0 || ($before >= 0 && $violations >= $before)} break
+    set before $violations
+}
 
 # antennas
 # the kit's technology LEF has no antenna rules, so this check has nothing to find; it runs so that a
 # rule added to the LEF would show here
 check_antennas -report_file $reports/5_2_antennas.rpt
 
-# fill
-filler_placement $::env(TOP_FILL_CELLS)
-global_connect
-check_placement -verbose
-foreach net {VDD VDD_SW VSS} {
-    check_power_grid -net $net
-}
-
-# final database
-# written before extraction, which drops the router's patches
-save_stage 6_final
-write_verilog $::env(STAGE_DIR)/6_final.v
-
-# slack on the extracted wires
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
-}
-report_clock_skew -corner slow
-report_clock_skew -corner fast
-report_clock_latency -include_internal_latency
-report_stage_slack 6_final
-report_cell_mix
-report_wire_length -summary
+save_stage 5_2_route

@@ -5,9 +5,11 @@ source $::env(FLOW_DIR)/common.tcl
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     read_db $::env(STAGE_INPUT)
     read_corner_libs slow
+    read_slvt_libs slow
     read_liberty $::env(TOP_PARTITION_SLOW_LIB)
 } else {
     read_kit slow
+    read_slvt_libs slow
     read_lef $::env(TOP_PARTITION_LEF)
     read_liberty $::env(TOP_PARTITION_SLOW_LIB)
     read_verilog $::env(STAGE_INPUT)
@@ -19,3 +21,6 @@ read_sdc $::env(TOP_SDC)
 set_thread_count $::env(TOP_THREADS)
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# SLVT cells serve setup repair alone, which lifts this
+set_dont_use $::env(KIT_SLVT_CELLS)

@@ -13,3 +13,4 @@ t4,silverbell_icf,7f84a89,placement,39383,n/a,-106.7 (placed),n/a,+19.4 (ideal c
 p8,icf_partition,44d8b2c,detailed route (sample),n/a,57.1,-173.6 (global route),n/a,+9.5 (fast),0 tracks (17189 over 115%),140 router violations after 10 rounds; extraction stopped on 54 shorts,49636,runs/p8_partition_tag_pairs.rst
 t4a,silverbell_icf,10086cf,placement,n/a,n/a,-208.0,n/a,n/a,n/a,not routed,481772,runs/t4a_top_head_selects.rst
 t4b,silverbell_icf,2faf02b,placement,n/a,n/a,-170.6,n/a,n/a,n/a,not routed,481772,runs/t4a_top_head_selects.rst
+t5,silverbell_icf,d84b560 + this flow,GDS (ECO stage),62864,84.5,-289.0 (routed) / -200.1 (sign-off SS func),-527354 (routed),+1.2 (fast routed) / -25.1 (sign-off rail_off),0,0 router violations (sign-off routing PASS),481772,runs/t5_top_routed.rst

@@ -1,0 +1,206 @@
+# the flop swap, the scan enable tree, the old ties on the scan outputs and the chain trace through
+# repeaters are the partition's own procedures; the top adds its clocks and its port numbering
+source $::env(FLOW_DIR)/partition_scan.tcl
+
+# top chain ports
+# the partitions' chains take the first scan ports, eight to a partition; the top's clk chains follow,
+# and its ring_clk chain takes the last port
+proc top_scan_ports {} {
+    set ports 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match {scan_in\[*\]} [$bterm getName]]} {
+            incr ports
+        }
+    }
+    set first [expr {$ports - $::env(TOP_SCAN_CLOCK_CHAINS) - 1}]
+    set found {}
+    for {set port $first} {$port < $ports} {incr port} {
+        lappend found $port
+    }
+    return $found
+}
+
+# clock of a flop
+# the port at the root of its clock pin, through clock gates, the tree's buffers and inverters
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|CKINV|INV|HB[0-9])} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+proc is_first_sync_stage {inst} {
+    regexp {/first(\[[0-9]+\])?\$} [plain_name $inst]
+}
+
+# order within a chain
+# the flops south of the die's middle are walked west to east and those north of it back east to
+# west, each in columns whose direction turns at the end of every column, so that a chain starts and
+# ends at its west end, nearest its ports on the west edge
+proc snake_order {flops column} {
+    set block [ord::get_db_block]
+    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+    set column_dbu [ord::microns_to_dbu $column]
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop x y inst
+        set index [expr {$x / $column_dbu}]
+        if {$y < $middle} {
+            set half 0
+            set along $index
+        } else {
+            set half 1
+            set along [expr {-$index}]
+        }
+        set rise [expr {$along % 2 ? -$y : $y}]
+        lappend keyed [list $half $along $rise $inst]
+    }
+    set sorted [lsort -integer -index 2 $keyed]
+    set sorted [lsort -integer -index 1 $sorted]
+    set sorted [lsort -integer -index 0 $sorted]
+    lmap item $sorted {lindex $item 3}
+}
+
+# a chain never ends on the first stage of a synchronizer, whose output would then leave the block
+proc move_sync_from_end {ordered} {
+    for {set index [expr {[llength $ordered] - 1}]} {$index > 0} {incr index -1} {
+        if {![is_first_sync_stage [lindex $ordered $index]]} break
+    }
+    set last [expr {[llength $ordered] - 1}]
+    if {$index == $last} {
+        return $ordered
+    }
+    set keep [lindex $ordered $index]
+    return [concat [lreplace $ordered $index $index] [list $keep]]
+}
+
+proc connect_chain {port ordered} {
+    set block [ord::get_db_block]
+    set previous [port_net scan_in\[$port\]]
+    foreach inst $ordered {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    set out [$block findBTerm scan_out\[$port\]]
+    free_scan_output $out
+    $out connect $previous
+}
+
+# stitch
+# the clk flops are cut into vertical strips of equal count, one chain a strip, west to east on the
+# ports in turn; the ring_clk flops make one chain. a flop on any other clock stops the stitch.
+proc stitch_top_chains {column} {
+    set block [ord::get_db_block]
+    set clock_flops {}
+    set ring_flops {}
+    set others {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        lassign [center_of $inst] x y
+        switch -- [clock_root $inst] {
+            clk { lappend clock_flops [list $x $y $inst] }
+            ring_clk { lappend ring_flops [list $x $y $inst] }
+            default { lappend others [plain_name $inst] }
+        }
+    }
+    if {[llength $others]} {
+        error "scan flops on neither clk nor ring_clk: [join [lrange $others 0 9] {, }]"
+    }
+
+    set ports [top_scan_ports]
+    set chains $::env(TOP_SCAN_CLOCK_CHAINS)
+    set clock_flops [lsort -integer -index 0 $clock_flops]
+    set count [llength $clock_flops]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set strip [lrange $clock_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set ordered [move_sync_from_end [snake_order $strip $column]]
+        connect_chain [lindex $ports $chain] $ordered
+        lappend lengths [llength $ordered]
+    }
+    set ordered [move_sync_from_end [snake_order $ring_flops $column]]
+    connect_chain [lindex $ports end] $ordered
+    puts "scan chains stitched: clk [join $lengths { }] flops, ring_clk [llength $ordered] flops, on ports [lindex $ports 0] to [lindex $ports end]"
+}
+
+# chain order
+# traced on the layout as it stands, through any buffers and inverters on the chain, with each flop's
+# clock; the trace fails on a broken chain, a chain that changes clock, a chain that ends on a
+# synchronizer's first stage and a scan flop that no chain holds
+proc write_top_chains {path ports} {
+    set block [ord::get_db_block]
+    set file [open $path w]
+    puts $file "chain\tposition\tinstance\tcell\tinversions_at_scan_input\tclock"
+    set total 0
+    set problem ""
+    foreach port $ports {
+        set net [[$block findBTerm scan_in\[$port\]] getNet]
+        set inversions 0
+        set position 0
+        set chain_clock ""
+        set last ""
+        while 1 {
+            set next [next_scan_pins $net $inversions]
+            if {[llength $next] != 1} {
+                set problem "chain $port breaks after position $position: [llength $next] scan pins follow"
+                break
+            }
+            lassign [lindex $next 0] kind object inversions
+            if {$kind eq "port"} {
+                if {$object ne "scan_out\[$port\]"} {
+                    set problem "chain $port ends at $object"
+                } elseif {$last ne "" && [is_first_sync_stage $last]} {
+                    set problem "chain $port ends on the first synchronizer stage [plain_name $last]"
+                }
+                puts $file "$port\tend\t$object\t-\t$inversions\t$chain_clock"
+                break
+            }
+            set clock [clock_root $object]
+            if {$chain_clock eq ""} {
+                set chain_clock $clock
+            } elseif {$clock ne $chain_clock} {
+                set problem "chain $port changes from $chain_clock to $clock at [plain_name $object]"
+                break
+            }
+            incr position
+            incr total
+            puts $file "$port\t$position\t[plain_name $object]\t[[$object getMaster] getName]\t$inversions\t$clock"
+            set net [[$object findITerm QN] getNet]
+            set last $object
+            incr inversions
+        }
+        if {$problem ne ""} break
+    }
+    close $file
+    if {$problem ne ""} {
+        error $problem
+    }
+    set flops 0
+    foreach inst [$block getInsts] {
+        incr flops [is_scan_flop $inst]
+    }
+    if {$total != $flops} {
+        error "the chains hold $total of $flops scan flops"
+    }
+    puts "scan chain order written for $total flops: $path"
+}

@@ -1109,13 +1109,13 @@ Die
      - Height (um)
      - Contents
    * - South strip
-     - 8.1
+     - 8.64
      - Always-on. Clamps, input gates and port buffers of fetch ports 4 to 7.
    * - South row
      - 160.11
      - Partitions 4 to 7
    * - Spine
-     - 40.5
+     - 39.42
      - Each partition's band (miss register, clamps and input gates of the spine-edge pins, register
        copies, clock gate), the miss queues, arbiter and table at the centre, L2 port, fill relay,
        centre and broadcast registers, texture registers and repeaters, ring node, sequencer
@@ -1123,7 +1123,7 @@ Die
      - 160.11
      - Partitions 0 to 3
    * - North strip
-     - 8.1
+     - 8.64
      - Always-on. Clamps, input gates and port buffers of fetch ports 0 to 3.
    * - Total
      - 376.92
@@ -1134,6 +1134,11 @@ Across the die, four partitions of 310.014 um, three channels of 10.044 um and e
 which the floorplan script derives from the partition's abstract. Run t1 placed the top on the first
 partition outline of 153 um, where the die was 1,280.2 by 362.9 um. The channels between neighbours
 in a row are 10.04 um, under the limit of 12 um, and belong to the top.
+
+The rows stand where the partition's M4 tracks fall on the top's: the south row at y = 8.64 um and the
+north row, mirrored, at y = 208.17 um. With the rows at 8.1 and 208.71 um the router found no access to
+any of the 2,952 spine-edge pins, whose M3 stubs are 38 nm deep, because no M4 track of the top crossed
+them clear of the partition's edge (run t5).
 
 .. list-table:: Partition placements (lower-left corner of the outline)
    :header-rows: 1
@@ -1146,42 +1151,42 @@ in a row are 10.04 um, under the limit of 12 um, and belong to the top.
      - Row
    * - ``u_partition0``
      - 5.022
-     - 208.71
+     - 208.17
      - MX
      - north
    * - ``u_partition1``
      - 325.080
-     - 208.71
+     - 208.17
      - MX
      - north
    * - ``u_partition2``
      - 645.138
-     - 208.71
+     - 208.17
      - MX
      - north
    * - ``u_partition3``
      - 965.196
-     - 208.71
+     - 208.17
      - MX
      - north
    * - ``u_partition4``
      - 5.022
-     - 8.1
+     - 8.64
      - R0
      - south
    * - ``u_partition5``
      - 325.080
-     - 8.1
+     - 8.64
      - R0
      - south
    * - ``u_partition6``
      - 645.138
-     - 8.1
+     - 8.64
      - R0
      - south
    * - ``u_partition7``
      - 965.196
-     - 8.1
+     - 8.64
      - R0
      - south
 

@@ -5,6 +5,7 @@ PARTITION_STAMPS := $(PARTITION_BUILD)/stamps
 PARTITION_LOGS := $(PARTITION_BUILD)/logs
 PARTITION_RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 PARTITION_FUNC_SDC := $(ROOT)/constraints/icf_partition.func.sdc
+PARTITION_VIEW_STAGE ?= route
 
 # content keys
 # a stage runs again when the text of its inputs or settings changes, whatever the file dates say; each key
@@ -17,7 +18,8 @@ PLACE_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_pl
 CTS_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_channels.tcl partition_cts.tcl),$(PLACE_PARTITION_KEY))
 GROUTE_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_groute.tcl),$(CTS_PARTITION_KEY))
 ROUTE_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_route.tcl),$(GROUTE_PARTITION_KEY))
-VIEWS_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_views.tcl partition_picture.tcl),$(ROUTE_PARTITION_KEY))
+ECO_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_eco.tcl),$(ROUTE_PARTITION_KEY))
+VIEWS_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_views.tcl partition_picture.tcl),$(ECO_PARTITION_KEY) $(PARTITION_VIEW_STAGE))
 
 export FLOW_DIR := $(ROOT)/flow
 $(PARTITION_STAMPS)/%: export STAGE_DIR = $(PARTITION_BUILD)
@@ -69,13 +71,21 @@ $(PARTITION_STAMPS)/groute.$(GROUTE_PARTITION_KEY): $(PARTITION_STAMPS)/cts.$(CT
 	$(call layout_stage,$(ROOT)/flow/partition_groute.tcl,$(PARTITION_LOGS)/5_groute.log)
 	touch $@
 
-# detailed route, fill and the final database, netlist, chain order and GDS
-# the cells' layouts are merged into the routed DEF; the macros have no layout in the kit and stay empty
+# detailed route, in calls of the router while its count of violations falls
 $(PARTITION_STAMPS)/route.$(ROUTE_PARTITION_KEY): export STAGE_INPUT = $(PARTITION_BUILD)/5_groute.odb
-$(PARTITION_STAMPS)/route.$(ROUTE_PARTITION_KEY): export GDS_ALLOW_EMPTY = fakeram.*
 $(PARTITION_STAMPS)/route.$(ROUTE_PARTITION_KEY): $(PARTITION_STAMPS)/groute.$(GROUTE_PARTITION_KEY)
 	rm -f $(PARTITION_STAMPS)/route.*
-	$(call layout_stage,$(ROOT)/flow/partition_route.tcl,$(PARTITION_LOGS)/6_route.log)
+	$(call layout_stage,$(ROOT)/flow/partition_route.tcl,$(PARTITION_LOGS)/6_1_route.log)
+	touch $@
+
+# ECO on the routed database: timing repair on extracted wires, the router's last violations, fill, and the
+# final database, netlist, chain order, parasitics of each corner and GDS
+# the cells' layouts are merged into the routed DEF; the macros have no layout in the kit and stay empty
+$(PARTITION_STAMPS)/eco.$(ECO_PARTITION_KEY): export STAGE_INPUT = $(PARTITION_BUILD)/6_1_route.odb
+$(PARTITION_STAMPS)/eco.$(ECO_PARTITION_KEY): export GDS_ALLOW_EMPTY = fakeram.*
+$(PARTITION_STAMPS)/eco.$(ECO_PARTITION_KEY): $(PARTITION_STAMPS)/route.$(ROUTE_PARTITION_KEY)
+	rm -f $(PARTITION_STAMPS)/eco.*
+	$(call layout_stage,$(ROOT)/flow/partition_eco.tcl,$(PARTITION_LOGS)/6_2_eco.log)
 	$(call stream_lyt,$(KIT_LYT),$(PARTITION_BUILD)/6_final.lyt,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS),$(PARTITION_BUILD))
 	$(call stream_gds,$(PARTITION_BUILD)/6_final.def,icf_partition,$(PARTITION_BUILD)/6_final.lyt,$(KIT_CELL_GDS),$(PARTITION_BUILD)/6_final.gds,$(PARTITION_LOGS)/6_gds.log)
 	touch $@
@@ -83,9 +93,8 @@ $(PARTITION_STAMPS)/route.$(ROUTE_PARTITION_KEY): $(PARTITION_STAMPS)/groute.$(G
 # views of the partition for the top, and pictures
 # each timing view is written in a session of its own, so that one corner's delays cannot leak into the other;
 # until the partition routes, PARTITION_VIEW_STAGE = groute gives views of the globally routed database
-PARTITION_VIEW_STAGE ?= route
 PARTITION_VIEW_INPUT = $(if $(filter route,$(PARTITION_VIEW_STAGE)),6_final,5_groute)
-PARTITION_VIEW_AFTER = $(if $(filter route,$(PARTITION_VIEW_STAGE)),route.$(ROUTE_PARTITION_KEY),groute.$(GROUTE_PARTITION_KEY))
+PARTITION_VIEW_AFTER = $(if $(filter route,$(PARTITION_VIEW_STAGE)),eco.$(ECO_PARTITION_KEY),groute.$(GROUTE_PARTITION_KEY))
 $(PARTITION_STAMPS)/views.$(VIEWS_PARTITION_KEY): export STAGE_INPUT = $(PARTITION_BUILD)/$(PARTITION_VIEW_INPUT).odb
 $(PARTITION_STAMPS)/views.$(VIEWS_PARTITION_KEY): export VIEW_DIR = $(PARTITION_BUILD)/views
 $(PARTITION_STAMPS)/views.$(VIEWS_PARTITION_KEY): export VIEW_STAGE = $(PARTITION_VIEW_STAGE)
@@ -107,6 +116,7 @@ place-partition: $(PARTITION_STAMPS)/place.$(PLACE_PARTITION_KEY)
 cts-partition: $(PARTITION_STAMPS)/cts.$(CTS_PARTITION_KEY)
 groute-partition: $(PARTITION_STAMPS)/groute.$(GROUTE_PARTITION_KEY)
 route-partition: $(PARTITION_STAMPS)/route.$(ROUTE_PARTITION_KEY)
+eco-partition: $(PARTITION_STAMPS)/eco.$(ECO_PARTITION_KEY)
 views-partition: $(PARTITION_STAMPS)/views.$(VIEWS_PARTITION_KEY)
 
-.PHONY: synth-partition floorplan-partition place-partition cts-partition groute-partition route-partition views-partition
+.PHONY: synth-partition floorplan-partition place-partition cts-partition groute-partition route-partition eco-partition views-partition

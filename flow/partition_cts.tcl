@@ -194,6 +194,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corner_slack "clock tree, after repair"
 
+# supplies of the cells made in this stage
+global_connect
 save_stage 4_cts
 
 set reports $::env(STAGE_DIR)/reports

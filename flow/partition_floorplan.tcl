@@ -120,6 +120,14 @@ for {set row 0} {$row < $::env(PARTITION_PAIR_ROWS)} {incr row} {
         set name [format $::env(PARTITION_PAIR_INSTANCE) $row $pair]
         set left [snap [expr {$pair_gap / 2 + $pair * ($pair_width + $pair_gap)}] $site_width]
         set right [snap [expr {$left + $data_width + $channel}] $site_width]
+
+        # macro b abuts the next pair's macro a where the row leaves them less than the spacing of the
+        # macros' obstructions; the router marks a narrower gap on M1 to M4, and a gap of one site still
+        # on M4
+        set next_left [snap [expr {$pair_gap / 2 + ($pair + 1) * ($pair_width + $pair_gap)}] $site_width]
+        if {$pair < $row_pairs - 1 && $next_left - $right - $data_width < $::env(PARTITION_PAIR_MIN_GAP)} {
+            set right [expr {$next_left - $data_width}]
+        }
         set macro_a [find_inst $name/$::env(PARTITION_PAIR_MACRO_A)]
         set macro_b [find_inst $name/$::env(PARTITION_PAIR_MACRO_B)]
         put_macro $macro_a $left $y MY

@@ -195,6 +195,10 @@ report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_grou
 report_checks -path_delay min -scenes fast -from [get_ports fill_*] > $reports/5_groute_fill.rpt
 report_checks -path_delay max -scenes slow -from [get_ports fill_*] >> $reports/5_groute_fill.rpt
 
+# supplies of the cells made in this stage
+# joined once the repair is done: joined in the middle of the incremental route, they changed the
+# repair's outcome
+global_connect
 save_stage 5_groute
 
 # overflow

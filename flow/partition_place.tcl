@@ -160,6 +160,10 @@ for {set pair 0} {$pair < $::env(PARTITION_ROW_PAIRS) * ($feed_rows > 0)} {incr 
 puts "feed buffers of the gathered copies over the spine row's macros: $feed_buffers"
 
 # global placement
+# each cell keeps free sites beside it, in this placement and its legalization, so that the router finds
+# room for its pins: without them the router found more nets than tracks in the band between the
+# channel mouths of pair 1 and the tag macros, and left 700 to 2,100 violations
+set_placement_padding -global -left $::env(PARTITION_CELL_PADDING) -right $::env(PARTITION_CELL_PADDING)
 global_placement -timing_driven -routability_driven -density $::env(PARTITION_DENSITY)
 
 # electrical repair
@@ -199,6 +203,8 @@ if {[sta::worst_slack -max] < 0} {
 }
 check_placement -verbose
 
+# supplies of the cells made in this stage
+global_connect
 save_stage 3_place
 
 # reports at the slow corner with ideal clocks

@@ -12,10 +12,14 @@ set_propagated_clock [all_clocks]
 set_layout_rules
 
 # wires
-# a routed database is extracted; a globally routed one is routed again, as its stage did, and its
-# wires estimated from the routes
+# a routed database is extracted, past its shorts with a warning where the router left violations; a
+# globally routed one is routed again, as its stage did, and its wires estimated from the routes
 if {$::env(VIEW_STAGE) eq "route"} {
-    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+    if {[catch {extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)} message]} {
+        puts "warning: extraction stopped ($message); extracted again past the faults"
+        extract_parasitics -ext_model_file $::env(KIT_RCX_RULES) -allow_connection_faults
+    }
+    write_spef $::env(VIEW_DIR)/icf_partition.$corner.spef
 } else {
     global_route -congestion_iterations 50 -allow_congestion
     estimate_parasitics -global_routing

@@ -1,9 +1,16 @@
 include = "signoff/icf_partition.limits.toml"
 design = "designs/icf_partition.json"
 
+# the build folder, which a run may move (-D build=DIR)
+[vars]
+build = "build"
+
+# the routed partition: the DEF of the final database and its GDS; sign-off writes the netlist and
+# extracts the parasitics itself
 [files]
-synth = "build/icf_partition/1_synth.v"
-def = "build/icf_partition/3_place.def"
+synth = "$build/icf_partition/1_synth.v"
+def = "$build/icf_partition/6_final.def"
+gds = "$build/icf_partition/6_final.gds"
 
 # port budgets at the partition's pins, derived from the top's floorplan in the specification
 [[timing.port]]

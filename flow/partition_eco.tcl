@@ -1,0 +1,226 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/partition_scan.tcl
+read_both_corners
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_layout_sdc
+set_propagated_clock [all_clocks]
+set_layout_rules
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc router_violations {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set report [open $path]
+    set count [regexp -all -line {^violation type} [read $report]]
+    close $report
+    return $count
+}
+
+proc check_route {path} {
+    file delete $path
+    detailed_route -check_only -output_drc $path
+    return [router_violations $path]
+}
+
+# timing on the routed wires
+# extracted for the timer only, so that the shorts of the routed database warn and leave its patches
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+report_corner_slack "routed, before the ECO"
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/6_2_eco_ends_before.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/6_2_eco_paths_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/6_2_eco_hold_before.rpt
+
+# timing repair on extracted wires
+# each round repairs, routes the changed nets and extracts again, and a round that ends worse is taken
+# back. SLVT is free here: the share after the global route is about a third of the limit
+# back, whole, if the worst setup slack at the slow corner ends lower than it began
+proc worst_setup {} {
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+    return [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]
+}
+set setup_before [worst_setup]
+save_snapshot -replace routed
+unset_dont_use $::env(PARTITION_HOLD_CELLS)
+unset_dont_use $::env(KIT_SLVT_CELLS)
+repair_routed_timing -hold_margin $::env(PARTITION_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)] \
+    -route_args [list -output_drc $reports/6_2_eco_repair_drc.rpt]
+set_dont_use $::env(PARTITION_HOLD_CELLS)
+set_dont_use $::env(KIT_SLVT_CELLS)
+report_corner_slack "routed, after the timing repair"
+if {[worst_setup] < $setup_before} {
+    restore_snapshot routed
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+    report_corner_slack "routed, timing repair taken back"
+}
+save_stage 6_2_eco_timing
+
+# the router's last violations
+# the router finds more nets than tracks where cells crowd a channel mouth. Each round gives the cells
+# near each violation more free sites beside them, legalizes, and routes again the nets of the
+# violations and of every cell that moved, with the wires around them in place; rounds go on while the
+# count falls, and a round that ends worse is taken back
+proc violation_boxes {path margin} {
+    set report [open $path]
+    set text [read $report]
+    close $report
+    set boxes {}
+    foreach {all x_low y_low x_high y_high} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list [ord::microns_to_dbu [expr {$x_low - $margin}]] [ord::microns_to_dbu [expr {$y_low - $margin}]] \
+            [ord::microns_to_dbu [expr {$x_high + $margin}]] [ord::microns_to_dbu [expr {$y_high + $margin}]]]
+    }
+    return [list $text $boxes]
+}
+
+proc movable {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![$inst isFixed] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}}]
+}
+
+set violations [check_route $reports/6_2_eco_drc_0.rpt]
+puts "router violations after the timing repair: $violations"
+
+# reach of a violation (um) and the padding (sites on each side) of the cells within it
+set reach 1.5
+set padding 2
+for {set round 1} {$round <= $::env(PARTITION_ECO_ROUNDS) && $violations > 0} {incr round} {
+    save_snapshot -replace cleaned
+    lassign [violation_boxes $reports/6_2_eco_drc_[expr {$round - 1}].rpt $reach] text boxes
+
+    # cells near the violations
+    set near {}
+    set places {}
+    foreach inst [$block getInsts] {
+        if {![movable $inst]} {
+            continue
+        }
+        dict set places $inst [$inst getLocation]
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x_low y_low x_high y_high
+            if {[$box xMax] >= $x_low && [$box xMin] <= $x_high && [$box yMax] >= $y_low && [$box yMin] <= $y_high} {
+                lappend near [plain_name $inst]
+                break
+            }
+        }
+    }
+    if {[llength $near]} {
+        set_placement_padding -instances [get_cells $near] -left $padding -right $padding
+        detailed_placement
+        set_placement_padding -instances [get_cells $near] -left 0 -right 0
+    }
+
+    # nets of the violations and of the moved cells
+    set nets {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set nets $name $net
+        }
+    }
+    set moved 0
+    dict for {inst place} $places {
+        if {[$inst getLocation] eq $place} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set routed 0
+    foreach net [dict values $nets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr routed
+        }
+    }
+    detailed_route -output_drc $reports/6_2_eco_drc_$round.rpt -verbose 1
+    set count [check_route $reports/6_2_eco_drc_$round.rpt]
+    puts "ECO round $round: [llength $near] cells near the violations, $moved moved, $routed nets routed again, $count violations"
+    if {$count >= $violations} {
+        restore_snapshot cleaned
+        check_route $reports/6_2_eco_drc_$round.rpt
+        puts "ECO round $round taken back"
+        break
+    }
+    set violations $count
+}
+
+# markers that the router leaves on its own wires
+if {$violations > 0} {
+    finish_route
+    set violations [check_route $reports/6_2_eco_drc.rpt]
+}
+puts "router violations $violations"
+
+# antennas
+# the kit states no antenna rules, so this finds nothing unless the rules change
+set antennas [check_antennas]
+if {$antennas > 0} {
+    repair_antennas -iterations 5
+    detailed_route -output_drc $reports/6_2_eco_drc_antenna.rpt
+}
+
+# threshold mix, counted before the fillers
+if {[report_cell_mix] > $::env(PARTITION_SLVT_LIMIT)} {
+    error "the SLVT share is over $::env(PARTITION_SLVT_LIMIT)%"
+}
+
+# fill
+filler_placement $::env(PARTITION_FILL_CELLS)
+global_connect
+check_placement
+puts "wiring faults [check_wiring]"
+
+# nets named as instances
+# the buffers made at placement share their names with their output nets, which a netlist reader takes as
+# one identifier declared twice; such nets take a suffix
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# signal wire length
+set wire_length 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
+    }
+}
+puts [format "signal wire length %.0f um" [ord::dbu_to_microns $wire_length]]
+
+save_stage 6_final
+write_verilog $::env(STAGE_DIR)/6_final.v
+write_scan_chains $::env(STAGE_DIR)/scan_chains.txt $::env(PARTITION_SCAN_CHAINS)
+
+# timing on extracted wires
+# the database and DEF are written first, because extraction drops the router's patches. Extraction stops
+# at a short; where the router left violations, it goes on past them, and the figures say so
+if {$violations > 0} {
+    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES) -allow_connection_faults
+    puts "extracted past $violations router violations"
+} else {
+    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+}
+report_corner_slack "routed, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/6_final_ends.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/6_final_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/6_final_hold_ends.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_clock_skew > $reports/6_final_skew.rpt

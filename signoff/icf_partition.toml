@@ -92,3 +92,15 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# a hit returns the whole 64-byte half line that addr[6] selects (interface, fetch port), so the byte
+# offset within the half is not read
+[[allow]]
+what = "unread_input"
+names = ["fetch_req_addr[0]", "fetch_req_addr[1]", "fetch_req_addr[2]", "fetch_req_addr[3]", "fetch_req_addr[4]", "fetch_req_addr[5]"]
+reason = "the byte offset within the 64-byte half line that a hit returns is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no logic of its own for test mode; the port stands in the scan interface, and the top's bands act on test_mode"

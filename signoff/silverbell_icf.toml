@@ -481,3 +481,9 @@ from = ["scan_in"]
 to = ["u_partition*.scan_in"]
 modes = ["func", "rail_off"]
 reason = "the tester holds the scan inputs still outside shift; shift is timed in its own mode"
+
+# bits 63 to 45 of the L2 request word are 0 (interface, L2 request word)
+[[allow]]
+what = "constant_output"
+names = ["l2_req_data[45]", "l2_req_data[46]", "l2_req_data[47]", "l2_req_data[48]", "l2_req_data[49]", "l2_req_data[50]", "l2_req_data[51]", "l2_req_data[52]", "l2_req_data[53]", "l2_req_data[54]", "l2_req_data[55]", "l2_req_data[56]", "l2_req_data[57]", "l2_req_data[58]", "l2_req_data[59]", "l2_req_data[60]", "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]"]
+reason = "the request word's bits above the id are specified as 0"

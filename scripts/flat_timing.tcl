@@ -59,25 +59,38 @@ report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
 set unannotated 0
 foreach line [split $text "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    set driver [get_pins -quiet $name]
-    if {$driver eq ""} {
-        set driver [get_ports -quiet $name]
-    }
-    if {$driver eq ""} {
-        error "unparsed line of the annotation report: $line"
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net eq "" || [is_constant [get_cells -quiet -of_objects $driver]]} {
-        continue
-    }
-    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]]
-    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-    if {$loads > 0} {
-        puts "flat timing: no parasitics on [get_full_name $net], driven by $name"
+    # a net that the checks below cannot judge counts as unannotated, so an odd name fails the run
+    set code [catch {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set driver [get_pins -quiet $name]
+        set cell ""
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        } else {
+            set cell [lindex [get_cells -quiet -of_objects [lindex $driver 0]] 0]
+        }
+        if {$driver eq ""} {
+            error "unparsed line of the annotation report: $line"
+        }
+        # a name can match a pin of the top and the same pin under a partition's hierarchy
+        set driver [lindex $driver 0]
+        set net [get_nets -quiet -of_objects $driver]
+        if {[llength $net] == 0 || [is_constant $cell]} {
+            continue
+        }
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {$loads > 0} {
+            # a port's net can come back with the partition's net beneath it; the first names them
+            puts "flat timing: no parasitics on [get_full_name [lindex $net 0]], driven by $name"
+            incr unannotated
+        }
+    } problem]
+    if {$code == 1} {
+        puts "flat timing: cannot judge the parasitics of [string trim $line]: $problem"
         incr unannotated
     }
 }

@@ -96,7 +96,20 @@ ci-own: check-xprop check-xprop-netlist check-rail-off check-fill-latency sim-se
 
 ci: ci-function ci-flow ci-early check ci-own equiv-partition equiv-top equiv-selftest
 
-.PHONY: check check-floorplan check-selftest check-gate ci ci-function ci-early ci-flow ci-own
+# every level built through its GDS, then the whole sign-off run of each; both runs are made, and the
+# target fails if either does not sign off
+# the top's GDS takes the partition's own, which the partition's ECO stage writes
+ifeq ($(TOP_PARTITION_GDS),$(BUILD)/icf_partition/6_final.gds)
+$(TOP_PARTITION_GDS): eco-partition
+endif
+
+signoff: gds-top
+	status=0; \
+	signoff run signoff/icf_partition.toml --out $(BUILD)/signoff/icf_partition || status=1; \
+	signoff run signoff/silverbell_icf.toml --out $(BUILD)/signoff/silverbell_icf || status=1; \
+	exit $$status
+
+.PHONY: check check-floorplan check-selftest check-gate ci ci-function ci-early ci-flow ci-own signoff
 include tools/sim.mk
 include scripts/measure.mk
 include tools/netlist_sim.mk

@@ -79,13 +79,16 @@ Coverage marked planned has not run.
        partitions' scan inputs are forced low in some cycles. Every partition chain fails to shift.
      - high
      - While ``test_mode`` is high every band applies the rail-on state after its register copies.
-     - Scan shift simulation through every chain (planned)
+     - ``check-scan-partition`` on the partition's layout netlist (8 chains of 2,782 flops), pass, in
+       CI. ``check-scan-top`` on the routed top of run t5 with the routed partition of run p9: 73
+       chains, 28,258 flops, the 115 rail registers on chains held OFF at shift 740 while every chain
+       shifts in place, pass
    * - DR-8
      - With the partitions' outer edges on the die edge there is no always-on area for the fetch
        clamps, input gates and port buffers. In the spine they double each fetch wire across the
        partition and break the 235 ps budget.
      - high
-     - Always-on strips of 8.1 um along the north and south die edges hold them, and the clamp is
+     - Always-on strips of 8.64 um along the north and south die edges hold them, and the clamp is
        counted in the fetch budget.
      - ``check-floorplan`` on the placed top (strips, pin sides). Run t1, fetch paths through the
        clamps +67 to +86 ps and fetch inputs +170 ps at placement. Run t3, fetch responses -143 ps at
@@ -99,7 +102,8 @@ Coverage marked planned has not run.
        per channel. The partition is 310.01 by 160.11 um with 11 um channels, set from the congestion
        maps of run p2.
      - Runs p2 to p5, global route with 73, 676, 1,054 and 1,733 overflow tracks as the later stages
-       added cells. Routing is open.
+       added cells. Run p9 routes with 96 router violations, all at the mouth of pair 1's channel in
+       the outer row, open.
    * - DR-10
      - The drop was split 0.6% to a partition and 1.8% to the top. Scaled from measured ASAP7
        grids, the macros alone use about 1.6% of the top's share at 2 W/mm2, while a partition's own
@@ -107,7 +111,8 @@ Coverage marked planned has not run.
      - medium
      - The split is 0.4% in a partition and 2.0% in the top, with M8 and M9 as a dense mesh fed at
        the straps under each bump.
-     - Static IR at each level on the peak phase of ``workload`` (planned)
+     - Static IR of the sign-off runs on the peak phase of ``workload``: top 1.63% (run t5, pass,
+       without the partitions' power), partition 1.0% against its 0.4% (run p9), open
    * - R2-1
      - Way 3 of a set holds line A and is reserved for line B. A fetch of A reads the tags, then
        stalls for B's tag write, which frees B's slot. Its compare then runs on the old tags and
@@ -116,22 +121,25 @@ Coverage marked planned has not run.
      - Lookups never stall (C-1). A slot stays reserved through its tag write, and a lookup whose tag
        read meets a tag write treats that way as invalid and answers a retry miss.
      - Model ``lookup_pipeline``, pass. Bench ``dr1`` (every line of a full set looked up around a
-       fill), ``collisions``, pass.
+       fill, and ``tag_write_lookups``: A in the reserved way and B fetched in each cycle around B's
+       tag write, each outcome against the interface's table), ``collisions``, pass.
    * - R2-2
      - The rail is off, the clamps on and the acknowledge high, and ``rst_n`` is pulsed, as also
        happens at power-up with ``VDD`` first. A sequencer that resets awake opens the clamps onto
        unpowered outputs.
      - high
      - The sequencer resets to OFF and leaves only through the wake sequence (C-3).
-     - Bench ``rail`` (power-up with the rail off, reset while off), ``check-rail-off`` (reset while
-       off, every partition output forced unknown), pass
+     - Bench ``rail`` (power-up with the rail off, reset while off, each left only by a timed wake
+       after ``pwr_rail_good``, no partition clock edge while off), ``check-rail-off`` and
+       ``check-rail-off-layout`` (reset while off, every partition output forced unknown), pass
    * - R2-3
      - The ring has no backpressure. A reply due in the cycle that a frame for another node arrives
        is lost, and a second write to this node while the first crosses is lost.
      - medium
      - One access at most is outstanding on the ring (C-4). A forwarded frame goes first and the
        reply waits a cycle.
-     - Bench ``ring`` (back-to-back accesses, a frame passing in each of 16 cycles after a read),
+     - Bench ``ring`` (back-to-back accesses, a frame passing in each of 16 cycles after a read,
+       reads and writes followed by 2 to 14 frames for other nodes with the reply's delay checked),
        pass
    * - R2-4
      - ``rst_n`` falls shortly before a clk edge with a fetch valid and ready. The core counts a
@@ -139,7 +147,8 @@ Coverage marked planned has not run.
      - high
      - The assertion of ``rst_n`` is synchronized too, so every ready changes at a clock edge, and each
        core drops its outstanding fetches when ``rst_n`` is asserted (C-2).
-     - Bench ``reset``, assertion at six offsets from the clock edge, pass
+     - Bench ``reset``, assertion at six offsets from the clock edge, with every port's fetch valid
+       and ready as ``rst_n`` falls 20 ps and 5 ps before an edge, pass
    * - R2-5
      - BIST is started in traffic with a fill outstanding. A fetch reads March data as a hit, and the
        fill's write is dropped or upsets the test. ``ctl_idle`` is undefined, so the rail can be
@@ -242,7 +251,9 @@ Coverage marked planned has not run.
        a head in its arrival cycle, with the compares in front of the pick, gave 4.86 cycles per line
        but missed placement by about 400 ps, and was dropped. Run t4 placed at -98 ps from the
        verdict register into the compares and the grant, so both outcomes of the verdict are now
-       formed ahead of it and the verdict only selects between them.
+       formed ahead of it and the verdict only selects between them. Runs t4a and t4b: the head
+       selects, held flags and a copy of the verdict set are decoded a cycle ahead into registers, in
+       four copies per select (-208.0 ps to -170.6 ps placed).
      - Bench ``dr1``, ``table``, pass. ``fill_cycles_per_line`` 5.09 in ``workload`` (O-1). Placed
        timing of the top, open (runs/runs.csv).
    * - C-11
@@ -290,7 +301,9 @@ Coverage marked planned has not run.
        control, so every clamp closes in the cycle that the partition reset reaches its pin.
        ``fetchN_req_ready`` stays timed.
      - Assertions ``fetch_clamp_change_idle`` and ``fetch_clamp_change_next_idle`` in every bench
-       run, pass. Timing with the false path, open.
+       run, pass. The band's miss event register samples the same clamped valid and hit, so the false
+       path ends there too (run t5), covered by the same assertions. Timing with the false path,
+       open.
    * - O-1
      - Kernel launch: all eight cores miss 64 new lines. The block must deliver a line to all
        subscribers every 4 cycles. Each partition has four slots, and a slot is busy from its

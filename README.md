@@ -19,7 +19,8 @@ rows and the always-on strips along the north and south edges](doc/pictures/silv
 made at each level in every mode. Neither passes: the partition keeps 96 router violations, both
 levels miss setup at the slow corner, and the sign-off lists further misses below. The figures come
 from the runs and commits named in each row, runs/ holds the records, and signoff/pending lists every
-miss. The README's figures are those of commit 877ccdc and the runs it names.
+miss. This README describes commit ac457e1 and its successors up to the one that changed it last;
+each figure names the run and commit that made it.
 
 **RTL freeze.** The RTL is frozen at commit 2faf02b. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message.
@@ -69,7 +70,8 @@ Closed:
 * Both levels routed with GDS; the top's GDS holds the partition's eight times, the north row mirrored.
   Scan is stitched at both levels, the clock trees are built, and the top has its power intent
   (constraints/silverbell_icf.upf) and the bump sources of the drop analysis.
-* A whole `signoff run` at each level in every mode (runs/s1_signoff_whole_runs.rst).
+* A whole `signoff run` at each level in every mode, with the excerpts in runs/p9_partition_routed.rst
+  and runs/t5_top_routed.rst; the partition's figures are recorded in runs/signoff.csv.
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
@@ -83,7 +85,7 @@ Open, each listed in signoff/pending with its figure and cause:
   The partition's clock-to-`fetch_rsp_data` arc is 801.6 ps of a 666.6 ps period, the clock tree pads
   the top's registers to the partitions' inner latency of 314 to 457 ps, and the texture span is
   700 um in one cycle. At density 0.55 the top placed at -26.8 ps but did not route; at 0.35 it routes
-  and places at -446.5 ps, so the placed target of -33 ps is not held by the routed flow.
+  and places at -446.5 ps, so the routed flow misses the placed target of -33 ps.
 * The kernel-launch delivery rate, 5.09 cycles per line against 4. Each partition has four fill
   slots, and a slot stays busy about 17 cycles from its reservation to its tag write, so four lines
   are in flight at most (review table, row O-1).
@@ -114,7 +116,8 @@ The test command, which continuous integration runs through `.ci/run`, is
 It runs the sign-off command's function groups (lock, design, bench, mutants) at both levels, the
 flow at full size at both levels through global route (partition) and placement (top), the early
 sign-off checks on the placed layouts, the flow gate, the project's own checks on those layouts and
-the equivalence of each level's latest netlist with the RTL. Neither level routes without a miss
+the equivalence of each level's latest netlist with the RTL. In a fresh clone with an empty HOME it
+passed at commit ac457e1 in 14 minutes (8 threads). Neither level routes without a miss
 yet, and a routed run of both levels takes about an hour, so CI stops before detailed routing; the
 routed stages and the whole sign-off run are made from make as below.
 

@@ -39,7 +39,7 @@ report, a review finding or a failing test, named in its commit message.
 | Bench time, all runs together | under 40 s | about 31 s in Verilator; about 50 s in the four-state simulator (open) | bench, c8669d2 |
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 27 and 17 (top) | sign-off function groups, c8669d2 |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top) | sign-off coverage, c8669d2 |
-| Partition placed setup slack, slow corner | at least -33 ps | +3.7 ps (flow metric of the CI flow) | CI rehearsal, 8a976b0 |
+| Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | -17.1 ps at global route in the flow metric (listed in signoff/pending) | CI rehearsal, ac457e1 |
 | Top placed setup slack, slow corner | at least -33 ps | -26.8 ps at density 0.55 before the rows moved; -446.5 ps at density 0.35, which routes (open) | t5, 1145061 |
 | Partition routed | no violation, setup slack 0 | 96 router violations, -174.9 ps setup, +2.3 ps hold (open) | p9, fb75f8f |
 | Top routed | no violation, setup slack 0 | 0 router violations, -289.0 ps setup, +1.2 ps hold (open) | t5, 1145061 |

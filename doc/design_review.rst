@@ -157,7 +157,8 @@ Coverage marked planned has not run.
      - BIST drains the partition first and invalidates the tags after the test, with ready and
        ``ctl_idle`` low until it ends (C-5).
      - Bench ``bist`` (in traffic with fills outstanding, stuck data bit, flipped tag bit, each of
-       the 24 macros alone, sleep request during the test), pass
+       the 24 macros alone in one partition, a different macro in each partition at once, sleep
+       request during the test), pass
    * - R2-6
      - Line X's writes fall in cycles 1 and 3 and line Y's first write in cycle 5. A fetch taken in
        cycle 2 is stalled by both and answered after 6 cycles.
@@ -227,7 +228,7 @@ Coverage marked planned has not run.
        each of its way pairs writes from its own copy of the gathered beat. The BIST controls are
        registered in each pair.
      - Run p3 (swap: overflow 1,730 to 676 tracks, slack -459 to -299 ps), run p4 (copies: -208 ps
-       at global route), open. Bench ``bist`` (each of the 24 macros alone), pass.
+       at global route), open. Bench ``bist`` (each of the 24 macros alone, in one partition), pass.
    * - C-9
      - The top's clamp enable, partition resets and rail controls came from single registers that
        drove the whole die in one cycle, and the fill path crossed the die in two hops. Run t1:
@@ -287,7 +288,7 @@ Coverage marked planned has not run.
        the wrappers multiplex only address and controls. The data macros are compared at the
        response register, one way pair a read, so the test takes 3,232 cycles, and each way pair
        holds its own copy of the select bits.
-     - Bench ``bist`` (a fault in each of the 24 macros alone), pass. Run p5 (compare in the pairs),
+     - Bench ``bist`` (a fault in each of the 24 macros alone, in one partition), pass. Run p5 (compare in the pairs),
        -155.9 ps and 1,733 overflow tracks at global route, hold -29.2 ps, open.
    * - C-15
      - The constraints take the paths from the fetch clamp enable copies to the fetch response ports

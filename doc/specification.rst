@@ -911,7 +911,9 @@ run lasts 3,234 clk cycles from the start pulse at the partition pins to ``ctl_b
 that differs from its expected word in any bit of any macro sets ``ctl_bist_fail``, which is final
 five cycles after the last read and valid while ``ctl_bist_done`` is high. The
 simulation models of both macros have a fault hook, set from package variables, through which a
-test injects a stuck data bit or a flipped tag bit.
+test injects a stuck data bit or a flipped tag bit, in every macro whose instance path matches, or in
+a list of macros given by partition and macro so that one BIST run can fault a different macro in each
+partition.
 
 
 Power

@@ -49,33 +49,39 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
 
 # a run passes when its last line of its own is BENCH PASS
 bench: $(BENCH_BINARY)
-	@failed=0; \
+	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '__').log; \
 		args=$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
 		start=$$(date +%s.%N); \
 		$(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		total=$$(echo "$$total + $$seconds" | bc); \
 		last=$$(grep -v '^- ' $$log | tail -1); \
 		printf '%-24s %6.1f s  %s\n' "$$run" "$$seconds" "$$last"; \
 		grep '^FIGURE' $$log | sed 's/^/    /'; \
 		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; grep -m 5 '^FAIL' $$log | sed 's/^/    /'; fi; \
 	done; \
+	printf '%-24s %6.1f s\n' "all runs" "$$total"; \
 	exit $$failed
 
 # the same runs in the four-state simulator, whose command line is in the tool include (BENCH_SIM)
 
 bench-sim:
 	@mkdir -p $(BENCH_DIR)/sim
-	@failed=0; \
+	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/sim/$$(echo $$run | tr '=,' '__').log; \
 		args=$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
+		start=$$(date +%s.%N); \
 		$(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		total=$$(echo "$$total + $$seconds" | bc); \
 		last=$$(tail -1 $$log); \
-		printf '%-24s %s\n' "$$run" "$$last"; \
+		printf '%-24s %6.1f s  %s\n' "$$run" "$$seconds" "$$last"; \
 		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
 	done; \
+	printf '%-24s %6.1f s\n' "all runs" "$$total"; \
 	exit $$failed
 
 .PHONY: bench bench-sim

@@ -1571,13 +1571,18 @@ module silverbell_icf_tb;
     progress_mark = cycle;
   endtask
 
-  // the fault hook finds a macro by a part of its instance path. Without the partition in the path,
-  // the same macro is faulty in all eight partitions, and every partition's self test must fail. The
-  // data macros of a row share the response register's compare, so the stuck bit moves to another
-  // 16-bit part of the row for each macro, and the sixteen macros cover all 32 parts of the response.
-  // The cores are quiet meanwhile.
+  // the fault hook finds a macro by parts of its instance path: the partition's instance and the macro's
+  // path inside the partition. Each self test faults a different macro in every partition, so that all
+  // eight partitions must report a failure, and two tests cover the sixteen data macros and one the eight
+  // tag macros. The data macros of a row share the response register's compare, so the stuck bit moves
+  // to another 16-bit part of the row for each macro, and the sixteen macros cover all 32 parts of the
+  // response. The cores are quiet meanwhile.
   task automatic single_macro_faults();
     int macro_index;
+    int index;
+    int row;
+    int pair;
+    int macro;
     stop_cores();
     texture_percent = 0;
     wait_idle('1, 400, "self test");
@@ -1585,36 +1590,40 @@ module silverbell_icf_tb;
     clocks(12);
     bist_exact_mask = '1;
     bist_fault_mask = '1;
-    for (int row = 0; row < ROWS; row++) begin
-      for (int pair = 0; pair < ROW_PAIRS; pair++) begin
-        for (int macro = 0; macro < 2; macro++) begin
-          macro_index = pair * 2 + macro;
-          icf_ram_fault_pkg::data_stuck_bit = 8'(16 * macro_index + (5 * row + 3 * pair + 7 * macro) % 16);
-          icf_ram_fault_pkg::data_stuck_value = 1'((macro_index + row) % 2);
-          icf_ram_fault_pkg::data_stuck_scope = $sformatf("g_row[%0d].g_pair[%0d].u_way_pair.u_data_ram_%s.",
-                                                          row, pair, macro == 0 ? "a" : "b");
-          icf_ram_fault_pkg::data_stuck_enable = 1'b1;
-          bist_run('1);
-          icf_ram_fault_pkg::data_stuck_enable = 1'b0;
-        end
+    for (int round = 0; round < ROWS * ROW_PAIRS * 2 / PARTITIONS; round++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        index = round * PARTITIONS + p;
+        row = index / (ROW_PAIRS * 2);
+        pair = (index / 2) % ROW_PAIRS;
+        macro = index % 2;
+        macro_index = pair * 2 + macro;
+        icf_ram_fault_pkg::data_stuck_partition[p] = $sformatf("u_partition%0d.", p);
+        icf_ram_fault_pkg::data_stuck_macro[p] = $sformatf("g_row[%0d].g_pair[%0d].u_way_pair.u_data_ram_%s.",
+                                                           row, pair, macro == 0 ? "a" : "b");
+        icf_ram_fault_pkg::data_stuck_bits[p] = 8'(16 * macro_index + (5 * row + 3 * pair + 7 * macro) % 16);
+        icf_ram_fault_pkg::data_stuck_values[p] = 1'((macro_index + row) % 2);
       end
-    end
-    // half of the tag macros, as the bench's time allows. In the last run a parity bit of one word of
-    // every tag macro is upset after the march has read it, so the final invalidation must clear it,
-    // or the lookups of that set that follow count parity errors
-    for (int macro = 1; macro < TAG_MACROS; macro += 2) begin
-      icf_ram_fault_pkg::tag_flip_bit = 6'((macro * 11 + 2) % TAG_WORD_W);
-      icf_ram_fault_pkg::tag_flip_scope = $sformatf("g_tag[%0d].", macro);
-      icf_ram_fault_pkg::tag_flip_enable = 1'b1;
-      if (macro == TAG_MACROS - 1) begin
-        icf_ram_fault_pkg::tag_upset_scope = "";
-        icf_ram_fault_pkg::tag_upset_address = 5'(UPSET_ADDRESS);
-        icf_ram_fault_pkg::tag_upset_bit = 6'(TAG_PARITY_LSB);
-        upset_armed = 1'b1;
-      end
+      icf_ram_fault_pkg::data_stuck_count = PARTITIONS;
+      icf_ram_fault_pkg::fault_generation++;
       bist_run('1);
-      icf_ram_fault_pkg::tag_flip_enable = 1'b0;
+      icf_ram_fault_pkg::data_stuck_count = 0;
     end
+    // every tag macro, one in each partition. In the same run a parity bit of one word of every tag
+    // macro is upset after the march has read it, so the final invalidation must clear it, or the
+    // lookups of that set that follow count parity errors
+    for (int p = 0; p < PARTITIONS; p++) begin
+      icf_ram_fault_pkg::tag_flip_partition[p] = $sformatf("u_partition%0d.", p);
+      icf_ram_fault_pkg::tag_flip_macro[p] = $sformatf("g_tag[%0d].", p % TAG_MACROS);
+      icf_ram_fault_pkg::tag_flip_bits[p] = 6'((p * 11 + 2) % TAG_WORD_W);
+    end
+    icf_ram_fault_pkg::tag_flip_count = PARTITIONS;
+    icf_ram_fault_pkg::fault_generation++;
+    icf_ram_fault_pkg::tag_upset_scope = "";
+    icf_ram_fault_pkg::tag_upset_address = 5'(UPSET_ADDRESS);
+    icf_ram_fault_pkg::tag_upset_bit = 6'(TAG_PARITY_LSB);
+    upset_armed = 1'b1;
+    bist_run('1);
+    icf_ram_fault_pkg::tag_flip_count = 0;
     if (upset_armed || upset_at >= 0) begin
       fail("self test", "the tag upset after the march was not applied");
     end

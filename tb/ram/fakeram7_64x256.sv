@@ -9,6 +9,8 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [64];
   string path;
+  int unsigned slot_generation = '1;
+  int slot = -1;
 
   initial begin
     path = $sformatf("%m");
@@ -18,6 +20,21 @@ module fakeram7_64x256 (
     faulty = word;
     if (icf_ram_fault_pkg::data_stuck_enable && icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::data_stuck_scope)) begin
       faulty[icf_ram_fault_pkg::data_stuck_bit] = icf_ram_fault_pkg::data_stuck_value;
+    end
+    if (icf_ram_fault_pkg::data_stuck_count > 0) begin
+      if (slot_generation != icf_ram_fault_pkg::fault_generation) begin
+        slot_generation = icf_ram_fault_pkg::fault_generation;
+        slot = -1;
+        for (int i = 0; i < icf_ram_fault_pkg::data_stuck_count; i++) begin
+          if (icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::data_stuck_partition[i]) &&
+              icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::data_stuck_macro[i])) begin
+            slot = i;
+          end
+        end
+      end
+      if (slot >= 0 && slot < icf_ram_fault_pkg::data_stuck_count) begin
+        faulty[icf_ram_fault_pkg::data_stuck_bits[slot]] = icf_ram_fault_pkg::data_stuck_values[slot];
+      end
     end
   endfunction
 

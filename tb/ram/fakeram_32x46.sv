@@ -9,6 +9,8 @@ module fakeram_32x46 (
 
   logic [45:0] memory [32];
   string path;
+  int unsigned slot_generation = '1;
+  int slot = -1;
   bit upset_done = 1'b0;
 
   initial begin
@@ -19,6 +21,21 @@ module fakeram_32x46 (
     faulty = word;
     if (icf_ram_fault_pkg::tag_flip_enable && icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::tag_flip_scope)) begin
       faulty[icf_ram_fault_pkg::tag_flip_bit] = ~word[icf_ram_fault_pkg::tag_flip_bit];
+    end
+    if (icf_ram_fault_pkg::tag_flip_count > 0) begin
+      if (slot_generation != icf_ram_fault_pkg::fault_generation) begin
+        slot_generation = icf_ram_fault_pkg::fault_generation;
+        slot = -1;
+        for (int i = 0; i < icf_ram_fault_pkg::tag_flip_count; i++) begin
+          if (icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::tag_flip_partition[i]) &&
+              icf_ram_fault_pkg::scope_match(path, icf_ram_fault_pkg::tag_flip_macro[i])) begin
+            slot = i;
+          end
+        end
+      end
+      if (slot >= 0 && slot < icf_ram_fault_pkg::tag_flip_count) begin
+        faulty[icf_ram_fault_pkg::tag_flip_bits[slot]] = ~word[icf_ram_fault_pkg::tag_flip_bits[slot]];
+      end
     end
   endfunction
 

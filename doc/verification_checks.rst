@@ -342,7 +342,131 @@ assertions off, as the sign-off mutant runs have.
    * - 402
      - The wake two cycles late
      - Timed wake after ``pwr_rail_good`` (``rail``)
+   * - 501
+     - The memory test's drain blind to a lookup in its compare stage
+     - Exact self test window with fetches taken every other cycle as the port falls, the mutation
+       in partition 2 alone: port 2 low for 3,233 cycles against 3,235 in the four-state simulator,
+       3,234 against 3,236 in Verilator, where the last fetch falls one cycle later (``bist``)
 
 The guard of the reset case that checks every port valid and ready just before ``rst_n`` falls was not
 seen to fail. The macro models hold their read data while the chip enable is low, where the kit's tag
 macro model returns unknown, so a design that relied on held read data would not be caught.
+
+Survivors of the sign-off mutant draw
+-------------------------------------
+
+The sign-off command's mutant group met its bars at both levels on the frozen RTL but left the
+survivors below. The top level is read flat, so each of its mutations sits in the one instance named
+in its place, such as partition 2 for 20 and band 2 for 91. At the partition level the mutated
+partition stands in for all eight. Each was judged against what the ports can show, with the cores,
+the L2, the ring, the power controller and the texture source driven as the bench drives them and
+the scan inputs held low. One shows at the ports and has a new check. For the others the table gives
+the reason, read from the RTL and the specification. These reasons are arguments, not proofs. As
+evidence, each mutation was also applied by hand to a copy of the RTL, in every instance of its
+module (band 2 alone for 91), and all ten runs were made in the four-state simulator with the
+design's assertions off, as in the sign-off's mutant runs, tracing at every clock edge the fetch
+ports (response data where a hit is answered), the L2 request, ``pwr_sleep_ack``, the scan outputs
+and the ring output. For every mutation that cannot show, the trace of every run was the same as the
+design's, although band 2's mutated credit compare, for one, acted 779 times in the ``collisions``
+run and 1,241 times in the ``table`` run. The mutation that shows changed the trace of the ``bist``
+run. With the new check the sign-off's mutant group at the top catches 20 in the ``bist`` run, 28 of
+30 in all and 17 of 20 in control logic, and leaves 11, 21, 91, 92 and 96. The partition level is
+unchanged at 27 of 30 and 18 of 20, with 3, 6, 16, 90 and 106 left.
+
+.. list-table:: Top level
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - N
+     - Mutation
+     - Outcome
+   * - 11
+     - ``icf_clock_gate``: the test enable (``SE``) of the clock gate cell stuck at 0
+     - Cannot show. The test enable is ``scan_en``, which is low in every functional mode, so the
+       cell's enable is the same. It acts only in shift, which the bench does not run.
+   * - 20
+     - ``icf_partition``: ``lookups_empty`` blind to ``compare_valid``
+     - Shows. The memory test starts while a fetch is still in its compare stage, so a self test
+       that starts with a fetch in that stage and none in the tag read or select stage ends two
+       cycles early, as with fetches taken every other cycle. New check in the ``bist`` run: a clean
+       self test of all eight partitions starts while every core fetches a line that its partition
+       holds in every other cycle, and the exact window must last 3,233 cycles plus the drain's wait
+       for the last fetch taken, which the specification gives (the pipeline is empty in the cycle
+       that fetch's response reaches the port). Seen to fail as hand mutation 501.
+   * - 21
+     - ``icf_fill_broadcast``: reset value of ``broadcast_valid[3]`` inverted
+     - Cannot show. The broadcast register's reset copy, the band's open copies and the band's
+       partition reset are all loaded from the synchronized reset on the same edge. While the
+       register holds 1 (in reset and the first cycle after), partition 3's input gate is closed, its
+       reset is asserted and from OFF its clock stops. The gate opens only when the sequencer enters
+       ON, over 40 cycles after the reset, and the register loads 0 from the empty lookup stage on the
+       first edge after the reset.
+   * - 91
+     - ``icf_miss_arbiter``: ``credits > 1`` inverted in band 2's ``ready``
+     - Cannot show. After a miss is taken with two or more credits left, ``miss_ready`` of
+       partition 2 falls for one cycle, and with one credit left it stays high as the count
+       reaches 0. A fifth miss is never offered while the count is 0, because four untaken misses
+       hold all four fill slots. The one-cycle drop delays only a miss offered right after another was taken. It
+       reaches the centre one cycle later, behind the first in the partition's queue, and the head
+       there is picked, judged at the table and shifted out on the registered verdict, so the second
+       miss can first be picked three cycles after the first, after its arrival in either case.
+   * - 92
+     - ``icf_clamp``: ``enable`` stuck at 1 in the idle clamp's ``~enable``
+     - Cannot show at the ports. The band's ``ctl_idle`` then follows the partition's output while
+       the clamps are closed, but the sequencer reads it only in DRAIN after its 8-cycle wait, and the
+       clamps are open from one cycle after entry to ON. The rail-off check, run by hand on a copy of
+       the RTL with this mutation in every band, fails on it: 33 nets of the top are unknown while
+       the rail is off, the idle clamps' outputs, the bands' ``ctl_idle`` registers and the
+       sequencer's ``partitions_idle``.
+   * - 96
+     - ``icf_partition_boundary``: reset of ``bist_start_q`` lost
+     - Cannot show. The ring registers' start pulse and the band's reset copy are loaded from the
+       synchronized reset on the same edge, so the start register takes a pulse in reset only on the
+       first edge of the band reset, from a write done in the cycle before. In the next cycle that
+       pulse meets the partition's input gate, which is closed, with the partition in reset, and the
+       following edge loads 0.
+
+.. list-table:: Partition level
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - N
+     - Mutation
+     - Outcome
+   * - 3
+     - ``icf_fill_slots``: bit 1 of ``order[head]`` stuck at 1 in the load of ``miss_slot``
+     - Cannot show. The order queue is used only when a reservation meets a miss register that
+       holds an untaken miss with ``miss_ready`` low. ``miss_ready`` is low only when the band's four
+       credits are spent, so four misses of the partition are taken and not yet accepted by the
+       table, which holds all four slots and leaves none to reserve. The sign-off coverage at both
+       levels lists this branch (``if (queue_empty)`` taken false, lines 306 to 308) as never
+       reached.
+   * - 6
+     - ``icf_data_ram``: chip enable of the data macro stuck at 1
+     - Cannot show. The macro then also reads in cycles without a lookup or a test access, which
+       changes read data that nothing takes. Outside the memory test the way select registers load the
+       lookup's hit vector, which is zero unless a lookup read the macros in that cycle, and the
+       response register loads only with a hit, one cycle after its read. Every cycle of the march
+       already enables the macros, and any read after it finds the same solid background.
+   * - 16
+     - ``icf_fill_writer``: ``slot_sent[0]`` stuck at 1 in ``match``
+     - Cannot show. A beat reaches a partition only for a line whose miss it has handed over, so the
+       line is held by a slot that has sent. Slot 0 could match without having sent only by holding
+       the same line: either not yet sent, which cannot be because a line held by one slot is never
+       reserved by another (and a lookup that reads the tag in the cycle of the tag write retries),
+       or as the stale line of a free slot, which cannot be because a reservation takes the lowest
+       free slot. A slot is freed at its tag write, after the line's fourth beat.
+   * - 90
+     - ``icf_fetch_port``: ``rst_n`` stuck at 1 for ``fetch_req_ready`` and ``request_valid``
+     - Cannot show. The partition's reset is asserted on the same band edge that closes its fetch
+       clamps and input gate, for a reset of ``rst_n`` and for the rail's STOP_RESET alike. The ready
+       that the mutation keeps in the first cycle of reset is clamped, no fetch reaches the partition,
+       and after one edge in reset the memory test unit is in its tag invalidation and the ready is
+       low again. The clamps open only when the sequencer enters ON, after the reset and the
+       invalidation.
+   * - 106
+     - ``icf_fill_slots``: ``~reserve`` stuck at 1 in ``ctl_idle``
+     - Cannot show. With DRAIN entered in cycle D, ``ctl_sleep`` is at the partition from D+1 and its
+       register from D+2, which stops every reservation, and ``ctl_idle`` is computed low in D+1. The
+       sequencer reads the band's copy only after its 8-cycle wait, which holds the value computed in
+       a later cycle, and does not read it outside DRAIN.

@@ -265,13 +265,17 @@ module silverbell_icf_tb;
   end
 
   // self test windows at the fetch ports, sampled at the end of each cycle. With bist_exact_mask set
-  // when the port falls, the window must last exactly BIST_READY_LOW_CYCLES. A tag upset armed for
-  // the window is applied after the march's last tag read and before the final invalidation, which
-  // must clear it.
+  // when the port falls, the window must last exactly BIST_READY_LOW_CYCLES and the drain's wait. The
+  // drain waits until the lookup pipeline is empty, which is in the cycle that the response of the
+  // last fetch taken reaches the port, so a fetch taken in the port's last open cycle adds three
+  // cycles. A tag upset armed for the window is applied after the march's last tag read and before
+  // the final invalidation, which must clear it.
   logic [PARTITIONS-1:0] bist_exact_mask = '0;
   logic [PARTITIONS-1:0] ready_sampled = '0;
   logic [PARTITIONS-1:0] window_exact = '0;
   longint ready_fell[PARTITIONS];
+  longint last_accept[PARTITIONS] = '{default: -100};
+  longint drain_wait[PARTITIONS] = '{default: 0};
   longint bist_windows = 0;
   bit upset_armed = 1'b0;
   longint upset_at = -1;
@@ -282,6 +286,7 @@ module silverbell_icf_tb;
         window_exact[p] = 1'b0;
       end else if (ready_sampled[p] === 1'b1 && fetch_req_ready[p] === 1'b0) begin
         ready_fell[p] = cycle;
+        drain_wait[p] = last_accept[p] + HIT_LATENCY > cycle ? last_accept[p] + HIT_LATENCY - cycle : 0;
         window_exact[p] = bist_exact_mask[p];
         if (p == 0 && upset_armed && bist_exact_mask[0]) begin
           upset_at = cycle + UPSET_AFTER_FALL;
@@ -290,10 +295,13 @@ module silverbell_icf_tb;
       end else if (ready_sampled[p] === 1'b0 && fetch_req_ready[p] === 1'b1 && window_exact[p]) begin
         window_exact[p] = 1'b0;
         bist_windows++;
-        if (cycle - ready_fell[p] != BIST_READY_LOW_CYCLES) begin
-          fail("self test cycles", $sformatf("fetch port %0d was low for %0d cycles in a self test of an idle partition, expected %0d",
-                                             p, cycle - ready_fell[p], BIST_READY_LOW_CYCLES));
+        if (cycle - ready_fell[p] != BIST_READY_LOW_CYCLES + drain_wait[p]) begin
+          fail("self test cycles", $sformatf("fetch port %0d was low for %0d cycles in a self test whose drain waits %0d cycles for the last fetch, expected %0d",
+                                             p, cycle - ready_fell[p], drain_wait[p], BIST_READY_LOW_CYCLES + drain_wait[p]));
         end
+      end
+      if (fetch_req_valid[p] === 1'b1 && fetch_req_ready[p] === 1'b1) begin
+        last_accept[p] = cycle;
       end
       ready_sampled[p] = fetch_req_ready[p];
     end
@@ -1583,12 +1591,43 @@ module silverbell_icf_tb;
     int row;
     int pair;
     int macro;
+    line_t line;
     stop_cores();
     texture_percent = 0;
     wait_idle('1, 400, "self test");
     wait_l2_drained(6000);
     clocks(12);
     bist_exact_mask = '1;
+
+    // first a clean self test, started while every partition fetches one line that it holds in every
+    // other cycle, so that the lookup pipeline holds one fetch or two when the port falls and the
+    // drain must wait for the last one, which the exact window checks
+    line = fresh_line(11);
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_add(p, fetch_address(line, 1'(p)));
+    end
+    wait_idle('1, 400, "self test drain");
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_sweep[p] = 1'b1;
+      core_sweep_period[p] = 2;
+      core_window[p] = 1;
+      repeat (100) begin
+        core_add(p, fetch_address(line, 1'($urandom)));
+      end
+    end
+    bist_run('1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (drain_wait[p] < 2) begin
+        fail("self test drain", $sformatf("partition %0d took no fetch in the last two cycles before its port fell", p));
+      end
+    end
+    $display("self test drain: the drain waited %0d cycles for the last fetch in partition 0", drain_wait[0]);
+    stop_cores();
+    wait_idle('1, 400, "self test");
+    clocks(12);
+
     bist_fault_mask = '1;
     for (int round = 0; round < ROWS * ROW_PAIRS * 2 / PARTITIONS; round++) begin
       for (int p = 0; p < PARTITIONS; p++) begin

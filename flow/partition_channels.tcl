@@ -40,42 +40,67 @@ proc inst_names {} {
 }
 
 # hold buffers out of the channels
-# a hold buffer that repair puts beside a macro pin adds a second wire through the channel; moved to the
-# channel end nearest its driver, the delay it gives stays and only one wire runs to the pin. The
-# detailed placement after the move puts it on a free site there
+# a hold buffer that repair puts beside a macro pin adds a second wire through the channel. One whose driver
+# stands in a fence outside the channels (the gathered copies above the outer row) joins that fence beside
+# its driver, where it also drives the whole wire to the pins; any other moves to the channel end nearest its
+# driver, so that the delay it gives stays and only one wire runs to the pin. Moved at the channel's top
+# end, next to a full fence, such buffers were legalized into the channel mouth and crowded it. A buffer
+# driven by another new one follows it in a later pass. The detailed placement after the move puts each on
+# a free site
 proc clear_channels {before} {
     set zones [channel_zones]
     set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-    set moved 0
+    set open {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $before [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set zone [zone_at $zones $x $y]
-        if {$zone eq ""} {
-            continue
-        }
-        lassign $zone x_low y_low x_high y_high
-        set driver_y $y
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set source [[$iterm getNet] getFirstOutput]
-                if {$source ne "NULL"} {
-                    set driver_y [lindex [$source getAvgXY] 2]
+        lappend open $inst
+    }
+    set moved 0
+    set fenced 0
+    for {set pass 0} {$pass < 4 && [llength $open]} {incr pass} {
+        set later {}
+        foreach inst $open {
+            lassign [$inst getLocation] x y
+            set zone [zone_at $zones $x $y]
+            if {$zone eq ""} {
+                continue
+            }
+            set source NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+                    set source [[[$iterm getNet] getFirstOutput] getInst]
                 }
             }
+            if {$source eq "NULL"} {
+                continue
+            }
+            lassign [$source getLocation] source_x source_y
+            if {$pass < 3 && ![dict exists $before [$source getName]] && [zone_at $zones $source_x $source_y] ne ""} {
+                lappend later $inst
+                continue
+            }
+            if {[$inst getGroup] ne "NULL"} {
+                [$inst getGroup] removeInst $inst
+            }
+            if {[$source getGroup] ne "NULL" && [zone_at $zones $source_x $source_y] eq ""} {
+                $inst setLocation $source_x $source_y
+                [$source getGroup] addInst $inst
+                incr fenced
+                continue
+            }
+            lassign $zone x_low y_low x_high y_high
+            set driver_y $source_y
+            if {$driver_y - $y_low < $y_high - $driver_y} {
+                set target [expr {$y_low - 2 * $row_height}]
+            } else {
+                set target [expr {$y_high + $row_height}]
+            }
+            $inst setLocation $x $target
+            incr moved
         }
-        if {$driver_y - $y_low < $y_high - $driver_y} {
-            set target [expr {$y_low - 2 * $row_height}]
-        } else {
-            set target [expr {$y_high + $row_height}]
-        }
-        $inst setLocation $x $target
-        if {[$inst getGroup] ne "NULL"} {
-            [$inst getGroup] removeInst $inst
-        }
-        incr moved
+        set open $later
     }
-    puts "hold buffers moved out of the channels: $moved"
+    puts "hold buffers moved out of the channels: $moved to a channel end, $fenced into their driver's fence"
 }

@@ -26,6 +26,11 @@ proc check_route {path} {
     return [router_violations $path]
 }
 
+proc movable {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![$inst isFixed] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}}]
+}
+
 # timing on the routed wires
 # extracted for the timer only, so that the shorts of the routed database warn and leave its patches
 extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
@@ -36,8 +41,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/6_2_ec
 
 # timing repair on extracted wires
 # each round repairs, routes the changed nets and extracts again, and a round that ends worse is taken
-# back. SLVT is free here: the share after the global route is about a third of the limit
-# back, whole, if the worst setup slack at the slow corner ends lower than it began
+# back. Rounds are routed for any gain: held to rounds of a large gain, the repair ended at -151 ps,
+# where rounds of a few cells each took setup to 0. SLVT is free here: the share after the global route
+# is about a third of the limit. The whole repair is taken back if the worst setup slack at the slow
+# corner ends lower than it began. The repair aims past 0 by a margin, because the extraction that it
+# times on prices most nets quickly, and a whole extraction read the inputs of the fetch port 20 ps worse
 proc worst_setup {} {
     set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
     return [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]
@@ -46,7 +54,7 @@ set setup_before [worst_setup]
 save_snapshot -replace routed
 unset_dont_use $::env(PARTITION_HOLD_CELLS)
 unset_dont_use $::env(KIT_SLVT_CELLS)
-repair_routed_timing -hold_margin $::env(PARTITION_HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(PARTITION_ECO_SETUP_MARGIN) -hold_margin $::env(PARTITION_HOLD_MARGIN) -all_gains \
     -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)] \
     -route_args [list -output_drc $reports/6_2_eco_repair_drc.rpt]
 set_dont_use $::env(PARTITION_HOLD_CELLS)
@@ -58,6 +66,92 @@ if {[worst_setup] < $setup_before} {
     report_corner_slack "routed, timing repair taken back"
 }
 save_stage 6_2_eco_timing
+
+# slew and capacitance on extracted wires
+# the timing repair can leave a few delay cells of the outer row's write data over the slew limit, where
+# they drive the whole wire from the gathered copy to both macros. Such cells first take their SLVT twin,
+# which needs no new wire; the electrical repair then resizes those still over, they are legalized, and
+# the nets of every cell that changed are routed again. That step is taken back if the router leaves a
+# violation or the slack at either corner ends lower
+proc limit_cells {path} {
+    report_check_types -max_slew -max_capacitance -violators > $path
+    set report [open $path]
+    set names {}
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(\S+)/\S+\s.*VIOLATED} $line -> name]} {
+            dict set names $name 1
+        }
+    }
+    close $report
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $names [plain_name $inst]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc worst_hold {} {
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1] 0]
+    return [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]
+}
+
+set swapped 0
+foreach inst [limit_cells $reports/6_2_eco_limits_0.rpt] {
+    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+    if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+        $inst swapMaster $twin
+        incr swapped
+    }
+}
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+set left [limit_cells $reports/6_2_eco_limits_1.rpt]
+puts "cells over the slew or capacitance limit given their SLVT twin: $swapped, still over: [llength $left]"
+if {[llength $left]} {
+    set setup_before [worst_setup]
+    set hold_before [worst_hold]
+    save_snapshot -replace limits
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[movable $inst]} {
+            dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        }
+    }
+    repair_design
+    detailed_placement
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![movable $inst]} {
+            continue
+        }
+        if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq \
+            [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $reports/6_2_eco_limits_drc.rpt -verbose 1
+    set count [check_route $reports/6_2_eco_limits_drc.rpt]
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+    set after [llength [limit_cells $reports/6_2_eco_limits_2.rpt]]
+    puts "electrical repair: [dict size $nets] nets routed again, $count violations, $after cells over the limits"
+    if {$count > 0 || [worst_setup] < min($setup_before, 0.0) || [worst_hold] < min($hold_before, $::env(PARTITION_HOLD_MARGIN))} {
+        restore_snapshot limits
+        extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+        puts "electrical repair taken back"
+    }
+}
 
 # the router's last violations
 # the router finds more nets than tracks where cells crowd a channel mouth. Each round gives the cells
@@ -74,11 +168,6 @@ proc violation_boxes {path margin} {
             [ord::microns_to_dbu [expr {$x_high + $margin}]] [ord::microns_to_dbu [expr {$y_high + $margin}]]]
     }
     return [list $text $boxes]
-}
-
-proc movable {inst} {
-    set master [$inst getMaster]
-    return [expr {![$master isBlock] && ![$inst isFixed] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}}]
 }
 
 set violations [check_route $reports/6_2_eco_drc_0.rpt]

@@ -91,8 +91,8 @@ foreach buffer [$block getInsts] {
     set input [$buffer findITerm A]
     set moves 0
     set advance 0.0
-    if {$shift > $step / 2.0} {
-        set steps [expr {min($::env(PARTITION_MACRO_CLOCK_MAX_STEPS), round($shift / $step))}]
+    if {$shift >= $step} {
+        set steps [expr {min($::env(PARTITION_MACRO_CLOCK_MAX_STEPS), int(floor($shift / $step)))}]
         set location [$buffer getLocation]
         for {set index 0} {$index < $steps} {incr index} {
             incr delay_count

@@ -21,9 +21,16 @@ read_liberty -corner fast $::env(TOP_PARTITION_FAST_LIB)
 # constraints
 # the layout leaves the scan enable free, so that hold repair also covers the shift paths between the
 # scan flops; the functional mode holds it low only at sign-off
+# the functional mode takes the paths from the scan inputs and into the partitions' scan inputs as false,
+# but the shift mode times them for hold (into the chain heads and through the input gates), so the
+# layout keeps those false paths for setup alone
 proc read_top_sdc {} {
     read_sdc $::env(TOP_SDC)
     unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_ports scan_in*]
+    set_false_path -setup -from [get_ports scan_in*]
+    unset_path_exceptions -to [get_pins u_partition*/scan_in*]
+    set_false_path -setup -to [get_pins u_partition*/scan_in*]
 }
 read_top_sdc
 

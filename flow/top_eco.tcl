@@ -2,6 +2,7 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/top_nets.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
+source $::env(FLOW_DIR)/top_ports.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
@@ -46,6 +47,7 @@ foreach net {VDD VDD_SW VSS} {
     check_power_grid -net $net
 }
 puts "wiring faults: [check_wiring]"
+report_bare_ports
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt -verbose 1
 
 # final database

@@ -28,14 +28,15 @@ foreach layer {M8 M9} {
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $::env(TOP_STACK_CUT_PITCH)
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $::env(TOP_STACK_CUT_PITCH) -max_rows $::env(TOP_STACK_MAX_ROWS)
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $::env(TOP_MESH_CUT_PITCH)
 
 # partitions
 # the partitions' M5 straps are their supply pins; stacks from the mesh land on them
 define_pdn_grid -name partitions -macro -instances {^u_partition[0-7]$} -voltage_domains CORE \
     -halo [lrepeat 4 $::env(TOP_PARTITION_HALO)]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $::env(TOP_STACK_CUT_PITCH)
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $::env(TOP_STACK_CUT_PITCH) \
+    -max_rows $::env(TOP_STACK_MAX_ROWS)
 
 pdngen
 save_stage 2_2_pdn

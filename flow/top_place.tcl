@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
 source $::env(FLOW_DIR)/top_threshold.tcl
+source $::env(FLOW_DIR)/top_ports.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # drive strengths
@@ -211,6 +212,77 @@ make_region texture_stage1 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAG
 make_region texture_stage2 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE2_X)}] 15] \
     [cells_named {^u_texture_pipe\.(out_|u_stage2_gate)}]
 
+# channels
+# the channels between partitions are blocked while the cells are spread, so that every cell outside the
+# strips and bands stands in the spine. left free, the spreading put texture and fill broadcast cells
+# into the channels, and the repairs that followed strung their repeaters through the channels and along
+# the strips, up to 170 um off the spine and back (a 700 um texture span ran through 19 repeaters). the
+# blocks go before the repairs, so that the legalizer may still settle cells from a full stretch of the
+# spine at the channel mouths beside it.
+set channel_blocks {}
+foreach row {{0 1 2 3} {4 5 6 7}} {
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        lassign [partition_box $west] west_west south west_east north
+        lassign [partition_box $east] east_west
+        if {$west < 4} {
+            set north $die_height
+        } else {
+            set south 0
+        }
+        lappend channel_blocks [odb::dbBlockage_create $block \
+            [ord::microns_to_dbu $west_east] [ord::microns_to_dbu $south] \
+            [ord::microns_to_dbu $east_west] [ord::microns_to_dbu $north]]
+    }
+}
+puts "channels: [llength $channel_blocks] blocked while the cells are placed"
+
+# cells of no region that the spreading left outside the spine (the buffers that timing-driven placement
+# adds stand where it made them) go to the nearest point of the spine before the repairs, unless they
+# reach a strip's cells through other such cells, as the buffers of the clamp enables do
+proc into_spine {bottom top} {
+    set low [ord::microns_to_dbu $bottom]
+    set high [ord::microns_to_dbu $top]
+    set outside {}
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            if {[string match fetch* [$group getName]]} {
+                lappend queue $inst
+            }
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$y < $low || $y + [[$inst getMaster] getHeight] > $high} {
+            dict set outside $inst 1
+        }
+    }
+    set kept {}
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 64} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $outside $neighbour] && ![dict exists $kept $neighbour]} {
+                    dict set kept $neighbour 1
+                    lappend queue $neighbour
+                }
+            }
+        }
+    }
+    set moved 0
+    foreach inst [dict keys $outside] {
+        if {[dict exists $kept $inst]} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {min(max($y, $low), $high - [[$inst getMaster] getHeight])}]
+        incr moved
+    }
+    puts "spine: $moved cells moved in from outside it, [dict size $kept] left beside the strips"
+}
+
 # first placement for the scan order
 # a quick placement without timing gives every flop a place; the chains and the scan enable tree are
 # then built by location, and the timed placement below starts again with them in
@@ -243,6 +315,40 @@ if {[llength $shared]} {
 
 # global placement
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+into_spine $flow_bottom $flow_top
+foreach blockage $channel_blocks {
+    odb::dbBlockage_destroy $blockage
+}
+
+# clamps at their pins
+# the net from a partition output to its clamp can't be buffered, so its slew is the partition's driver
+# over that net alone. timing-driven placement drew some clamps along their band toward their loads,
+# which put 0.335 ns on their inputs against 0.32. each clamp goes to the point of its region nearest
+# its partition pin, and the legalizer settles it there.
+set moved 0
+for {set index 0} {$index < 8} {incr index} {
+    set partition [$block findInst u_partition$index]
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set clamp [lindex [neighbours $net $partition] 0]
+        if {$clamp eq "" || [$clamp getGroup] eq "NULL"} continue
+        set box [lindex [[[$clamp getGroup] getRegion] getBoundaries] 0]
+        set pin [$iterm getBBox]
+        set width [[$clamp getMaster] getWidth]
+        set height [[$clamp getMaster] getHeight]
+        set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        if {abs([$pin yMin] - [$box yMin]) < abs([$pin yMin] - [$box yMax])} {
+            set y [$box yMin]
+        } else {
+            set y [expr {[$box yMax] - $height}]
+        }
+        $clamp setLocation $x $y
+        incr moved
+    }
+}
+puts "clamps: $moved moved to their partition pins"
 
 # port buffers
 # added once the cells are placed, so that placement's own repair doesn't take them out again
@@ -251,13 +357,15 @@ buffer_ports -inputs -outputs
 # clamp outputs
 # a clamp that is kept as it is can't have its output net buffered, and the port buffering leaves
 # its ports alone, so each clamp gets one buffer of its own beside it, which repair may size and
-# extend; on a fetch output it is the port's buffer
+# extend. a clamp that drives a port alone (the fetch responses, the scan outputs) has no load pin to
+# buffer before, and gets the port's buffer after it
 set clamp_buffers 0
 foreach cell [cells_named {(u_output_clamp/gen_and|u_idle_clamp/gen_or)\.}] {
     foreach iterm [$cell getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         lassign [$cell getLocation] x y
         set load_pins [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"]
+        if {[llength $load_pins] == 0} continue
         insert_buffer -buffer_cell $::env(TOP_CLAMP_BUFFER) -load_pins $load_pins \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clamp_buffer -net_name clamp_net
@@ -265,6 +373,7 @@ foreach cell [cells_named {(u_output_clamp/gen_and|u_idle_clamp/gen_or)\.}] {
     }
 }
 puts "clamps: $clamp_buffers output buffers"
+buffer_bare_ports $::env(TOP_CLAMP_BUFFER)
 
 # electrical repair
 # the fill broadcast, the texture spans and the clamp enables run several hundred um, so wires are
@@ -293,5 +402,6 @@ adopt_into_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_bare_ports
 
 save_stage 3_place

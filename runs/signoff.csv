@@ -5,15 +5,15 @@ icf_partition,bench_hit_latency_cycles,4
 icf_partition,bench_peak_from_ns,974
 icf_partition,bench_peak_to_ns,1537
 icf_partition,bench_tex_latency_cycles,2
-icf_partition,cell_area_um2,2969.11
+icf_partition,cell_area_um2,2973.08
 icf_partition,core_area_um2,49636.3
 icf_partition,die_area_um2,49636.3
 icf_partition,excepted_endpoints,0
 icf_partition,exceptions,4
-icf_partition,hold_slack_ns,0.00318
+icf_partition,hold_slack_ns,0.007547
 icf_partition,period_ns,0.6666
-icf_partition,power_mw,216.159
-icf_partition,setup_slack_ns,-0.162171
+icf_partition,power_mw,215.968
+icf_partition,setup_slack_ns,0.002583
 icf_partition,synth_cells,11318
 icf_partition,timed_endpoints,21642
-icf_partition,wire_length_um,763877
+icf_partition,wire_length_um,758284

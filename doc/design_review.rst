@@ -103,7 +103,9 @@ Coverage marked planned has not run.
        maps of run p2.
      - Runs p2 to p5, global route with 73, 676, 1,054 and 1,733 overflow tracks as the later stages
        added cells. Run p9 routes with 96 router violations, all at the mouth of pair 1's channel in
-       the outer row, open.
+       the outer row, where its hold delay cells were packed. Run p10, with those cells kept in their
+       driver's fence: 0 router violations, sign-off routing, drc and lvs pass, setup +2.6 ps at the
+       slow corner.
    * - DR-10
      - The drop was split 0.6% to a partition and 1.8% to the top. Scaled from measured ASAP7
        grids, the macros alone use about 1.6% of the top's share at 2 W/mm2, while a partition's own
@@ -112,7 +114,9 @@ Coverage marked planned has not run.
      - The split is 0.4% in a partition and 2.0% in the top, with M8 and M9 as a dense mesh fed at
        the straps under each bump.
      - Static IR of the sign-off runs on the peak phase of ``workload``: top 1.63% (run t5, pass,
-       without the partitions' power), partition 1.0% against its 0.4% (run p9), open
+       without the partitions' power), 5.17% on ``VDD_SW`` and 4.64% on ``VSS`` with each partition's
+       specified 92 mW (run t6), partition 1.0% against its 0.4% (runs p9 and p10: one M5 strap of
+       each net crosses a 6 um tag macro), open
    * - R2-1
      - Way 3 of a set holds line A and is reserved for line B. A fetch of A reads the tags, then
        stalls for B's tag write, which frees B's slot. Its compare then runs on the old tags and

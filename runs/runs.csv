@@ -16,4 +16,4 @@ t4b,silverbell_icf,2faf02b,placement,n/a,n/a,-170.6,n/a,n/a,n/a,not routed,48177
 t5,silverbell_icf,d84b560 + this flow,GDS (ECO stage),62864,84.5,-289.0 (routed) / -200.1 (sign-off SS func),-527354 (routed),+1.2 (fast routed) / -25.1 (sign-off rail_off),0,0 router violations (sign-off routing PASS),481772,runs/t5_top_routed.rst
 p9,icf_partition,fb75f8f,detailed route + ECO (GDS and views),22749,57.6,-174.9 (extracted) / -162.2 (sign-off SS),-4359 (extracted),+2.3 (fast),1 track at the global route stage / 0 in the route stage's own global route,96 router violations after the ECO (102 after routing; sign-off 115),49636,runs/p9_partition_routed.rst
 p10,icf_partition,315e1bb + this flow,detailed route + ECO (GDS and views),23175,57.6,+12.5 (extracted) / +2.6 (sign-off SS),0 (extracted),+8.0 (fast) / +7.5 (sign-off FF),2 tracks at the global route stage,0 router violations (sign-off routing PASS),49636,runs/p10_partition_channel_mouth.rst
-t6,silverbell_icf,3ac6154 + this flow,GDS (ECO stage),n/a,n/a,-188.0 (placed) / -244.0 (routed) / -239.0 (sign-off SS func),-187.5 ns (routed),+2.0 (fast routed) / +9.4 (sign-off),0 before repair at global route,0 router violations,481772,runs/t6_top_spine.rst
+t6,silverbell_icf,3ac6154 + this flow,GDS (ECO stage),n/a,n/a,-188.0 (placed) / -244.0 (routed) / -239.0 (sign-off SS func),-187.5 ns (routed),+2.0 (fast routed) / +3.6 (whole sign-off),0 before repair at global route,0 router violations,481772,runs/t6_top_spine.rst

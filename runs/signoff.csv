@@ -17,3 +17,22 @@ icf_partition,setup_slack_ns,0.002583
 icf_partition,synth_cells,11318
 icf_partition,timed_endpoints,21642
 icf_partition,wire_length_um,758284
+silverbell_icf,bench_fill_cycles_per_line,5.09
+silverbell_icf,bench_hit_bytes_per_cycle,64
+silverbell_icf,bench_hit_latency_cycles,4
+silverbell_icf,bench_peak_from_ns,974
+silverbell_icf,bench_peak_to_ns,1537
+silverbell_icf,bench_tex_latency_cycles,2
+silverbell_icf,cell_area_um2,10382
+silverbell_icf,core_area_um2,481772
+silverbell_icf,die_area_um2,482545
+silverbell_icf,excepted_endpoints,10582
+silverbell_icf,exceptions,37
+silverbell_icf,hold_slack_ns,0.003625
+silverbell_icf,max_delays_ns,4.466
+silverbell_icf,period_ns,0.6666
+silverbell_icf,power_mw,781.873
+silverbell_icf,setup_slack_ns,-0.239045
+silverbell_icf,synth_cells,28254
+silverbell_icf,timed_endpoints,54826
+silverbell_icf,wire_length_um,2.12589e+06

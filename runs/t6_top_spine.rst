@@ -173,6 +173,47 @@ kinds that run t5's whole run did not list: M4.W.5 (178), GCUT.AUX.1 (150), M3.A
 V1.M2.EN.2 (23), NSELECT.W.1 and PSELECT.W.1 (17 each), M6.W.5 (4), M5.W.5 (4) and GATE.ACTIVE.S.4
 (2). Their cause was not looked into; the implant markers are one site (54 nm) wide.
 
+Whole sign-off
+--------------
+
+The whole sign-off run with ``--record`` (``signoff run signoff/silverbell_icf.toml --record``, on
+commit ac21922) was made on this run's layout, with its GDS merged again with the routed partition of
+run p10 (only the merge stage ran again) and ``-D partition`` at run p10's build, whose views and GDS
+it read. The partition's abstract has the same pins as run p9's; the top's repairs were made on run
+p9's timing views. It took 1 hour 55 minutes and ends ``SIGNOFF FAIL``: 23 groups passed, among them
+lvs, routing, electrical, placement, grid, power, crossings, exceptions, constrained, sdc, gatesim,
+bench, coverage and mutants. Its failures::
+
+  FAIL  drc          3 of 4 items passed
+          fail pending/*: nothing fails under the pending row silverbell_icf:drc: remove the row
+  FAIL  clocks       18 of 24 items passed
+          fail port_skew/func/SS/clk: 0.059739 ns (at most 0.03333), gen_boundary[2].u_boundary.data_open_q[3]
+               /CLK at 0.692, mean 0.7517; 20 of 1376 port registers over
+          (and TT, FF, and rail_off at each corner: 3 to 20 registers over)
+  OPEN  slack        47 of 54 items passed
+          fail setup/func/SS: -0.23905 ns, u_miss_arbiter.gen_queue[4].incoming_line[8] to
+               u_miss_arbiter.gen_row[4].gen_column[6].gen_compare.same_q; 2881 of 14892 endpoints miss
+          fail output_setup/func/SS: -0.056505 ns, u_texture_pipe.out_data[209] to tex_out_data[209]
+          fail setup/func/TT: -0.057996 ns, u_texture_pipe.stage1_data[273] to u_texture_pipe.out_data[273]
+          fail setup/shift/SS: -0.000142 ns, pwr_rail_good to u_rail_sequencer.u_sync/first[0]
+          (rail_off as func)
+  FAIL  ir           1 of 3 items passed
+          fail drop/VDD_SW: 5.1717 % (at most 2), 36.2 mV at u_partition0 (159.971, 293.84)
+          fail drop/VSS: 4.6386 % (at most 2), 32.5 mV at u_partition4 (159.971, 81.929)
+  OPEN  levels       the partition's own run (p10) is OPEN on its drop
+  OPEN  goals        bench_fill_cycles_per_line 5.09 (at most 4)
+  SIGNOFF FAIL silverbell_icf (not signed off): 23 passed; failed: ir, drc, clocks; open: slack,
+  levels, goals
+
+Its figures: 28,254 cells after synthesis, setup -239.0 ps and hold +3.6 ps (worst over modes and
+corners), 2,125,900 um of signal wire, power 781.9 mW with the partitions' specified power. DRC passes
+every rule item that it judges, on the 981 of the die's 4,902 windows that it drew: the stacks'
+M6.W.2 and V7.M7.EN.1 errors of run t5 are gone. M4.W.5 markers stand in its reports too, among the
+430,666 markers of 14 rules that the check leaves unjudged, since stock blocks break them. The
+group failed only on its pending row, which is removed after this run. LVS passes with the partition's final layout with fill.
+The drop is the first with each partition's 92 mW; the port skew is new since run t5, whose
+clocks group passed, and its cause was not looked into. Both are listed in signoff/pending.
+
 Not done or not checked
 -----------------------
 
@@ -180,8 +221,8 @@ Not done or not checked
   (its clock, above), -118.9 ps into the partitions' fill inputs, -56.5 ps at the texture outputs.
 * ``pwr_rail_good`` into its synchronizer misses its 600 ps bound by 0.1 ps in shift at the slow
   corner: the rail sequencer stands at the spine centre, about 640 um from its pins.
-* drc did not finish (above); the new marker kinds in the spine are not diagnosed.
-* The other sign-off groups (lvs with the partition's GDS with fill, ir with the partitions' power
-  and the six-row stacks, crossings, exceptions, gatesim, levels, clocks) were not run on this
-  layout, nor the whole sign-off.
-* signoff/pending still lists the electrical group, under which nothing fails now.
+* The drop at the partitions with their specified power, 5.17% on VDD_SW and 4.64% on VSS against
+  2.0%, and the port skew of the bands' clamp-enable registers, about 60 ps before the mean (whole
+  run, above); neither cause was looked into.
+* The marker kinds that run t6a's unfinished drc check showed were not diagnosed there; the whole run
+  on run t6 lists none.

@@ -116,7 +116,7 @@ It runs the sign-off command's function groups (lock, design, bench, mutants) at
 flow at full size at both levels through global route (partition) and placement (top), the early
 sign-off checks on the placed layouts, the flow gate, the project's own checks on those layouts and
 the equivalence of each level's latest netlist with the RTL. In a fresh clone with an empty HOME it
-passed at commit ac21922 in 14 minutes (8 threads). The top does not yet meet timing when routed, and
+passed at commit 961641d in 9.5 minutes (8 threads; 14 minutes at ac21922). The top does not yet meet timing when routed, and
 the routed stages of both levels add about an hour, so CI stops before detailed routing; the routed
 stages and the whole sign-off runs are made from make as below (`make signoff`).
 

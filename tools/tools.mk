@@ -30,8 +30,12 @@ stream_lyt = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template
 # $(call simulate,FILELIST,TOP,SEED,LOG) and $(call prove_equal,JOB,LOG)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
-# the testbench's runs in the four-state simulator; tb/bench.mk gives the cell models and the bench top
-BENCH_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -v $(BENCH_CELLS) --top $(BENCH_TOP)
+# the testbench's runs in the four-state simulator; tb/bench.mk gives the cell models and the bench top.
+# all runs take one compile: $(call bench_sim_batch,RUNS_FILE,OUT_DIR), one line of plusargs a run in
+# RUNS_FILE; OUT_DIR/records.txt then holds a line 'ROW V EXIT status=N' a run, and OUT_DIR/rows/ROW/stdout
+# its output
+bench_sim_batch = $(SIM_EXE) batch --plain --timescale 1ns/1ps -v $(BENCH_CELLS) --top $(BENCH_TOP) \
+	$(BENCH_RTL) $(BENCH_FILES) --lanes $(1) --out $(2)
 prove_equal = $(EQUIV_EXE) --config $(1) > $(2) 2>&1
 
 export THREADS

@@ -88,9 +88,10 @@ ci-flow:
 	$(MAKE) views-partition PARTITION_VIEW_STAGE=groute
 	$(MAKE) place-top PARTITION_VIEW_STAGE=groute
 
-# the project's own simulations and layout measurements that the flow's latest layouts support, each with
-# its self test; a miss that signoff/pending lists is reported OPEN and does not fail the run
-ci-own: check-xprop check-xprop-netlist check-rail-off check-fill-latency sim-selftest \
+# the testbench's runs in the four-state simulator, and the project's own simulations and layout
+# measurements that the flow's latest layouts support, each with its self test; a miss that
+# signoff/pending lists is reported OPEN and does not fail the run
+ci-own: bench-sim check-xprop check-xprop-netlist check-rail-off check-fill-latency sim-selftest \
 	check-scan-partition measure-partition measure-top flat-timing flat-timing-selftest \
 	check-rail-off-layout check-fill-latency-layout rail-off-layout-selftest
 

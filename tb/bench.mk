@@ -65,23 +65,33 @@ bench: $(BENCH_BINARY)
 	printf '%-24s %6.1f s\n' "all runs" "$$total"; \
 	exit $$failed
 
-# the same runs in the four-state simulator, whose command line is in the tool include (BENCH_SIM)
+# the same runs in the four-state simulator, all from one compile (the command is the tool include's
+# bench_sim_batch); each run's output is kept as BENCH_DIR/sim/RUN.log. the time printed is the wall time
+# of the whole batch, compile included, and the processor time that it took
+BENCH_SIM_DIR := $(BENCH_DIR)/sim
 
 bench-sim:
-	@mkdir -p $(BENCH_DIR)/sim
-	@failed=0; total=0; \
+	@rm -rf $(BENCH_SIM_DIR) && mkdir -p $(BENCH_SIM_DIR)
+	@for run in $(BENCH_RUNS); do \
+		echo "$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	done > $(BENCH_SIM_DIR)/runs.txt
+	@start=$$(date +%s.%N); \
+	/usr/bin/time -f '%U %S' -o $(BENCH_SIM_DIR)/cpu.txt \
+		$(call bench_sim_batch,$(BENCH_SIM_DIR)/runs.txt,$(BENCH_SIM_DIR)/batch) > $(BENCH_SIM_DIR)/batch.log 2>&1; \
+	status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	failed=0; row=0; \
 	for run in $(BENCH_RUNS); do \
-		log=$(BENCH_DIR)/sim/$$(echo $$run | tr '=,' '__').log; \
-		args=$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
-		start=$$(date +%s.%N); \
-		$(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		total=$$(echo "$$total + $$seconds" | bc); \
+		log=$(BENCH_SIM_DIR)/$$(echo $$run | tr '=,' '__').log; \
+		cp $(BENCH_SIM_DIR)/batch/rows/$$row/stdout $$log 2>/dev/null || echo "no output" > $$log; \
 		last=$$(tail -1 $$log); \
-		printf '%-24s %6.1f s  %s\n' "$$run" "$$seconds" "$$last"; \
-		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
+		exit_line=$$(grep "^$$row " $(BENCH_SIM_DIR)/batch/records.txt); \
+		printf '%-24s %s  %s\n' "$$run" "$$last" "$${exit_line#* }"; \
+		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log || [ "$${exit_line#* }" != "V EXIT status=0" ]; then failed=1; fi; \
+		row=$$((row + 1)); \
 	done; \
-	printf '%-24s %6.1f s\n' "all runs" "$$total"; \
+	if [ $$status -ne 0 ]; then echo "bench-sim: the simulator exited $$status"; tail -5 $(BENCH_SIM_DIR)/batch.log; failed=1; fi; \
+	printf '%-24s %6.1f s wall, %s s processor (user, system)\n' "all runs" "$$seconds" "$$(cat $(BENCH_SIM_DIR)/cpu.txt)"; \
 	exit $$failed
 
 .PHONY: bench bench-sim

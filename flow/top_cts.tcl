@@ -126,6 +126,146 @@ foreach partition [$block getInsts] {
     }
     puts [format "clock balance: %s, %d delay cells, its registers %.1f ps from the top's mean" $name $cells [expr {-$early}]]
 }
+
+# port register balance
+# the registers on port paths are to be clocked within 5% of the period (33.3 ps) of the registers' mean
+# arrival, at every corner. the tree builder leaves a few of them early: in run t6 the clamp enable
+# copies in the strips (fetch_open_q, data_open_q) came about 60 ps before the mean, since their
+# branches along the die edges are shorter than the spine's. a top register that comes more than
+# TOP_PORT_EARLY_AIM before the mean at the slow corner gets delay cells on its own clock pin, one at
+# a time, until it is within that aim; a late one can't be mended here and is only reported.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set names {}
+    # the scan and test ports are held by case analysis or false in the functional mode, and the scan
+    # enable reaches every flop, so they don't count
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "test_mode"} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to $outputs -startpoints_only -flat]] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        # flip-flops only: a clock gate's clock pin stands above its branch, not at a register
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] \
+            || [string match ICG* [[$inst getMaster] getName]]} continue
+        dict set names [$inst getName] $inst
+    }
+    dict values $names
+}
+
+# the registers that a clock gate's output reaches through the tree's buffers and inverters
+proc gated_registers {gate} {
+    set found {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+set mean [mean_clock_arrival clk slow]
+set aim $::env(TOP_PORT_EARLY_AIM)
+set delayed 0
+set late 0
+set registers [port_registers]
+
+# a clock gate whose registers are all port registers and come early on the whole gets its delay cells
+# in front of it, as the partitions' gates do: the texture stage's 513 registers behind one gate came
+# about 58 ps early, which took three delay cells at each register
+set port_set {}
+foreach register $registers {
+    dict set port_set $register 1
+}
+foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set sinks [gated_registers $gate]
+    if {[llength $sinks] < 4} continue
+    set all_ports 1
+    foreach sink $sinks {
+        if {![dict exists $port_set $sink]} {
+            set all_ports 0
+            break
+        }
+    }
+    if {!$all_ports} continue
+    set pins [lmap sink $sinks { get_pins [plain_name $sink]/CLK }]
+    set gate_clock [get_pins [plain_name $gate]/CLK]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $gate_clock]
+    if {![regexp {\(clk \^\) r } $text]} continue
+    lassign [$gate getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set cells 0
+    while {$cells < $::env(TOP_CLOCK_DELAY_MAX)} {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [clock_arrival $pin slow]}]
+        }
+        set early [expr {$mean - $sum / [llength $pins]}]
+        if {$early < $aim} break
+        insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $gate_clock -location $location \
+            -buffer_name gate_clock_delay -net_name gate_clock_delay
+        incr cells
+    }
+    if {$cells} {
+        puts [format "port balance: gate %s of %d port registers, %d delay cells, their mean %.1f ps off the top's" \
+            [plain_name $gate] [llength $pins] $cells [expr {-$early}]]
+    }
+}
+foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set pin [get_pins [plain_name $register]/CLK]
+    # registers of clk alone; the ring's registers have a clock and a mean of their own
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r } $text]} continue
+    set arrival [clock_arrival $pin slow]
+    if {$arrival > $mean + $aim} {
+        incr late
+        puts [format "port balance: %s late by %.1f ps" [plain_name $register] [expr {$arrival - $mean}]]
+        continue
+    }
+    lassign [$register getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set before $arrival
+    set cells 0
+    while {$arrival < $mean - $aim && $cells < $::env(TOP_CLOCK_DELAY_MAX)} {
+        insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $pin -location $location \
+            -buffer_name port_clock_delay -net_name port_clock_delay
+        set arrival [clock_arrival $pin slow]
+        incr cells
+    }
+    if {$cells} {
+        incr delayed
+        puts [format "port balance: %s, %d delay cells, from %.1f to %.1f ps off the mean" \
+            [plain_name $register] $cells [expr {$before - $mean}] [expr {$arrival - $mean}]]
+    }
+}
+puts [format "port balance: %d port registers, mean %.1f ps at the slow corner, %d delayed, %d late" \
+    [llength $registers] $mean $delayed $late]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
 source $::env(FLOW_DIR)/top_threshold.tcl
 source $::env(FLOW_DIR)/top_ports.tcl
+source $::env(FLOW_DIR)/top_buses.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # drive strengths
@@ -179,6 +180,78 @@ for {set index 0} {$index < 8} {incr index} {
     }
 }
 
+# logic boxes
+# the miss arbiter's centre stage, its queues, compares and pick, is one block of logic whose paths
+# take most of a cycle in gates alone, and so are the pending table and the fill lookup. synthesis names
+# only their registers, so their gates are found as the fan-in of those registers back to other
+# registers, and each block stands in one box with its gates. with only the pick's registers boxed,
+# placement spread the queues and compares some 300 um along the spine, and the compares' wires took
+# about 100 ps.
+proc fanin_gates {registers} {
+    set found {}
+    set queue {}
+    foreach register $registers {
+        foreach iterm [$register getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin ni {SI SE CLK} && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {[llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL" || [dict exists $found $inst]} continue
+        dict set found $inst 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    dict keys $found
+}
+
+# the free registers among those given, with their fan-in gates
+proc with_fanin {registers} {
+    set free {}
+    foreach inst $registers {
+        if {[$inst getGroup] eq "NULL"} {
+            lappend free $inst
+        }
+    }
+    concat $free [fanin_gates $free]
+}
+
+proc cells_area {cells} {
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# a block of logic in a box of its own, east edge given: its registers and their fan-in gates not yet in
+# a region, sized for the density TOP_LOGIC_DENSITY; returns the box's west edge
+proc logic_box {name registers east} {
+    upvar flow_bottom bottom flow_top top
+    set cells [with_fanin $registers]
+    set area [cells_area $cells]
+    set width [expr {$area / $::env(TOP_LOGIC_DENSITY) / ($top - $bottom)}]
+    set west [expr {$east - $width}]
+    puts [format "%s: %d cells, %.0f um2, a box %.1f um wide" $name [llength $cells] $area $width]
+    make_region $name [list $west $bottom $east $top] $cells
+    return $west
+}
+
 # data flow
 # the l2 port registers at the west end (the request queue and its line register stay free to sit by
 # the table) with the gates on its ports, the fill relay between the port and the centre, the fill
@@ -201,12 +274,21 @@ foreach bterm [$block getBTerms] {
 make_region l2_port [flow_box 0 40] [lsort -unique $l2_cells]
 make_region fill_relay [flow_box [expr {$die_width * $::env(TOP_FILL_RELAY_X)}] 15] \
     [cells_named {^u_l2_port\.(relay_|u_relay_gate)}]
-make_region centre [flow_box [expr {$die_width / 2}] 20] \
-    [cells_named {^(u_fill_broadcast\.|u_l2_port\.(allocated_|u_allocated_gate))}]
-make_region miss_arbiter [flow_box [expr {$die_width / 2 - 37}] 15] \
-    [cells_named {^u_miss_arbiter\.(gen_centre|gen_row|held|arrived|grant_|taken_q|priority)}]
-make_region control [flow_box [expr {$die_width / 2 + 35}] 12] \
+set centre_cells [with_fanin [cells_named {^(u_fill_broadcast\.|u_l2_port\.(allocated_|u_allocated_gate))}]]
+set centre_half [expr {max(20.0, [cells_area $centre_cells] / $::env(TOP_LOGIC_DENSITY) / ($flow_top - $flow_bottom) / 2)}]
+make_region centre [flow_box [expr {$die_width / 2}] $centre_half] $centre_cells
+# the pending table stands west of the centre box, where both the arbiter's grant and the fill lookup
+# reach it, and the arbiter west of the table. the l2 port's request queue stays free: in the table's
+# box its credit count stood 600 um from the credit input's register at the west edge (run t7h)
+set table_west [logic_box pending_table [cells_named {^u_pending_table\.}] \
+    [expr {$die_width / 2 - $centre_half - 1}]]
+logic_box miss_arbiter [cells_named {^u_miss_arbiter\.(?!gen_band)}] [expr {$table_west - 1}]
+make_region control [flow_box [expr {$die_width / 2 + $centre_half + 15}] 12] \
     [cells_named {^(u_rail_sequencer\.|u_reset_sync/)}]
+# the ring's clk-domain registers take the events of all eight partitions, so they stand by the centre,
+# east of the control box; left free, placement put them a quarter of the die from the west edge, about
+# 1,000 um of wire from the east partitions' miss event registers
+make_region ring_registers [flow_box [expr {$die_width / 2 + $centre_half + 45}] 15] [cells_named {^u_ring_registers\.}]
 make_region texture_stage1 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE1_X)}] 15] \
     [cells_named {^u_texture_pipe\.(stage1_|u_stage1_gate)}]
 make_region texture_stage2 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE2_X)}] 15] \
@@ -319,6 +401,7 @@ into_spine $flow_bottom $flow_top
 foreach blockage $channel_blocks {
     odb::dbBlockage_destroy $blockage
 }
+restitch_top_chains $::env(TOP_SCAN_COLUMN)
 
 # clamps at their pins
 # the net from a partition output to its clamp can't be buffered, so its slew is the partition's driver
@@ -375,11 +458,32 @@ foreach cell [cells_named {(u_output_clamp/gen_and|u_idle_clamp/gen_or)\.}] {
 puts "clamps: $clamp_buffers output buffers"
 buffer_bare_ports $::env(TOP_CLAMP_BUFFER)
 
+# long buses
+# the texture spans (from the input ports' buffers, between the stages and to the output ports) and the
+# fill broadcast get even chains of repeaters along the spine, kept as they are from here on
+rebuild_port_buses tex_in_* $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
+# the rail handshake and the resets reach their synchronizers at the centre from the edge: in run t6
+# the rail-good input missed its 600 ps bound by 0.14 ps in shift
+foreach port {pwr_* rst_n ring_rst_n} {
+    rebuild_port_buses $port $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
+}
+rebuild_output_ports pwr_sleep_ack $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
+rebuild_register_buses {^u_texture_pipe\.(stage1|out)_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
+rebuild_register_buses {^u_fill_broadcast\.broadcast_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
+# the miss event registers stand in the strips and feed the ring's registers in the spine, through the
+# channels
+rebuild_strip_registers {^gen_boundary\W+[0-9]\W+\.u_boundary\.band_miss_event} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING)
+# the other nets between the spine and a strip's registers and gates
+rebuild_crossing_nets $spine_bottom $spine_top $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) 60
+
 # electrical repair
 # the fill broadcast, the texture spans and the clamp enables run several hundred um, so wires are
 # cut into repeated pieces of at most the repeater spacing
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+adopt_into_regions
+detailed_placement
+collapse_buffer_clumps $::env(TOP_CLUMP_REACH)
 adopt_into_regions
 detailed_placement
 
@@ -399,6 +503,8 @@ if {[llength $die_wide_sources]} {
 
 adopt_into_regions
 
+detailed_placement
+collapse_buffer_clumps $::env(TOP_CLUMP_REACH)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

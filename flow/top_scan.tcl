@@ -143,6 +143,32 @@ proc stitch_top_chains {column} {
     puts "scan chains stitched: clk [join $lengths { }] flops, ring_clk [llength $ordered] flops, on ports [lindex $ports 0] to [lindex $ports end]"
 }
 
+# restitch
+# the chains are first stitched on a placement without timing; the timed placement then moves flops far
+# from their chain neighbours (in one run a texture register's next flop stood 116 um away and put 26 fF
+# on its output, 248 ps from clock to output). the chains are taken apart and stitched again on the
+# timed places, before any repair sees those wires.
+proc restitch_top_chains {column} {
+    set block [ord::get_db_block]
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+            incr freed
+        }
+    }
+    foreach port [top_scan_ports] {
+        set out [$block findBTerm scan_out\[$port\]]
+        if {[$out getNet] ne "NULL"} {
+            $out disconnect
+        }
+    }
+    puts "scan chains: $freed scan inputs freed for a new stitch"
+    stitch_top_chains $column
+}
+
 # chain order
 # traced on the layout as it stands, through any buffers and inverters on the chain, with each flop's
 # clock; the trace fails on a broken chain, a chain that changes clock, a chain that ends on a

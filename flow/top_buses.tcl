@@ -540,24 +540,3 @@ proc rebuild_crossing_nets {spine_bottom spine_top cell spacing reach} {
     }
     puts "buses: [llength $candidates] nets across a partition, $repeaters repeaters through the channels"
 }
-
-# every output port whose name matches the pattern, rebuilt from the gate that drives it (through
-# buffers) to the port's own buffer
-proc rebuild_output_ports {pattern cell spacing reach} {
-    set ports 0
-    set repeaters 0
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT" || ![string match $pattern [$bterm getName]]} continue
-        set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
-        if {$port_buffer eq "NULL" || ![bus_is_buffer $port_buffer]} continue
-        set net [[$port_buffer findITerm A] getNet]
-        set driver [$net getFirstOutput]
-        while {$driver ne "NULL" && [bus_is_buffer [$driver getInst]] && ![[$driver getInst] isDoNotTouch]} {
-            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-        }
-        if {$driver eq "NULL"} continue
-        incr repeaters [rebuild_bus_net $driver $cell $spacing $reach]
-        incr ports
-    }
-    puts "buses: $ports output ports matching $pattern, $repeaters repeaters"
-}

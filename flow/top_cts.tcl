@@ -162,79 +162,11 @@ proc port_registers {} {
     dict values $names
 }
 
-# the registers that a clock gate's output reaches through the tree's buffers and inverters
-proc gated_registers {gate} {
-    set found {}
-    set queue [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            } elseif {[[$inst getMaster] isSequential]} {
-                lappend found $inst
-            }
-        }
-    }
-    return $found
-}
-
 set mean [mean_clock_arrival clk slow]
 set aim $::env(TOP_PORT_EARLY_AIM)
 set delayed 0
 set late 0
 set registers [port_registers]
-
-# a clock gate whose registers are all port registers and come early on the whole gets its delay cells
-# in front of it, as the partitions' gates do: the texture stage's 513 registers behind one gate came
-# about 58 ps early, which took three delay cells at each register
-set port_set {}
-foreach register $registers {
-    dict set port_set $register 1
-}
-foreach gate [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set sinks [gated_registers $gate]
-    if {[llength $sinks] < 4} continue
-    set all_ports 1
-    foreach sink $sinks {
-        if {![dict exists $port_set $sink]} {
-            set all_ports 0
-            break
-        }
-    }
-    if {!$all_ports} continue
-    set pins [lmap sink $sinks { get_pins [plain_name $sink]/CLK }]
-    set gate_clock [get_pins [plain_name $gate]/CLK]
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $gate_clock]
-    if {![regexp {\(clk \^\) r } $text]} continue
-    lassign [$gate getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set cells 0
-    while {$cells < $::env(TOP_CLOCK_DELAY_MAX)} {
-        set sum 0.0
-        foreach pin $pins {
-            set sum [expr {$sum + [clock_arrival $pin slow]}]
-        }
-        set early [expr {$mean - $sum / [llength $pins]}]
-        if {$early < $aim} break
-        insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $gate_clock -location $location \
-            -buffer_name gate_clock_delay -net_name gate_clock_delay
-        incr cells
-    }
-    if {$cells} {
-        puts [format "port balance: gate %s of %d port registers, %d delay cells, their mean %.1f ps off the top's" \
-            [plain_name $gate] [llength $pins] $cells [expr {-$early}]]
-    }
-}
 foreach register $registers {
     set clock_pin [$register findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue

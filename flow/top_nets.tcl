@@ -55,17 +55,10 @@ proc handshake_nets {} {
     lsort -unique [concat [bus_nets rst_n $acknowledge] [bus_nets pwr_* $acknowledge]]
 }
 
-# the texture bus's middle span, from the first stage's registers through its repeaters to the second's
-proc texture_middle_nets {} {
-    bus_nets "" {^u_texture_pipe\.stage1_}
-}
-
 # bus layers
-# the texture bus's middle span, 700 um from stage to stage, crosses the spine's centre, where the logic
-# boxes of the arbiter, the table and the fill lookup fill the lower layers; left to the router it took
-# up to 160 ps a 110 um piece on the global routes (run t7e). a layer range given in TOP_BUS_LAYERS
-# holds its nets to it; the ranges tried overflowed the global route (top.vars). a layer range for
-# each net is the router's own command, given by a hook
+# the texture wires run over the partitions on M6 and M7, and the fill broadcast and the half die
+# from the reset and rail pins to the spine centre on them too, leaving the lower layers to the rest;
+# a layer range for each net is the router's own command, given by a hook
 proc keep_buses_high {} {
     if {![info exists ::env(TOP_BUS_LAYERS)] || $::env(TOP_BUS_LAYERS) eq ""} {
         puts "bus layers: no range set, the router chooses"
@@ -76,7 +69,7 @@ proc keep_buses_high {} {
         return
     }
     source $::env(ROUTER_NET_LAYERS)
-    set nets [texture_middle_nets]
+    set nets [concat [texture_nets] [broadcast_nets] [handshake_nets]]
     route_nets_on_layers $nets $::env(TOP_BUS_LAYERS)
     puts "bus layers: [llength $nets] nets on $::env(TOP_BUS_LAYERS)"
 }

@@ -277,10 +277,9 @@ make_region fill_relay [flow_box [expr {$die_width * $::env(TOP_FILL_RELAY_X)}] 
 set centre_cells [with_fanin [cells_named {^(u_fill_broadcast\.|u_l2_port\.(allocated_|u_allocated_gate))}]]
 set centre_half [expr {max(20.0, [cells_area $centre_cells] / $::env(TOP_LOGIC_DENSITY) / ($flow_top - $flow_bottom) / 2)}]
 make_region centre [flow_box [expr {$die_width / 2}] $centre_half] $centre_cells
-# the pending table stands west of the centre box, where both the arbiter's grant and the fill lookup
-# reach it, and the arbiter west of the table. the l2 port's request queue stays free: in the table's
-# box its credit count stood 600 um from the credit input's register at the west edge (run t7h)
-set table_west [logic_box pending_table [cells_named {^u_pending_table\.}] \
+# the pending table with the l2 port's request queue stands west of the centre box, where both the
+# arbiter's grant and the fill lookup reach it, and the arbiter west of the table
+set table_west [logic_box pending_table [concat [cells_named {^u_pending_table\.}] [cells_named {^u_l2_port\.}]] \
     [expr {$die_width / 2 - $centre_half - 1}]]
 logic_box miss_arbiter [cells_named {^u_miss_arbiter\.(?!gen_band)}] [expr {$table_west - 1}]
 make_region control [flow_box [expr {$die_width / 2 + $centre_half + 15}] 12] \
@@ -467,7 +466,6 @@ rebuild_port_buses tex_in_* $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::
 foreach port {pwr_* rst_n ring_rst_n} {
     rebuild_port_buses $port $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 }
-rebuild_output_ports pwr_sleep_ack $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 rebuild_register_buses {^u_texture_pipe\.(stage1|out)_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 rebuild_register_buses {^u_fill_broadcast\.broadcast_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 # the miss event registers stand in the strips and feed the ring's registers in the spine, through the

@@ -72,14 +72,16 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # feed points
-# a bump feeds its net at the centre line of each of the net's M9 straps under the pad; these points are
-# the sources that sign-off's drop analysis takes
+# a bump feeds its net along each of the net's M9 straps under the pad. the drop analysis takes each
+# point as a square as wide as the strap, so points at most a strap width apart stand for the whole
+# segment under the pad; these points are the sources that sign-off's drop analysis takes
 set straps {}
 foreach net {VDD VDD_SW VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-                dict lappend straps $net [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+                dict lappend straps $net [list [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {[$wire xMax] - [$wire xMin]}]]]
             }
         }
     }
@@ -91,11 +93,17 @@ set feeds {}
 foreach bump $bumps {
     lassign $bump net x y
     dict incr counts $net
-    foreach strap [lsort -real -unique [dict get $straps $net]] {
-        if {abs($strap - $x) <= $pad / 2} {
-            puts $plan [format "%s,%.3f,%.3f,M9,%.3f,%.3f" $net $x $y $strap $y]
-            dict lappend feeds $net [format {["M9", %.3f, %.3f]} $strap $y]
+    foreach strap [lsort -real -unique -index 0 [dict get $straps $net]] {
+        lassign $strap centre width
+        if {abs($centre - $x) > $pad / 2} continue
+        set points [expr {int(ceil(($pad - $width) / $width)) + 1}]
+        set segment {}
+        for {set point 0} {$point < $points} {incr point} {
+            set feed_y [expr {$y - ($pad - $width) / 2 + $point * ($pad - $width) / ($points - 1)}]
+            puts $plan [format "%s,%.3f,%.3f,M9,%.3f,%.3f" $net $x $y $centre $feed_y]
+            lappend segment [format {["M9", %.3f, %.3f]} $centre $feed_y]
         }
+        dict lappend feeds $net [join $segment ", "]
     }
 }
 close $plan

@@ -17,3 +17,7 @@ t5,silverbell_icf,d84b560 + this flow,GDS (ECO stage),62864,84.5,-289.0 (routed)
 p9,icf_partition,fb75f8f,detailed route + ECO (GDS and views),22749,57.6,-174.9 (extracted) / -162.2 (sign-off SS),-4359 (extracted),+2.3 (fast),1 track at the global route stage / 0 in the route stage's own global route,96 router violations after the ECO (102 after routing; sign-off 115),49636,runs/p9_partition_routed.rst
 p10,icf_partition,315e1bb + this flow,detailed route + ECO (GDS and views),23175,57.6,+12.5 (extracted) / +2.6 (sign-off SS),0 (extracted),+8.0 (fast) / +7.5 (sign-off FF),2 tracks at the global route stage,0 router violations (sign-off routing PASS),49636,runs/p10_partition_channel_mouth.rst
 t6,silverbell_icf,3ac6154 + this flow,GDS (ECO stage),n/a,n/a,-188.0 (placed) / -244.0 (routed) / -239.0 (sign-off SS func),-187.5 ns (routed),+2.0 (fast routed) / +3.6 (whole sign-off),0 before repair at global route,0 router violations,481772,runs/t6_top_spine.rst
+p11,icf_partition,fdf3a6c,detailed route + ECO (GDS and views),23175,57.6,+12.5 (extracted),0 (extracted),+8.0 (fast),2 tracks at the global route stage,0 router violations,49636,runs/p11_partition_drop.rst
+p11a,icf_partition,fdf3a6c + tag straps,detailed route + ECO,n/a,n/a,-19.2 (extracted) / -20.6 (sign-off SS),n/a,+8.1 (fast),0,0 router violations after the ECO; drop 0.594% VDD / 0.593% VSS,49636,runs/p11_partition_drop.rst
+t7e,silverbell_icf,9bca9ad,GDS (ECO stage),68060 (global route),n/a,-85.9 (placed) / -255.6 (global route) / -222.3 (routed) / -222.8 (sign-off SS func),-379270 (routed),+15.3 slow / +10.2 fast (routed),186 before the repairs' reroute,0 router violations after call 1,481772,runs/t7_top_buses.rst
+t7k,silverbell_icf,138fe52,detailed route (stopped),n/a,n/a,-145.3 (placed) / -334.6 (global route),-389888 (global route),+35.6 (global route),3981 before the repairs' reroute,280 to 330 router violations after 23 iterations (stopped),481772,runs/t7_top_buses.rst

@@ -115,8 +115,9 @@ Coverage marked planned has not run.
        the straps under each bump.
      - Static IR of the sign-off runs on the peak phase of ``workload``: top 1.63% (run t5, pass,
        without the partitions' power), 5.17% on ``VDD_SW`` and 4.64% on ``VSS`` with each partition's
-       specified 92 mW (run t6), partition 1.0% against its 0.4% (runs p9 and p10: one M5 strap of
-       each net crosses a 6 um tag macro), open
+       specified 92 mW (runs t6 and t7e; the check draws a partition's current at the middle of each
+       of its supply straps), 3.34% and 3.30% with feed points along the strap under each pad (run t7e, commit 90c6088); partition 1.0% against its 0.4% (runs p9 to p11: one M5 strap of
+       each net crosses a 6 um tag macro, counted at 5.67 mW), open
    * - R2-1
      - Way 3 of a set holds line A and is reserved for line B. A fetch of A reads the tags, then
        stalls for B's tag write, which frees B's slot. Its compare then runs on the old tags and

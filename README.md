@@ -12,16 +12,18 @@ texture return bus, a register ring node, the rail sequencer and the clamps. The
 ![Routed partition (run p10): the sixteen data macros in facing pairs, the tag macros in the band
 between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.png)
 
-![Routed top (run t6): the eight partitions, the north row mirrored, with the spine between the
+![Routed top (run t7e): the eight partitions, the north row mirrored, with the spine between the
 rows and the always-on strips along the north and south edges](doc/pictures/silverbell_icf_routed.png)
 
 **Status: not signed off.** Both levels are routed with no router violation and have GDS, and a whole
-sign-off run has been made at each level in every mode. The partition's run (p10) ends SIGNOFF OPEN:
-27 groups pass and only its static drop is open. The top's run (t6) ends SIGNOFF FAIL: 23 groups pass;
-ir, clocks and drc fail (drc only on a pending row that the run showed to be stale, since removed),
-and slack, levels and goals are open. The figures come from the runs and commits named in each row, runs/ holds the records, and signoff/pending lists
-every miss. This README describes commit ac21922 and its successors up to the one that
-changed it last; each figure names the run and commit that made it.
+sign-off run has been made at each level in every mode. The partition's run (p10, repeated to the figure
+as run p11) ends SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's run (t7e, on
+commit 9bca9ad) ends SIGNOFF OPEN: 24 groups pass, among them drc, lvs, routing, electrical, grid,
+crossings, exceptions and gatesim, and ir, slack, clocks, levels and goals are open (run t6 ended
+SIGNOFF FAIL with 23). The figures come from the runs and commits named in each row,
+runs/ holds the records, and signoff/pending lists every miss. This README describes commit 9bca9ad
+and its successors up to the one that changed it last; each figure names the run and commit that made
+it.
 
 **RTL freeze.** The RTL is frozen at commit 2faf02b. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message. No RTL change was made since.
@@ -31,23 +33,23 @@ report, a review finding or a failing test, named in its commit message. No RTL 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 23,175 placed and routed (`WAYS` = 8) | p10, f7a9941 |
-| Top size, own cells | about 28,000 cells, at most 56,000 | 28,254 synthesized; 64,322 in the routed layout, with 4,642 port buffers added at placement (open) | sign-off size and layout measurement, t6, 358307e |
+| Top size, own cells | about 28,000 cells, at most 56,000 | 28,275 synthesized; 68,173 in the routed layout, with the port buffers, about 9,700 bus repeaters and the hold cells (open) | sign-off size and layout measurement, t7e, 9bca9ad |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 5d8639b |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b |
 | Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 5d8639b |
 | Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second), RTL and placed top netlist | check-fill-latency, check-fill-latency-layout, 350effd |
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 5d8639b |
-| Bench time, all runs together | under 40 s | 18.3 s in Verilator; 43.4 s in the four-state simulator on a loaded machine (open) | bench and bench-sim, 5d8639b |
+| Bench time, all runs together | under 40 s | 18.3 s in Verilator (5d8639b); 17.5 s wall in the four-state simulator, all runs from one compile (79 s of processor time, load 15) | bench, bench-sim, 858041d; 15.3 s in CI's run at 9bca9ad |
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 28 and 17 (top) | sign-off mutants, 5d8639b |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top) | sign-off coverage, 5d8639b |
-| Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | -19.0 ps at global route in the flow metric (listed in signoff/pending) | CI rehearsal, ac21922 |
-| Top placed setup slack, slow corner | at least -33 ps | -188.0 ps (run t6); -354.1 ps in CI's placement on the partition's global-route views (open) | t6, 358307e; CI rehearsal, ac21922 |
-| Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 |
-| Top routed | no violation, setup slack 0 | 0 router violations, setup -239.0 ps and hold +3.6 ps in the whole sign-off run (open) | t6, 358307e |
+| Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | -19.0 ps at global route in the flow metric (listed in signoff/pending) | CI rehearsal, 9bca9ad |
+| Top placed setup slack, slow corner | at least -33 ps | -85.9 ps (run t7e, the arbiter's compares); -171.0 ps in CI's placement on the partition's global-route views (open) | t7e, 9bca9ad; CI rehearsal, 9bca9ad |
+| Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
+| Top routed | no violation, setup slack 0 | 0 router violations, setup -222.8 ps and hold +13.8 ps in the whole sign-off run (open) | t7e, 9bca9ad |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
-| Channels between partitions | at most 12 um | 10.06 um | layout measurement, t6 |
-| SLVT share | at most 28% of cells | 15.5% (partition), 21.0% (top) | p10, t6 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | 5.17% on VDD_SW and 4.64% on VSS with the partitions' specified power, VDD within (open) at the top; 1.0% in the partition against its 0.4% share (open) | sign-off ir, runs t6 and p10 |
+| Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e |
+| SLVT share | at most 28% of cells | 15.5% (partition), 13.4% (top) | layout measurement, p11, t7e |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 5.17% on VDD_SW and 4.64% on VSS with one feed point a strap at each pad's centre (whole run, 9bca9ad), 3.34% and 3.30% with feed points along the strap segment under each pad (90c6088), VDD within (open); partition 1.0% against its 0.4% share (open) | sign-off ir, runs t7e (whole run and `--only ir`) and p11 |
 
 ## What is closed and what is open
 
@@ -68,38 +70,55 @@ Closed:
   through every chain of the partition, flat timing across the hierarchy at the slow and fast
   corners, and the layout figures (utilization, channels, SLVT share, supply rails, layers). CI runs
   them on its layouts.
-* The partition (run p10): routed with no violation, DRC and LVS clean, setup and hold met at every
-  corner, no slew or capacitance break; the whole sign-off run passes 27 groups, with the drop open.
-* The top (run t6): routed with no violation, GDS holding the partition's final layout eight times with
-  the north row mirrored, every port buffered, no slew or capacitance break, and hold met in every mode
-  and corner. Scan is stitched at both levels, the clock trees are built, and the top has its power
-  intent (constraints/silverbell_icf.upf) and the bump sources of the drop analysis.
+* The partition (run p10, repeated as run p11): routed with no violation, DRC and LVS clean, setup and
+  hold met at every corner, no slew or capacitance break; the whole sign-off run passes 27 groups, with
+  the drop open.
+* The top (run t7e): routed with no violation, GDS holding the partition's final layout eight times with
+  the north row mirrored, every port buffered, no slew or capacitance break, DRC and LVS clean, and hold
+  met in every mode and corner. Its placement flow restitches the scan chains on the timed placement,
+  builds the texture bus, the fill broadcast and the rail inputs as even repeater chains, routes the
+  nets between the spine and the strips through the channels, and boxes the arbiter, the table and the
+  fill lookup with their gates (runs/t7_top_buses.rst). Scan is stitched at both levels (the shift
+  simulation passes through all 73 chains of run t7e's netlist), the clock trees are built, and the top
+  has its power intent (constraints/silverbell_icf.upf) and the bump sources of the drop analysis.
 * A whole `signoff run --record` at each level, with the excerpts in runs/p10_partition_channel_mouth.rst
-  and runs/t6_top_spine.rst, and the figures in runs/signoff.csv.
+  and runs/t7_top_buses.rst, and the figures in runs/signoff.csv.
+* The bench's runs in the four-state simulator: all ten from one compile, 17.5 s wall; CI runs them.
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
 Open, each listed in signoff/pending with its figure and cause:
 
-* Timing of the top: setup -239.0 ps at the slow corner in sign-off (run t6), at the miss arbiter's line
-  compares in the spine centre, with the texture spans (-177.1 ps between its stages, -56.5 ps at
-  `tex_out`) and the fill broadcast (-118.9 ps) next. It placed at -188.0 ps, against the placed target
-  of -33 ps; about 140 ps of the texture span's miss is the derate on some 750 ps of clock tree that its
-  registers, 700 um apart, do not share. In shift mode `pwr_rail_good` misses its bound by 0.14 ps.
+* Timing of the top (run t7e): setup -222.8 ps at the slow corner in func and rail_off, 2,275 of 14,889
+  endpoints missing by 179.1 ns in all (run t6: -239.0 ps, 2,881 endpoints, 142.4 ns). The worst path is
+  the fill port's input, where hold repair put four delay cells on each `l2_fill_data` bit once the port
+  balance had brought its registers a few ps past the mean; the texture bus's middle span (-80.7 ps at the
+  typical corner), the arbiter's compares and `pwr_sleep_ack` (-111.6 ps against its 666 ps bound) follow,
+  and in shift `pwr_sleep_req` misses its bound by 43.2 ps. It placed at -85.9 ps (run t6: -188.0),
+  against the placed target of -33 ps. The port skew passes at the slow and typical corners
+  (run t6: 59.7 ps at every corner); at the fast corner 6 of 1,376 port registers stand over the bar,
+  worst a band's clamp enable 36.9 ps after the mean against 33.3 ps.
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
-  One M5 strap of each net crosses a 6 um tag macro; denser straps there gave 0.31% in a drop analysis
-  of the floorplan but overflowed the global route (run p10).
+  The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
+  specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the
+  macros' clock ends then stood at 0.59%, and setup and slew broke (run p11a); every change that also fed
+  those cells broke detailed routing (runs/p11_partition_drop.rst).
+* The top's static drop: 3.34% on VDD_SW and 3.30% on VSS against 2.0% (`--only ir` on run t7e's layout
+  at commit 90c6088, feed points along the strap under each pad; 5.17% and 4.64% in the whole run with one
+  point at each pad's centre). The check draws each partition's current at the middle of each of its
+  full-height supply straps, so a row's current enters the grid along one line. A zoned M8 grid gave
+  2.19% and 2.27% in analysis, and 0.69% and 1.17% with the partition's supply pins given in 7.5 um
+  pieces, but with the new placement flow its detailed route did not converge (run t7k).
 * The kernel-launch delivery rate, 5.09 cycles per line against 4. Each partition has four fill
   slots, and a slot stays busy about 17 cycles from its reservation to its tag write, so four lines
   are in flight at most (review table, row O-1).
-* The top's static drop with the partitions' specified power, 5.17% on VDD_SW and 4.64% on VSS against 2.0%, and the port skew of the bands' clamp-enable registers, clocked about 60 ps before the mean against 33.3 ps (run t6); neither cause was looked into. The levels check stays open until the partition's own run passes.
-* Top size: 64,322 cells in the routed layout against at most 56,000. Partition utilization: 57.6%
+* The levels check stays open until the partition's own run passes.
+* Top size: 68,173 cells in the routed layout against at most 56,000. Partition utilization: 57.6%
   against 63%.
-* Bench time in the four-state simulator: 43.4 s against under 40 s, measured on a machine loaded by
-  other runs; no measurement on an idle machine was made (18.3 s in Verilator).
 * The macro models hold their read data while the chip enable is low, where the kit's tag macro model
   returns unknown; a design that relied on held read data would not be caught by the bench.
 * CI runs the flow through global route and placement, not through detailed routing (see below).
+* The bench's four-state runs take 79 s of processor time in all, in parallel; 17.5 s is their wall time.
 
 ## Building and testing
 
@@ -115,10 +134,12 @@ The test command, which continuous integration runs through `.ci/run`, is
 It runs the sign-off command's function groups (lock, design, bench, mutants) at both levels, the
 flow at full size at both levels through global route (partition) and placement (top), the early
 sign-off checks on the placed layouts, the flow gate, the project's own checks on those layouts and
-the equivalence of each level's latest netlist with the RTL. In a fresh clone with an empty HOME it
-passed at commit 961641d in 9.5 minutes (8 threads; 14 minutes at ac21922). The top does not yet meet timing when routed, and
-the routed stages of both levels add about an hour, so CI stops before detailed routing; the routed
-stages and the whole sign-off runs are made from make as below (`make signoff`).
+the equivalence of each level's latest netlist with the RTL, and the bench's four-state runs. In a
+fresh clone with an empty HOME it passed at commit 90c6088 in 11.5 minutes, with the same flow figures
+as at 9bca9ad (14.7 minutes, on a machine running other jobs; 8 threads). The top does
+not yet meet timing when routed, and the routed stages of both levels add about 45 minutes, so CI stops
+before detailed routing; the routed stages and the whole sign-off runs are made from make as below
+(`make signoff`).
 
 | Command | What it does |
 |---|---|

@@ -319,6 +319,29 @@ proc rebuild_port_buses {pattern cell spacing reach} {
     puts "buses: $ports ports matching $pattern, $repeaters repeaters"
 }
 
+# every output port whose name matches the pattern, rebuilt from the first gate behind it: the net from
+# that gate through the repairs' buffers to the port's own buffer becomes an even chain. in run t7e
+# pwr_sleep_ack ran from the rail sequencer at the spine centre to the west edge through eight buffers
+# of uneven reach (up to 132 ps each) and missed its 666 ps bound by 111.6 ps at sign-off.
+proc rebuild_output_port_buses {pattern cell spacing reach} {
+    set ports 0
+    set repeaters 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![string match $pattern [$bterm getName]]} continue
+        set driver [[$bterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![bus_is_buffer [$driver getInst]]} continue
+        # back from the port's buffer through buffers to the gate that drives them
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        while {$driver ne "NULL" && [bus_is_buffer [$driver getInst]] && ![[$driver getInst] isDoNotTouch]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL"} continue
+        incr repeaters [rebuild_bus_net $driver $cell $spacing $reach]
+        incr ports
+    }
+    puts "buses: $ports output ports matching $pattern, $repeaters repeaters"
+}
+
 # a chain along a path of points from the driver (first) to the loads (last), repeaters at most the
 # spacing apart along it; returns the new instances
 proc bus_path_chain {points loads cell spacing} {

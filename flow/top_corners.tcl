@@ -34,10 +34,30 @@ proc read_top_sdc {} {
 }
 read_top_sdc
 
+# port budgets on the stage's wires
+# the port delays count from the register whose clock arrival lies nearest the mean, chosen when the
+# constraints are read. read before the wires are estimated or extracted, the choice fell in run t7e's
+# ECO stage on an arbiter register that the extracted wires put 54 ps (slow) and 43 ps (fast) before the
+# mean: the fill inputs then seemed to need about 50 ps more hold delay than sign-off asks, and got four
+# delay cells a bit (-222.8 ps of setup at sign-off). once a stage has its wires, and again whenever the
+# tree changes, the constraints are read anew, so that the choice follows those wires.
+proc refresh_port_budgets {} {
+    read_top_sdc
+    foreach corner {slow fast} {
+        puts [format "port budgets: mean clk arrival %.1f ps at the %s corner" [mean_clock_arrival clk $corner] $corner]
+    }
+}
+
 # layout rules
 set_thread_count $::env(TOP_THREADS)
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE_CELLS)
+# synthesis maps each flop to the smallest size, and the scan stage swaps it for the scan flop of that
+# size, which the list of unused cells bars; the repairs may size registers up among these. on run t7e's
+# placement the worst paths started at x1 scan flops whose outputs drove 7 to 9 fF at 118 to 127 ps of
+# slew (128 ps from clock to output), and one round of setup repair with the sizes free took the
+# worst slack from -235.0 to -202.2 ps by sizing 445 registers up
+unset_dont_use $::env(TOP_FLOP_SIZES)
 set_dont_use $::env(TOP_SMALL_CELLS)
 set_dont_use $::env(KIT_SLVT_CELLS)
 

@@ -76,6 +76,7 @@ read_top_sdc
 keep_buses_high
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
+refresh_port_budgets
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 report_stage_slack 4_cts_before_repair
@@ -131,12 +132,18 @@ foreach partition [$block getInsts] {
 # the registers on port paths are to be clocked within 5% of the period (33.3 ps) of the registers' mean
 # arrival, at every corner. the tree builder leaves a few of them early: in run t6 the clamp enable
 # copies in the strips (fetch_open_q, data_open_q) came about 60 ps before the mean, since their
-# branches along the die edges are shorter than the spine's. a top register that comes more than
-# TOP_PORT_EARLY_AIM before the mean at the slow corner gets delay cells on its own clock pin, one at
-# a time, until it is within that aim; a late one can't be mended here and is only reported.
+# branches along the die edges are shorter than the spine's. a register that comes too early gets delay
+# cells on its own clock pin, one at a time; a late one can't be mended here and is only reported.
+# a register that launches to an output, or to both sides, is brought within TOP_PORT_EARLY_AIM of the
+# mean. one that only captures from an input is left early, down to TOP_PORT_INPUT_AIM before the mean:
+# the input's hold budget of 0 counts from the mean arrival, and the sign-off timing takes the on-chip
+# derates of both clock paths in full there (no common path is credited against a port's reference
+# pin), so every ps that the register comes after the mean is a ps of hold delay on the input, which
+# the delay cells give at about three times that at the slow corner. in run t7e one delay cell took the
+# fill port's registers from 12 ps before the mean to 10 ps after it.
 proc port_registers {} {
     set block [ord::get_db_block]
-    set names {}
+    set sides {}
     # the scan and test ports are held by case analysis or false in the functional mode, and the scan
     # enable reaches every flop, so they don't count
     set inputs {}
@@ -151,23 +158,32 @@ proc port_registers {} {
             lappend outputs $port
         }
     }
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                     [get_fanin -to $outputs -startpoints_only -flat]] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        # flip-flops only: a clock gate's clock pin stands above its branch, not at a register
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] \
-            || [string match ICG* [[$inst getMaster] getName]]} continue
-        dict set names [$inst getName] $inst
+    foreach side {input output} pins [list [get_fanout -from $inputs -endpoints_only -flat] \
+                                           [get_fanin -to $outputs -startpoints_only -flat]] {
+        foreach pin $pins {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            # flip-flops only: a clock gate's clock pin stands above its branch, not at a register
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] \
+                || [string match ICG* [[$inst getMaster] getName]]} continue
+            set name [$inst getName]
+            if {[dict exists $sides $name] && [lindex [dict get $sides $name] 1] ne $side} {
+                dict set sides $name [list $inst both]
+            } else {
+                dict set sides $name [list $inst $side]
+            }
+        }
     }
-    dict values $names
+    dict values $sides
 }
 
 set mean [mean_clock_arrival clk slow]
-set aim $::env(TOP_PORT_EARLY_AIM)
+set fast_mean [mean_clock_arrival clk fast]
 set delayed 0
 set late 0
 set registers [port_registers]
-foreach register $registers {
+foreach entry $registers {
+    lassign $entry register side
+    set aim [expr {$side eq "input" ? $::env(TOP_PORT_INPUT_AIM) : $::env(TOP_PORT_EARLY_AIM)}]
     set clock_pin [$register findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set pin [get_pins [plain_name $register]/CLK]
@@ -175,25 +191,43 @@ foreach register $registers {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     if {![regexp {\(clk \^\) r } $text]} continue
     set arrival [clock_arrival $pin slow]
-    if {$arrival > $mean + $aim} {
+    if {$arrival > $mean + $::env(TOP_PORT_EARLY_AIM)} {
         incr late
-        puts [format "port balance: %s late by %.1f ps" [plain_name $register] [expr {$arrival - $mean}]]
+        puts [format "port balance: %s (%s) late by %.1f ps" [plain_name $register] $side [expr {$arrival - $mean}]]
         continue
     }
     lassign [$register getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set before $arrival
     set cells 0
+    # the delay cells and the tree's buffers scale apart between the corners: in run t7e a band's clamp
+    # enable that its cells brought to the mean at the slow corner stood 36.9 ps after it at the fast
+    # one. a cell that puts the register later than TOP_PORT_FAST_LATE after the fast corner's mean is
+    # taken out again, and the register stays as it was
     while {$arrival < $mean - $aim && $cells < $::env(TOP_CLOCK_DELAY_MAX)} {
-        insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $pin -location $location \
-            -buffer_name port_clock_delay -net_name port_clock_delay
+        set cell [insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $pin -location $location \
+            -buffer_name port_clock_delay -net_name port_clock_delay]
+        set fast_late [expr {[clock_arrival $pin fast] - $fast_mean}]
+        if {$fast_late > $::env(TOP_PORT_FAST_LATE)} {
+            set cell [[ord::get_db_block] findInst [get_full_name $cell]]
+            set input [[$cell findITerm A] getNet]
+            set output [[$cell findITerm Y] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $input
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            puts [format "port balance: %s, a delay cell would put it %.1f ps after the mean at the fast corner" \
+                [plain_name $register] $fast_late]
+            set arrival [clock_arrival $pin slow]
+            break
+        }
         set arrival [clock_arrival $pin slow]
         incr cells
     }
     if {$cells} {
         incr delayed
-        puts [format "port balance: %s, %d delay cells, from %.1f to %.1f ps off the mean" \
-            [plain_name $register] $cells [expr {$before - $mean}] [expr {$arrival - $mean}]]
+        puts [format "port balance: %s (%s), %d delay cells, from %.1f to %.1f ps off the mean" \
+            [plain_name $register] $side $cells [expr {$before - $mean}] [expr {$arrival - $mean}]]
     }
 }
 puts [format "port balance: %d port registers, mean %.1f ps at the slow corner, %d delayed, %d late" \
@@ -201,6 +235,7 @@ puts [format "port balance: %d port registers, mean %.1f ps at the slow corner, 
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+refresh_port_budgets
 report_clock_skew -corner slow
 report_clock_latency -include_internal_latency
 report_stage_slack 4_cts_balanced

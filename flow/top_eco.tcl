@@ -24,6 +24,7 @@ puts "router markers after the route: [finish_route]"
 # setup and hold are repaired on extracted parasitics, each round routed and extracted again; a round
 # that ends worse is taken back. the delay cells serve hold, SLVT cells setup.
 extract_routed
+refresh_port_budgets
 report_stage_slack 5_2_route
 allow_slvt
 unset_dont_use $::env(TOP_HOLD_CELLS)
@@ -62,6 +63,7 @@ write_spef $::env(STAGE_DIR)/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
 }
+refresh_port_budgets
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 report_clock_latency -include_internal_latency

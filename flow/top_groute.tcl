@@ -24,6 +24,7 @@ keep_buses_high
 # global route
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+refresh_port_budgets
 report_stage_slack 5_1_groute_before_repair
 
 # repair on the routes

@@ -52,24 +52,47 @@ proc broadcast_nets {} {
 # sequencer at the spine centre
 proc handshake_nets {} {
     set acknowledge {^u_rail_sequencer\.acknowledge_port}
-    lsort -unique [concat [bus_nets rst_n $acknowledge] [bus_nets pwr_* $acknowledge]]
+    set nets [concat [bus_nets *rst_n $acknowledge] [bus_nets pwr_* $acknowledge]]
+    # an output's nets back from its port through the repeaters to the gate that drives them
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![string match pwr_* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            lappend nets $net
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    lsort -unique $nets
 }
 
 # bus layers
 # the texture wires run over the partitions on M6 and M7, and the fill broadcast and the half die
 # from the reset and rail pins to the spine centre on them too, leaving the lower layers to the rest;
-# a layer range for each net is the router's own command, given by a hook
+# a layer range for each net is the router's own command, given by a hook. the texture bus and the
+# broadcast take TOP_BUS_LAYERS, the few nets of the resets and the rail handshake TOP_HANDSHAKE_LAYERS;
+# an empty range leaves the nets to the router
 proc keep_buses_high {} {
-    if {![info exists ::env(TOP_BUS_LAYERS)] || $::env(TOP_BUS_LAYERS) eq ""} {
-        puts "bus layers: no range set, the router chooses"
-        return
+    set groups {}
+    if {[info exists ::env(TOP_BUS_LAYERS)] && $::env(TOP_BUS_LAYERS) ne ""} {
+        lappend groups buses [concat [texture_nets] [broadcast_nets]] $::env(TOP_BUS_LAYERS)
+    } else {
+        puts "bus layers: no range set for the buses, the router chooses"
     }
+    if {[info exists ::env(TOP_HANDSHAKE_LAYERS)] && $::env(TOP_HANDSHAKE_LAYERS) ne ""} {
+        lappend groups handshake [handshake_nets] $::env(TOP_HANDSHAKE_LAYERS)
+    } else {
+        puts "bus layers: no range set for the handshake, the router chooses"
+    }
+    if {![llength $groups]} return
     if {![info exists ::env(ROUTER_NET_LAYERS)]} {
         puts "bus layers: no hook for a layer range per net, the router chooses"
         return
     }
     source $::env(ROUTER_NET_LAYERS)
-    set nets [concat [texture_nets] [broadcast_nets] [handshake_nets]]
-    route_nets_on_layers $nets $::env(TOP_BUS_LAYERS)
-    puts "bus layers: [llength $nets] nets on $::env(TOP_BUS_LAYERS)"
+    foreach {name nets layers} $groups {
+        route_nets_on_layers $nets $layers
+        puts "bus layers: [llength $nets] $name nets on $layers"
+    }
 }

@@ -466,6 +466,8 @@ rebuild_port_buses tex_in_* $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::
 foreach port {pwr_* rst_n ring_rst_n} {
     rebuild_port_buses $port $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 }
+# the rail acknowledge runs back from the sequencer to the west edge under a 666 ps bound
+rebuild_output_port_buses pwr_sleep_ack $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 rebuild_register_buses {^u_texture_pipe\.(stage1|out)_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 rebuild_register_buses {^u_fill_broadcast\.broadcast_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 # the miss event registers stand in the strips and feed the ring's registers in the spine, through the

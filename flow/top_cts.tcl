@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/top_nets.tcl
+source $::env(FLOW_DIR)/top_ports.tcl
 set block [ord::get_db_block]
 set halo $::env(TOP_PARTITION_HALO)
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -246,10 +247,12 @@ report_stage_slack 4_cts_balanced
 # so it sizes up only. hold is repaired where setup already misses too, since a hold miss holds at any
 # clock period.
 global_route -start_incremental
+set port_buffers [keep_port_buffers]
 without_die_wide_paths {
     repair_setup_in_two_steps -repair_tns 100 -skip_size_down
     repair_hold
 }
+release_port_buffers $port_buffers
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -28,12 +28,14 @@ refresh_port_budgets
 report_stage_slack 5_2_route
 allow_slvt
 unset_dont_use $::env(TOP_HOLD_CELLS)
+set port_buffers [keep_port_buffers]
 if {[catch {repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) -hold_margin $::env(TOP_HOLD_MARGIN) \
         -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)] -repair_args {-skip_size_down} -skip_layers} message]} {
     puts "timing repair on the routed wires stopped: $message"
 }
 set_dont_use $::env(TOP_HOLD_CELLS)
 set_dont_use $::env(KIT_SLVT_CELLS)
+release_port_buffers $port_buffers
 extract_routed
 restore_thresholds $::env(TOP_SLVT_MARGIN) $::env(TOP_SLVT_LIMIT)
 

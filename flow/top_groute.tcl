@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/top_nets.tcl
+source $::env(FLOW_DIR)/top_ports.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
@@ -30,11 +31,13 @@ report_stage_slack 5_1_groute_before_repair
 # repair on the routes
 # only the nets that repair touched are routed again
 global_route -start_incremental
+set port_buffers [keep_port_buffers]
 without_die_wide_paths {
     repair_design
     repair_setup_in_two_steps -repair_tns 100 -skip_size_down
     repair_hold
 }
+release_port_buffers $port_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 check_placement -verbose

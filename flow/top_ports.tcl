@@ -79,3 +79,30 @@ proc report_bare_ports {} {
     set names [lmap item $found {[lindex $item 0] getName}]
     puts "ports without a buffer: [llength $found] [lrange $names 0 9]"
 }
+
+# the port buffers are kept as they are through a stage's repairs: in run t8 the repair at global route
+# took out the buffers of l2_fill_valid and l2_req_credit (their hold cells included), so that the clock
+# gate's enable and an AND gate met the port's net themselves. returns the buffers it marked, which the
+# stage frees again with release_port_buffers
+proc keep_port_buffers {} {
+    set kept {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[is_buffer_cell $inst] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend kept $inst
+            }
+        }
+    }
+    puts "port buffers kept through the repair: [llength $kept]"
+    return $kept
+}
+
+proc release_port_buffers {kept} {
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+}

@@ -1,5 +1,5 @@
-Partition runs p11 and p11a to p11e: the static drop at the tag macros and beside the macros
-==========================================================================================
+Partition runs p11, p11a to p11e and p12a to p12f: the static drop at the tag macros and beside the macros
+==========================================================================================================
 
 Run p11 is run p10's flow rebuilt from a clean build folder on commit fdf3a6c with eight threads
 (``make views-partition``). It repeats run p10 to the figure: setup +12.5 ps and hold +8.0 ps in the
@@ -62,3 +62,55 @@ Not done
 * The cells' drop at the macros' clock ends needs room at the channel mouths, or the macro clock
   buffers and the hold cells placed elsewhere; neither was tried.
 * Run p11a's other sign-off groups were not run, nor a top on its pins.
+
+Runs p12a to p12f: feeding the macros' clock ends
+-------------------------------------------------
+
+A second series, on the same netlist and flow (synthesis byte for byte the same as run p11a's), with
+changes to flow/partition_pdn.tcl only; none is kept. The cause of the drop at the clock ends, read
+from run p11a's sign-off current tables and a drop model (the grid built by the flow's own tool on
+run p11a's placement and solved with the sign-off command's resistances, powers and M5 sources, which
+gives run p11a's 4.15 mV on both nets):
+
+* the rows stop one halo (1 um) short of every macro, so the rails at a channel's clock end are fed
+  from one side only (a row-end cell 3.8 um from its nearest stack);
+* each macro clock buffer (BUFx12f, 46 uW) stands on the channel's centre line there and draws about
+  90 uA through one stack of about 20 ohm;
+* along the south edge, 30 um of M3 pins took the rail's stacks (2.65 mV at a response register even
+  in run p11a).
+
+The change of run p12b, in the model 2.29 and 2.31 mV (0.33%): rails carried one strap pitch into the
+halo band at each channel end, the tag macros' straps of run p11a, 19 short straps at channel clock
+ends that no strap of the net passes, and 35 short M3 links from the edge rail to the next one where
+pins took a stack.
+
+================  ==========================================  =====================  ===========================
+Run               Grid change                                 Global route           Router, sign-off
+================  ==========================================  =====================  ===========================
+p12a              halo-band rails the full width, tag         0, -202.3 ps           not routed
+                  straps, clock-end straps, edge links
+p12b              p12a with the rails one pitch into the      0, -195.3 ps           1,829 after the first pass,
+                  band                                                               159 after the ECO stage
+p12c              p12b without the clock-end straps           hold repair 1,950      detailed placement stopped
+                                                              buffers                (DPL-0036)
+p12d              bands above the north row only              53 tracks, -396.3 ps   not routed
+p12e              tag straps and edge links only              0, -141.3 ps           not routed
+p12f              bands above the north row and below the     8 tracks, -257.0 ps    not routed
+                  south row
+================  ==========================================  =====================  ===========================
+
+Run p12b's sign-off groups (``--only ir,slack,electrical,routing``): the drop on VDD passes, 0.350%
+(2.45 mV); VSS misses at 0.428% (3.00 mV) at the clock tree's root buffer in the 6 um gap between tag
+macros 3 and 4, where no clock end faces and so no strap was added; every clock end and tag macro
+stands at or under 2.45 mV. Setup misses by 77.7 ps (583 endpoints, ``select`` to ``fetch_rsp_data``),
+12 pins break the slew and 3 the capacitance limit, and routing fails with 159 violations at the
+mouths of channel 0_1.
+
+Every run had 341 to 1,163 endpoints missing hold at the macro inputs at global route, against 30 in
+run p11a and 67 in run p11: the macros' clock came about 36 ps after the launching registers at the
+fast corner, and the hold repair then filled the channel mouths with buffers, after which setup and
+routing failed. Run p12e, whose only changes are the tag straps and the 35 edge links, moved those
+endpoints from 30 to 405, so the grid change moves the tree and placement far more than its size
+suggests. The grid fix holds the drop on a new placement; what is open is the macro clock's lead at
+the fast corner (the tree and the repairs at global route), a strap pair at the clock root, and drc and
+the top's drop with the partition's new short M5 pins, which were not run.

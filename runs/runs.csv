@@ -21,3 +21,7 @@ p11,icf_partition,fdf3a6c,detailed route + ECO (GDS and views),23175,57.6,+12.5 
 p11a,icf_partition,fdf3a6c + tag straps,detailed route + ECO,n/a,n/a,-19.2 (extracted) / -20.6 (sign-off SS),n/a,+8.1 (fast),0,0 router violations after the ECO; drop 0.594% VDD / 0.593% VSS,49636,runs/p11_partition_drop.rst
 t7e,silverbell_icf,9bca9ad,GDS (ECO stage),68060 (global route),n/a,-85.9 (placed) / -255.6 (global route) / -222.3 (routed) / -222.8 (sign-off SS func),-379270 (routed),+15.3 slow / +10.2 fast (routed),186 before the repairs' reroute,0 router violations after call 1,481772,runs/t7_top_buses.rst
 t7k,silverbell_icf,138fe52,detailed route (stopped),n/a,n/a,-145.3 (placed) / -334.6 (global route),-389888 (global route),+35.6 (global route),3981 before the repairs' reroute,280 to 330 router violations after 23 iterations (stopped),481772,runs/t7_top_buses.rst
+p12b,icf_partition,fdf3a6c + grid change (not kept),detailed route + ECO,n/a,n/a,-195.3 (global route) / -87.3 (extracted),-13500 (extracted),+7.2 (fast),0,159 router violations after the ECO; drop 0.350% VDD / 0.428% VSS,49636,runs/p11_partition_drop.rst
+t8,silverbell_icf,39e0e5a without the fast-corner guard,GDS (ECO stage),n/a,n/a,-38.8 (placed) / -243.9 (tree) / -224.6 (global route) / -185.4 (routed),-130039 (routed),+28.7 slow / +15.0 fast (routed),7422 before the repairs' reroute,0 router markers after the ECO stage,481772,runs/t8_top_port_budgets.rst
+t9,silverbell_icf,39e0e5a,detailed route (stopped),n/a,n/a,-38.8 (placed) / -224.6 (global route),-221340 (global route),+36.6 slow / +14.7 fast (global route),7422 before the repairs' reroute,not routed (matched t8),481772,runs/t8_top_port_budgets.rst
+e1,silverbell_icf,39e0e5a + M6-M7 on long bus nets (not kept),global route,n/a,n/a,-38.8 (placed) / -292.0 (tree) / -280.1 (global route),-275792 (global route),+33.2 slow / +15.0 fast (global route),14680 before the repairs' reroute,not routed,481772,runs/t8_top_port_budgets.rst

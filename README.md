@@ -12,7 +12,7 @@ texture return bus, a register ring node, the rail sequencer and the clamps. The
 ![Routed partition (run p10): the sixteen data macros in facing pairs, the tag macros in the band
 between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.png)
 
-![Routed top (run t7e): the eight partitions, the north row mirrored, with the spine between the
+![Routed top (run t8): the eight partitions, the north row mirrored, with the spine between the
 rows and the always-on strips along the north and south edges](doc/pictures/silverbell_icf_routed.png)
 
 **Status: not signed off.** Both levels are routed with no router violation and have GDS, and a whole

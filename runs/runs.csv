@@ -25,3 +25,4 @@ p12b,icf_partition,fdf3a6c + grid change (not kept),detailed route + ECO,n/a,n/a
 t8,silverbell_icf,39e0e5a without the fast-corner guard,GDS (ECO stage),n/a,n/a,-38.8 (placed) / -243.9 (tree) / -224.6 (global route) / -185.4 (routed),-130039 (routed),+28.7 slow / +15.0 fast (routed),7422 before the repairs' reroute,0 router markers after the ECO stage,481772,runs/t8_top_port_budgets.rst
 t9,silverbell_icf,39e0e5a,detailed route (stopped),n/a,n/a,-38.8 (placed) / -224.6 (global route),-221340 (global route),+36.6 slow / +14.7 fast (global route),7422 before the repairs' reroute,not routed (matched t8),481772,runs/t8_top_port_budgets.rst
 e1,silverbell_icf,39e0e5a + M6-M7 on long bus nets (not kept),global route,n/a,n/a,-38.8 (placed) / -292.0 (tree) / -280.1 (global route),-275792 (global route),+33.2 slow / +15.0 fast (global route),14680 before the repairs' reroute,not routed,481772,runs/t8_top_port_budgets.rst
+t10,silverbell_icf,7e769ab,GDS (ECO stage),n/a,n/a,-38.8 (placed) / -253.7 (tree) / -227.1 (global route) / -182.3 (routed),-164140 (routed),+26.8 slow / +11.9 fast (routed),7829 before the repairs' reroute,29 router markers after the ECO stage,481772,runs/t8_top_port_budgets.rst

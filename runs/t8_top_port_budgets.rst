@@ -57,7 +57,8 @@ t8     all of the above but the port buffers and the    -38.8       -243.9      
 t9     t8 with the fast-corner guard (commit 39e0e5a)   -38.8       -243.9      -224.6, TNS -221.3 ns    stopped at detailed route
 E1     t9 with TOP_BUS_LAYERS = M6-M7 on the bus nets   -38.8       -292.0      -280.1, overflow 14,680  not routed
        whose pins span 60 um or more                                            before the reroute
-t10    commit 7e769ab (port buffers kept)               -38.8       -253.7      -227.1, TNS -238.2 ns    see below
+t10    commit 7e769ab (port buffers kept)               -38.8       -253.7      -227.1, TNS -238.2 ns    -182.3, TNS -164.1 ns,
+                                                                                                 29 router markers
 =====  ===============================================  ==========  ==========  =======================  ==========================
 
 Run t8 placed at -38.8 ps (26 endpoints, the arbiter's line compares), against the -33 ps target; run
@@ -75,6 +76,12 @@ hold (+28.7 ps slow, +15.0 ps fast) at the cost of setup, -185.4 ps on the textu
 ``pwr_sleep_ack`` stands at -12.3 ps against its bound in the flow (run t7e: -126.8 ps on its
 extracted layout).
 
+Run t10, the flow of commit 7e769ab from a clean build folder, placed as run t8 did; with the port
+buffers kept, its tree stage and global route came out 10 and 3 ps worse, and its detailed route
+stopped at 30 violations after four calls (85, 34, 30, 30), of which the ECO stage mended one: 29 router
+markers remain, so run t10 does not route clean. Setup after its ECO stage is -182.3 ps at the slow
+corner and -14.1 ps at the fast one, hold +26.8 and +11.9 ps, and no port is without its buffer.
+
 E1 put the texture and broadcast pieces between repeaters on M6 and M7: the tree stage and global
 route came out 48 and 56 ps worse than run t9, with twice the overflow, so the range stays empty.
 
@@ -91,3 +98,26 @@ What is left, read from run t8's reports
 * The fill inputs still carry hold cells set at the tree stage, where the clock's estimate differs
   from the routed one: ``l2_fill_data[53]`` had nine cells at global route and 55 ps of hold slack at the
   fast corner (analysis of run t8's global route).
+
+Whole sign-off
+--------------
+
+``signoff run signoff/silverbell_icf.toml --record`` on commit 7e769ab's tree, with ``-D build`` at run
+t8's build folder and ``-D partition`` at run p11's, took 1 hour 48 minutes and ends ``SIGNOFF FAIL``: 23
+groups pass, among them drc, lvs, routing, grid, macros, power, crossings, exceptions, sdc, gatesim,
+bench, coverage and mutants. Its other groups::
+
+  FAIL  electrical   port_buffers: 2 ports meet logic with no buffer or pad between: l2_fill_valid,
+                     l2_req_credit
+  OPEN  slack        setup/func/SS -0.18146 ns, u_texture_pipe.stage1_data[340] to out_data[340];
+                     1833 of 14890 endpoints miss, by 106.9 ns in all; setup/func/TT -0.053793 ns;
+                     output_setup/func/SS -0.024677 ns to tex_out_data[219] (rail_off as func; shift passes)
+  OPEN  clocks       port_skew/func/SS/clk 0.037422 ns (at most 0.03333), texture stage1_data[82] at
+                     0.6673, mean 0.7047; 56 of 1376 port registers over
+  OPEN  ir           drop/VDD_SW 3.337 %, drop/VSS 3.3001 % (at most 2)
+  OPEN  levels       the partition's own run is OPEN on its drop
+  OPEN  goals        bench_fill_cycles_per_line 5.09 (at most 4)
+
+On run t10 (``--only electrical,slack,routing``): every port has its buffer, but electrical fails on 8
+pins over the slew limit (worst 0.405 ns against 0.32), routing on 29 violations (shorts on M2, M4
+and M6 near 617, 185 um), and setup is -173.3 ps at the slow corner (``l2_fill_data[117]``).

@@ -15,15 +15,16 @@ between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.
 ![Routed top (run t8): the eight partitions, the north row mirrored, with the spine between the
 rows and the always-on strips along the north and south edges](doc/pictures/silverbell_icf_routed.png)
 
-**Status: not signed off.** Both levels are routed with no router violation and have GDS, and a whole
-sign-off run has been made at each level in every mode. The partition's run (p10, repeated to the figure
-as run p11) ends SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's run (t7e, on
-commit 9bca9ad) ends SIGNOFF OPEN: 24 groups pass, among them drc, lvs, routing, electrical, grid,
-crossings, exceptions and gatesim, and ir, slack, clocks, levels and goals are open (run t6 ended
-SIGNOFF FAIL with 23). The figures come from the runs and commits named in each row,
-runs/ holds the records, and signoff/pending lists every miss. This README describes commit 9bca9ad
-and its successors up to the one that changed it last; each figure names the run and commit that made
-it.
+**Status: not signed off.** Both levels are routed and have GDS, and a whole sign-off run has been
+made at each level in every mode. The partition's run (p10, repeated to the figure as run p11) ends
+SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's latest whole run (t8, flow of
+commit 39e0e5a, the record of commit c0adaab) ends SIGNOFF FAIL: 23 groups pass, among them drc, lvs,
+routing, grid, crossings, exceptions and gatesim; electrical fails on two ports left without their
+buffer (fixed in the flow at 7e769ab, whose run t10 has every port buffered but 29 router markers and
+8 slew breaks), and ir, slack, clocks, levels and goals are open. Run t7e (9bca9ad) ended SIGNOFF OPEN
+with 24. The figures come from the runs and commits named in each row, runs/ holds the records, and
+signoff/pending lists every miss. This README describes commit 7e769ab and its successors up to the one
+that changed it last.
 
 **RTL freeze.** The RTL is frozen at commit 2faf02b. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message. No RTL change was made since.
@@ -43,9 +44,9 @@ report, a review finding or a failing test, named in its commit message. No RTL 
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 28 and 17 (top) | sign-off mutants, 5d8639b |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top) | sign-off coverage, 5d8639b |
 | Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | -19.0 ps at global route in the flow metric (listed in signoff/pending) | CI rehearsal, 9bca9ad |
-| Top placed setup slack, slow corner | at least -33 ps | -85.9 ps (run t7e, the arbiter's compares); -171.0 ps in CI's placement on the partition's global-route views (open) | t7e, 9bca9ad; CI rehearsal, 9bca9ad |
+| Top placed setup slack, slow corner | at least -33 ps | -38.8 ps (run t8, the arbiter's compares); -53.7 ps in CI's placement on the partition's global-route views (open) | t8, 39e0e5a; CI rehearsal, 39e0e5a |
 | Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
-| Top routed | no violation, setup slack 0 | 0 router violations, setup -222.8 ps and hold +13.8 ps in the whole sign-off run (open) | t7e, 9bca9ad |
+| Top routed | no violation, setup slack 0 | 0 router violations, setup -181.5 ps in the whole sign-off run (open; run t7e -222.8 ps) | t8, 39e0e5a |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
 | Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e |
 | SLVT share | at most 28% of cells | 15.5% (partition), 13.4% (top) | layout measurement, p11, t7e |
@@ -74,7 +75,7 @@ Closed:
   hold met at every corner, no slew or capacitance break; the whole sign-off run passes 27 groups, with
   the drop open.
 * The top (run t7e): routed with no violation, GDS holding the partition's final layout eight times with
-  the north row mirrored, every port buffered, no slew or capacitance break, DRC and LVS clean, and hold
+  the north row mirrored, every port buffered in run t7e (not in run t8, above), no slew or capacitance break, DRC and LVS clean, and hold
   met in every mode and corner. Its placement flow restitches the scan chains on the timed placement,
   builds the texture bus, the fill broadcast and the rail inputs as even repeater chains, routes the
   nets between the spine and the strips through the channels, and boxes the arbiter, the table and the
@@ -89,22 +90,23 @@ Closed:
 
 Open, each listed in signoff/pending with its figure and cause:
 
-* Timing of the top (run t7e): setup -222.8 ps at the slow corner in func and rail_off, 2,275 of 14,889
-  endpoints missing by 179.1 ns in all (run t6: -239.0 ps, 2,881 endpoints, 142.4 ns). The worst path is
-  the fill port's input, where hold repair put four delay cells on each `l2_fill_data` bit once the port
-  balance had brought its registers a few ps past the mean; the texture bus's middle span (-80.7 ps at the
-  typical corner), the arbiter's compares and `pwr_sleep_ack` (-111.6 ps against its 666 ps bound) follow,
-  and in shift `pwr_sleep_req` misses its bound by 43.2 ps. It placed at -85.9 ps (run t6: -188.0),
-  against the placed target of -33 ps. The port skew passes at the slow and typical corners
-  (run t6: 59.7 ps at every corner); at the fast corner 6 of 1,376 port registers stand over the bar,
-  worst a band's clamp enable 36.9 ps after the mean against 33.3 ps.
+* Timing of the top (run t8, whole sign-off run): setup -181.5 ps at the slow corner in func and
+  rail_off, 1,833 of 14,890 endpoints missing by 106.9 ns in all (run t7e: -222.8 ps, 179.1 ns), on the
+  texture bus's middle span and the fill broadcast to the west partitions, whose repeater chains give
+  about 1 ps per um where 0.75 is needed, and at the ports, where the 5% derates of two 800 ps clock
+  paths cost about 80 ps; `tex_out` misses its output budget by 24.7 ps; `pwr_sleep_ack` and
+  `pwr_sleep_req` now pass. Port skew 37.4 ps at the slow corner against 33.3 (56 texture first-stage
+  registers). It placed at -38.8 ps against the -33 ps target (runs/t8_top_port_budgets.rst).
+* Electrical of the top: run t8 left `l2_fill_valid` and `l2_req_credit` without a port buffer (the
+  whole run FAILs on it). The flow keeps port buffers from commit 7e769ab; its run t10 has every port
+  buffered, but 29 router markers and 8 pins over the slew limit (`--only electrical,slack,routing`).
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
   The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
   specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the
   macros' clock ends then stood at 0.59%, and setup and slew broke (run p11a); every change that also fed
   those cells broke detailed routing (runs/p11_partition_drop.rst).
-* The top's static drop: 3.34% on VDD_SW and 3.30% on VSS against 2.0% (`--only ir` on run t7e's layout
-  at commit 90c6088, feed points along the strap under each pad; 5.17% and 4.64% in the whole run with one
+* The top's static drop: 3.34% on VDD_SW and 3.30% on VSS against 2.0% (run t8's whole run; `--only ir` on run t7e's layout
+  at commit 90c6088 gave the same, feed points along the strap under each pad; 5.17% and 4.64% in the whole run with one
   point at each pad's centre). The check draws each partition's current at the middle of each of its
   full-height supply straps, so a row's current enters the grid along one line. A zoned M8 grid gave
   2.19% and 2.27% in analysis, and 0.69% and 1.17% with the partition's supply pins given in 7.5 um
@@ -135,8 +137,7 @@ It runs the sign-off command's function groups (lock, design, bench, mutants) at
 flow at full size at both levels through global route (partition) and placement (top), the early
 sign-off checks on the placed layouts, the flow gate, the project's own checks on those layouts and
 the equivalence of each level's latest netlist with the RTL, and the bench's four-state runs. In a
-fresh clone with an empty HOME it passed at commit 90c6088 in 11.5 minutes, with the same flow figures
-as at 9bca9ad (14.7 minutes, on a machine running other jobs; 8 threads). The top does
+fresh clone with an empty HOME it passed at commit 39e0e5a in 13.9 minutes (at 90c6088 in 11.5 minutes); its top placement then read -53.7 ps in the flow metric (8 threads). The top does
 not yet meet timing when routed, and the routed stages of both levels add about 45 minutes, so CI stops
 before detailed routing; the routed stages and the whole sign-off runs are made from make as below
 (`make signoff`).

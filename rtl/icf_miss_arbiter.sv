@@ -21,8 +21,8 @@ module icf_miss_arbiter
 
   localparam int DEPTH = SLOTS;
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  // copies of each queue's head selects, one for each group of about ten line bits
-  localparam int SELECT_COPIES = 4;
+  // copies of each queue's head selects, one for each group of about five line bits
+  localparam int SELECT_COPIES = 8;
 
   logic [PARTITIONS-1:0]             accept;
   logic [PARTITIONS-1:0]             arrive;
@@ -125,6 +125,11 @@ module icf_miss_arbiter
     logic [SELECT_COPIES-1:0] stay_incoming_q;
     logic [SELECT_COPIES-1:0] shift_incoming_q;
     logic [SELECT_COPIES-1:0] verdict_copy_q;
+    logic [SELECT_COPIES-1:0] taken_incoming_q;
+    logic [SELECT_COPIES-1:0] taken_entry1_q;
+    logic [SELECT_COPIES-1:0] taken_entry0_q;
+    logic               stay_incoming_next;
+    logic               shift_incoming_next;
     logic [DEPTH-1:0]   write;
     logic [DEPTH-1:0]   load;
     logic [LINE_W-1:0]  entry_line [DEPTH];
@@ -138,7 +143,12 @@ module icf_miss_arbiter
     assign count_next = remaining + COUNT_W'(arrived[p]);
 
     // the head's state after the next edge is decoded ahead from the count and the arrival pulse that
-    // the edge loads, so the head's line select, its held flag and the pick start at registers
+    // the edge loads, so the head's line select, its held flag and the pick start at registers. the
+    // head for a taken verdict is one of three sources (the incoming line, entry 1 or entry 0), and its
+    // one-hot select is decoded ahead too, so that line is one gate from registers
+    assign stay_incoming_next = arrive[p] && count_next == '0;
+    assign shift_incoming_next = arrive[p] && count_next == COUNT_W'(1);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
@@ -146,12 +156,18 @@ module icf_miss_arbiter
         stay_incoming_q <= '0;
         shift_incoming_q <= '0;
         verdict_copy_q <= '0;
+        taken_incoming_q <= '0;
+        taken_entry1_q <= '0;
+        taken_entry0_q <= '1;
       end else begin
         count <= count_next;
         held_q <= count_next != '0;
-        stay_incoming_q <= {SELECT_COPIES{arrive[p] && count_next == '0}};
-        shift_incoming_q <= {SELECT_COPIES{arrive[p] && count_next == COUNT_W'(1)}};
+        stay_incoming_q <= {SELECT_COPIES{stay_incoming_next}};
+        shift_incoming_q <= {SELECT_COPIES{shift_incoming_next}};
         verdict_copy_q <= {SELECT_COPIES{grant_set[p]}};
+        taken_incoming_q <= {SELECT_COPIES{grant_set[p] ? shift_incoming_next : stay_incoming_next}};
+        taken_entry1_q <= {SELECT_COPIES{grant_set[p] && !shift_incoming_next}};
+        taken_entry0_q <= {SELECT_COPIES{!grant_set[p] && !stay_incoming_next}};
       end
     end
 
@@ -159,6 +175,11 @@ module icf_miss_arbiter
       held_q == (count != '0) && stay_incoming_q == {SELECT_COPIES{arrived[p] && count == '0}}
       && shift_incoming_q == {SELECT_COPIES{arrived[p] && count == COUNT_W'(1)}}
       && verdict_copy_q == {SELECT_COPIES{verdict_set[p]}});
+
+    taken_select_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      taken_incoming_q == (verdict_copy_q & shift_incoming_q | ~verdict_copy_q & stay_incoming_q)
+      && taken_entry1_q == (verdict_copy_q & ~shift_incoming_q)
+      && taken_entry0_q == (~verdict_copy_q & ~stay_incoming_q));
 
     for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
       logic              entry_clk;
@@ -200,10 +221,13 @@ module icf_miss_arbiter
       assign stay_line[p][b] = stay_incoming_q[C] ? incoming_line[b] : entry_line[0][b];
       if (DEPTH > 1) begin : gen_shift
         assign shift_line[p][b] = shift_incoming_q[C] ? incoming_line[b] : entry_line[1][b];
+        assign verdict_line[p][b] = taken_incoming_q[C] & incoming_line[b]
+                                  | taken_entry1_q[C] & entry_line[1][b]
+                                  | taken_entry0_q[C] & entry_line[0][b];
       end else begin : gen_shift_last
         assign shift_line[p][b] = incoming_line[b];
+        assign verdict_line[p][b] = verdict_copy_q[C] ? shift_line[p][b] : stay_line[p][b];
       end
-      assign verdict_line[p][b] = verdict_copy_q[C] ? shift_line[p][b] : stay_line[p][b];
     end
     assign upcoming_line[p] = taken_q[p] ? shift_line[p] : stay_line[p];
 

@@ -83,10 +83,11 @@ ci-early:
 	signoff run signoff/icf_partition.toml --early $(BUILD)/icf_partition/3_place.def --out $(BUILD)/ci/early_partition
 	signoff run signoff/silverbell_icf.toml --early $(BUILD)/silverbell_icf/3_place.def --out $(BUILD)/ci/early_top
 
-# the flow at full size, as far as each level goes
+# the flow at full size, as far as each level goes: the partition through detailed route, its ECO stage
+# and the views of its routed database, and the top through placement on those views
 ci-flow:
-	$(MAKE) views-partition PARTITION_VIEW_STAGE=groute
-	$(MAKE) place-top PARTITION_VIEW_STAGE=groute
+	$(MAKE) views-partition
+	$(MAKE) place-top
 
 # the testbench's runs in the four-state simulator, and the project's own simulations and layout
 # measurements that the flow's latest layouts support, each with its self test; a miss that

@@ -297,11 +297,13 @@ write_scan_chains $::env(STAGE_DIR)/scan_chains.txt $::env(PARTITION_SCAN_CHAINS
 # timing on extracted wires
 # the database and DEF are written first, because extraction drops the router's patches. Extraction stops
 # at a short; where the router left violations, it goes on past them, and the figures say so
+# the extraction is handed to the timer (-for_timing); a plain extraction reaches the timer only through
+# a SPEF, and the figures below would stand on the last repair's parasitics
 if {$violations > 0} {
-    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES) -allow_connection_faults
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
     puts "extracted past $violations router violations"
 } else {
-    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
 }
 report_corner_slack "routed, extracted"
 report_worst_slack -max

@@ -13,13 +13,17 @@ set_layout_rules
 
 # wires
 # a routed database is extracted, past its shorts with a warning where the router left violations; a
-# globally routed one is routed again, as its stage did, and its wires estimated from the routes
+# globally routed one is routed again, as its stage did, and its wires estimated from the routes. the
+# extraction reaches the timer only through its SPEF, so the SPEF is written and read back before the
+# view is written: without it the view held no wire of the partition (clock to fetch_rsp_data 298 ps
+# at the slow corner where the extracted wires give 495 ps)
 if {$::env(VIEW_STAGE) eq "route"} {
     if {[catch {extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)} message]} {
         puts "warning: extraction stopped ($message); extracted again past the faults"
         extract_parasitics -ext_model_file $::env(KIT_RCX_RULES) -allow_connection_faults
     }
     write_spef $::env(VIEW_DIR)/icf_partition.$corner.spef
+    read_spef $::env(VIEW_DIR)/icf_partition.$corner.spef
 } else {
     global_route -congestion_iterations 50 -allow_congestion
     estimate_parasitics -global_routing

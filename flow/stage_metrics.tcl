@@ -1,14 +1,34 @@
 source $::env(FLOW_DIR)/common.tcl
 
 # design
-read_corner_libs slow
-read_slvt_libs slow
-foreach lib $::env(METRICS_EXTRA_LIBS) {
-    read_liberty $lib
+# from the tree stage on (databases 4_ and later) the clocks are propagated through the built tree, and
+# setup is judged at the slow corner and hold at the fast one, as the flow repairs them; before the
+# tree, the slow corner alone with ideal clocks
+set tree_built [regexp {^[4-9]_} [file tail $::env(METRICS_ODB)]]
+if {$tree_built} {
+    read_both_corners
+    foreach lib $::env(METRICS_EXTRA_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(METRICS_EXTRA_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_corner_libs slow
+    read_slvt_libs slow
+    foreach lib $::env(METRICS_EXTRA_LIBS) {
+        read_liberty $lib
+    }
 }
 read_db $::env(METRICS_ODB)
 puts "metrics: reading constraints $::env(METRICS_SDC)"
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(METRICS_SDC)
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(KIT_RC)
 set block [ord::get_db_block]
 set metrics [dict create]
@@ -101,15 +121,37 @@ dict set metrics unrouted_nets [expr {$routed_nets > 0 ? $unrouted_nets : -1}]
 
 # slack
 # the timer works in seconds; the figures are in ps
-# placement parasitics before routing, the routed wires' estimate after
+# a routed database is extracted for the timer (-for_timing, on which faults of the layout only warn),
+# and the constraints are read again so that the port budgets' reference register is chosen on the
+# extracted wires; a database without routed wires gets placement parasitics
 if {$routed_nets > 0} {
-    estimate_parasitics -global_routing
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+    read_sdc $::env(METRICS_SDC)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    puts "metrics: slack on extracted wires"
 } else {
     estimate_parasitics -placement
+    puts "metrics: slack on placement parasitics"
 }
-dict set metrics setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
+proc corner_worst_slack {delay corner} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+        error "metrics: no $delay path at the $corner corner"
+    }
+    return [expr {[$path slack] * 1e12}]
+}
+if {$tree_built} {
+    set setup_wns [corner_worst_slack max slow]
+    set hold_wns [corner_worst_slack min fast]
+} else {
+    set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+dict set metrics setup_wns_ps [format %.1f $setup_wns]
 dict set metrics setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-dict set metrics hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+dict set metrics hold_wns_ps [format %.1f $hold_wns]
 
 set out [open $::env(METRICS_OUT) w]
 puts $out "\{"

@@ -8,12 +8,18 @@ set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
 # extraction
-# a layout with shorts or opens is extracted only with the faults allowed, which the log then says
+# a layout with shorts or opens is extracted only with the faults allowed, which the log then says. a plain
+# extraction reaches the timer only through a SPEF: the timing between the stages takes the extraction
+# handed to the timer (-for_timing, on which faults only warn), and the final one writes and reads a SPEF
 proc extract_routed {} {
     if {[catch {extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)} message]} {
         puts "extraction with connection faults allowed: $message"
         extract_parasitics -ext_model_file $::env(KIT_RCX_RULES) -allow_connection_faults
     }
+}
+
+proc extract_for_timing {} {
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
 }
 
 # router markers
@@ -23,7 +29,7 @@ puts "router markers after the route: [finish_route]"
 # timing on the routed wires
 # setup and hold are repaired on extracted parasitics, each round routed and extracted again; a round
 # that ends worse is taken back. the delay cells serve hold, SLVT cells setup.
-extract_routed
+extract_for_timing
 refresh_port_budgets
 report_stage_slack 5_2_route
 allow_slvt
@@ -36,7 +42,7 @@ if {[catch {repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) -hold_margin $::
 set_dont_use $::env(TOP_HOLD_CELLS)
 set_dont_use $::env(KIT_SLVT_CELLS)
 release_port_buffers $port_buffers
-extract_routed
+extract_for_timing
 restore_thresholds $::env(TOP_SLVT_MARGIN) $::env(TOP_SLVT_LIMIT)
 
 # markers left by the repair's routing

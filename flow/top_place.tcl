@@ -240,12 +240,16 @@ proc cells_area {cells} {
 }
 
 # a block of logic in a box of its own, east edge given: its registers and their fan-in gates not yet in
-# a region, sized for the density TOP_LOGIC_DENSITY; returns the box's west edge
-proc logic_box {name registers east} {
+# a region, sized for the given density (TOP_LOGIC_DENSITY unless another is named); returns the box's
+# west edge
+proc logic_box {name registers east {density ""}} {
     upvar flow_bottom bottom flow_top top
+    if {$density eq ""} {
+        set density $::env(TOP_LOGIC_DENSITY)
+    }
     set cells [with_fanin $registers]
     set area [cells_area $cells]
-    set width [expr {$area / $::env(TOP_LOGIC_DENSITY) / ($top - $bottom)}]
+    set width [expr {$area / $density / ($top - $bottom)}]
     set west [expr {$east - $width}]
     puts [format "%s: %d cells, %.0f um2, a box %.1f um wide" $name [llength $cells] $area $width]
     make_region $name [list $west $bottom $east $top] $cells
@@ -280,7 +284,7 @@ make_region centre [flow_box [expr {$die_width / 2}] $centre_half] $centre_cells
 # the pending table with the l2 port's request queue stands west of the centre box, where both the
 # arbiter's grant and the fill lookup reach it, and the arbiter west of the table
 set table_west [logic_box pending_table [concat [cells_named {^u_pending_table\.}] [cells_named {^u_l2_port\.}]] \
-    [expr {$die_width / 2 - $centre_half - 1}]]
+    [expr {$die_width / 2 - $centre_half - 1}] $::env(TOP_TABLE_DENSITY)]
 logic_box miss_arbiter [cells_named {^u_miss_arbiter\.(?!gen_band)}] [expr {$table_west - 1}]
 make_region control [flow_box [expr {$die_width / 2 + $centre_half + 15}] 12] \
     [cells_named {^(u_rail_sequencer\.|u_reset_sync/)}]

@@ -32,7 +32,7 @@ TOP_LAST_ODB = $(lastword $(sort $(wildcard $(BUILD)/silverbell_icf/[3-9]_*.odb)
 
 metrics-partition:
 	mkdir -p $(BUILD)/metrics
-	METRICS_ODB=$(PARTITION_LAST_ODB) METRICS_SDC=$(ROOT)/constraints/icf_partition.func.sdc METRICS_EXTRA_LIBS= METRICS_EXTRA_FAST_LIBS= \
+	METRICS_ODB=$(PARTITION_LAST_ODB) METRICS_SDC=$(ROOT)/constraints/icf_partition.func.sdc METRICS_EXTRA_LIBS= METRICS_EXTRA_FAST_LIBS= METRICS_WIRE_LAYERS= \
 	METRICS_SUPPLIES="VDD VSS" METRICS_OUT=$(BUILD)/metrics/icf_partition.json \
 	$(call layout_stage,$(ROOT)/flow/stage_metrics.tcl,$(BUILD)/metrics/icf_partition.log) || (tail -20 $(BUILD)/metrics/icf_partition.log; exit 1)
 	cat $(BUILD)/metrics/icf_partition.json
@@ -40,7 +40,7 @@ metrics-partition:
 metrics-top:
 	mkdir -p $(BUILD)/metrics
 	METRICS_ODB=$(TOP_LAST_ODB) METRICS_SDC=$(ROOT)/constraints/silverbell_icf.func.sdc METRICS_EXTRA_LIBS=$(TOP_PARTITION_SLOW_LIB) \
-	METRICS_EXTRA_FAST_LIBS=$(TOP_PARTITION_FAST_LIB) \
+	METRICS_EXTRA_FAST_LIBS=$(TOP_PARTITION_FAST_LIB) METRICS_WIRE_LAYERS="M4 M5" \
 	METRICS_SUPPLIES="VDD VDD_SW VSS" METRICS_OUT=$(BUILD)/metrics/silverbell_icf.json \
 	$(call layout_stage,$(ROOT)/flow/stage_metrics.tcl,$(BUILD)/metrics/silverbell_icf.log) || (tail -20 $(BUILD)/metrics/silverbell_icf.log; exit 1)
 	cat $(BUILD)/metrics/silverbell_icf.json

@@ -132,6 +132,12 @@ if {$routed_nets > 0} {
     }
     puts "metrics: slack on extracted wires"
 } else {
+    # a level's wires before routing take the resistance and capacitance that its own placement report
+    # takes (METRICS_WIRE_LAYERS; the top's long nets run on M4 and above, the kit's default is M2 and M3)
+    if {[info exists ::env(METRICS_WIRE_LAYERS)] && $::env(METRICS_WIRE_LAYERS) ne ""} {
+        set_wire_rc -signal -layers $::env(METRICS_WIRE_LAYERS)
+        puts "metrics: signal wires estimated as on $::env(METRICS_WIRE_LAYERS)"
+    }
     estimate_parasitics -placement
     puts "metrics: slack on placement parasitics"
 }

@@ -259,9 +259,12 @@ Coverage marked planned has not run.
        verdict register into the compares and the grant, so both outcomes of the verdict are now
        formed ahead of it and the verdict only selects between them. Runs t4a and t4b: the head
        selects, held flags and a copy of the verdict set are decoded a cycle ahead into registers, in
-       four copies per select (-208.0 ps to -170.6 ps placed).
+       four copies per select (-208.0 ps to -170.6 ps placed). Run t11: the head for a taken verdict
+       is one AND-OR gate from registers, its one-hot select among the incoming line, entry 1 and
+       entry 0 decoded a cycle ahead, with eight copies of each select (-38.8 ps to -0.2 ps placed).
      - Bench ``dr1``, ``table``, pass. ``fill_cycles_per_line`` 5.09 in ``workload`` (O-1). Placed
-       timing of the top, open (runs/runs.csv).
+       timing of the top -0.2 ps at the slow corner against the -33 ps target (run t11,
+       runs/t11_top_arbiter_selects.rst); routed timing of the top, open (runs/runs.csv).
    * - C-11
      - While the rail drained, a fetch taken late in DRAIN was answered after the clamps closed, and
        its response was lost. Found by the bench ``rail`` run.

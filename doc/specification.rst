@@ -390,7 +390,11 @@ The table's verdict is registered, and it moves the queues in the cycle after th
 arrives late in the pick cycle, and it takes either every head of the set it judged or none of them.
 The pick, the merge and the compares of the heads after the edge are therefore formed for both
 outcomes from registers alone, and the registered verdict selects one of each in a last multiplexer.
-An assertion checks each registered compare against the compare of the heads that it stands for.
+The head that each outcome leaves is chosen by one-hot selects decoded a cycle ahead into registers
+(the incoming line or entry 0 if the verdict keeps the head, the incoming line or entry 1 if it takes
+it), eight copies of each, so the lines compared are one gate from registers. An assertion checks each
+registered compare against the compare of the heads that it stands for, and another the decoded
+selects against the queue state they stand for.
 
 .. list-table:: Miss path, uncontended
    :header-rows: 1

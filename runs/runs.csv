@@ -26,3 +26,6 @@ t8,silverbell_icf,39e0e5a without the fast-corner guard,GDS (ECO stage),n/a,n/a,
 t9,silverbell_icf,39e0e5a,detailed route (stopped),n/a,n/a,-38.8 (placed) / -224.6 (global route),-221340 (global route),+36.6 slow / +14.7 fast (global route),7422 before the repairs' reroute,not routed (matched t8),481772,runs/t8_top_port_budgets.rst
 e1,silverbell_icf,39e0e5a + M6-M7 on long bus nets (not kept),global route,n/a,n/a,-38.8 (placed) / -292.0 (tree) / -280.1 (global route),-275792 (global route),+33.2 slow / +15.0 fast (global route),14680 before the repairs' reroute,not routed,481772,runs/t8_top_port_budgets.rst
 t10,silverbell_icf,7e769ab,GDS (ECO stage),n/a,n/a,-38.8 (placed) / -253.7 (tree) / -227.1 (global route) / -182.3 (routed),-164140 (routed),+26.8 slow / +11.9 fast (routed),7829 before the repairs' reroute,29 router markers after the ECO stage,481772,runs/t8_top_port_budgets.rst
+t11,silverbell_icf,a7b3bf9,placement,n/a,84.4,-0.2 (placed),-0.2 (placed),n/a (ideal clock),n/a,not routed,481772,runs/t11_top_arbiter_selects.rst
+t12,silverbell_icf,a7b3bf9,detailed route (stopped),n/a,n/a,-0.2 (placed) / -200.3 (tree) / -236.9 (global route),-250915 (global route),+33.4 slow / +15.0 fast (global route),3270 before the repairs' reroute,not routed (stopped: views without wires),481772,runs/t11_top_arbiter_selects.rst
+t13,silverbell_icf,8ffd560,GDS (ECO stage),n/a,n/a,-15.3 (placed) / -250.5 (tree) / -219.2 (global route) / -257.5 (routed),-326528 (routed),-2.6 slow / -8.7 fast (routed),n/a,36 router markers after the ECO stage,481772,runs/t11_top_arbiter_selects.rst

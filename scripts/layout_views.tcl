@@ -51,6 +51,12 @@ if {$method eq "extract"} {
     extract_parasitics -ext_model_file $::env(KIT_RCX_RULES) {*}$faults
     write_spef $::env(VIEW_SPEF)
 } elseif {$method eq "global_routing" || $method eq "placement"} {
+    # the level's wires before routing take the resistance and capacitance that its own placement report
+    # takes (VIEW_WIRE_LAYERS; the top's long nets run on M4 and above, the kit's default is M2 and M3)
+    if {[info exists ::env(VIEW_WIRE_LAYERS)] && $::env(VIEW_WIRE_LAYERS) ne ""} {
+        set_wire_rc -signal -layers $::env(VIEW_WIRE_LAYERS)
+        puts "views: signal wires estimated as on $::env(VIEW_WIRE_LAYERS)"
+    }
     estimate_parasitics -$method -spef_file $::env(VIEW_SPEF)
 } else {
     error "unknown parasitics method $method"

@@ -16,7 +16,7 @@ VIEW_ALLOW_FAULTS ?= 0
 views_parasitics = $(if $(filter 6_%,$(notdir $(1))),extract,$(if $(filter 5_%,$(notdir $(1))),global_routing,placement))
 
 measure_views = mkdir -p $(MEASURE_DIR)/views && test -s $(1) || { echo "no layout database $(1)"; exit 1; }; \
-	VIEW_DB=$(1) VIEW_NETLIST=$(MEASURE_DIR)/views/$(2).v VIEW_SPEF=$(MEASURE_DIR)/views/$(2).spef \
+	VIEW_WIRE_LAYERS="$(4)" VIEW_DB=$(1) VIEW_NETLIST=$(MEASURE_DIR)/views/$(2).v VIEW_SPEF=$(MEASURE_DIR)/views/$(2).spef \
 	VIEW_PARASITICS=$(call views_parasitics,$(1)) VIEW_EXTRA_LIBS="$(3)" VIEW_THREADS=$(MEASURE_THREADS) \
 	VIEW_LEVEL=$(2) VIEW_CHAINS=$(MEASURE_DIR)/views/$(2)_scan_chains.txt VIEW_ALLOW_FAULTS=$(VIEW_ALLOW_FAULTS) \
 	timeout $(MEASURE_TIMEOUT) $(call layout_stage,$(ROOT)/scripts/layout_views.tcl,$(MEASURE_DIR)/views/$(2).log) \
@@ -27,7 +27,7 @@ views-partition-layout:
 	@$(call measure_views,$(MEASURE_PARTITION_DB),partition,)
 
 views-top-layout:
-	@$(call measure_views,$(MEASURE_TOP_DB),top,$(TOP_PARTITION_SLOW_LIB))
+	@$(call measure_views,$(MEASURE_TOP_DB),top,$(TOP_PARTITION_SLOW_LIB),M4 M5)
 
 .PHONY: views-partition-layout views-top-layout
 

@@ -29,3 +29,4 @@ t10,silverbell_icf,7e769ab,GDS (ECO stage),n/a,n/a,-38.8 (placed) / -253.7 (tree
 t11,silverbell_icf,a7b3bf9,placement,n/a,84.4,-0.2 (placed),-0.2 (placed),n/a (ideal clock),n/a,not routed,481772,runs/t11_top_arbiter_selects.rst
 t12,silverbell_icf,a7b3bf9,detailed route (stopped),n/a,n/a,-0.2 (placed) / -200.3 (tree) / -236.9 (global route),-250915 (global route),+33.4 slow / +15.0 fast (global route),3270 before the repairs' reroute,not routed (stopped: views without wires),481772,runs/t11_top_arbiter_selects.rst
 t13,silverbell_icf,8ffd560,GDS (ECO stage),n/a,n/a,-15.3 (placed) / -250.5 (tree) / -219.2 (global route) / -257.5 (routed),-326528 (routed),-2.6 slow / -8.7 fast (routed),n/a,36 router markers after the ECO stage,481772,runs/t11_top_arbiter_selects.rst
+t14,silverbell_icf,8c8caff,GDS (ECO stage),62070,n/a,-32.9 (placed) / -335.1 (tree) / -216.1 (global route) / -230.6 (routed),-309557 (routed),+35.2 slow / +2.2 fast (routed),1473 before the repairs' reroute,0 router markers after the ECO stage,481772,runs/t11_top_arbiter_selects.rst

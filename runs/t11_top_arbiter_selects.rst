@@ -73,7 +73,8 @@ t11    the arbiter's decoded selects (a7b3bf9)     -0.2        not run     not r
 t12    t11 through the flow                        -0.2        -200.3      -236.9, TNS -251 ns    stopped in detailed route
 t13    partition views with wires (8ffd560)        -15.3       -250.5      -219.2, TNS -391 ns    -257.5, hold -8.7 (fast),
                                                                                                   36 router markers
-t14    the table's box at 40%                      -32.9       -335.1      -216.1, TNS -316 ns    see below
+t14    the table's box at 40% (8c8caff)            -32.9       -335.1      -216.1, TNS -316 ns    -230.6, hold +2.2 (fast),
+                                                                                                  0 router markers
 =====  ==========================================  ==========  ==========  =====================  ==============================
 
 Run t12 was stopped in detailed routing once the views were found to hold no wires, since every
@@ -86,3 +87,25 @@ Run t13's detailed route stopped at 39 violations after three calls (104, 39, 39
 undid all three rounds of timing repair, each of which brought router violations, so it ends where the
 route did: setup -257.5 ps at the slow corner, hold -8.7 ps at the fast one, 61 pins over the slew or
 capacitance limit, 36 router markers.
+
+Run t14 (the flow of commit 8c8caff; its copy of flow/top.vars lacks one comment line of that commit)
+placed at -32.9 ps, the arbiter's compares again (20 endpoints): the wider table box moved the
+arbiter's box 11 um west. Its global route left 1,473 tracks of overflow before the repairs' reroute
+(run t13: 3,270 for run t12). Its detailed route ended at 0 violations in its first call, the ECO
+stage's repair kept its second round, and the layout ends with 0 router markers: setup -230.6 ps at
+the slow corner and -45.0 ps at the fast one, hold +35.2 and +2.2 ps, one pin 9% over the slew limit
+(``bus_repeater32230/A``), no wiring fault. The layout measurement counts 62,070 cells, 15.5% of them
+SLVT.
+
+CI
+--
+
+A fresh clone with an empty HOME (``make ci``) passed at commit e28f144 in 27.7 minutes, the first with
+the partition routed: the top's placement read -17.2 ps in the flow metric and the routed partition
+-99.3 ps, on the metric's old parasitics. At 8ffd560 (29.5 minutes) the metric read +1.9 and +8.5 ps on
+the routed partition and -53.4 ps on the top's placement, where the top's own placement report read
+-15.3 ps: the metric estimated the top's placed wires on the kit's M2 and M3 figures (a band's reset
+copy to its miss event register through a 318 ps repeater), the placement report on M4 and M5. The
+metric and the flat timing now take the level's own layers (commits c41673f and e836213). At 4f09eaf
+(35.4 minutes, with a whole sign-off run beside it) the top's placement read -32.9 ps in the metric, as
+run t14 did.

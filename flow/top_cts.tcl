@@ -75,6 +75,7 @@ read_top_sdc
 # the tree is built on estimates by placement, under which the top's registers come about 130 ps
 # earlier than on the routes; the balance below and the repair go by the routes
 keep_buses_high
+set_routing_capacity
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
 refresh_port_budgets

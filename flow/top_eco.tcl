@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/top_nets.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
 source $::env(FLOW_DIR)/top_ports.tcl
+source $::env(FLOW_DIR)/top_buses.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
@@ -44,6 +45,101 @@ set_dont_use $::env(KIT_SLVT_CELLS)
 release_port_buffers $port_buffers
 extract_for_timing
 restore_thresholds $::env(TOP_SLVT_MARGIN) $::env(TOP_SLVT_LIMIT)
+
+# hold pads
+# the repair's hold rounds can stop short of their margin at a few ends: in run t15 a fetch address bit
+# into partition 6 kept 2.2 ps of hold at the fast corner, with 29.7 ps of setup slack at the slow one,
+# and the sign-off timing, which reads the partition flat, found that end 4.6 ps worse (run t14: -2.4
+# ps). every end under TOP_HOLD_PAD_BELOW of hold at the fast corner gets one cell before its pin, the
+# first of TOP_HOLD_PAD_CELLS (least delay first) that lifts it over that bar, or else the largest that
+# keeps TOP_HOLD_PAD_SETUP of setup slack at the slow corner; an end that no cell serves keeps none.
+# a delay cell costs about twice at the slow corner what it gives at the fast one (HB1xp67_R 33 and 15
+# ps), the SLVT buffer 1.8 times, so the bar is met where the setup slack allows. the router's own
+# commands do the rest: the other cells are locked while the new ones are legalized, and only the
+# nets that changed are routed.
+proc end_slacks {name} {
+    set hold [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $name]] 0]
+    set setup [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0]
+    list [expr {$hold eq "" ? 1e6 : [get_property $hold slack]}] [expr {$setup eq "" ? 1e6 : [get_property $setup slack]}]
+}
+
+proc pad_hold_ends {below setup_margin cells} {
+    set block [ord::get_db_block]
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $below -group_path_count 10000 \
+                      -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+        lappend ends $name
+    }
+    if {![llength $ends]} {
+        puts "hold pads: no end under $below ps"
+        return 0
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    global_route -start_incremental
+    set nets {}
+    set padded 0
+    foreach name $ends {
+        lassign [end_slacks $name] hold setup
+        set net [[$block findITerm $name] getNet]
+        set kept ""
+        foreach cell $cells {
+            set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_pad \
+                         -net_name hold_pad_net]
+            lassign [end_slacks $name] new_hold new_setup
+            if {$new_setup < $setup_margin} {
+                bus_remove [list $pad]
+                break
+            }
+            set kept [list $pad $cell $new_hold $new_setup]
+            if {$new_hold >= $below} break
+            # the next cell replaces this one
+            bus_remove [list $pad]
+            set kept [list "" $cell $new_hold $new_setup]
+        }
+        if {$kept eq ""} {
+            puts [format "hold pads: %s keeps none (hold %.1f ps fast, setup %.1f ps slow)" $name $hold $setup]
+            continue
+        }
+        lassign $kept pad cell new_hold new_setup
+        if {$pad eq ""} {
+            set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_pad \
+                         -net_name hold_pad_net]
+            lassign [end_slacks $name] new_hold new_setup
+        }
+        lappend nets $net
+        incr padded
+        puts [format "hold pads: %s gets %s, hold %.1f to %.1f ps fast, setup %.1f to %.1f ps slow" \
+                  $name $cell $hold $new_hold $setup $new_setup]
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    return $padded
+}
+if {$::env(TOP_HOLD_PAD_BELOW) ne ""} {
+    extract_for_timing
+    unset_dont_use $::env(TOP_HOLD_PAD_CELLS)
+    puts "hold pads: [pad_hold_ends $::env(TOP_HOLD_PAD_BELOW) $::env(TOP_HOLD_PAD_SETUP) $::env(TOP_HOLD_PAD_CELLS)] ends padded"
+    set_dont_use $::env(TOP_HOLD_PAD_CELLS)
+    extract_for_timing
+}
 
 # markers left by the repair's routing
 puts "router markers after the timing repair: [finish_route]"

@@ -19,8 +19,9 @@ proc report_bus_layers {name nets} {
     puts "$name: [llength $nets] nets, global route length by layer (um): $lengths"
 }
 
-# bus layers
+# bus layers and routing capacity
 keep_buses_high
+set_routing_capacity
 
 # global route
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose

@@ -70,15 +70,18 @@ proc handshake_nets {} {
 # bus layers
 # the texture wires run over the partitions on M6 and M7, and the fill broadcast and the half die
 # from the reset and rail pins to the spine centre on them too, leaving the lower layers to the rest;
-# a layer range for each net is the router's own command, given by a hook. the texture bus and the
-# broadcast take TOP_BUS_LAYERS, the few nets of the resets and the rail handshake TOP_HANDSHAKE_LAYERS;
-# an empty range leaves the nets to the router
+# a layer range for each net is the router's own command, given by a hook. the texture bus takes
+# TOP_TEXTURE_LAYERS, the broadcast TOP_BROADCAST_LAYERS, the few nets of the resets and the rail
+# handshake TOP_HANDSHAKE_LAYERS; an empty range leaves the nets to the router
 proc keep_buses_high {} {
     set groups {}
-    if {[info exists ::env(TOP_BUS_LAYERS)] && $::env(TOP_BUS_LAYERS) ne ""} {
-        lappend groups buses [concat [texture_nets] [broadcast_nets]] $::env(TOP_BUS_LAYERS)
-    } else {
-        puts "bus layers: no range set for the buses, the router chooses"
+    foreach {name nets variable} [list texture [texture_nets] TOP_TEXTURE_LAYERS \
+                                       broadcast [broadcast_nets] TOP_BROADCAST_LAYERS] {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            lappend groups $name $nets $::env($variable)
+        } else {
+            puts "bus layers: no range set for the $name nets, the router chooses"
+        }
     }
     if {[info exists ::env(TOP_HANDSHAKE_LAYERS)] && $::env(TOP_HANDSHAKE_LAYERS) ne ""} {
         lappend groups handshake [handshake_nets] $::env(TOP_HANDSHAKE_LAYERS)
@@ -95,4 +98,24 @@ proc keep_buses_high {} {
         route_nets_on_layers $nets $layers
         puts "bus layers: [llength $nets] $name nets on $layers"
     }
+}
+
+# routing capacity
+# the spine holds the top's cells, and the texture bus and the fill broadcast run along it beside them.
+# with every track taken as free (run t15), the global router led a 100 um texture piece across M2, M4,
+# M5, M6 and M7 with a layer change every few um, and the detailed router took it across M2, M4 and M6
+# with 140 vias, about 45 ohm per um where clean M6 has 12: the texture's routed wire took about 1 ps
+# per um where the placement estimate gave 0.55, and every long net of the spine lost likewise. the
+# global router now leaves a share of each layer aside (TOP_LAYER_ADJUSTMENTS, pairs of a layer and
+# its share), most of the thin M2 and M3, so that the long nets go up; in run e7 the routed layout
+# came out 80 ps better. an empty list leaves every track to it
+proc set_routing_capacity {} {
+    if {![info exists ::env(TOP_LAYER_ADJUSTMENTS)] || $::env(TOP_LAYER_ADJUSTMENTS) eq ""} {
+        puts "routing capacity: every track free"
+        return
+    }
+    foreach {layer share} $::env(TOP_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    puts "routing capacity: layers adjusted by $::env(TOP_LAYER_ADJUSTMENTS)"
 }

@@ -16,6 +16,7 @@ foreach net [$block getNets] {
 puts "nets with global routes: $guided"
 if {$guided == 0} {
     keep_buses_high
+    set_routing_capacity
     global_route -congestion_iterations 50 -verbose
 }
 

@@ -46,6 +46,80 @@ release_port_buffers $port_buffers
 extract_for_timing
 restore_thresholds $::env(TOP_SLVT_MARGIN) $::env(TOP_SLVT_LIMIT)
 
+# start registers
+# the repairs on the routed wires size few registers: in run e7 the worst path started at an x1 register
+# whose output, 13 fF of wire to the pending table, rose in 172 ps and left it 132 ps after its clock.
+# each register that starts a path under 0 ps at the slow corner is tried at the largest size of its
+# flavour (TOP_START_REGISTER_SIZE); the size stays where the worst setup slack of its paths gains and
+# the hold slack of its paths at the fast corner stays over TOP_HOLD_PAD_BELOW, or does not fall. the
+# cells are then legalized with the others locked, and the nets of the sized cells routed again.
+proc path_slack {from delay corner} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -from $from] 0]
+    expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+
+proc size_start_registers {size hold_bar} {
+    set block [ord::get_db_block]
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set pin [get_property $path startpoint]
+        if {[catch {get_cells -of_objects $pin} cells] || [llength $cells] != 1} continue
+        dict set starts [get_full_name $cells] 1
+    }
+    set sized {}
+    foreach name [dict keys $starts] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(SDFHx)([0-9])(_ASAP7_75t_[RL])$} $master -> stem drive flavour] || $drive >= $size} continue
+        set cell [get_cells $name]
+        set setup [path_slack $cell max slow]
+        set hold [path_slack $cell min fast]
+        replace_cell $cell $stem$size$flavour
+        set new_setup [path_slack $cell max slow]
+        set new_hold [path_slack $cell min fast]
+        if {$new_setup > $setup + 0.5 && ($new_hold >= $hold_bar || $new_hold >= $hold)} {
+            lappend sized $inst
+            puts [format "start registers: %s to %s, setup %.1f to %.1f ps slow, hold %.1f to %.1f ps fast" \
+                      $name $stem$size$flavour $setup $new_setup $hold $new_hold]
+        } else {
+            replace_cell $cell $master
+        }
+    }
+    if {![llength $sized]} {
+        return 0
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $sized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    llength $sized
+}
+if {$::env(TOP_START_REGISTER_SIZE) ne ""} {
+    extract_for_timing
+    puts "start registers: [size_start_registers $::env(TOP_START_REGISTER_SIZE) $::env(TOP_HOLD_PAD_BELOW)] sized up"
+    extract_for_timing
+}
+
 # hold pads
 # the repair's hold rounds can stop short of their margin at a few ends: in run t15 a fetch address bit
 # into partition 6 kept 2.2 ps of hold at the fast corner, with 29.7 ps of setup slack at the slow one,

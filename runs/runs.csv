@@ -30,3 +30,14 @@ t11,silverbell_icf,a7b3bf9,placement,n/a,84.4,-0.2 (placed),-0.2 (placed),n/a (i
 t12,silverbell_icf,a7b3bf9,detailed route (stopped),n/a,n/a,-0.2 (placed) / -200.3 (tree) / -236.9 (global route),-250915 (global route),+33.4 slow / +15.0 fast (global route),3270 before the repairs' reroute,not routed (stopped: views without wires),481772,runs/t11_top_arbiter_selects.rst
 t13,silverbell_icf,8ffd560,GDS (ECO stage),n/a,n/a,-15.3 (placed) / -250.5 (tree) / -219.2 (global route) / -257.5 (routed),-326528 (routed),-2.6 slow / -8.7 fast (routed),n/a,36 router markers after the ECO stage,481772,runs/t11_top_arbiter_selects.rst
 t14,silverbell_icf,8c8caff,GDS (ECO stage),62070,n/a,-32.9 (placed) / -335.1 (tree) / -216.1 (global route) / -230.6 (routed),-309557 (routed),+35.2 slow / +2.2 fast (routed),1473 before the repairs' reroute,0 router markers after the ECO stage,481772,runs/t11_top_arbiter_selects.rst
+t15,silverbell_icf,5ebc1a3,GDS (ECO stage),n/a,n/a,-32.9 (placed) / -335.1 (tree) / -216.1 (global route) / -230.6 (routed),-309557 (routed),+35.2 slow / +2.2 fast (routed),3 tracks at global route,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+e2,silverbell_icf,5ebc1a3 + texture on M4-M7 (not kept),global route,n/a,n/a,-247.6 (global route),-352971 (global route),+34.0 slow (global route),40 tracks,not routed,481772,runs/t15_top_routing_capacity.rst
+e3,silverbell_icf,5ebc1a3 + texture and broadcast on M4-M7 (not kept),global route,n/a,n/a,-366.7 (global route),-448829 (global route),+32.1 slow (global route),1 track,not routed,481772,runs/t15_top_routing_capacity.rst
+e4,silverbell_icf,5ebc1a3 + texture on M6-M7 and the spine's M6 capacity cut by 0.9 (not kept),global route,n/a,n/a,-286.9 (global route),-386865 (global route),+35.3 slow (global route),43038 tracks,not routed,481772,runs/t15_top_routing_capacity.rst
+e5,silverbell_icf,e4 + texture repeaters 180 um apart (not kept),global route,n/a,n/a,-367.6 (global route),-471396 (global route),+18.8 slow (global route),37231 tracks,not routed,481772,runs/t15_top_routing_capacity.rst
+e6,silverbell_icf,5ebc1a3 + M2 0.6 and M3 0.4 set aside (not kept),global route,n/a,n/a,-265.8 (global route),-364894 (global route),+37.1 slow (global route),6183 tracks of the shares (0 edges short of tracks),not routed,481772,runs/t15_top_routing_capacity.rst
+e7,silverbell_icf,5ebc1a3 + M2 0.6 M3 0.4 M4-M7 0.15 set aside,GDS (ECO stage),n/a,n/a,-32.9 (placed) / -209.8 (tree) / -188.5 (global route) / -150.3 (routed),-294387 (routed),+40.2 slow / +1.0 fast (routed),19271 tracks of the shares (0 edges short of tracks),0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+e8,silverbell_icf,5ebc1a3 + M2 0.7 M3 0.5 M4-M7 0.3 set aside (not kept),global route,n/a,n/a,-269.7 (global route),-357607 (global route),+28.0 slow (global route),120889 tracks of the shares (0 edges short of tracks),not routed,481772,runs/t15_top_routing_capacity.rst
+t16,silverbell_icf,6c8dcf1,GDS (ECO stage),n/a,n/a,-32.9 (placed) / -209.8 (tree) / -188.5 (global route) / -150.3 (routed),-294387 (routed),+40.2 slow / +1.7 fast (routed),19271 tracks of the shares (0 edges short of tracks),0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+t17,silverbell_icf,6c8dcf1 + handshake length bound + start registers (bound not kept),GDS (ECO stage),n/a,n/a,-32.9 (placed) / -215.9 (tree) / -193.4 (global route) / -171.8 (routed),-275849 (routed),+30.3 slow / +2.0 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+t18,silverbell_icf,14af32f,GDS (ECO stage),64574,n/a,-32.9 (placed) / -209.8 (tree) / -188.5 (global route) / -124.1 (routed),-277190 (routed),+30.2 slow / +3.8 fast (routed),19271 tracks of the shares (0 edges short of tracks),0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst

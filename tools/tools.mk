@@ -45,3 +45,10 @@ export ROUTER_NET_LAYERS = $(ROOT)/tools/net_layers.tcl
 
 # the top's repair works to the electrical limits only, not against crosstalk noise
 export ROUTER_REPAIR_LIMITS = $(ROOT)/tools/repair_limits.tcl
+
+# the router's own steps on a routed design (markers, copies, repair on extracted wires), sourced by the
+# route and ECO stages
+export ROUTER_ROUTED_STEPS = $(ROOT)/tools/routed_steps.tcl
+
+# the hooks above, whose content counts into every layout stage's key
+LAYOUT_HOOKS = $(ROUTER_NET_LAYERS) $(ROUTER_REPAIR_LIMITS) $(ROUTER_ROUTED_STEPS)

@@ -13,7 +13,7 @@ PARTITION_VIEW_STAGE ?= route
 content_key = $(shell { cat $(1) /dev/null; printf '%s' '$(2)'; } | sha256sum | cut -c1-16)
 PARTITION_SETTINGS := $(foreach name,$(filter-out PARTITION_BUILD PARTITION_STAMPS PARTITION_LOGS PARTITION_VIEW_%,$(filter KIT_% PARTITION_% DONT_USE_CELLS TIE_CELLS SYNTH_LIBS SYNTH_MACRO_LIBS THREADS,$(.VARIABLES))),$(name)=$($(name)))
 SYNTH_PARTITION_KEY := $(call content_key,$(PARTITION_RTL) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(PARTITION_FUNC_SDC),$(PARTITION_SETTINGS))
-FLOORPLAN_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,common.tcl partition_scan.tcl partition_floorplan.tcl partition_pdn.tcl partition.vars),$(SYNTH_PARTITION_KEY))
+FLOORPLAN_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,common.tcl partition_scan.tcl partition_floorplan.tcl partition_pdn.tcl partition.vars) $(LAYOUT_HOOKS),$(SYNTH_PARTITION_KEY))
 PLACE_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_place.tcl),$(FLOORPLAN_PARTITION_KEY))
 CTS_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_channels.tcl partition_cts.tcl),$(PLACE_PARTITION_KEY))
 GROUTE_PARTITION_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,partition_groute.tcl),$(CTS_PARTITION_KEY))

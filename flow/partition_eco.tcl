@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/partition_scan.tcl
+source $::env(ROUTER_ROUTED_STEPS)
 read_both_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -51,17 +52,17 @@ proc worst_setup {} {
     return [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]
 }
 set setup_before [worst_setup]
-save_snapshot -replace routed
+keep_layout routed
 unset_dont_use $::env(PARTITION_HOLD_CELLS)
 unset_dont_use $::env(KIT_SLVT_CELLS)
-repair_routed_timing -setup_margin $::env(PARTITION_ECO_SETUP_MARGIN) -hold_margin $::env(PARTITION_HOLD_MARGIN) -all_gains \
-    -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)] \
-    -route_args [list -output_drc $reports/6_2_eco_repair_drc.rpt]
+repair_on_extracted_wires [dict create setup_margin $::env(PARTITION_ECO_SETUP_MARGIN) \
+    hold_margin $::env(PARTITION_HOLD_MARGIN) every_gain 1 rules $::env(KIT_RCX_RULES) \
+    drc_report $reports/6_2_eco_repair_drc.rpt]
 set_dont_use $::env(PARTITION_HOLD_CELLS)
 set_dont_use $::env(KIT_SLVT_CELLS)
 report_corner_slack "routed, after the timing repair"
 if {[worst_setup] < $setup_before} {
-    restore_snapshot routed
+    back_to_layout routed
     extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
     report_corner_slack "routed, timing repair taken back"
 }
@@ -111,7 +112,7 @@ puts "cells over the slew or capacitance limit given their SLVT twin: $swapped, 
 if {[llength $left]} {
     set setup_before [worst_setup]
     set hold_before [worst_hold]
-    save_snapshot -replace limits
+    keep_layout limits
     set places {}
     foreach inst [$block getInsts] {
         if {[movable $inst]} {
@@ -147,7 +148,7 @@ if {[llength $left]} {
     set after [llength [limit_cells $reports/6_2_eco_limits_2.rpt]]
     puts "electrical repair: [dict size $nets] nets routed again, $count violations, $after cells over the limits"
     if {$count > 0 || [worst_setup] < min($setup_before, 0.0) || [worst_hold] < min($hold_before, $::env(PARTITION_HOLD_MARGIN))} {
-        restore_snapshot limits
+        back_to_layout limits
         extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
         puts "electrical repair taken back"
     }
@@ -177,7 +178,7 @@ puts "router violations after the timing repair: $violations"
 set reach 1.5
 set padding 2
 for {set round 1} {$round <= $::env(PARTITION_ECO_ROUNDS) && $violations > 0} {incr round} {
-    save_snapshot -replace cleaned
+    keep_layout cleaned
     lassign [violation_boxes $reports/6_2_eco_drc_[expr {$round - 1}].rpt $reach] text boxes
 
     # cells near the violations
@@ -235,7 +236,7 @@ for {set round 1} {$round <= $::env(PARTITION_ECO_ROUNDS) && $violations > 0} {i
     set count [check_route $reports/6_2_eco_drc_$round.rpt]
     puts "ECO round $round: [llength $near] cells near the violations, $moved moved, $routed nets routed again, $count violations"
     if {$count >= $violations} {
-        restore_snapshot cleaned
+        back_to_layout cleaned
         check_route $reports/6_2_eco_drc_$round.rpt
         puts "ECO round $round taken back"
         break
@@ -245,7 +246,7 @@ for {set round 1} {$round <= $::env(PARTITION_ECO_ROUNDS) && $violations > 0} {i
 
 # markers that the router leaves on its own wires
 if {$violations > 0} {
-    finish_route
+    mend_router_markers
     set violations [check_route $reports/6_2_eco_drc.rpt]
 }
 puts "router violations $violations"
@@ -267,7 +268,7 @@ if {[report_cell_mix] > $::env(PARTITION_SLVT_LIMIT)} {
 filler_placement $::env(PARTITION_FILL_CELLS)
 global_connect
 check_placement
-puts "wiring faults [check_wiring]"
+puts "wiring faults [wiring_faults]"
 
 # nets named as instances
 # the buffers made at placement share their names with their output nets, which a netlist reader takes as

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/partition_scan.tcl
+source $::env(ROUTER_ROUTED_STEPS)
 read_both_corners
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -29,7 +30,7 @@ proc router_violations {path} {
 set best -1
 for {set call 1} {$call <= $::env(PARTITION_ROUTE_CALLS)} {incr call} {
     if {$best > 0} {
-        save_snapshot -replace routed
+        keep_layout routed
     }
     set started [clock seconds]
     detailed_route -output_drc $reports/6_route_drc_$call.rpt -verbose 1
@@ -37,7 +38,7 @@ for {set call 1} {$call <= $::env(PARTITION_ROUTE_CALLS)} {incr call} {
     puts "router call $call: $violations violations, [expr {[clock seconds] - $started}] s"
     if {$best >= 0 && $violations >= $best} {
         if {$violations > $best} {
-            restore_snapshot routed
+            back_to_layout routed
             puts "router call $call taken back"
         }
         break

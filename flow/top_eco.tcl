@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/top_nets.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
 source $::env(FLOW_DIR)/top_ports.tcl
 source $::env(FLOW_DIR)/top_buses.tcl
+source $::env(ROUTER_ROUTED_STEPS)
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
@@ -25,7 +26,7 @@ proc extract_for_timing {} {
 
 # router markers
 # the markers that the route left are mended first, so that the timing repair extracts a sound layout
-puts "router markers after the route: [finish_route]"
+puts "router markers after the route: [mend_router_markers]"
 
 # timing on the routed wires
 # setup and hold are repaired on extracted parasitics, each round routed and extracted again; a round
@@ -36,8 +37,8 @@ report_stage_slack 5_2_route
 allow_slvt
 unset_dont_use $::env(TOP_HOLD_CELLS)
 set port_buffers [keep_port_buffers]
-if {[catch {repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) -hold_margin $::env(TOP_HOLD_MARGIN) \
-        -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)] -repair_args {-skip_size_down} -skip_layers} message]} {
+if {[catch {repair_on_extracted_wires [dict create rounds $::env(TOP_ECO_ROUNDS) hold_margin $::env(TOP_HOLD_MARGIN) \
+        rules $::env(KIT_RCX_RULES) keep_sizes 1 keep_layers 1]} message]} {
     puts "timing repair on the routed wires stopped: $message"
 }
 set_dont_use $::env(TOP_HOLD_CELLS)
@@ -216,7 +217,7 @@ if {$::env(TOP_HOLD_PAD_BELOW) ne ""} {
 }
 
 # markers left by the repair's routing
-puts "router markers after the timing repair: [finish_route]"
+puts "router markers after the timing repair: [mend_router_markers]"
 
 # fill
 filler_placement $::env(TOP_FILL_CELLS)
@@ -225,7 +226,7 @@ check_placement -verbose
 foreach net {VDD VDD_SW VSS} {
     check_power_grid -net $net
 }
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 report_bare_ports
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt -verbose 1
 

@@ -47,6 +47,99 @@ release_port_buffers $port_buffers
 extract_for_timing
 restore_thresholds $::env(TOP_SLVT_MARGIN) $::env(TOP_SLVT_LIMIT)
 
+# changed cells
+# the cells' masters and places, before a step that changes some of them; after it, the changed and new
+# cells are legalized with the others locked, and their nets routed again
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+proc route_changed_cells {before} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    list [llength $changed] [dict size $nets]
+}
+
+# buffers whose loads still see a slower edge than the given slew (ps) are sized up a step, up to x24,
+# where the repair left them (in run t18's ECO trial a 123 um net from an x6 buffer kept 298 ps)
+proc upsize_slow_drivers {slew} {
+    set next {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx4f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f
+              BUFx10 BUFx12f BUFx12 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] || ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[RL]|_ASAP7_75t_SL)$} [[$inst getMaster] getName] -> size flavour]} continue
+        if {![dict exists $next $size]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+            }
+        }
+        if {$worst > $slew} {
+            replace_cell [get_cells [$inst getName]] [dict get $next $size]$flavour
+            incr sized
+        }
+    }
+    return $sized
+}
+
+# slew margin
+# the sign-off extraction read some long nets slower than the flow's: in run t18 an input gate's
+# buffer 250 um from its driver stood at 296 ps in the flow and 360 ps at sign-off, over the 320 ps
+# limit. the drivers are repaired to the slew and capacitance limits less TOP_LIMIT_MARGIN percent, the
+# port buffers kept
+if {$::env(TOP_LIMIT_MARGIN) ne ""} {
+    extract_for_timing
+    set before [cell_state]
+    set port_buffers [keep_port_buffers]
+    global_route -start_incremental
+    repair_design -slew_margin $::env(TOP_LIMIT_MARGIN) -cap_margin $::env(TOP_LIMIT_MARGIN)
+    release_port_buffers $port_buffers
+    lassign [route_changed_cells $before] cells nets
+    puts "limit margin: $cells cells changed or added, $nets nets routed again"
+    extract_for_timing
+}
+
 # start registers
 # the repairs on the routed wires size few registers: in run e7 the worst path started at an x1 register
 # whose output, 13 fF of wire to the pending table, rose in 172 ps and left it 132 ps after its clock.
@@ -213,6 +306,19 @@ if {$::env(TOP_HOLD_PAD_BELOW) ne ""} {
     unset_dont_use $::env(TOP_HOLD_PAD_CELLS)
     puts "hold pads: [pad_hold_ends $::env(TOP_HOLD_PAD_BELOW) $::env(TOP_HOLD_PAD_SETUP) $::env(TOP_HOLD_PAD_CELLS)] ends padded"
     set_dont_use $::env(TOP_HOLD_PAD_CELLS)
+    extract_for_timing
+}
+
+# slew margin on the last routes
+# the routes that the later steps change can come out longer than the repair took them; buffers whose
+# loads see a slower edge than the margin allows are sized up a step
+if {$::env(TOP_LIMIT_MARGIN) ne ""} {
+    set slew_aim [expr {320.0 * (100 - $::env(TOP_LIMIT_MARGIN)) / 100}]
+    set before [cell_state]
+    global_route -start_incremental
+    set sized [upsize_slow_drivers $slew_aim]
+    lassign [route_changed_cells $before] cells nets
+    puts "limit margin: $sized buffers over $slew_aim ps on the routed wires sized up, $nets nets routed again"
     extract_for_timing
 }
 

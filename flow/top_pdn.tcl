@@ -17,15 +17,79 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08 -nets {VDD VSS}
 
 # mesh
-# M8 and M9 carry only supply: straps of VDD_SW, VSS and VDD in turn, 1.5 um wide with the 1 um gaps
-# that straps across the die need, so each net has a strap every 7.5 um and a 16 um bump covers two
-# of its own net. the offset (a strap centre) puts a VSS and a VDD strap over each always-on strip and
-# in each channel. M6 and M7 stay free for the texture bus over the partitions: the mesh reaches the
-# M5 straps of the top and of the partitions by via stacks alone.
-foreach layer {M8 M9} {
-    add_pdn_stripe -grid top -layer $layer -width 1.5 -spacing 1.0 -pitch 7.5 -offset 0.75 \
-        -nets {VDD_SW VSS VDD}
+# M8 and M9 carry only supply, in straps 1.5 um wide with the 1 um gaps that straps across the die
+# need. M6 and M7 stay free for the texture bus over the partitions: the mesh reaches the M5 straps of
+# the top and of the partitions by via stacks alone. on M9 each net has a strap every 7.5 um, so a
+# 16 um bump covers two of its own net
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 7.5 -offset 0.75 -nets {VDD_SW VSS VDD}
+
+# M8 straps, zone by zone
+# pdngen leaves out a strap that a later call puts 2 um or less from one drawn before, so zones stand
+# 2.5 um apart. a zone holds whole sets of its nets, from its low or its high end
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_low [ord::dbu_to_microns [$core yMin]]
+set core_high [ord::dbu_to_microns [$core yMax]]
+set zone_gap 2.5
+proc m8_zone {low high width nets {anchor low}} {
+    upvar core_low core_low
+    set step [expr {$width + 1.0}]
+    set count [expr {[llength $nets] * int(floor(($high - $low + 1.0) / ($step * [llength $nets])))}]
+    if {$count == 0} {
+        return [list $low $low]
+    }
+    set first [expr {$anchor eq "low" ? $low + $width / 2 : $high - $width / 2 - ($count - 1) * $step}]
+    add_pdn_stripe -grid top -layer M8 -width $width -spacing 1.0 -pitch [expr {$step * [llength $nets]}] \
+        -offset [expr {$first - $core_low}] -number_of_straps [expr {$count / [llength $nets]}] -nets $nets
+    return [list [expr {$first - $width / 2}] [expr {$first + ($count - 1) * $step + $width / 2}]]
 }
+
+# partition rows
+# the drop analysis draws a partition's current at the middle of each of its M5 supply straps, so a
+# whole row's current enters the mesh along one line. narrow straps of VDD_SW and VSS in turn on either
+# side of the line give every partition strap a stack of its own net 0.75 um from it, straps of VDD_SW
+# and VSS alone follow on both sides, and the rest of the row carries VDD too, for the channels' cells
+set centre_width $::env(TOP_CENTRE_STRAP_WIDTH)
+set centre_pairs $::env(TOP_CENTRE_STRAP_PAIRS)
+set inner $::env(TOP_CENTRE_ZONE)
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "icf_partition"} continue
+    set outline [$inst getBBox]
+    set pins [[$inst findITerm VDD] getBBox]
+    dict set rows [$outline yMin] [list [ord::dbu_to_microns [$outline yMin]] [ord::dbu_to_microns [$outline yMax]] \
+        [ord::dbu_to_microns [expr {([$pins yMin] + [$pins yMax]) / 2}]]]
+}
+set free_low $core_low
+set free {}
+foreach key [lsort -integer [dict keys $rows]] {
+    lassign [dict get $rows $key] low high middle
+    set half [expr {$centre_pairs * ($centre_width + 1.0) - 0.5}]
+    lassign [m8_zone [expr {$middle - $half}] [expr {$middle + $half}] $centre_width \
+        [expr {$centre_pairs % 2 ? {VDD_SW VSS} : {VSS VDD_SW}}]] centre_low centre_high
+    set inner_low [lindex [m8_zone [expr {$centre_low - $zone_gap - $inner}] [expr {$centre_low - $zone_gap}] 1.5 \
+        {VSS VDD_SW} high] 0]
+    set inner_high [lindex [m8_zone [expr {$centre_high + $zone_gap}] [expr {$centre_high + $zone_gap + $inner}] 1.5 \
+        {VDD_SW VSS}] 1]
+    m8_zone [expr {$low + $zone_gap / 2}] [expr {$inner_low - $zone_gap}] 1.5 {VDD_SW VSS VDD} high
+    m8_zone [expr {$inner_high + $zone_gap}] [expr {$high - $zone_gap / 2}] 1.5 {VDD_SW VSS VDD}
+    lappend free [list $free_low $low]
+    set free_low $high
+}
+lappend free [list $free_low $core_high]
+
+# strips and spine
+# VDD, VSS and VDD_SW in turn, as many nets as a strip has room for
+foreach range $free {
+    lassign $range low high
+    set nets {VDD VSS VDD_SW}
+    while {[llength $nets] > 1 && $high - $low - $zone_gap + 1.0 < 2.5 * [llength $nets]} {
+        set nets [lrange $nets 0 end-1]
+    }
+    m8_zone [expr {$low + $zone_gap / 2}] [expr {$high - $zone_gap / 2}] 1.5 $nets
+}
+
+# vias
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $::env(TOP_STACK_CUT_PITCH) -max_rows $::env(TOP_STACK_MAX_ROWS)
@@ -46,7 +110,6 @@ save_stage 2_2_pdn
 # the spine's row and every second one in the rows nearest the strips, and VDD_SW the others, which lie
 # over the partitions. VSS and VDD_SW sites are then 70 to 100 um apart, VDD's 100 um along the spine
 # and up to 200 um near the strips, whose clamps and buffers draw little current.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]

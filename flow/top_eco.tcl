@@ -143,8 +143,8 @@ if {$::env(TOP_LIMIT_MARGIN) ne ""} {
 # start registers
 # the repairs on the routed wires size few registers: in run e7 the worst path started at an x1 register
 # whose output, 13 fF of wire to the pending table, rose in 172 ps and left it 132 ps after its clock.
-# each register that starts a path under 0 ps at the slow corner is tried at the largest size of its
-# flavour (TOP_START_REGISTER_SIZE); the size stays where the worst setup slack of its paths gains and
+# each register that starts a path under 0 ps at the slow corner, but for the port registers, is tried
+# at the largest size of its flavour (TOP_START_REGISTER_SIZE); the size stays where the worst setup slack of its paths gains and
 # the hold slack of its paths at the fast corner stays over TOP_HOLD_PAD_BELOW, or does not fall. the
 # cells are then legalized with the others locked, and the nets of the sized cells routed again.
 proc path_slack {from delay corner} {
@@ -152,8 +152,34 @@ proc path_slack {from delay corner} {
     expr {$path eq "" ? 1e6 : [get_property $path slack]}
 }
 
+# registers on port paths keep their size: a larger register loads its clock branch, and the port
+# registers are to stay within 5% of the period of their mean clock arrival (in run t18 the texture's
+# sized output registers came 37.5 ps after the mean at the slow corner, over the 33.3 ps bar)
+proc port_register_names {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "test_mode"} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set names {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
+            dict set names [get_full_name $cell] 1
+        }
+    }
+    return $names
+}
+
 proc size_start_registers {size hold_bar} {
     set block [ord::get_db_block]
+    set port_registers [port_register_names]
     set starts {}
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 \
                       -endpoint_path_count 1] {
@@ -164,7 +190,7 @@ proc size_start_registers {size hold_bar} {
     set sized {}
     foreach name [dict keys $starts] {
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $port_registers $name]} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(SDFHx)([0-9])(_ASAP7_75t_[RL])$} $master -> stem drive flavour] || $drive >= $size} continue
         set cell [get_cells $name]

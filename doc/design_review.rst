@@ -279,7 +279,10 @@ Coverage marked planned has not run.
      - Stage 1 stands at 0.75 and stage 2 at 0.20 of the die width from the west edge, and stage 1
        loads every cycle without a clock gate.
      - Bench ``tex_latency_cycles`` 2 in every run, pass. Run t3, spans met by 60 to 86 ps at
-       placement and missed by 195 to 280 ps at global route, open.
+       placement and missed by 195 to 280 ps at global route. Run t18 (routed, with the global
+       router's layer shares): the three spans miss by 119.5, 124.1 and 112.7 ps in the flow, and the
+       middle span by 128.7 ps in its whole sign-off run at the slow corner, open
+       (runs/t15_top_routing_capacity.rst).
    * - C-13
      - The pseudo-LRU row gates and the clock-gate enables took ``rst_n`` and the port inputs in their
        own cycle, which arrive too late for a gate's enable.

@@ -41,3 +41,7 @@ e8,silverbell_icf,5ebc1a3 + M2 0.7 M3 0.5 M4-M7 0.3 set aside (not kept),global 
 t16,silverbell_icf,6c8dcf1,GDS (ECO stage),n/a,n/a,-32.9 (placed) / -209.8 (tree) / -188.5 (global route) / -150.3 (routed),-294387 (routed),+40.2 slow / +1.7 fast (routed),19271 tracks of the shares (0 edges short of tracks),0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
 t17,silverbell_icf,6c8dcf1 + handshake length bound + start registers (bound not kept),GDS (ECO stage),n/a,n/a,-32.9 (placed) / -215.9 (tree) / -193.4 (global route) / -171.8 (routed),-275849 (routed),+30.3 slow / +2.0 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
 t18,silverbell_icf,14af32f,GDS (ECO stage),64574,n/a,-32.9 (placed) / -209.8 (tree) / -188.5 (global route) / -124.1 (routed),-277190 (routed),+30.2 slow / +3.8 fast (routed),19271 tracks of the shares (0 edges short of tracks),0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+t19,silverbell_icf,37a8eba,GDS (ECO stage),64574,n/a,-32.9 (placed) / -209.8 (tree) / -188.5 (global route) / -124.1 (routed),-277190 (routed),+30.2 slow / +3.8 fast (routed),19271 tracks of the shares (0 edges short of tracks),0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+t20,silverbell_icf,37a8eba + zoned grid,GDS (ECO stage),n/a,n/a,-225.3 (global route) / -140.7 (routed),-322280 (routed),+22.8 slow / +1.6 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+t21,silverbell_icf,82d3072,GDS (ECO stage),62801,n/a,-237.1 (tree) / -225.3 (global route) / -140.8 (routed),-322125 (routed),+22.8 slow / +1.6 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+t23,silverbell_icf,5ad0827,GDS (ECO stage),62801,n/a,-237.1 (tree) / -225.3 (global route) / -141.6 (routed),-340039 (routed),+27.6 slow / +1.0 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst

@@ -1,5 +1,5 @@
-Top runs t15 to t18: the global router's layer shares, start registers, hold pads
-==================================================================================
+Top runs t15 to t21: the global router's layer shares, start registers, hold pads, the zoned grid
+=================================================================================================
 
 Each run is the top's flow from a copy of the working tree with eight threads, on the partition that the
 flow of commit 5ebc1a3 rebuilt on a new machine (the same figures as run p11: +12.5 ps of setup at the
@@ -125,11 +125,82 @@ Run t18 by class (the worst of each, ps): the texture's middle span -124.1 (396 
 -115.6 ps at 3,511 ends in the flow, are timed there through the partition's view from the top's clock
 pin; the sign-off run reads them flat.
 
+Slew margin, hooks and the zoned grid (runs t19 to t21)
+--------------------------------------------------------
+
+* Slew margin (commit f0a3b22). Run t18's whole sign-off run (below) found two pins over the 320 ps slew
+  limit, an input gate's buffer 250 um from its driver at 360 ps where the flow read 296 ps, and a
+  second at 349 ps (298 ps in the flow). The ECO stage now repairs the drivers to the limits less 20%
+  after its timing repair, and on the last routes sizes up a step each buffer whose loads still see
+  over 256 ps. On run t18's route (run x8) the first pin stands at 67 ps and the second is mended
+  (one buffer sized up after the later steps' routes), setup -123.2 ps, hold +3.7 ps, 0 router markers.
+  Six pins at the inputs of the kept repeater chains stay between 269 and 299 ps in the flow; the
+  sign-off run flagged none of them on run t18.
+* Hooks (commits cffbcbf and 37a8eba). The layout scripts call the router's own steps on a routed
+  design through a hook in tools/. The partition rebuilt from them (run p12) is the same to the byte as
+  the partition of run p11 (DEF and timing views), and the top (run t19) matches run t18 to the figure.
+* Zoned grid (commit 82d3072). The M8 grid in zones and the partition's supply straps given to the top
+  in 7.5 um pieces, as commit 138fe52 had them (runs/t7_top_buses.rst), where run t7k's detailed route
+  had not converged: with the layer shares, run t20 (commit 37a8eba with that grid) routed with no
+  violation in its first call, and ``signoff run --only ir,grid`` on its layout passed the grid group
+  and found 0.69% of drop on VDD_SW, 1.01% on VDD and 1.08% on VSS against the top's 2.0% (run t14: 3.34%
+  and 3.30%); the ir group failed only on its pending row, which the check asks to remove. The flow read
+  run t20 at -140.7 ps, 16.6 ps worse than run t18.
+
+=====  ===========================================  ==========  ==========  ==============================
+Run    Flow                                         Global      Route       Routed (ECO stage)
+                                                    route       calls
+=====  ===========================================  ==========  ==========  ==============================
+t19    commit 37a8eba (hooks)                       -188.5      1 (0)       -124.1, hold +3.8, 0 markers
+t20    commit 37a8eba with the zoned grid           -225.3      1 (0)       -140.7, hold +1.6, 0 markers
+t21    commit 82d3072 (zoned grid, slew margin)     -225.3      1 (0)       -140.8, hold +1.6, 0 markers
+t23    commit 5ad0827 (port registers keep size)    -225.3      1 (0)       -141.6, hold +1.0, 0 markers
+=====  ===========================================  ==========  ==========  ==============================
+
+Run t23 is the top's layout of record. Its ECO stage was first tried on run t21's route (run x9), whose
+final DEF run t23 repeats byte for byte; 288 registers are sized in place of 1,313, since the port
+registers keep their size (commit 5ad0827, after run t18's port skew, below).
+
+Run t21 has 62,801 cells in its layout measurement, 17.1% of them SLVT. By class (the worst of each, ps):
+the fetch responses -140.8 (through the partition's view), the texture's stage-2 gate enable -138.4, its
+middle span -129.6, the broadcast's data -125.4, the arbiter's compares -120.5, the texture's input span
+-113.0, the fetch address inputs -111.1, the texture's output span -82.2. The fetch address inputs
+missed by at most 18 ps in run t18; in run t21 the ECO stage's hold repair gave ``fetch3_req_addr[28]``
+an HB2 delay cell and three buffers (about 150 ps at the slow corner) for hold at the fast corner, where
+the path's window is narrow (above).
+
 Sign-off
 --------
 
+``signoff run signoff/silverbell_icf.toml --record`` on run t18's layout (commit 14af32f's tree, ``-D
+partition`` at the partition rebuilt on this machine) took 1 hour 56 minutes beside other runs and ends
+``SIGNOFF FAIL``: 23 groups pass, among them drc, lvs, routing, grid, macros, power, crossings,
+constrained, exceptions, sdc, gatesim, bench, coverage and mutants. Its other groups::
+
+  FAIL  electrical   slew/func/SS: 2 pins over; worst gen_boundary[7].u_boundary.u_input_gate/
+                     max_length33746/A 0.3596 ns (at most 0.32), max_length33755/A 0.3491 ns
+  FAIL  clocks       port_skew/func/SS/clk: 0.037489 ns (at most 0.03333),
+                     u_texture_pipe.out_data[248]$_DFF_P_/CLK at 0.768, mean 0.7305; 139 of 1376 port
+                     registers over (TT 37.9 ps, FF 38.0 ps)
+  OPEN  slack        setup/func/SS: -0.12868 ns, u_texture_pipe.stage1_data[401] to out_data[401];
+                     1780 of 15209 endpoints miss, by 76.43 ns in all; setup/func/TT -0.026233 ns
+                     (tex_in_data[446] to stage1_data[446], 22 endpoints); output_setup/func/SS
+                     -0.099771 ns to pwr_sleep_ack; setup/shift/SS -0.040347 ns, pwr_sleep_req to its
+                     synchronizer (rail_off as func); the fast corner and hold at every corner pass
+  OPEN  ir           drop/VDD_SW 3.337 %, drop/VSS 3.2977 % (at most 2)
+  OPEN  levels       the partition's own run is OPEN on its drop
+  OPEN  goals        bench_fill_cycles_per_line 5.09 (at most 4)
+
+Against run t14's whole run: setup -180.3 to -128.7 ps at the slow corner, 97.8 to 76.4 ns in all,
+-69.8 to -26.2 ps at the typical corner, -10.7 ps to met at the fast one, hold -2.4 to +5.2 ps. The
+sign-off timing came within 10 ps of the flow's worst slack (run t18: -128.7 against -124.1 ps; run t16:
+-140.8 against -150.3 ps), but it read the two slew pins 20% slower: the ECO stage of commit f0a3b22
+takes the drivers to the limits less 20%. The port skew came with
+the sized registers: the texture's output registers, sized to x4 for their paths to ``tex_out``, load
+their clock branch, and since commit 5ad0827 the port registers keep their size.
+
 ``signoff run --only slack`` on run t16's layout was stopped after its functional mode at the slow
-corner, to give the machine to the whole run below: setup -140.8 ps there (``grant_line[37]`` to the
+corner, to give the machine to the whole run: setup -140.8 ps there (``grant_line[37]`` to the
 verdict, which run t18's sized register mends in the flow), the texture's middle span -125.1 ps,
 ``pwr_sleep_ack`` -111.4 ps, ``pwr_sleep_req`` -41.1 ps and ``rst_n`` -11.6 ps against their bounds, and
 hold +39.6 ps at that corner. The flow read that layout at -150.3 ps.

@@ -1011,8 +1011,12 @@ net.
 
 Scaled from measured ASAP7 grids, a partition's own drop is about 0.2% and the macros' current uses
 about 1.6% in the top's grid, which leaves margin in both shares (estimates until the static IR runs
-of both levels). M8 and M9 carry nothing but power, so they are used as a dense mesh. The feed points
-are the strap segments under each bump, which are given to the IR analysis as sources.
+of both levels). M8 and M9 carry nothing but power, so they are used as a dense mesh. M9 carries
+``VDD_SW``, ``VSS`` and ``VDD`` in turn over the whole die. M8 stands in zones: narrow ``VDD_SW`` and
+``VSS`` straps along the line of each partition row's supply pins, so that every partition strap has
+a stack of its own net beside it, ``VDD_SW`` and ``VSS`` alone over the rest of the partitions, and all
+three nets over the strips and the spine. The feed points are the strap segments under each bump,
+which are given to the IR analysis as sources.
 
 Bump plan
 ~~~~~~~~~

@@ -199,6 +199,21 @@ takes the drivers to the limits less 20%. The port skew came with
 the sized registers: the texture's output registers, sized to x4 for their paths to ``tex_out``, load
 their clock branch, and since commit 5ad0827 the port registers keep their size.
 
+``signoff run signoff/silverbell_icf.toml --only slack,electrical,clocks,ir`` on run t23's layout (run
+x9's, which run t23 repeats byte for byte; the configuration and pending list of commit 5ad0827 without
+the drop's row)::
+
+  OPEN  slack        setup/func/SS -0.1602 ns, u_texture_pipe.stage1_valid to
+                     u_texture_pipe.u_stage2_gate/u_cell/ENA; 2045 of 15209 endpoints miss, by 102.3 ns
+                     in all; setup/func/TT -0.024839 ns (stage1_data[219] to out_data[219], 19
+                     endpoints); output_setup/func/SS -0.092832 ns to pwr_sleep_ack; setup/shift/SS
+                     -0.025011 ns, pwr_sleep_req to its synchronizer (rail_off as func); the fast corner
+                     and hold at every corner pass (+1.9 ps at the fast one)
+  PASS  electrical   19 of 19 items passed
+
+The texture's middle span reads -143.1 ps there and the broadcast -130.8 ps. Against run t18 the zoned
+grid cost 31.5 ps of worst setup and 25.9 ns of total at the slow corner, and the slew pins are mended.
+
 ``signoff run --only slack`` on run t16's layout was stopped after its functional mode at the slow
 corner, to give the machine to the whole run: setup -140.8 ps there (``grant_line[37]`` to the
 verdict, which run t18's sized register mends in the flow), the texture's middle span -125.1 ps,

@@ -12,20 +12,23 @@ texture return bus, a register ring node, the rail sequencer and the clamps. The
 ![Routed partition (run p10): the sixteen data macros in facing pairs, the tag macros in the band
 between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.png)
 
-![Routed top (run t14): the eight partitions, the north row mirrored, with the spine between the
+![Routed top (run t23): the eight partitions, the north row mirrored, with the spine between the
 rows and the always-on strips along the north and south edges](doc/pictures/silverbell_icf_routed.png)
 
 **Status: not signed off.** Both levels are routed and have GDS, and a whole sign-off run has been
 made at each level in every mode. The partition's run (p10, repeated to the figure as run p11) ends
 SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's latest whole run is on run
-t14 (flow of commit 8c8caff, routed with no router marker, on partition views that now hold the
-partition's wires) ends SIGNOFF FAIL: 23 groups pass, among them drc, lvs, routing, grid, crossings,
-sdc, constrained, exceptions and gatesim; clocks and electrical fail only because signoff/pending still
-listed them (all their checks pass; the rows are now removed), and slack, ir, levels and goals are open.
-The previous whole run (t8, commit 39e0e5a) ended SIGNOFF FAIL with 23 groups passing. Placed timing
-is within the -33 ps target at both levels in CI. The figures come from the runs and commits named in
-each row, runs/ holds the records, and signoff/pending lists every miss. This README describes
-commit e836213 and its successors up to the one that changed it last.
+t18 (commit 14af32f, with the global router's layer shares, routed with no router marker) and ends
+SIGNOFF FAIL: 23 groups pass, among them drc, lvs, routing, grid, crossings, power, sdc, constrained,
+exceptions and gatesim, and hold is met at every corner; electrical fails on two pins over the slew
+limit and clocks on the port skew of the texture's output registers (37.5 ps against 33.3), both
+mended in the flow since (commits f0a3b22 and 5ad0827), and slack, ir, levels and goals are open. The
+zoned grid of commit 82d3072 passes the drop analysis (0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS
+against 2.0%, `--only ir,grid` on run t20). The top's layout of record is run t23 (commit 5ad0827),
+whose sign-off groups run so far are named in the targets below. Placed timing is within the -33 ps
+target at both levels in CI. The figures come from the runs and commits named in each row, runs/
+holds the records, and signoff/pending lists every miss. This README describes commit 5ad0827 and its
+successors up to the one that changed it last.
 
 **RTL freeze.** The RTL is frozen at commit a7b3bf9. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message. The one change since the
@@ -37,7 +40,7 @@ placed timing (runs/t11_top_arbiter_selects.rst); the bench's cycle figures did 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 23,175 placed and routed (`WAYS` = 8) | p10, f7a9941 |
-| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized; 62,070 in the routed layout, with the port buffers, the bus repeaters and the hold cells (open) | synthesis and layout measurement, t14, 8c8caff |
+| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized; 62,801 in the routed layout, with the port buffers, the bus repeaters and the hold cells (open) | synthesis and layout measurement, t23, 5ad0827 |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 5d8639b |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b |
 | Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 5d8639b |
@@ -47,13 +50,13 @@ placed timing (runs/t11_top_arbiter_selects.rst); the bench's cycle figures did 
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 28 and 17 (top, same survivors on a7b3bf9) | sign-off mutants, 5d8639b; top `--only mutants` on a7b3bf9 |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top, also on a7b3bf9) | sign-off coverage, 5d8639b; top `--only coverage` on a7b3bf9 |
 | Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | CI now routes the partition: +1.9 ps setup and +8.5 ps hold (fast) in the flow metric on the routed partition | CI rehearsal, 8ffd560 |
-| Top placed setup slack, slow corner | at least -33 ps | -32.9 ps in CI's flow metric (below 0, so listed in signoff/pending); run t11 -0.2 ps, run t13 -15.3 ps, run t14 -32.9 ps (the arbiter's compares) | CI rehearsal, e836213; t11, t13, t14 |
+| Top placed setup slack, slow corner | at least -33 ps | -32.8 ps in CI's flow metric (below 0, so listed in signoff/pending); run t11 -0.2 ps, run t13 -15.3 ps, runs t14 to t18 -32.9 ps, runs t21 and t23 (zoned grid) -32.8 ps (the arbiter's compares) | CI rehearsal, 82d3072; t11, t13, t14 to t23 |
 | Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
-| Top routed | no violation, setup slack 0 | 0 router markers after the ECO stage, setup -230.6 ps slow and hold +2.2 ps fast in the flow; in its whole sign-off run setup -180.3 ps (open), hold -2.4 ps at the fast corner at one fetch input (open), drc, lvs and electrical met | t14, 8c8caff |
+| Top routed | no violation, setup slack 0 | 0 router markers after the ECO stage, setup -141.6 ps slow and hold +1.0 ps fast in the flow (run t23); sign-off on run t23 (`--only slack,electrical,clocks,ir`): setup -160.2 ps slow (the texture's stage-2 clock gate enable), -24.8 ps typical, met fast, hold met at every corner, electrical met; run t18's whole sign-off run (old grid): setup -128.7 ps slow, -26.2 ps typical, met fast, hold met at every corner, drc, lvs and routing met, two pins over the slew limit (mended since) | t23, 5ad0827; t18, 14af32f |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
-| Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e |
-| SLVT share | at most 28% of cells | 15.5% (partition), 15.5% (top) | layout measurement, p11, t14 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 5.17% on VDD_SW and 4.64% on VSS with one feed point a strap at each pad's centre (whole run, 9bca9ad), 3.34% and 3.30% with feed points along the strap segment under each pad (90c6088), VDD within (open); partition 1.0% against its 0.4% share (open) | sign-off ir, runs t7e (whole run and `--only ir`) and p11; run t14's whole run gave 3.34% and 3.30% again |
+| Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e and t23 |
+| SLVT share | at most 28% of cells | 15.5% (partition), 17.1% (top) | layout measurement, p11, t23 |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS with the zoned M8 grid (met); 3.34% and 3.30% on the grid before it (run t18's whole run); partition 1.0% against its 0.4% share (open) | sign-off `--only ir,grid`, run t20 (the zoned grid of 82d3072); whole run t18; p11 |
 
 ## What is closed and what is open
 
@@ -79,16 +82,31 @@ Closed:
   hold met at every corner, no slew or capacitance break; the whole sign-off run passes 27 groups, with
   the drop open.
 * Placed timing at the slow corner within the -33 ps target at both levels: the routed partition meets
-  setup and hold (+1.9 and +8.5 ps in CI's flow metric), and the top places at -32.9 ps in CI (runs
-  t11 to t14, runs/t11_top_arbiter_selects.rst). The partition's timing views now hold its extracted
+  setup and hold (+1.9 and +8.5 ps in CI's flow metric), and the top places at -32.8 ps in CI (runs
+  t11 to t23, runs/t11_top_arbiter_selects.rst). The partition's timing views now hold its extracted
   wires: before commit 8ffd560 they held none (clock to `fetch_rsp_data` 298 ps at the slow corner where
   the wires give 495 ps), and every top run before t13 was placed and balanced against them. Sign-off,
   which reads the layouts flat, was not misled.
-* The top (run t14, commit 8c8caff): routed with no router marker after its ECO stage (runs t10 and
-  t13 kept 29 and 36 at the pending table's box, now sized for 40%). Its whole sign-off run (commit d226374's tree) passes drc, lvs, grid,
-  macros, power, crossings, placement, parasitics, corners, gatesim, equiv, bench, coverage and
-  mutants, and meets every slew, capacitance and port-buffer rule: electrical FAILs only because
-  signoff/pending still listed it (runs/t11_top_arbiter_selects.rst).
+* The top's routing (runs t15 to t23, runs/t15_top_routing_capacity.rst): with every track taken as
+  free, the global router put the spine's long nets on M2 and M3 and changed layer every few um (a
+  100 um texture piece crossed M2, M4 and M6 with 141 vias, about 45 ohm per um), so the texture's
+  routed wire took about 1 ps per um where the placement estimate gave 0.55. The global router now
+  leaves a share of each layer aside (commit 6c8dcf1): the routed top went from -230.6 to -150.3 ps in
+  the flow (run t16), and its detailed route ends clean in one call in 5 minutes, where it took 20. The
+  ECO stage sizes up the registers that start failing paths (commit 14af32f, run t18: -124.1 ps), pads
+  hold ends that its repair leaves under 8 ps where setup allows, and repairs the drivers to the slew
+  limits less 20%, since sign-off read one long net 22% slower than the flow (commit f0a3b22).
+* The top (run t18, commit 14af32f): its whole sign-off run (runs/signoff.csv) passes drc, lvs,
+  routing, grid, macros, power, crossings, placement, parasitics, corners, constrained, exceptions,
+  sdc, gatesim, equiv, rtl, structure, size, bench, coverage and mutants, and meets hold at every
+  corner (+5.2 ps at the fast one) and setup at the fast one.
+* Electrical of the top: run t18's whole run found two pins over the 320 ps slew limit (360 and 349
+  ps, where the flow read 296 and 298 ps); with the ECO stage of commit f0a3b22, which repairs to the
+  limits less 20%, run t23 passes the electrical group (19 of 19 items).
+* The top's static drop with the zoned M8 grid and the partition's supply straps given to the top in
+  7.5 um pieces (commit 82d3072): 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS against the top's 2.0%
+  (`signoff run --only ir,grid` on run t20, which also passes the grid group; run t20 routed with no
+  violation in the first call).
 * The top (run t7e): routed with no violation, GDS holding the partition's final layout eight times with
   the north row mirrored, every port buffered in run t7e (not in run t8, above), no slew or capacitance break, DRC and LVS clean, and hold
   met in every mode and corner. Its placement flow restitches the scan chains on the timed placement,
@@ -98,50 +116,48 @@ Closed:
   simulation passes through all 73 chains of run t7e's netlist), the clock trees are built, and the top
   has its power intent (constraints/silverbell_icf.upf) and the bump sources of the drop analysis.
 * A whole `signoff run --record` at each level, with the excerpts in runs/p10_partition_channel_mouth.rst
-  and runs/t7_top_buses.rst, and the figures in runs/signoff.csv.
+  and runs/t15_top_routing_capacity.rst (run t18), and the figures in runs/signoff.csv.
 * The bench's runs in the four-state simulator: all ten from one compile, 17.5 s wall; CI runs them.
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
 Open, each listed in signoff/pending with its figure and cause:
 
-* Timing of the top. Run t14's whole sign-off run: setup -180.3 ps at the slow corner in func and
-  rail_off (the texture bus's middle span), 1,835 of 15,209 endpoints missing by 97.8 ns in all, -69.8
-  ps at the typical corner and -10.7 ps at the fast one (`tex_in_data` into the first texture stage);
-  `pwr_sleep_ack` misses its 666 ps bound by 54.1 ps; hold -2.4 ps at the fast corner from
-  `fetch6_req_addr[33]` into partition 6. Run t8's whole run (the flow of commit 39e0e5a, on views without
-  the partition's wires): setup -181.5 ps at the slow corner in func and
-  rail_off, 1,833 of 14,890 endpoints missing by 106.9 ns in all (run t7e: -222.8 ps, 179.1 ns), on the
-  texture bus's middle span and the fill broadcast to the west partitions, whose repeater chains give
-  about 1 ps per um where 0.75 is needed, and at the ports, where the 5% derates of two 800 ps clock
-  paths cost about 80 ps; `tex_out` misses its output budget by 24.7 ps; `pwr_sleep_ack` and
-  `pwr_sleep_req` now pass. Port skew 37.4 ps at the slow corner against 33.3 (56 texture first-stage
-  registers) (runs/t8_top_port_budgets.rst).
-* Electrical of the top: run t8 left `l2_fill_valid` and `l2_req_credit` without a port buffer (the
-  whole run FAILs on it). The flow keeps port buffers from commit 7e769ab. Run t14's flow leaves one
-  pin 9% over the slew limit (`bus_repeater32230/A`), which sign-off does not see: its electrical
-  checks all pass on run t14, and the pending row is removed.
+* Timing of the top. Run t23, the layout of record (`signoff run --only slack,electrical,clocks,ir`):
+  setup -160.2 ps at the slow corner in func and rail_off (`u_texture_pipe.stage1_valid` to the
+  stage-2 clock gate's enable; the texture's middle span -143.1 ps, the broadcast -130.8 ps), 2,045 of
+  15,209 endpoints missing by 102.3 ns in all, -24.8 ps at the typical corner, the fast corner met,
+  and hold met at every corner (+1.9 ps at the fast one); `pwr_sleep_ack` misses its 666 ps bound by
+  92.8 ps and `pwr_sleep_req` its 600 ps bound in shift by 25.0 ps. The zoned grid cost about 17 ps in
+  the flow against the grid before it.
+  Run t18's whole sign-off run (commit 14af32f, the grid before the zoned one): setup -128.7 ps at the
+  slow corner in func and rail_off (the texture bus's middle span), 1,780 of 15,209 endpoints missing
+  by 76.4 ns in all, -26.2 ps at the typical corner (`tex_in_data` into the first stage), the fast
+  corner met, and hold met at every corner (+5.2 ps); `pwr_sleep_ack` misses its 666 ps bound by 99.8
+  ps and `pwr_sleep_req` its 600 ps bound in shift by 40.3 ps. The texture's three spans, the fill
+  broadcast, the arbiter's compares and the rail handshake run in the crowded 40 um spine, where their
+  routed wires take about 1 ps per um where the spans need 0.75, and the handshake's M6 and M7 pieces
+  climb between the layers around the grid's stacks (runs/t15_top_routing_capacity.rst). Run t14's
+  whole run had -180.3 ps.
+* Clocks of the top: in run t18's whole run the texture's output registers, sized up by the ECO
+  stage, came 37.5 ps after the mean clock arrival against the 33.3 ps port skew bar; since commit
+  5ad0827 the port registers keep their size. The clocks group on run t23's layout had not ended
+  when this README was written.
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
   The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
   specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the
   macros' clock ends then stood at 0.59%, and setup and slew broke (run p11a); every change that also fed
   those cells broke detailed routing (runs/p11_partition_drop.rst).
-* The top's static drop: 3.34% on VDD_SW and 3.30% on VSS against 2.0% (run t8's whole run; `--only ir` on run t7e's layout
-  at commit 90c6088 gave the same, feed points along the strap under each pad; 5.17% and 4.64% in the whole run with one
-  point at each pad's centre). The check draws each partition's current at the middle of each of its
-  full-height supply straps, so a row's current enters the grid along one line. A zoned M8 grid gave
-  2.19% and 2.27% in analysis, and 0.69% and 1.17% with the partition's supply pins given in 7.5 um
-  pieces, but with the new placement flow its detailed route did not converge (run t7k).
 * The kernel-launch delivery rate, 5.09 cycles per line against 4. Each partition has four fill
   slots, and a slot stays busy about 17 cycles from its reservation to its tag write, so four lines
   are in flight at most (review table, row O-1).
 * The levels check stays open until the partition's own run passes.
-* Top size: 62,070 cells in the routed layout (run t14) against at most 56,000. Partition utilization: 57.6%
+* Top size: 62,801 cells in the routed layout (run t23) against at most 56,000. Partition utilization: 57.6%
   against 63%.
 * The macro models hold their read data while the chip enable is low, where the kit's tag macro model
   returns unknown; a design that relied on held read data would not be caught by the bench.
-* CI routes the partition but places the top only: the top's routed stages take about 45 minutes
-  more (see below).
+* CI routes the partition but places the top only: the top's stages after placement, about 10
+  minutes at eight threads and more at CI's four, would take CI past its 30 minute aim (see below).
 * The bench's four-state runs take 79 s of processor time in all, in parallel; 17.5 s is their wall time.
 
 ## Building and testing
@@ -160,11 +176,13 @@ flow at full size (the partition through detailed route, its ECO stage and the v
 database; the top through placement on those views), the early sign-off checks on the placed
 layouts, the flow gate, the project's own checks on those layouts and the equivalence of each
 level's latest netlist with the RTL, and the bench's four-state runs. In a fresh clone with an empty
-HOME it passed at commit e836213 in 36.2 minutes, with a whole sign-off run of the top beside it
-on the same machine (at e28f144, alone, in 27.7 minutes). There the routed partition read +1.9 ps of
-setup and +8.5 ps of hold in the flow metric, the top's placement -32.9 ps, and flat timing at the
-slow corner -46.2 ps at the partition boundary (a band's clamp enable into partition 1's fill slots). The top's routed stages add about 45 minutes, so CI stops at its placement; they and the
-whole sign-off runs are made from make as below (`make signoff`).
+HOME it passed at commit 82d3072 in 31.5 minutes and at commit 14af32f in 27.1 minutes, each with
+sign-off and flow runs beside it on the same machine. There the routed partition read +1.9 ps of
+setup and +8.5 ps of hold in the flow metric, the top's placement -32.8 ps (-32.9 ps at 14af32f), and
+flat timing at the slow corner -43.8 ps at the partition boundary (a band's clamp enable into
+partition 1's fill slots; -46.2 ps at 14af32f). The top's stages after placement took about 10 minutes
+at eight threads in run t19 (18 minutes with its GDS, beside a sign-off run), so CI stops at the top's
+placement; they and the whole sign-off runs are made from make as below (`make signoff`).
 
 | Command | What it does |
 |---|---|

@@ -121,7 +121,7 @@ Closed:
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
-Open, each listed in signoff/pending with its figure and cause:
+Open (each miss of the sign-off command that a run has shown is listed in signoff/pending with its figure and cause):
 
 * Timing of the top. Run t23, the layout of record (`signoff run --only slack,electrical,clocks,ir`):
   setup -160.2 ps at the slow corner in func and rail_off (`u_texture_pipe.stage1_valid` to the

@@ -22,7 +22,7 @@ t18 (commit 14af32f, with the global router's layer shares, routed with no route
 SIGNOFF FAIL: 23 groups pass, among them drc, lvs, routing, grid, crossings, power, sdc, constrained,
 exceptions and gatesim, and hold is met at every corner; electrical fails on two pins over the slew
 limit and clocks on the port skew of the texture's output registers (37.5 ps against 33.3), both
-mended since (commits f0a3b22 and 5ad0827; run t23 passes both groups), and slack, ir, levels and goals are open. The
+mended since (commits f0a3b22 and 5ad0827; run t23 passes both groups), and slack, ir, levels and goals are open; run t23 passes ir as well. The
 zoned grid of commit 82d3072 passes the drop analysis (0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS
 against 2.0%, `--only ir,grid` on run t20). The top's layout of record is run t23 (commit 5ad0827),
 whose sign-off groups run so far are named in the targets below. Placed timing is within the -33 ps
@@ -52,11 +52,11 @@ placed timing (runs/t11_top_arbiter_selects.rst); the bench's cycle figures did 
 | Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | CI now routes the partition: +1.9 ps setup and +8.5 ps hold (fast) in the flow metric on the routed partition | CI rehearsal, 8ffd560 |
 | Top placed setup slack, slow corner | at least -33 ps | -32.8 ps in CI's flow metric (below 0, so listed in signoff/pending); run t11 -0.2 ps, run t13 -15.3 ps, runs t14 to t18 -32.9 ps, runs t21 and t23 (zoned grid) -32.8 ps (the arbiter's compares) | CI rehearsal, 82d3072; t11, t13, t14 to t23 |
 | Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
-| Top routed | no violation, setup slack 0 | 0 router markers after the ECO stage, setup -141.6 ps slow and hold +1.0 ps fast in the flow (run t23); sign-off on run t23 (`--only slack,electrical,clocks,ir`): setup -160.2 ps slow (the texture's stage-2 clock gate enable), -24.8 ps typical, met fast, hold met at every corner, electrical and clocks met; run t18's whole sign-off run (old grid): setup -128.7 ps slow, -26.2 ps typical, met fast, hold met at every corner, drc, lvs and routing met, two pins over the slew limit (mended since) | t23, 5ad0827; t18, 14af32f |
+| Top routed | no violation, setup slack 0 | 0 router markers after the ECO stage, setup -141.6 ps slow and hold +1.0 ps fast in the flow (run t23); sign-off on run t23 (`--only slack,electrical,clocks,ir`): setup -160.2 ps slow (the texture's stage-2 clock gate enable), -24.8 ps typical, met fast, hold met at every corner, electrical, clocks and the drop met (0.69%, 1.01% and 1.08%); run t18's whole sign-off run (old grid): setup -128.7 ps slow, -26.2 ps typical, met fast, hold met at every corner, drc, lvs and routing met, two pins over the slew limit (mended since) | t23, 5ad0827; t18, 14af32f |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
 | Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e and t23 |
 | SLVT share | at most 28% of cells | 15.5% (partition), 17.1% (top) | layout measurement, p11, t23 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS with the zoned M8 grid (met); 3.34% and 3.30% on the grid before it (run t18's whole run); partition 1.0% against its 0.4% share (open) | sign-off `--only ir,grid`, run t20 (the zoned grid of 82d3072); whole run t18; p11 |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS with the zoned M8 grid (met); 3.34% and 3.30% on the grid before it (run t18's whole run); partition 1.0% against its 0.4% share (open) | sign-off `--only ir,grid`, run t20, and `--only slack,electrical,clocks,ir`, run t23 (the zoned grid); whole run t18; p11 |
 
 ## What is closed and what is open
 

@@ -1231,7 +1231,9 @@ Pins by edge
      - 513
 
 The west edge takes 1,062 pins on 377 um, an average spacing of 0.35 um, which fits on the
-horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). A partition's 564 fetch pins spread over
+horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). The texture pins stand on their lanes (see
+Long wires), on M6, over the two partition rows; the L2 port's pins enter at the spine's height, the
+ring, reset and rail pins just north of them, and the test pins over the south row. A partition's 564 fetch pins spread over
 its 310 um outer edge at about 0.55 um.
 
 Long wires
@@ -1244,13 +1246,21 @@ every partition. The farthest fill pin is about 480 um from the centre. The miss
 each of its two hops, from the partition's band to its queue at the centre and, for the credit, back
 to the band.
 
-The texture bus's two registers stand in the spine, stage 1 at 0.75 of the die width from the west
-edge (about 320 um from the east edge) and stage 2 at 0.20 (about 256 um from the west edge). The
-input span has what the 330 ps budget outside leaves of the cycle, the middle span of about 700 um has
-a whole cycle, and the output span also carries stage 2's own clock-to-output delay, so the edge
-spans are kept short and the output span shorter still. Stage 1 has no clock gate, because its enable
-would come from the input span too late. The bus's wires cross the partitions on M6 and M7, and its
-repeaters stand only in top area (spine and channels).
+The texture bus runs on lanes over the partitions. Each of its 513 bits has a lane, one height on
+M6 over a row of partitions: the valid bit and data bits 0 to 255 over the north row and bits 256 to
+511 over the south row, spread evenly over the row's height from the spine outward. A bit's input pin
+on the east edge, its stage-1 register in the channel at 0.75 of the die width from the west edge
+(about 320 um from the east edge), a repeater in the channel at the die's middle, its stage-2
+register in the channel at 0.25 of the width and its output pin on the west edge all stand on its
+lane, so each span is one straight wire of about 320 um over a partition between two cells: the input
+span from the port's buffer at the east edge to stage 1, the middle span from stage 1 through the
+middle repeater to stage 2, and the output span from stage 2 to the port's buffer at the west edge.
+The input and output spans have what the 330 ps port budgets leave of their cycles, and the middle
+span has a whole cycle for its two pieces. Stage 1 has no clock gate, because its enable would come
+from the input span too late; stage 2's clock gate stands in the spine at its channel, between the
+registers it clocks. The bus's wires cross the partitions on M6 and M7, which the partitions leave
+free, and its registers and repeaters stand only in top area (channels and edge columns), so the
+spine's tracks are left to the fill broadcast and the miss path.
 
 Layers
 ~~~~~~

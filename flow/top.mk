@@ -35,8 +35,8 @@ SYNTH_TOP_SETTINGS := $(foreach name,$(filter KIT_% DONT_USE_CELLS TIE_CELLS SYN
 # the partition's layout enters the GDS stage's key alone, so that naming another one redoes only the merge
 TOP_SETTINGS := $(foreach name,$(filter-out TOP_PARTITION_GDS,$(filter KIT_% TOP_% DONT_USE_CELLS TIE_CELLS SYNTH_LIBS,$(.VARIABLES))),$(name)=$($(name)))
 SYNTH_TOP_KEY := $(call content_key,$(TOP_RTL) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(TOP_SDC) $(TOP_PARTITION_SLOW_LIB),$(SYNTH_TOP_SETTINGS))
-FLOORPLAN_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,common.tcl top_setup.tcl partition_scan.tcl top_scan.tcl top_abstract.tcl top_floorplan.tcl top_pdn.tcl top.vars) $(TOP_PARTITION_LEF_SOURCE) $(LAYOUT_HOOKS),$(SYNTH_TOP_KEY) $(TOP_SETTINGS))
-PLACE_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_place.tcl top_buses.tcl top_ports.tcl top_threshold.tcl top_report.tcl top_picture.tcl top_nets.tcl),$(FLOORPLAN_TOP_KEY))
+FLOORPLAN_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,common.tcl top_setup.tcl partition_scan.tcl top_scan.tcl top_abstract.tcl top_lanes.tcl top_floorplan.tcl top_pdn.tcl top.vars) $(TOP_PARTITION_LEF_SOURCE) $(LAYOUT_HOOKS),$(SYNTH_TOP_KEY) $(TOP_SETTINGS))
+PLACE_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_place.tcl top_lanes.tcl top_buses.tcl top_ports.tcl top_threshold.tcl top_report.tcl top_picture.tcl top_nets.tcl),$(FLOORPLAN_TOP_KEY))
 CTS_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_corners.tcl top_threshold.tcl top_cts.tcl top_nets.tcl) $(TOP_PARTITION_FAST_LIB),$(PLACE_TOP_KEY))
 GROUTE_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_groute.tcl top_nets.tcl top_picture.tcl),$(CTS_TOP_KEY))
 ROUTE_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_route.tcl top_nets.tcl),$(GROUTE_TOP_KEY))

@@ -12,8 +12,11 @@ proc bus_is_buffer {inst} {
     string match BUF* [[$inst getMaster] getName]
 }
 
+# the placement's timing repair may size an inverter to one of the kit's clock inverters (CKINVDC*),
+# which is an inverter all the same: in run l1 every texture register's inverter was one by the time
+# the chains were built, so none was moved beside its register
 proc bus_is_inverter {inst} {
-    string match INV* [[$inst getMaster] getName]
+    regexp {^(CK)?INV} [[$inst getMaster] getName]
 }
 
 # the place of a pin in microns: an instance pin's average, or a port's first pin shape

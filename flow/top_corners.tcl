@@ -105,6 +105,20 @@ source $::env(FLOW_DIR)/top_threshold.tcl
 
 # hold repair
 # the delay cells, which the kit's list of unused cells bars, serve hold repair alone
+# before routing, the estimated clock wires come out about 16% slower than the extracted ones (run
+# l1: a mean arrival of 853 ps at global route, 718 ps routed), so the on-chip derates of two clock
+# paths at every port, and the hold misses that they make, look larger than they are: in run l3 the
+# hold cells on l2_fill_data[5] left 39 ps of hold at the fast corner in sign-off and took 240 ps of
+# its setup at the slow one. with TOP_HOLD_BEFORE_ROUTE at 0 hold is repaired on the routed wires alone
+# (flow/top_eco.tcl).
+proc repair_hold_before_route {} {
+    if {$::env(TOP_HOLD_BEFORE_ROUTE)} {
+        repair_hold
+    } else {
+        puts "hold repair: left to the routed wires"
+    }
+}
+
 proc repair_hold {} {
     unset_dont_use $::env(TOP_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -allow_setup_violations

@@ -251,7 +251,7 @@ global_route -start_incremental
 set port_buffers [keep_port_buffers]
 without_die_wide_paths {
     repair_setup_in_two_steps -repair_tns 100 -skip_size_down
-    repair_hold
+    repair_hold_before_route
 }
 release_port_buffers $port_buffers
 detailed_placement

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
+source $::env(FLOW_DIR)/top_lanes.tcl
 
 proc snap {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
@@ -121,22 +122,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-# west and east pins
-# the texture bus and the l2 port enter and leave at the spine's height, where their registers and
-# repeaters stand: the texture output and the l2 port on the west edge, the texture input on the
-# east edge. the ring, resets and rail handshake sit just north of the l2 port and the test ports
-# over the south row.
+# texture pins
+# each bit of the texture bus enters the east edge and leaves the west edge on its lane, on M6
+set texture_pins 0
+dict for {bit y} [texture_lanes] {
+    place_pin -pin_name tex_in_$bit -layer M6 -location [list $die_width $y] -force_to_die_boundary
+    place_pin -pin_name tex_out_$bit -layer M6 -location [list 0 $y] -force_to_die_boundary
+    incr texture_pins 2
+}
+puts "floorplan: $texture_pins texture pins on their lanes"
+
+# other west pins
+# the l2 port enters and leaves at the spine's height, where its registers stand, on the west edge.
+# the ring, resets and rail handshake sit just north of the l2 port and the test ports over the south
+# row, beside the texture lanes there.
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-set_io_pin_constraint -pin_names [get_ports tex_out_*] \
-    -region left:[expr {$spine_middle - 55}]-[expr {$spine_middle - 3}]
 set_io_pin_constraint -pin_names [get_ports l2_*] \
     -region left:[expr {$spine_middle - 2}]-[expr {$spine_middle + 40}]
 set_io_pin_constraint -pin_names [get_ports {ring_in_* ring_out_* ring_clk ring_rst_n rst_n pwr_*}] \
     -region left:[expr {$spine_middle + 41}]-[expr {$spine_middle + 60}]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
     -region left:[expr {$strip + $corner_margin}]-[expr {$spine_middle - 60}]
-set_io_pin_constraint -pin_names [get_ports tex_in_*] \
-    -region right:[expr {$spine_middle - 45}]-[expr {$spine_middle + 45}]
 
 # clock pin
 # clk enters the south edge in the channel between partitions 5 and 6 and runs up it to the spine

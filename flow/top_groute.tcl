@@ -36,7 +36,7 @@ set port_buffers [keep_port_buffers]
 without_die_wide_paths {
     repair_design
     repair_setup_in_two_steps -repair_tns 100 -skip_size_down
-    repair_hold
+    repair_hold_before_route
 }
 release_port_buffers $port_buffers
 detailed_placement

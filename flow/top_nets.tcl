@@ -41,7 +41,7 @@ proc bus_nets {port_pattern register_pattern} {
 }
 
 proc texture_nets {} {
-    bus_nets tex_in_* {^u_texture_pipe\.(stage1|out)_data}
+    bus_nets tex_in_* {^u_texture_pipe\.(stage1|out)_(data|valid)}
 }
 
 proc broadcast_nets {} {

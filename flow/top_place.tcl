@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/top_scan.tcl
 source $::env(FLOW_DIR)/top_threshold.tcl
 source $::env(FLOW_DIR)/top_ports.tcl
 source $::env(FLOW_DIR)/top_buses.tcl
+source $::env(FLOW_DIR)/top_lanes.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # drive strengths
@@ -275,6 +276,10 @@ foreach bterm [$block getBTerms] {
         lappend l2_cells {*}[neighbours [$bterm getNet] NULL]
     }
 }
+# the l2 request's valid register takes the request queue's valid gated with the reset, and its gates
+# stand with it: in run l2 placement left the gate beside the reset synchronizer at the centre, so the
+# path ran 530 um east and back along the spine (-239.7 ps at placement)
+lappend l2_cells {*}[fanin_gates [cells_named {^u_l2_port\.l2_req_valid}]]
 make_region l2_port [flow_box 0 40] [lsort -unique $l2_cells]
 make_region fill_relay [flow_box [expr {$die_width * $::env(TOP_FILL_RELAY_X)}] 15] \
     [cells_named {^u_l2_port\.(relay_|u_relay_gate)}]
@@ -288,14 +293,22 @@ set table_west [logic_box pending_table [concat [cells_named {^u_pending_table\.
 logic_box miss_arbiter [cells_named {^u_miss_arbiter\.(?!gen_band)}] [expr {$table_west - 1}]
 make_region control [flow_box [expr {$die_width / 2 + $centre_half + 15}] 12] \
     [cells_named {^(u_rail_sequencer\.|u_reset_sync/)}]
+# the ring node (ring_clk) stands by the ring's pins at the west edge, east of the l2 port's box: left
+# free, timing-driven placement drew one of its address registers 720 um east to the ring's registers
+# at the centre in run l4, and the ring_clk tree then took 13 levels to reach it
+make_region ring_node [flow_box 101 60] [cells_named {^u_ring_node\.}]
 # the ring's clk-domain registers take the events of all eight partitions, so they stand by the centre,
 # east of the control box; left free, placement put them a quarter of the die from the west edge, about
 # 1,000 um of wire from the east partitions' miss event registers
 make_region ring_registers [flow_box [expr {$die_width / 2 + $centre_half + 45}] 15] [cells_named {^u_ring_registers\.}]
-make_region texture_stage1 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE1_X)}] 15] \
-    [cells_named {^u_texture_pipe\.(stage1_|u_stage1_gate)}]
-make_region texture_stage2 [flow_box [expr {$die_width * $::env(TOP_TEXTURE_STAGE2_X)}] 15] \
-    [cells_named {^u_texture_pipe\.(out_|u_stage2_gate)}]
+# the texture stages' registers stand on their lanes in two channels (flow/top_lanes.tcl), held
+# there while the cells around them are spread; the stage-2 clock gate stands in the spine at its
+# channel, between the registers that it clocks north and south of it, in the band along the north
+# row between two partitions' boundary regions, clear of the fill relay's box
+place_texture_registers
+set stage2_channel [texture_channel $::env(TOP_TEXTURE_STAGE2_X)]
+make_region texture_stage2 [list [expr {$stage2_channel - 3.5}] $flow_top [expr {$stage2_channel + 3.5}] $spine_top] \
+    [cells_named {^u_texture_pipe\.u_stage2_gate}]
 
 # channels
 # the channels between partitions are blocked while the cells are spread, so that every cell outside the
@@ -404,6 +417,7 @@ into_spine $flow_bottom $flow_top
 foreach blockage $channel_blocks {
     odb::dbBlockage_destroy $blockage
 }
+release_texture_registers
 restitch_top_chains $::env(TOP_SCAN_COLUMN)
 
 # clamps at their pins
@@ -462,9 +476,9 @@ puts "clamps: $clamp_buffers output buffers"
 buffer_bare_ports $::env(TOP_CLAMP_BUFFER)
 
 # long buses
-# the texture spans (from the input ports' buffers, between the stages and to the output ports) and the
-# fill broadcast get even chains of repeaters along the spine, kept as they are from here on
-rebuild_port_buses tex_in_* $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
+# the texture spans run on their lanes, and the fill broadcast gets even chains of repeaters along the
+# spine, kept as they are from here on
+rebuild_texture_lanes $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_RECEIVER)
 # the rail handshake and the resets reach their synchronizers at the centre from the edge: in run t6
 # the rail-good input missed its 600 ps bound by 0.14 ps in shift
 foreach port {pwr_* rst_n ring_rst_n} {
@@ -472,7 +486,6 @@ foreach port {pwr_* rst_n ring_rst_n} {
 }
 # the rail acknowledge runs back from the sequencer to the west edge under a 666 ps bound
 rebuild_output_port_buses pwr_sleep_ack $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
-rebuild_register_buses {^u_texture_pipe\.(stage1|out)_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 rebuild_register_buses {^u_fill_broadcast\.broadcast_} $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_SPACING) $::env(TOP_BUS_GROUP)
 # the miss event registers stand in the strips and feed the ring's registers in the spine, through the
 # channels

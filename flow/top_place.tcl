@@ -276,10 +276,6 @@ foreach bterm [$block getBTerms] {
         lappend l2_cells {*}[neighbours [$bterm getNet] NULL]
     }
 }
-# the l2 request's valid register takes the request queue's valid gated with the reset, and its gates
-# stand with it: in run l2 placement left the gate beside the reset synchronizer at the centre, so the
-# path ran 530 um east and back along the spine (-239.7 ps at placement)
-lappend l2_cells {*}[fanin_gates [cells_named {^u_l2_port\.l2_req_valid}]]
 make_region l2_port [flow_box 0 40] [lsort -unique $l2_cells]
 make_region fill_relay [flow_box [expr {$die_width * $::env(TOP_FILL_RELAY_X)}] 15] \
     [cells_named {^u_l2_port\.(relay_|u_relay_gate)}]
@@ -293,10 +289,6 @@ set table_west [logic_box pending_table [concat [cells_named {^u_pending_table\.
 logic_box miss_arbiter [cells_named {^u_miss_arbiter\.(?!gen_band)}] [expr {$table_west - 1}]
 make_region control [flow_box [expr {$die_width / 2 + $centre_half + 15}] 12] \
     [cells_named {^(u_rail_sequencer\.|u_reset_sync/)}]
-# the ring node (ring_clk) stands by the ring's pins at the west edge, east of the l2 port's box: left
-# free, timing-driven placement drew one of its address registers 720 um east to the ring's registers
-# at the centre in run l4, and the ring_clk tree then took 13 levels to reach it
-make_region ring_node [flow_box 101 60] [cells_named {^u_ring_node\.}]
 # the ring's clk-domain registers take the events of all eight partitions, so they stand by the centre,
 # east of the control box; left free, placement put them a quarter of the die from the west edge, about
 # 1,000 um of wire from the east partitions' miss event registers
@@ -478,7 +470,7 @@ buffer_bare_ports $::env(TOP_CLAMP_BUFFER)
 # long buses
 # the texture spans run on their lanes, and the fill broadcast gets even chains of repeaters along the
 # spine, kept as they are from here on
-rebuild_texture_lanes $::env(TOP_BUS_REPEATER) $::env(TOP_BUS_RECEIVER)
+rebuild_texture_lanes $::env(TOP_LANE_REPEATER) $::env(TOP_BUS_RECEIVER)
 # the rail handshake and the resets reach their synchronizers at the centre from the edge: in run t6
 # the rail-good input missed its 600 ps bound by 0.14 ps in shift
 foreach port {pwr_* rst_n ring_rst_n} {

@@ -199,6 +199,13 @@ The bus passes through exactly two register stages, which are on the always-on r
 reset. It carries traffic through a reset of the copy and while the partitions are off, and it has no
 ready. The texture unit and its consumer see a delay of two clk cycles.
 
+Its pins are on M6, spread over the height of the two partition rows: ``tex_in_*`` on the east edge
+and ``tex_out_*`` on the west edge, each bit at the same height on both edges (the valid bit and data
+bits 0 to 255 over the north row from its spine side outward, bits 256 to 511 over the south row
+likewise), about 0.6 um apart. A copy placed beside another along the bus meets its neighbour's pins
+straight across; in MX the rows, and with them the bits, change sides. The bus's wires cross the copy
+on M6 and M7 on the same heights.
+
 
 Clocks and resets
 -----------------

@@ -45,3 +45,7 @@ t19,silverbell_icf,37a8eba,GDS (ECO stage),64574,n/a,-32.9 (placed) / -209.8 (tr
 t20,silverbell_icf,37a8eba + zoned grid,GDS (ECO stage),n/a,n/a,-225.3 (global route) / -140.7 (routed),-322280 (routed),+22.8 slow / +1.6 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
 t21,silverbell_icf,82d3072,GDS (ECO stage),62801,n/a,-237.1 (tree) / -225.3 (global route) / -140.8 (routed),-322125 (routed),+22.8 slow / +1.6 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
 t23,silverbell_icf,5ad0827,GDS (ECO stage),62801,n/a,-237.1 (tree) / -225.3 (global route) / -141.6 (routed),-340039 (routed),+27.6 slow / +1.0 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/t15_top_routing_capacity.rst
+l1,silverbell_icf,0c848d4 + texture lanes,GDS (ECO stage),n/a,n/a,-234.1 (placed; inverters left in the spine) / -121.0 (tree) / -124.0 (global route) / -124.1 (routed),-203995 (routed),+0.8 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/l1_top_texture_lanes.rst
+l3,silverbell_icf,0c848d4 + lanes + x4 stage registers,GDS (ECO stage),n/a,n/a,-86.4 (placed) / -132.3 (tree) / -86.2 (global route) / -112.6 (routed),-185078 (routed),+1.0 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/l1_top_texture_lanes.rst
+l8,silverbell_icf,700c87c,GDS (ECO stage),55026,n/a,-228.8 (placed) / -239.8 (tree) / -256.0 (global route) / -168.7 (routed),-179329 (routed),+0.8 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/l1_top_texture_lanes.rst
+m1,silverbell_icf,ea0534b,GDS (ECO stage),54539,n/a,-83.0 (placed) / -157.8 (tree) / -122.7 (global route) / -99.3 (routed),-146108 (routed),+0.2 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/l1_top_texture_lanes.rst

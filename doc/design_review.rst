@@ -276,13 +276,15 @@ Coverage marked planned has not run.
      - With the texture registers a third of the die from each edge, each edge span has only what the
        330 ps port budget leaves of the cycle, and the output span also carries its register's delay.
      - medium
-     - Stage 1 stands at 0.75 and stage 2 at 0.20 of the die width from the west edge, and stage 1
-       loads every cycle without a clock gate.
-     - Bench ``tex_latency_cycles`` 2 in every run, pass. Run t3, spans met by 60 to 86 ps at
-       placement and missed by 195 to 280 ps at global route. Run t18 (routed, with the global
-       router's layer shares): the three spans miss by 119.5, 124.1 and 112.7 ps in the flow, and the
-       middle span by 128.7 ps in its whole sign-off run at the slow corner, open
-       (runs/t15_top_routing_capacity.rst).
+     - Each bit runs on a lane over the partitions (one M6 height), with stage 1 in the channel at
+       0.75 of the die width, a repeater in the middle channel and stage 2 in the channel at 0.25, so
+       every span is one wire of about 320 um; stage 1 loads every cycle without a clock gate.
+     - Bench ``tex_latency_cycles`` 2 in every run, pass. Run t18 (repeater chains along the spine):
+       the middle span missed by 128.7 ps in its whole sign-off run at the slow corner. On the lanes,
+       run m1's whole sign-off run (commit ea0534b): the middle and output spans met at every corner;
+       71 input ends miss by up to 38.4 ps and the stage-2 clock gate's enable by 63.1 ps at the slow
+       corner, and five lane ends are over the slew limit (0.3555 ns), open
+       (runs/l1_top_texture_lanes.rst).
    * - C-13
      - The pseudo-LRU row gates and the clock-gate enables took ``rst_n`` and the port inputs in their
        own cycle, which arrive too late for a gate's enable.

@@ -95,7 +95,7 @@ Results
      - commit ea0534b: run l3's placement (3 um margin, no new regions), x24 lane drivers, receivers,
        hold on the routed wires alone
      - -99.3 / +0.2 ps, 0 markers; placed -83.0 ps; 54,539 cells, SLVT 10.2%
-     - whole run, below
+     - whole run, below: setup -66.9 ps, 272 endpoints, 2.5 ns; typical and fast met; hold met
 
 What was found
 --------------
@@ -121,3 +121,39 @@ What was found
 * The placement estimate takes every wire at M4 and M5's values, 20 ohm and 0.19 fF per um; on a lane
   that gave 62 fF and 238 ps where the routed lane has about 30 fF and 41 ps, so the placed figure of
   the texture's output span (-82.4 ps in run l4) is no measure of the lanes.
+
+Run m1's whole sign-off run
+---------------------------
+
+Run m1 (commit ea0534b, the layout of record) had a whole ``signoff run --record`` (runs/signoff.csv).
+Excerpts of its summary:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   10 of 19 items passed
+           fail slew/func/SS: 5 pins over; worst bus_repeater26456/A 0.3555 ns (at most 0.32)
+   OPEN  slack        50 of 54 items passed
+           fail output_setup/func/SS: -0.021018 ns, u_rail_sequencer.acknowledge_port to pwr_sleep_ack
+           fail setup/func/SS: -0.066892 ns, u_rail_sequencer.open_q to u_ring_registers.bist_start[4];
+                149 of 15209 endpoints miss, by 1.926 ns in all
+   PASS  corners      14 of 14 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  clocks       22 of 24 items passed
+           fail port_skew/func/SS/clk: 0.039245 ns (at most 0.03333), u_texture_pipe.stage1_data[255]
+   PASS  grid         9 of 9 items passed
+   PASS  macros       7 of 7 items passed
+   FAIL  ir           2 of 3 items passed
+           fail drop/VDD: 3.7951 % (at most 2), 26.6 mV at clkbuf_19_10_0_clk (963.684, 289.44)
+   PASS  routing      6 of 6 items passed
+   SIGNOFF FAIL silverbell_icf (not signed off): 23 passed; failed: ir, clocks, electrical;
+           open: slack, levels, goals
+
+The worst setup slack of each mode and corner (ns): func and rail_off -0.0669 slow, +0.0365 typical,
++0.0787 fast; shift +0.0510, +0.1400 and +0.1940. The worst hold slack: +0.0362 slow, +0.0201 typical,
++0.0025 fast. By class at the slow corner in func (worst ps, endpoints): the rail sequencer's open
+register to the ring's ``bist_start`` -66.9 (8), the stage-2 clock gate's enable -63.1 (1), the
+arbiter's compares -43.7 (7) and -23.6 (11), the texture inputs into stage 1 -38.4 (71), the fetch
+address inputs -28.2 (24), the fill broadcast -22.9 (23), ``pwr_sleep_ack`` -21.0 (1), the fetch
+responses -14.4 (122). The texture's middle and output spans meet at every corner.

@@ -12,23 +12,23 @@ texture return bus, a register ring node, the rail sequencer and the clamps. The
 ![Routed partition (run p10): the sixteen data macros in facing pairs, the tag macros in the band
 between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.png)
 
-![Routed top (run t23): the eight partitions, the north row mirrored, with the spine between the
-rows and the always-on strips along the north and south edges](doc/pictures/silverbell_icf_routed.png)
+![Routed top (run m1): the texture bus's global routes on M6 and M7 (blue) over both partition rows,
+its registers and repeaters (magenta) in the channels at a quarter, a half and three quarters of the
+width, the clock tree (yellow) and the other cells (grey) in the spine between the rows](doc/pictures/silverbell_icf_routed.png)
 
 **Status: not signed off.** Both levels are routed and have GDS, and a whole sign-off run has been
 made at each level in every mode. The partition's run (p10, repeated to the figure as run p11) ends
-SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's latest whole run is on run
-t18 (commit 14af32f, with the global router's layer shares, routed with no router marker) and ends
-SIGNOFF FAIL: 23 groups pass, among them drc, lvs, routing, grid, crossings, power, sdc, constrained,
-exceptions and gatesim, and hold is met at every corner; electrical fails on two pins over the slew
-limit and clocks on the port skew of the texture's output registers (37.5 ps against 33.3), both
-mended since (commits f0a3b22 and 5ad0827; run t23 passes both groups), and slack, ir, levels and goals are open; run t23 passes ir as well. The
-zoned grid of commit 82d3072 passes the drop analysis (0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS
-against 2.0%, `--only ir,grid` on run t20). The top's layout of record is run t23 (commit 5ad0827),
-whose sign-off groups run so far are named in the targets below. Placed timing is within the -33 ps
-target at both levels in CI. The figures come from the runs and commits named in each row, runs/
-holds the records, and signoff/pending lists every miss. This README describes commit 5ad0827 and its
-successors up to the one that changed it last.
+SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's layout of record is run m1
+(commit ea0534b), on which the texture bus runs on lanes over the partitions
+(runs/l1_top_texture_lanes.rst); its whole sign-off run (runs/signoff.csv) ends SIGNOFF FAIL: 23 groups pass, among them drc, lvs, routing,
+grid, macros, power, crossings, corners, sdc and gatesim; ir (3.80% on VDD in the channel where the
+texture's stage-1 registers stand), clocks (port skew of 31 registers, 39.2 ps against 33.3) and
+electrical (five lane ends over the slew limit) fail, and slack, levels and goals are open. The routed
+partition meets setup and hold in CI; the top places at -83.0 ps in CI (rehearsal of d31db07 passed in 19.3 minutes) against the -33 ps
+target (open: the texture's output span, whose lane the placement estimate takes at M4 and M5's wire
+values). The figures come from the runs and commits named in each row, runs/ holds the records, and
+signoff/pending lists every miss. This README describes commit ea0534b and its successors up to the
+one that changed it last.
 
 **RTL freeze.** The RTL is frozen at commit a7b3bf9. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message. The one change since the
@@ -40,7 +40,7 @@ placed timing (runs/t11_top_arbiter_selects.rst); the bench's cycle figures did 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 23,175 placed and routed (`WAYS` = 8) | p10, f7a9941 |
-| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized; 62,801 in the routed layout, with the port buffers, the bus repeaters and the hold cells (open) | synthesis and layout measurement, t23, 5ad0827 |
+| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized; 54,539 in the routed layout, with the port buffers, the bus repeaters, the receivers and the hold cells (met; 62,801 in run t23) | synthesis and layout measurement, m1, ea0534b |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 5d8639b |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b |
 | Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 5d8639b |
@@ -50,13 +50,13 @@ placed timing (runs/t11_top_arbiter_selects.rst); the bench's cycle figures did 
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 28 and 17 (top, same survivors on a7b3bf9) | sign-off mutants, 5d8639b; top `--only mutants` on a7b3bf9 |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top, also on a7b3bf9) | sign-off coverage, 5d8639b; top `--only coverage` on a7b3bf9 |
 | Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | CI now routes the partition: +1.9 ps setup and +8.5 ps hold (fast) in the flow metric on the routed partition | CI rehearsal, 8ffd560 |
-| Top placed setup slack, slow corner | at least -33 ps | -32.8 ps in CI's flow metric (below 0, so listed in signoff/pending); run t11 -0.2 ps, run t13 -15.3 ps, runs t14 to t18 -32.9 ps, runs t21 and t23 (zoned grid) -32.8 ps (the arbiter's compares) | CI rehearsal, 82d3072; t11, t13, t14 to t23 |
+| Top placed setup slack, slow corner | at least -33 ps | -83.0 ps in CI's flow metric (open: the texture's output span, whose 320 um lane the placement estimate takes at M4 and M5's values, 62 fF and 238 ps where the routed lane has about 30 fF and 41 ps); -32.8 ps before the lanes (runs t21 and t23), -228.8 ps at commit 700c87c (run l8) | CI rehearsal, ea0534b; 700c87c; t21, t23 |
 | Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
-| Top routed | no violation, setup slack 0 | 0 router markers after the ECO stage, setup -141.6 ps slow and hold +1.0 ps fast in the flow (run t23); sign-off on run t23 (`--only slack,electrical,clocks,ir`): setup -160.2 ps slow (the texture's stage-2 clock gate enable), -24.8 ps typical, met fast, hold met at every corner, electrical, clocks and the drop met (0.69%, 1.01% and 1.08%); run t18's whole sign-off run (old grid): setup -128.7 ps slow, -26.2 ps typical, met fast, hold met at every corner, drc, lvs and routing met, two pins over the slew limit (mended since) | t23, 5ad0827; t18, 14af32f |
+| Top routed | no violation, setup slack 0 | 0 router markers after the ECO stage, setup -99.3 ps slow and hold +0.2 ps fast in the flow (run m1); whole sign-off run on run m1: setup -66.9 ps slow in func and rail_off (`u_rail_sequencer.open_q` to the ring's `bist_start`), 272 endpoints missing by 2.5 ns in all, met typical (+36.5 ps) and fast (+78.7 ps), hold met at every corner (+2.5 ps fast), `pwr_sleep_ack` 21.0 ps over its 666 ps bound, five texture lane ends over the slew limit (0.3555 ns); run t23: -160.2 ps slow, 2,045 endpoints, 102.3 ns | m1, ea0534b |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
 | Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e and t23 |
-| SLVT share | at most 28% of cells | 15.5% (partition), 17.1% (top) | layout measurement, p11, t23 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS with the zoned M8 grid (met); 3.34% and 3.30% on the grid before it (run t18's whole run); partition 1.0% against its 0.4% share (open) | sign-off `--only ir,grid`, run t20, and `--only slack,electrical,clocks,ir`, run t23 (the zoned grid); whole run t18; p11 |
+| SLVT share | at most 28% of cells | 15.5% (partition), 10.2% (top) | layout measurement, p11, m1 |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 3.80% on VDD (open: the channel of the texture's stage-1 registers), VDD_SW and VSS met (run m1's whole run, the zoned M8 grid); 0.69%, 1.01% and 1.08% on run t23; partition 1.0% against its 0.4% share (open) | whole run m1; `--only slack,electrical,clocks,ir`, run t23; p11 |
 
 ## What is closed and what is open
 
@@ -81,12 +81,21 @@ Closed:
 * The partition (run p10, repeated as run p11): routed with no violation, DRC and LVS clean, setup and
   hold met at every corner, no slew or capacitance break; the whole sign-off run passes 27 groups, with
   the drop open.
-* Placed timing at the slow corner within the -33 ps target at both levels: the routed partition meets
-  setup and hold (+1.9 and +8.5 ps in CI's flow metric), and the top places at -32.8 ps in CI (runs
-  t11 to t23, runs/t11_top_arbiter_selects.rst). The partition's timing views now hold its extracted
-  wires: before commit 8ffd560 they held none (clock to `fetch_rsp_data` 298 ps at the slow corner where
-  the wires give 495 ps), and every top run before t13 was placed and balanced against them. Sign-off,
-  which reads the layouts flat, was not misled.
+* Placed timing of the partition within the -33 ps target: the routed partition meets setup and hold
+  (+1.9 and +8.5 ps in CI's flow metric). The partition's timing views hold its extracted wires: before
+  commit 8ffd560 they held none (clock to `fetch_rsp_data` 298 ps at the slow corner where the wires
+  give 495 ps), and every top run before t13 was placed and balanced against them. Sign-off, which
+  reads the layouts flat, was not misled.
+* The texture bus on lanes over the partitions (commits 700c87c and ea0534b,
+  runs/l1_top_texture_lanes.rst), as the plan puts its wires: each bit has one M6 height over a
+  partition row, on which its pins, its stage registers in the channels at a quarter and three
+  quarters of the width and its repeater in the middle channel stand, so each span is one straight
+  wire of about 320 um on layers the partitions leave free, and the spine is left to the fill
+  broadcast and the miss path. Sign-off at the slow corner went from -160.2 ps with 2,045 endpoints
+  missing by 102.3 ns (run t23) to -88.4 ps, 475 endpoints and 13.5 ns (run l1) and -72.1 ps, 449
+  endpoints and 14.7 ns (run l3), with the texture's spans and the fill broadcast met; the routed top
+  has 54,539 cells where run t23 had 62,801, and its detailed route takes under a minute. Run m1's whole run: -66.9 ps, 272
+  endpoints and 2.5 ns at the slow corner, the typical and fast corners and hold met.
 * The top's routing (runs t15 to t23, runs/t15_top_routing_capacity.rst): with every track taken as
   free, the global router put the spine's long nets on M2 and M3 and changed layer every few um (a
   100 um texture piece crossed M2, M4 and M6 with 141 vias, about 45 ohm per um), so the texture's
@@ -96,16 +105,21 @@ Closed:
   ECO stage sizes up the registers that start failing paths (commit 14af32f, run t18: -124.1 ps), pads
   hold ends that its repair leaves under 8 ps where setup allows, and repairs the drivers to the slew
   limits less 20%, since sign-off read one long net 22% slower than the flow (commit f0a3b22).
-* The top (run t18, commit 14af32f): its whole sign-off run (runs/signoff.csv) passes drc, lvs,
-  routing, grid, macros, power, crossings, placement, parasitics, corners, constrained, exceptions,
-  sdc, gatesim, equiv, rtl, structure, size, bench, coverage and mutants, and meets hold at every
-  corner (+5.2 ps at the fast one) and setup at the fast one.
+* The top (run m1, commit ea0534b): its whole sign-off run (runs/signoff.csv) passes size,
+  structure, design, equiv, rtl, bench, coverage, gatesim, mutants, crossings, placement, lvs,
+  parasitics, corners, power, drc, constrained, exceptions, sdc, grid, macros and routing, and meets
+  hold at every corner and setup at the typical and fast ones.
+  Run t18's whole run (commit 14af32f) before it passed drc, lvs, routing, grid, macros, power,
+  crossings, placement, parasitics, corners, constrained, exceptions, sdc, gatesim, equiv, rtl,
+  structure, size, bench, coverage and mutants.
 * Electrical of the top: run t18's whole run found two pins over the 320 ps slew limit (360 and 349
   ps, where the flow read 296 and 298 ps); with the ECO stage of commit f0a3b22, which repairs to the
-  limits less 20%, run t23 passes the electrical group (19 of 19 items).
+  limits less 20%, run t23 passes the electrical group (19 of 19 items). On the lanes, run m1 fails
+  it on five lane ends (open, below): the ECO stage can't repair a lane, which is kept as it is.
 * Clocks of the top: in run t18's whole run the texture's output registers, sized up by the ECO
   stage, came 37.5 ps after the mean clock arrival against the 33.3 ps port skew bar; since commit
-  5ad0827 the port registers keep their size, and run t23 passes the clocks group (24 of 24 items).
+  5ad0827 the port registers keep their size, and run t23 passes the clocks group (24 of 24 items). Run
+  m1 fails its port skew on 31 registers (open, below).
 * The top's static drop with the zoned M8 grid and the partition's supply straps given to the top in
   7.5 um pieces (commit 82d3072): 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS against the top's 2.0%
   (`signoff run --only ir,grid` on run t20, which also passes the grid group; run t20 routed with no
@@ -118,30 +132,38 @@ Closed:
   fill lookup with their gates (runs/t7_top_buses.rst). Scan is stitched at both levels (the shift
   simulation passes through all 73 chains of run t7e's netlist), the clock trees are built, and the top
   has its power intent (constraints/silverbell_icf.upf) and the bump sources of the drop analysis.
-* A whole `signoff run --record` at each level, with the excerpts in runs/p10_partition_channel_mouth.rst
-  and runs/t15_top_routing_capacity.rst (run t18), and the figures in runs/signoff.csv.
+* A whole `signoff run --record` at each level, with the excerpts in runs/p10_partition_channel_mouth.rst,
+  runs/t15_top_routing_capacity.rst (run t18) and runs/l1_top_texture_lanes.rst (run m1), and the
+  figures in runs/signoff.csv.
 * The bench's runs in the four-state simulator: all ten from one compile, 17.5 s wall; CI runs them.
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
 Open (each miss of the sign-off command that a run has shown is listed in signoff/pending with its figure and cause):
 
-* Timing of the top. Run t23, the layout of record (`signoff run --only slack,electrical,clocks,ir`):
-  setup -160.2 ps at the slow corner in func and rail_off (`u_texture_pipe.stage1_valid` to the
-  stage-2 clock gate's enable; the texture's middle span -143.1 ps, the broadcast -130.8 ps), 2,045 of
-  15,209 endpoints missing by 102.3 ns in all, -24.8 ps at the typical corner, the fast corner met,
-  and hold met at every corner (+1.9 ps at the fast one); `pwr_sleep_ack` misses its 666 ps bound by
-  92.8 ps and `pwr_sleep_req` its 600 ps bound in shift by 25.0 ps. The zoned grid cost about 17 ps in
-  the flow against the grid before it.
-  Run t18's whole sign-off run (commit 14af32f, the grid before the zoned one): setup -128.7 ps at the
-  slow corner in func and rail_off (the texture bus's middle span), 1,780 of 15,209 endpoints missing
-  by 76.4 ns in all, -26.2 ps at the typical corner (`tex_in_data` into the first stage), the fast
-  corner met, and hold met at every corner (+5.2 ps); `pwr_sleep_ack` misses its 666 ps bound by 99.8
-  ps and `pwr_sleep_req` its 600 ps bound in shift by 40.3 ps. The texture's three spans, the fill
-  broadcast, the arbiter's compares and the rail handshake run in the crowded 40 um spine, where their
-  routed wires take about 1 ps per um where the spans need 0.75, and the handshake's M6 and M7 pieces
-  climb between the layers around the grid's stacks (runs/t15_top_routing_capacity.rst). Run t14's
-  whole run had -180.3 ps.
+* Timing of the top. Run m1, the layout of record (commit ea0534b), in its whole sign-off run:
+  setup -66.9 ps at the slow corner in func and rail_off, 149 register and 123 output endpoints of
+  19,922 missing by 2.5 ns in all: the rail sequencer's open register to the ring's `bist_start`
+  registers (-66.9 ps), the texture's stage-2 clock gate enable (-63.1 ps), the miss arbiter's
+  compares (-43.7 ps), 71 texture inputs into stage 1 (-38.4 ps), the fetch address inputs (-28.2
+  ps), the fill broadcast (-22.9 ps), `pwr_sleep_ack` (21.0 ps over its 666 ps bound) and the fetch
+  responses (-14.4 ps); the typical and fast corners and hold at every corner are met. Electrical
+  fails on five texture lane ends over the 320 ps slew limit (up to 0.3555 ns at every corner, so the
+  wire sets it): the lanes nearest the spine take more capacitance, and the margin that would move
+  them (runs l7 and l8) moved the whole placement too.
+  The top's placement reads -83.0 ps in CI (the texture's output lanes at the placement
+  estimate's M4 and M5 values; open). Timing-driven placement moves from run to run by more than the
+  changes themselves: runs l4 to l8, each one change from the one before, left a register or a band's
+  gates 100 to 720 um from their neighbours, and sign-off read -190.1 ps on run l8 against -72.1 ps on
+  run l3 (runs/l1_top_texture_lanes.rst). The stage-2 clock gate's enable loses the depth of the gate's
+  own tree, about 200 ps, on a 640 um path.
+  Before the lanes, run t23 (commit 5ad0827) read -160.2 ps at the slow corner (the texture's stage-2
+  clock gate enable, its middle span and the fill broadcast), 2,045 of 15,209 endpoints missing by
+  102.3 ns, and run t18's whole run -128.7 ps.
+* Clocks and drop of the top on run m1: 31 port registers more than 33.3 ps from the mean clock
+  arrival (the worst a texture stage-1 register 39.2 ps early; the tree step aims input-only registers
+  at 30 ps, 3.3 ps inside the bar), and 3.80% of static drop on VDD in the channel over the north row
+  where the texture's stage-1 registers and their clock buffers now stand (VDD_SW and VSS met).
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
   The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
   specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the
@@ -151,12 +173,12 @@ Open (each miss of the sign-off command that a run has shown is listed in signof
   slots, and a slot stays busy about 17 cycles from its reservation to its tag write, so four lines
   are in flight at most (review table, row O-1).
 * The levels check stays open until the partition's own run passes.
-* Top size: 62,801 cells in the routed layout (run t23) against at most 56,000. Partition utilization: 57.6%
-  against 63%.
+* Partition utilization: 57.6% against 63%.
 * The macro models hold their read data while the chip enable is low, where the kit's tag macro model
   returns unknown; a design that relied on held read data would not be caught by the bench.
-* CI routes the partition but places the top only: the top's stages after placement, about 10
-  minutes at eight threads and more at CI's four, would take CI past its 30 minute aim (see below).
+* CI routes the partition but places the top only: the top's stages after placement, about 15
+  minutes at eight threads with its GDS (run m1) and more at CI's four, would take CI past its 30
+  minute aim (see below).
 * The bench's four-state runs take 79 s of processor time in all, in parallel; 17.5 s is their wall time.
 
 ## Building and testing
@@ -175,12 +197,13 @@ flow at full size (the partition through detailed route, its ECO stage and the v
 database; the top through placement on those views), the early sign-off checks on the placed
 layouts, the flow gate, the project's own checks on those layouts and the equivalence of each
 level's latest netlist with the RTL, and the bench's four-state runs. In a fresh clone with an empty
-HOME it passed at commit 82d3072 in 31.5 minutes and at commit 14af32f in 27.1 minutes, each with
-sign-off and flow runs beside it on the same machine. There the routed partition read +1.9 ps of
-setup and +8.5 ps of hold in the flow metric, the top's placement -32.8 ps (-32.9 ps at 14af32f), and
-flat timing at the slow corner -43.8 ps at the partition boundary (a band's clamp enable into
-partition 1's fill slots; -46.2 ps at 14af32f). The top's stages after placement took about 10 minutes
-at eight threads in run t19 (18 minutes with its GDS, beside a sign-off run), so CI stops at the top's
+HOME it passed at commit d31db07 in 19.3 minutes and at ea0534b in 25.9 minutes (and at 700c87c in 29.3 minutes,
+82d3072 in 31.5), with sign-off and flow runs beside it on the same machine. There the routed
+partition read +1.9 ps of setup and +8.5 ps of hold in the flow metric, the top's placement
+-83.0 ps (-228.8 ps at 700c87c, -32.8 ps at 82d3072 before the lanes), and flat timing at
+the slow corner -159.1 ps at the partition boundary (a band's fetch clamp enable into partition 0's
+fetch port registers, on placement estimates with ideal clocks; -43.8 ps at 82d3072). The top's stages after placement took about 15 minutes at eight
+threads in run m1 (with its GDS), so CI stops at the top's
 placement; they and the whole sign-off runs are made from make as below (`make signoff`).
 
 | Command | What it does |

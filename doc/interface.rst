@@ -96,8 +96,10 @@ Top ports
      - out
      - 64
      - clk
-     - 0
-     - Request word (L2 protocol below)
+     - none
+     - Request word (L2 protocol below). Not reset. Changes only with ``l2_req_valid``, except that
+       the requests that an assertion of ``rst_n`` cuts off appear on it in cycles a+2 and a+3 (Reset
+       windows) with ``l2_req_valid`` 0. Random after power-up.
    * - ``l2_req_credit``
      - in
      - 1
@@ -174,8 +176,10 @@ Top ports
      - out
      - 32
      - ring_clk
-     - 0
-     - Ring frame
+     - none
+     - Ring frame. Not reset. Changes only with ``ring_out_valid``, except that during a ring reset
+       each frame that arrives for forwarding appears on it with ``ring_out_valid`` 0. Random after
+       power-up.
    * - ``pwr_sleep_req``
      - in
      - 1
@@ -328,7 +332,8 @@ Partition ports
      - 1
      - 0
      - No slot busy or being reserved, miss port empty, no invalidation or BIST running, and while
-       ``ctl_sleep`` is high no lookup in the pipeline. Low in the first cycle of ``ctl_sleep``.
+       ``ctl_sleep`` is high no lookup in its cycles 1 to 3 (a response in the register of cycle 4
+       does not count). Low in the first cycle of ``ctl_sleep``.
    * - ``ctl_bist_start``
      - in
      - 1
@@ -400,9 +405,9 @@ fetch again later. The partition does not tell a clean, plain or retry miss apar
    * - 4
      - ``fetch_rsp_valid`` = 1, with ``fetch_rsp_hit`` and ``fetch_rsp_data``
 
-A lookup hits when exactly one way holds a valid tag word of the address's tag with correct parity,
-and that way is neither reserved by a slot in the set nor hit by a collision. A partition never holds
-one line in two ways.
+A lookup hits when exactly one way that no slot in the set has reserved holds a valid tag word of the
+address's tag with correct parity, and that way is not hit by a collision. A line is in two ways only
+while a slot has reserved one of them.
 
 
 Miss and fill ports of the partition
@@ -467,14 +472,20 @@ breaks these rules is a fault of the L2, which the block does not filter.
      - Event
    * - m
      - Partition p's miss taken into its band register (the lookup's cycle 4)
+   * - m+1
+     - Miss registered at the spine centre
    * - m+2
-     - Head of p's queue at the spine centre, pick stage
+     - Miss written into p's queue
    * - m+3
+     - Head of p's queue, pick stage
+   * - m+4
      - Table stage (decision cycle d). Entry allocated.
    * - m+5
-     - p's band gets its credit back
+     - Allocation register
    * - m+6
-     - ``l2_req_valid`` high, if a credit was in hand in m+4 and no older request waits
+     - p's band gets its credit back
+   * - m+7
+     - ``l2_req_valid`` high, if a credit was in hand in m+5 and no older request waits
    * - f
      - Beat 0 at the L2 port (any cycle after the request)
    * - f+3
@@ -558,10 +569,10 @@ it arrived.
        fault of the ring master.
 
 The reply has reply = 1, the request's write bit and address, and hop 0. Its data are the value read,
-or the data written for a write. If the access was carried out in a clk cycle in which the clk
-domain's synchronized reset was in effect, the reply has error = 1, data 0 for a read, and the access
-had no effect. If a forwarded frame and the reply are due in one cycle, the forwarded frame leaves
-first and the reply leaves in the next cycle without a forwarded frame.
+or the data written for a write. If the access was carried out in a clk cycle from cycle a+2 of an
+assertion of ``rst_n`` through cycle 2 of its release (Reset windows), the reply has error = 1, data
+0 for a read, and the access had no effect. If a forwarded frame and the reply are due in one cycle,
+the forwarded frame leaves first and the reply leaves in the next cycle without a forwarded frame.
 
 One access at most is outstanding on the whole ring. The master waits for each reply, for a write
 too, before it sends the next request to any node.
@@ -594,7 +605,7 @@ the frame's data. Its reply returns all 16 bits as sent.
      - [1] = 1, state OFF
      - [0] rail on (states ON, DRAIN and ISOLATE). [1] ``pwr_sleep_ack``. [2]
        ``pwr_sleep_req`` after its synchronizer. [3] ``pwr_rail_good`` after its synchronizer.
-       [7:4] sequencer state code. Bits [3:2] read their synchronized inputs in reset too.
+       [7:4] sequencer state code. Bits [3:2] have no reset value.
    * - 0x02
      - BIST_CTRL
      - W, R
@@ -719,7 +730,9 @@ WAKE_CLOCK.
      - The pulse arrives after the clamps and input gates have closed, so no test runs. The busy bit
        stays 0.
    * - BIST_CTRL written in DRAIN
-     - The test runs, and the drain waits for it, because ``ctl_idle`` is low.
+     - Free. The test runs with the drain waiting for it, or, written in the last cycles of a drain
+       whose other conditions hold, it starts and the partition reset of STOP_RESET cuts it off. Its
+       result is lost with the rail. BIST is started in ON.
    * - Ring and texture traffic in any state
      - Passed as normal. The counters keep their values.
    * - ``test_mode`` high
@@ -832,7 +845,7 @@ Reset of rst_n alone
 
 The ring node keeps forwarding frames. The clk side of the handshake is not reset by ``rst_n``
 and follows the ring side's request, so it starts idle once the ring reset has passed through the
-synchronizer. An access carried out while the synchronized reset is in effect is answered with
+synchronizer. An access carried out in the cycles given under Node behaviour is answered with
 error = 1 and has no effect. The counters, the busy bits and the BIST state are cleared.
 
 First allowed cycles
@@ -958,11 +971,11 @@ m+k.
    * - k
      - Outcome
    * - 0
-     - One is picked in m+2 in round-robin order and the other is merged in the same grant. One
+     - One is picked in m+3 in round-robin order and the other is merged in the same grant. One
        entry with both subscriber bits, one L2 request. Both partitions receive all four beats in
        the same cycles.
    * - 1
-     - p's entry is allocated in m+3. q's grant is judged in m+4, sees that allocation and sets q's
+     - p's entry is allocated in m+4. q's grant is judged in m+5, sees that allocation and sets q's
        bit. One L2 request, both receive all four beats.
    * - 2 or more
      - Decided by the state of X's entry in q's decision cycle, as in the next table.

@@ -213,9 +213,10 @@ There are three kinds of miss, which look the same at the fetch port.
      - Condition
      - Effect
    * - Clean miss
-     - No way hits, no collision (below), no slot of this partition holds the line, a slot is free,
-       the set has a way that no other slot has reserved, ``ctl_sleep`` was low at the pins in the
-       compare cycle, and no BIST start pulse came in or before the compare cycle.
+     - No way hits, no collision (below), no slot of this partition holds the line, a slot is free
+       in the decision cycle, the set has a way that no other slot has reserved, ``ctl_sleep`` was
+       low at the pins in the compare cycle, and no BIST start pulse came in or before the compare
+       cycle.
      - A slot and a victim way are reserved.
    * - Plain miss
      - No way hits and no collision, but one of the other conditions of a clean miss fails.
@@ -328,7 +329,7 @@ invalidation and a running test included. The partition then works through these
 1. ``fetch_req_ready`` and ``ctl_idle`` are low from cycle b+1, and ``ctl_bist_done`` and
    ``ctl_bist_fail`` are cleared. No slot is reserved by a lookup whose decision cycle is b+1 or
    later. The fetch taken in cycle b is answered normally.
-2. The partition waits until the lookup pipeline is empty and every slot is free.
+2. The partition waits until no lookup is in its cycles 1 to 3 and every slot is free.
 3. ``icf_mbist`` runs March C- on all 24 macros (3,200 cycles). The wrappers' multiplexers give it
    the macros' address and controls. The solid backgrounds reach the data macros through the fill
    write-data registers (the fill input register, and row 0's gathered copies as well), so no macro
@@ -354,8 +355,9 @@ reserved complete their fills. ``fetch_req_ready`` is low from the cycle after `
 rises again in the cycle after ``ctl_sleep`` falls, so every fetch taken in the drain is answered
 before the top closes the clamps. ``ctl_idle`` comes from a register. It is high when the partition is
 in normal operation (no invalidation or BIST), no slot is busy, no reservation is being made, the miss
-port holds nothing and, while ``ctl_sleep`` is high, no lookup is in the pipeline. In the first cycle
-that ``ctl_sleep`` is high, ``ctl_idle`` is computed low.
+port holds nothing and, while ``ctl_sleep`` is high, no lookup is in its cycles 1 to 3 (a response in
+the register of cycle 4 does not count). In the first cycle that ``ctl_sleep`` is high, ``ctl_idle``
+is computed low.
 
 
 Top
@@ -368,8 +370,9 @@ Each partition's miss port ends in a register in its own spine band, and each pa
 of four misses (one per slot) at the spine centre. The band holds one credit for each free queue
 entry, and ``miss_ready`` is a register that is high while a credit is in hand, so a partition can
 hand over a miss in every cycle and no combinational path crosses the boundary. A taken miss crosses
-to its queue in the next cycle, and a credit returns to the band, through a register, when the table
-takes the miss. Only registers cross between the bands and the centre.
+to a register at the centre in the next cycle and is written into its queue in the cycle after. A
+credit returns to the band two cycles after the table takes the miss, through the verdict register
+and a band register. Only registers cross between the bands and the centre.
 
 The pending-subscriber table (``icf_pending_table``) holds 16 entries in flops. Each entry holds a
 line address, an 8-bit subscriber vector and a state, which is free, open (allocated, first beat not
@@ -378,7 +381,10 @@ port.
 
 The miss arbiter (``icf_miss_arbiter``) sees the head of each partition's queue. In the pick stage it
 chooses one head in round-robin order, starting at the partition after the last one picked, and
-registers the compares of every pair of heads. Heads already in the table stage are not picked. In
+registers the compares of every pair of heads. The first pick after a reset starts at partition 0.
+Heads in the table stage are not picked, and neither is the head of a queue whose head the registered
+verdict takes in that cycle. That queue's next head is picked one cycle later, once its compares are
+registered, so two misses of one partition in consecutive cycles reach the L2 three cycles apart. In
 the table stage, one cycle later, every head that could be picked in the pick cycle and holds the
 granted line joins the grant, and the table takes or refuses it. This cycle is called the table
 decision cycle d. A refused grant leaves its heads in their queues, and they can be picked again
@@ -406,18 +412,20 @@ selects against the queue state they stand for.
      - ``miss_valid`` and ``miss_ready`` high at the partition's miss port (the lookup's cycle 4).
        The band register is loaded at the end of the cycle.
    * - m+1
-     - The miss crosses to the centre and is written into its queue.
+     - The miss crosses to the centre and is registered there.
    * - m+2
-     - Head of the queue. Pick stage, head compares and grant registered.
+     - The miss is written into its queue.
    * - m+3
-     - Table stage (d = m+3). Merge of the heads with the same line. The granted line is compared
-       with every entry. The subscriber bits are set in an open entry, or a free entry is allocated.
+     - Head of the queue. Pick stage, head compares and grant registered.
    * - m+4
+     - Table stage (d = m+4). Merge of the heads with the same line. The granted line is compared
+       with every entry. The subscriber bits are set in an open entry, or a free entry is allocated.
+   * - m+5
      - Allocation register. With the request queue empty and a credit in hand, the request register
        is loaded directly.
-   * - m+5
-     - Request register. The band gets its credit back.
    * - m+6
+     - Request register. The band gets its credit back.
+   * - m+7
      - ``l2_req_valid`` at the L2 port.
 
 The outcome is decided against the state that each entry will have at the end of cycle d, which
@@ -589,8 +597,8 @@ are asynchronous and pass an ``icf_sync`` each.
      - running
      - 1
      - 0
-     - ON when the request falls. ISOLATE when at least 8 cycles have passed in DRAIN, every
-       ``ctl_idle`` is high and the table is empty.
+     - ON when the request falls, even in a cycle in which ISOLATE is due. ISOLATE when at least 8
+       cycles have passed in DRAIN, every ``ctl_idle`` is high and the table is empty.
    * - ISOLATE
      - 5
      - open
@@ -702,8 +710,10 @@ its counterexample became.
      - A lookup of the evicted line whose tag read precedes the tag write compares in the tag write
        cycle, while the slot still masks the way and the way's data macros are busy. One whose tag
        read falls in the tag write cycle is a retry miss and reserves nothing. One whose tag read
-       follows sees the new tag. "A slot holds the line" and "a slot is free" are judged as if read
-       in the compare cycle, so a slot in its tag write cycle holds its line and is not free.
+       follows sees the new tag. "A slot holds the line" is judged as if read in the compare cycle,
+       so a slot in its tag write cycle holds its line. "A slot is free" is judged in the decision
+       cycle, so a lookup that compares in the tag write cycle of the last busy slot can reserve that
+       slot for another line.
      - A slot freed before its tag write, a tag read without collision beside a tag write, or a
        collided miss that reserves, each reserve a second way for the filled line. Bench ``dr1``:
        every line of a full set looked up in turn while a fill replaces one of them, with the other
@@ -803,8 +813,9 @@ edge a+3, which resets the partitions. The reset copies clear the table, request
 counter, miss queues and band credits, fill path valid bits, counters and BIST state at edge a+3. The
 clk side of the ring handshake is not reset by ``rst_n``, because it must still answer. Cores and the L2 are reset by ``rst_n`` and
 drop every outstanding transfer when it is asserted, and the L2 never returns a fill for a request
-sent before a reset. The ring node keeps forwarding, and an access carried out while the synchronized
-reset is low gets an error reply and has no effect. The texture pipe is not reset.
+sent before a reset. The ring node keeps forwarding, and an access carried out from cycle a+2 through
+cycle 2 after the release (counted below), while the ring registers' reset copy is low, gets an
+error reply and has no effect. The texture pipe is not reset.
 
 Edges after a release are counted from edge 1, the first rising clk edge at which ``rst_n`` is
 sampled high. The synchronized reset is high in cycle 2 and the copies in cycle 3, the L2 port's

@@ -43,7 +43,7 @@ placed timing (runs/t11_top_arbiter_selects.rst); the bench's cycle figures did 
 | Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized; 54,539 in the routed layout, with the port buffers, the bus repeaters, the receivers and the hold cells (met; 62,801 in run t23) | synthesis and layout measurement, m1, ea0534b |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 5d8639b |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b |
-| Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open) | bench workload, 5d8639b |
+| Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open), from the first line's beat 0 to the last line's beat 3 at the L2 port. The workload has 64 new lines, two per set, whose half 0 all eight cores fetch in the same order from the same cycle. Each core presents one fetch a cycle, sweeping over the first 24 lines that it has not yet hit, so a missed line is fetched again when the sweep returns to it, after one fetch of each other line in the window. The L2 sends beat 0 in the cycle after the request, oldest request first, and returns each of its 16 credits in the cycle after a line's beat 3. | bench workload, 5d8639b, repeated on e2592ce |
 | Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second), RTL and placed top netlist | check-fill-latency, check-fill-latency-layout, 350effd |
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 5d8639b |
 | Bench time, all runs together | under 40 s | 18.3 s in Verilator (5d8639b); 17.5 s wall in the four-state simulator, all runs from one compile (79 s of processor time, load 15) | bench, bench-sim, 858041d; 15.3 s in CI's run at 9bca9ad |

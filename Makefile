@@ -65,12 +65,18 @@ check-selftest:
 	! python3 scripts/flow_gate.py --level icf_partition --metrics tests/cases/flow_metrics_bad.json \
 		--log tests/cases/flow_log_unmatched.log > $(BUILD)/selftest_gate.log
 	grep -q "FAIL icf_partition_flow_unmatched_constraints" $(BUILD)/selftest_gate.log
+	! python3 scripts/flow_gate.py --level icf_partition --metrics tests/cases/flow_metrics_routed.json \
+		--log /dev/null --drc tests/cases/router_violations_bad.txt > $(BUILD)/selftest_gate_drc.log
+	grep -q "FAIL icf_partition_flow_router_violations: 3" $(BUILD)/selftest_gate_drc.log
+	! python3 scripts/flow_gate.py --level icf_partition --metrics tests/cases/flow_metrics_routed.json \
+		--log /dev/null > $(BUILD)/selftest_gate_nodrc.log
+	grep -q "cannot run: the layout is routed" $(BUILD)/selftest_gate_nodrc.log
 
 check-gate: metrics-partition metrics-top
 	python3 scripts/flow_gate.py --level icf_partition --metrics $(BUILD)/metrics/icf_partition.json \
-		--log $(BUILD)/metrics/icf_partition.log
+		--log $(BUILD)/metrics/icf_partition.log --drc $(BUILD)/icf_partition/router_violations.txt
 	python3 scripts/flow_gate.py --level silverbell_icf --metrics $(BUILD)/metrics/silverbell_icf.json \
-		--log $(BUILD)/metrics/silverbell_icf.log
+		--log $(BUILD)/metrics/silverbell_icf.log --drc $(BUILD)/silverbell_icf/router_violations.txt
 
 check: check-floorplan check-selftest check-gate
 

@@ -270,6 +270,13 @@ global_connect
 check_placement
 puts "wiring faults [wiring_faults]"
 
+# the router's count on the final database, which the flow gate reads
+set final_violations [check_route $reports/6_final_drc.rpt]
+set count_file [open $::env(STAGE_DIR)/router_violations.txt w]
+puts $count_file $final_violations
+close $count_file
+puts "router violations on the final database: $final_violations"
+
 # nets named as instances
 # the buffers made at placement share their names with their output nets, which a netlist reader takes as
 # one identifier declared twice; such nets take a suffix

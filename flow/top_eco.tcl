@@ -360,7 +360,20 @@ foreach net {VDD VDD_SW VSS} {
 }
 puts "wiring faults: [wiring_faults]"
 report_bare_ports
+file delete $reports/6_final_drc.rpt
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt -verbose 1
+
+# the router's count on the final database, which the flow gate reads
+set final_violations 0
+if {[file exists $reports/6_final_drc.rpt]} {
+    set drc_report [open $reports/6_final_drc.rpt]
+    set final_violations [regexp -all -line {^violation type} [read $drc_report]]
+    close $drc_report
+}
+set count_file [open $::env(STAGE_DIR)/router_violations.txt w]
+puts $count_file $final_violations
+close $count_file
+puts "router violations on the final database: $final_violations"
 
 # final database
 # written before extraction, which drops the router's patches

@@ -34,7 +34,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--metrics", required=True)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--drc", help="the router's violation count, one number in a file")
+    parser.add_argument("--drc", help="the router's violation count on the final database, one number in a "
+                        "file; needed when the latest layout is routed")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -42,10 +43,7 @@ def main():
         metrics = json.load(open(arguments.metrics))
         unmatched = unmatched_constraints(arguments.log)
         pending = pending_keys(arguments.pending)
-        drc = None
-        if arguments.drc:
-            drc = int(open(arguments.drc).read().split()[0])
-    except (OSError, ValueError, IndexError) as error:
+    except (OSError, ValueError) as error:
         print(f"flow gate {arguments.level}: cannot run: {error}")
         return 2
 
@@ -65,11 +63,22 @@ def main():
         ("hold_slack", metrics["hold_wns_ps"] >= 0, f"{metrics['hold_wns_ps']} ps"),
     ]
     if metrics["unrouted_nets"] >= 0:
+        # a routed layout is judged on the router's count too, which must be given and readable
+        if not arguments.drc:
+            print(f"flow gate {arguments.level}: cannot run: the layout is routed and no violation count is given")
+            return 2
+        try:
+            words = open(arguments.drc).read().split()
+            if len(words) != 1:
+                raise ValueError(f"{arguments.drc} holds {len(words)} words, not one count")
+            drc = int(words[0])
+        except (OSError, ValueError) as error:
+            print(f"flow gate {arguments.level}: cannot run: {error}")
+            return 2
         items.append(("unrouted_nets", metrics["unrouted_nets"] == 0, metrics["unrouted_nets"]))
+        items.append(("router_violations", drc == 0, drc))
     else:
         print(f"note {arguments.level}: not routed yet, unrouted nets and router violations are not judged")
-    if drc is not None:
-        items.append(("router_violations", drc == 0, drc))
 
     failed = 0
     for name, ok, figure in items:

@@ -22,11 +22,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_disable_timing [get_cells u_partition*]
 
 # drivers and loads
-# every port is driven by a mid-size buffer of the neighbouring block. the fetch loads are a core's
-# port register beside the edge, the others a repeater of the L2, the texture unit or the ring.
+# every input is driven by a mid-size buffer of the neighbouring block and every output is loaded
+# with 10 fF, the specification's chosen values (Drivers and loads).
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [get_ports fetch*]
-set_load 6 [get_ports {l2_* tex_* ring_* pwr_* scan_*}]
+set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
@@ -38,18 +37,6 @@ set_input_delay {*}$outside -max 235 $fetch_inputs
 set_input_delay {*}$outside -min 0 $fetch_inputs
 set_output_delay {*}$outside -max 235 $fetch_outputs
 set_output_delay {*}$outside -min 0 $fetch_outputs
-
-# clamp enables to the fetch responses
-# the enable copies of a partition's fetch clamps change only while its fetch_rsp_valid and
-# fetch_rsp_hit are low, in the cycles before, of and after the change: the sequencer closes the clamps after the
-# partition has emptied its lookup pipeline, and opens them before any request can be accepted. so
-# valid and hit carry no event from an enable, and fetch_rsp_data, which a core reads only with valid,
-# may settle late. assertions in icf_partition_boundary check the rule. the band's miss event
-# register samples the same clamped valid and hit, so it sees no event from an enable either.
-# fetch_req_ready rises with the enable and stays timed.
-set_false_path -from [get_cells {gen_boundary*.u_boundary.fetch_open_q* gen_boundary*.u_boundary.data_open_q*}] \
-    -to [concat [get_ports {fetch*_rsp_valid fetch*_rsp_hit fetch*_rsp_data*}] \
-        [get_cells gen_boundary*.u_boundary.band_miss_event*]]
 
 # l2 request and fill
 set l2_inputs [get_ports {l2_req_credit l2_fill_*}]

@@ -16,11 +16,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
-# every port is driven by a mid-size buffer of the neighbouring block. the fetch loads are a core's
-# port register beside the edge, the others a repeater of the L2, the texture unit or the ring.
+# every input is driven by a mid-size buffer of the neighbouring block and every output is loaded
+# with 10 fF, the specification's chosen values (Drivers and loads).
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [get_ports fetch*]
-set_load 6 [get_ports {l2_* tex_* ring_* pwr_* scan_*}]
+set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

@@ -308,12 +308,12 @@ Coverage marked planned has not run.
        as false. A copy that changed next to a response at the port would cut that response, and no
        timing check would see it.
      - medium
-     - The paths from the enable copies to the fetch response ports are false. A copy changes only
-       while the partition's ``fetch_rsp_valid`` and ``fetch_rsp_hit`` are low in the cycle before,
-       of and after the change, because the clamps close after the lookups have drained and open
-       before a fetch is taken. The strip copies load from a band register of the sequencer's lead
-       control, so every clamp closes in the cycle that the partition reset reaches its pin.
-       ``fetchN_req_ready`` stays timed.
+     - The paths from the enable copies to the fetch response ports and to the band's miss event
+       register are timed in every mode, as one-cycle paths. A reset closes the clamps at edge a+2,
+       in the cycle in which the partition answers a fetch taken in a-2, and the interface gives
+       that cycle's outputs with the clamps on. The strip copies load from a band register of the
+       sequencer's lead control, so every clamp closes in the cycle that the partition reset reaches
+       its pin.
      - Assertions ``fetch_clamp_change_idle`` and ``fetch_clamp_change_next_idle`` in every bench
        run, pass. The band's miss event register samples the same clamped valid and hit, so the false
        path ends there too (run t5), covered by the same assertions. Timing with the false path,

@@ -658,13 +658,14 @@ partition. The copies in the strip load from a band register of the sequencer's 
 the synchronized reset reaches the strip. ``ctl_idle`` is registered in the band after its clamp.
 
 The paths from the fetch clamp enable copies to the fetch response ports (``fetchN_rsp_valid``,
-``fetchN_rsp_hit``, ``fetchN_rsp_data``) are false in the constraints. A copy changes only while the
-partition's ``fetch_rsp_valid`` and ``fetch_rsp_hit`` are low, in the cycle before the change, in the
-cycle of the new value and in the next. The clamps close after the partition has emptied its lookup
-pipeline, and open before any fetch can be taken, so valid and hit carry no event from an enable, and
-``fetch_rsp_data``, which a core reads only with valid, may settle late. The assertions
-``fetch_clamp_change_idle`` and ``fetch_clamp_change_next_idle`` in ``icf_partition_boundary`` check
-the rule with ``test_mode`` low. ``fetchN_req_ready`` rises with the enable and stays timed.
+``fetchN_rsp_hit``, ``fetchN_rsp_data``) and to the band's miss event register are timed as one-cycle
+paths in every mode. Outside a reset a copy changes only while the partition's ``fetch_rsp_valid`` and
+``fetch_rsp_hit`` are low, in the cycle before the change, in the cycle of the new value and in the
+next: the clamps close after the partition has emptied its lookup pipeline and open before any fetch
+can be taken. The assertions ``fetch_clamp_change_idle`` and ``fetch_clamp_change_next_idle`` in
+``icf_partition_boundary`` check this with ``rst_n`` high and ``test_mode`` low. A reset closes the
+clamps at edge a+2, in the cycle in which the partition answers a fetch taken in a-2, so that
+cycle's outputs carry the clamps' event.
 
 
 Protocol model

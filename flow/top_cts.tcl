@@ -87,6 +87,9 @@ report_stage_slack 4_cts_before_repair
 # each partition's registers are to be clocked with the top's at their mean arrival, at the slow corner.
 # the registers in a partition come the partition's least tree delay after its clock pin, as its timing
 # view gives it. a partition that comes earlier gets a chain of delay buffers in front of its clock gate.
+# the aim is TOP_PARTITION_CLOCK_LEAD before the mean: the tree's wires are estimated here, and the
+# extracted wires take the top's registers further forward than a partition's pin, whose path ends in
+# delay cells and the clock gate
 proc clock_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
@@ -116,7 +119,7 @@ foreach partition [$block getInsts] {
     set gate_clock [get_pins [plain_name $gate]/CLK]
     lassign [$gate getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set early [expr {$mean - [clock_arrival $pin slow] - $tree_delay}]
+    set early [expr {$mean - $::env(TOP_PARTITION_CLOCK_LEAD) - [clock_arrival $pin slow] - $tree_delay}]
     set cells 0
     set step 0
     while {$early > $step / 2 && $cells < $::env(TOP_CLOCK_DELAY_MAX)} {
@@ -127,7 +130,8 @@ foreach partition [$block getInsts] {
         set early [expr {$early - $step}]
         incr cells
     }
-    puts [format "clock balance: %s, %d delay cells, its registers %.1f ps from the top's mean" $name $cells [expr {-$early}]]
+    puts [format "clock balance: %s, %d delay cells, its registers %.1f ps from the top's mean" $name $cells \
+        [expr {-$early - $::env(TOP_PARTITION_CLOCK_LEAD)}]]
 }
 
 # port register balance

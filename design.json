@@ -77,7 +77,9 @@
       "+test=rail",
       "+test=bist",
       "+test=parity",
-      "+test=table"
+      "+test=table",
+      "+test=starve",
+      "+test=l2_reset_cut"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,9 +4,10 @@ Silverbell-ICF design review
 Each row is a case that failed on the reviewed architecture, with the fix that the specification now
 holds and the test or run that covers it. Rows DR-1 to DR-10 come from the review before design work,
 rows R2-1 to R2-6 from a second review of the specification, row M-1 from the protocol models, and rows
-C-1 to C-15 are later changes to the architecture, each with the failing case that it avoids. Row O-1
+C-1 to C-17 are later changes to the architecture, each with the failing case that it avoids. Row O-1
 is an open conflict. Bench runs are named as in the testbench (``workload``, ``random``,
-``collisions``, ``dr1``, ``reset``, ``ring``, ``rail``, ``bist``, ``parity``, ``table``), and every
+``collisions``, ``dr1``, ``reset``, ``ring``, ``rail``, ``bist``, ``parity``, ``table``, ``starve``,
+``l2_reset_cut``), and every
 one of them passes on the current RTL. Both Murphi models pass, and each of their fault variants fails
 as it must. The own checks ``check-xprop``, ``check-rail-off`` and ``check-fill-latency`` pass.
 Coverage marked planned has not run.
@@ -318,6 +319,27 @@ Coverage marked planned has not run.
        run, pass. The band's miss event register samples the same clamped valid and hit, so the false
        path ends there too (run t5), covered by the same assertions. Timing with the false path,
        open.
+   * - C-16
+     - With the pending table full, cores 6 and 7 hold eight entries open on a slow L2 while cores 0
+       to 5 miss a new line every cycle on a fast one. A refused pick moved the round-robin pointer
+       and left no claim, so each freed entry went to the partitions whose turn met it: partitions 0,
+       2 and 4 got 8, 4 and 7 requests in 5,000 cycles against about 410 for 1, 3 and 5.
+     - high
+     - A miss refused for want of an entry claims the next free entry; claims are served oldest
+       first, the oldest claimant is picked ahead of the round robin, and merges into open entries
+       are never held back (Miss path and pending table).
+     - Bench ``starve`` at ``WAYS`` = 8 and 4 (each partition within 16 allocations, equal shares
+       within a ratio of 1.5, a merge with the table full), fails before the claims and passes with
+       them: 208 or 209 requests for each of partitions 0 to 5, at most 7 allocations of wait. The
+       fill protocol model with claims and its fault variant ``CLAIM_DROP``.
+   * - C-17
+     - An L2 reset by ``rst_n`` drops ``l2_fill_valid`` as ``rst_n`` falls, cutting a line two edges
+       before the synchronized reset is low, and the beat-order assertion ``fill_beat_continues``
+       stopped the simulation.
+     - low
+     - The beat-order assertions are also disabled while ``rst_n`` is low at the pin.
+     - Bench ``l2_reset_cut`` (cuts after each beat, ``rst_n`` falling early and late in the cycle),
+       fails before and passes after.
    * - O-1
      - Kernel launch: all eight cores miss 64 new lines. The block must deliver a line to all
        subscribers every 4 cycles. Each partition has four slots, and a slot is busy from its

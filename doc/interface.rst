@@ -775,7 +775,9 @@ one cycle later. The readies still change only at clock edges, so a core and the
 every transfer. Each core drops every fetch still outstanding when ``rst_n`` is asserted, including
 any taken in cycles a and a+1, and their responses are not sent. A lookup in the partition pipeline is
 lost. The L2 drops every request outstanding and sends no fill for it, and a partial line in the fill
-path is discarded. The beat-order assertions are not checked while the reset is in effect.
+path is discarded. The beat-order assertions are not checked from the moment ``rst_n`` falls at the
+pin until the reset copies are released (cycle 3 of the release), so a line that the L2 cuts when
+``rst_n`` falls fires none of them.
 
 Release of rst_n
 ~~~~~~~~~~~~~~~~
@@ -1007,8 +1009,9 @@ cycle d.
 
 A waiting miss stays at the head of its partition's queue, and the partition's later misses wait
 behind it. ``miss_ready`` stays high while the band has a credit, so the partition can still hand over
-its other reserved misses. The waiting miss is picked again in its round-robin turn and refused while
-its line's entry is closed, and the misses of other partitions are picked in between.
+its other reserved misses. The waiting miss is picked again in its round-robin turn, or every other cycle
+while it holds the oldest claim, and is refused while its line's entry is closed. The misses of other
+partitions are picked in between.
 
 Other shared resources
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1020,15 +1023,19 @@ Other shared resources
    * - Case
      - Outcome
    * - Every table entry in use
-     - A miss to a line in no entry waits at the head of its queue. Misses to open entries are still
-       merged.
+     - A miss to a line in no entry is refused, waits at the head of its queue and claims the next
+       free entry. Claims are served oldest first, those of one grant in partition order. While a
+       claim is held, a free entry goes only to the grant with the oldest claimant, whose head is
+       picked whenever it is not in the table stage. Misses to open entries are still merged. A
+       refused miss gets its entry before at most seven other allocations, and a held head is picked
+       within 16 cycles of reaching the head of its queue.
    * - Credit counter at 0
      - Requests wait in the queue in allocation order. Fills keep arriving.
    * - Credit pulse and request in one cycle
      - The count is unchanged.
    * - Two held misses to different lines in one cycle
-     - One is picked, in round-robin order from the partition after the last picked, and the other
-       in a later cycle.
+     - The one that holds the oldest claim is picked. Otherwise one is picked in round-robin order
+       from the partition after the last round-robin pick. The other is picked in a later cycle.
    * - Counter event and ring clear in one clk cycle
      - The count is 0.
    * - Ring read of a counter while events arrive

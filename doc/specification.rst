@@ -380,10 +380,12 @@ yet looked up) or closed (first beat looked up). The entry number is the request
 port.
 
 The miss arbiter (``icf_miss_arbiter``) sees the head of each partition's queue. In the pick stage it
-chooses one head in round-robin order, starting at the partition after the last one picked, and
-registers the compares of every pair of heads. The first pick after a reset starts at partition 0.
-Heads in the table stage are not picked, and neither is the head of a queue whose head the registered
-verdict takes in that cycle. That queue's next head is picked one cycle later, once its compares are
+chooses one head and registers the compares of every pair of heads. The head of the partition that
+holds the oldest claim (below) is picked whenever it is not in the table stage. Otherwise the pick is
+in round-robin order, starting at the partition after the last round-robin pick, and only a
+round-robin pick moves the pointer. The first pick after a reset starts at partition 0. Heads in the
+table stage are not picked, and neither is the head of a queue whose head the registered verdict
+takes in that cycle. That queue's next head is picked one cycle later, once its compares are
 registered, so two misses of one partition in consecutive cycles reach the L2 three cycles apart. In
 the table stage, one cycle later, every head that could be picked in the pick cycle and holds the
 granted line joins the grant, and the table takes or refuses it. This cycle is called the table
@@ -391,6 +393,19 @@ decision cycle d. A refused grant leaves its heads in their queues, and they can
 from the next cycle, so a waiting miss does not hold up the misses of other partitions. It does hold
 up the later misses in its own queue. A head that arrives after a pick is not merged into that grant
 and is picked on its own later.
+
+A grant that needs an entry and cannot have one gives a claim on the next free entry to each of its
+partitions that holds none. A new claim is younger than every claim held, and claims made by one
+grant are ordered by partition number, lowest oldest. While any claim is held, a free entry is
+allocated only to a grant that contains the oldest claimant. Merges into open entries are never held
+back. A taken grant, allocated or merged, drops the claims of its partitions. The claims (one bit per
+partition), their order (one bit per pair of partitions) and the oldest claimant (one-hot) are
+registers in the table, so the allocation test and the pick both start from registers. A miss refused
+for want of an entry therefore gets one before at most seven other allocations, one for each older
+claim. A held head is picked within 16 cycles of reaching the head of its queue: at most seven
+round-robin picks of other partitions come first, and the oldest claimant is picked at most every
+other cycle, because it is in the table stage in the cycle after its pick. A miss whose line's entry
+is closed is refused without a claim until that entry is freed.
 
 The table's verdict is registered, and it moves the queues in the cycle after the table stage. It
 arrives late in the pick cycle, and it takes either every head of the set it judged or none of them.
@@ -400,7 +415,10 @@ The head that each outcome leaves is chosen by one-hot selects decoded a cycle a
 (the incoming line or entry 0 if the verdict keeps the head, the incoming line or entry 1 if it takes
 it), eight copies of each, so the lines compared are one gate from registers. An assertion checks each
 registered compare against the compare of the heads that it stands for, and another the decoded
-selects against the queue state they stand for.
+selects against the queue state they stand for. The oldest claimant is never in a taken verdict,
+because its claim is dropped in the decision cycle, so its pick is the same for both outcomes.
+Assertions check that claims stand only on held heads, that the oldest claimant is unique and is the
+one the age bits give, and that no entry is allocated past it.
 
 .. list-table:: Miss path, uncontended
    :header-rows: 1
@@ -431,7 +449,8 @@ selects against the queue state they stand for.
 The outcome is decided against the state that each entry will have at the end of cycle d, which
 includes the closing or freeing by a fill lookup in cycle d. The allocation made by the previous
 grant was written at the end of cycle d-1 and is seen. A free entry is the lowest-numbered one that
-is free at the start of cycle d, so an entry freed in cycle d is not allocated in that cycle.
+is free at the start of cycle d, so an entry freed in cycle d is not allocated in that cycle. While a
+claim is held, a free entry is allocated only to a grant that contains the oldest claimant.
 
 .. list-table:: Table decision for a miss to line X in cycle d
    :header-rows: 1
@@ -445,8 +464,10 @@ is free at the start of cycle d, so an entry freed in cycle d is not allocated i
      - The grant is refused. The misses stay at the heads of their queues and are picked again
        later.
    * - In an entry that is freed in cycle d, or in no entry
-     - A free entry is allocated with the subscribers and one request is queued. An entry freed in
-       cycle d can be allocated from cycle d+1. If no entry is free the misses wait.
+     - A free entry is allocated with the subscribers and one request is queued, unless a claim is
+       held and the grant does not contain the oldest claimant. An entry freed in cycle d can be
+       allocated from cycle d+1. A grant that gets no entry is refused, and each of its partitions
+       without a claim gets one.
 
 The table therefore never holds one line twice. Every subscriber of an entry was a subscriber
 before its first beat was looked up, so every subscriber receives all four beats.
@@ -728,12 +749,15 @@ its counterexample became.
        set and returns the lost read. Bench ``collisions`` and ``random``: two and four sets hit and
        filled at random at up to 90% of cycles, every hit's bytes checked by the reference model.
    * - F5
-     - The arbiter picks one queue head in round-robin order, and in the table stage, a cycle later,
-       every head of the same line from the pick cycle joins the grant, which the table then judges. A
-       refused grant leaves its heads in place. A waiting miss also blocks the misses behind it in its
-       partition's queue, which is not a deadlock. Heads that arrive after a pick are not merged into
-       it.
-     - No counterexample. Bench ``dr1`` and ``table`` (table full, a line merged into a full table).
+     - The arbiter picks the oldest claimant's head, or else one queue head in round-robin order, and
+       in the table stage, a cycle later, every head of the same line from the pick cycle joins the
+       grant, which the table then judges. A refused grant leaves its heads in place, and one refused
+       for want of an entry claims the next free entry. A taken grant drops its claims. A waiting miss
+       also blocks the misses behind it in its partition's queue, which is not a deadlock. Heads that
+       arrive after a pick are not merged into it.
+     - A taken grant that kept its claims leaves a claim on an empty buffer (fault variant). Bench
+       ``dr1``, ``table`` (table full, a line merged into a full table) and ``starve`` (table full,
+       every partition served within seven allocations of its refusal).
    * - F6
      - A credit and a request in the same cycle leave the counter unchanged. As built, a credit is
        registered at the port and can be spent two cycles after it is driven.

@@ -16,6 +16,9 @@ const
   -- judged in the next cycle, where an entry being freed is not yet taken again
   ARBITER_STAGES: 2;
 
+  -- 1 a taken grant drops the claims of its partitions, 0 it keeps them
+  CLAIM_DROP: 1;
+
 type
   partition_t: 0..PARTITIONS-1;
   slot_t: 0..SLOTS-1;
@@ -28,6 +31,7 @@ type
   wait_t: 0..DRAIN_WAIT;
   miss_code_t: 0..(LINES+1)*(LINES+1)-1;
   start_t: 0..ENTRIES;
+  claim_count_t: 0..PARTITIONS;
 
   slot_state_t: enum {slot_free, slot_queued, slot_waiting};
 
@@ -64,6 +68,8 @@ type
   top_r: record
     buffer: array[partition_t] of buffer_r;
     pointer: partition_t;
+    claim_count: claim_count_t;
+    claim_queue: array[partition_t] of partition_t;
     grant_valid: boolean;
     grant_line: line_t;
     grant_set: array[partition_t] of boolean;
@@ -127,6 +133,43 @@ begin
   return ENTRIES;
 end;
 
+function claimed(t: top_r; p: partition_t): boolean;
+begin
+  return exists i: partition_t do i < t.claim_count & t.claim_queue[i] = p end;
+end;
+
+-- claims in age order, oldest at the head; a set's new claims join in partition order
+procedure add_claims(var t: top_r; set: array[partition_t] of boolean);
+begin
+  for p: partition_t do
+    if set[p] & !claimed(t, p) then
+      t.claim_queue[t.claim_count] := p;
+      t.claim_count := t.claim_count + 1;
+    end;
+  end;
+end;
+
+procedure drop_claims(var t: top_r; set: array[partition_t] of boolean);
+var
+  kept: claim_count_t;
+begin
+  kept := 0;
+  for i: partition_t do
+    if i < t.claim_count then
+      if !set[t.claim_queue[i]] then
+        t.claim_queue[kept] := t.claim_queue[i];
+        kept := kept + 1;
+      end;
+    end;
+  end;
+  for i: partition_t do
+    if i >= kept then
+      undefine t.claim_queue[i];
+    end;
+  end;
+  t.claim_count := kept;
+end;
+
 function pending_count(l: l2_r): 0..ENTRIES;
 var
   count: 0..ENTRIES;
@@ -179,6 +222,8 @@ begin
     undefine top.buffer[p].line;
   end;
   top.pointer := 0;
+  top.claim_count := 0;
+  undefine top.claim_queue;
   top.grant_valid := false;
   undefine top.grant_line;
   undefine top.grant_set;
@@ -232,7 +277,9 @@ var
   grant_line: line_t;
   candidate: partition_t;
   found: boolean;
+  first: boolean;
   taken: boolean;
+  wanting: boolean;
   merge_state: entry_state_t;
   allocated: start_t;
   accepted: array[partition_t] of boolean;
@@ -418,8 +465,10 @@ begin
   end;
 
   -- table stage of the registered grant
+  -- while a claim is held, a free entry goes only to a set with the oldest claimant
   if ARBITER_STAGES = 2 & now_top.grant_valid then
     taken := false;
+    wanting := false;
     granted := entry_of(now_top, now_top.grant_line);
     if granted != ENTRIES then
       if MERGE_RULE = 0 then
@@ -434,12 +483,16 @@ begin
       end;
     end;
     if granted = ENTRIES then
-      for e: entry_t do
-        if granted = ENTRIES & now_top.table[e].state = entry_free then
-          granted := e;
+      if now_top.claim_count = 0 | now_top.grant_set[now_top.claim_queue[0]] then
+        for e: entry_t do
+          if granted = ENTRIES & now_top.table[e].state = entry_free then
+            granted := e;
+          end;
         end;
       end;
-      if granted != ENTRIES then
+      if granted = ENTRIES then
+        wanting := true;
+      else
         taken := true;
         top.table[granted].state := entry_open;
         top.table[granted].line := now_top.grant_line;
@@ -459,13 +512,27 @@ begin
           undefine top.buffer[p].line;
         end;
       end;
+      if CLAIM_DROP = 1 then
+        drop_claims(top, now_top.grant_set);
+      end;
+    elsif wanting then
+      add_claims(top, now_top.grant_set);
     end;
   end;
 
-  -- pick stage of the registered grant, round robin over buffers not already granted
+  -- pick stage of the registered grant: the oldest claimant when it is not already granted, otherwise
+  -- round robin over buffers not already granted. only a round-robin pick moves the pointer
   if ARBITER_STAGES = 2 then
     found := false;
+    first := false;
     undefine candidate;
+    if now_top.claim_count > 0 then
+      candidate := now_top.claim_queue[0];
+      if !(now_top.grant_valid & now_top.grant_set[candidate]) then
+        found := true;
+        first := true;
+      end;
+    end;
     for k: partition_t do
       if !found then
         candidate := (now_top.pointer + k) % PARTITIONS;
@@ -476,7 +543,9 @@ begin
       end;
     end;
     if found then
-      top.pointer := (candidate + 1) % PARTITIONS;
+      if !first then
+        top.pointer := (candidate + 1) % PARTITIONS;
+      end;
       top.grant_valid := true;
       top.grant_line := now_top.buffer[candidate].line;
       for p: partition_t do
@@ -618,6 +687,11 @@ invariant "every subscriber holds a waiting slot"
 invariant "credits conserved"
   top.credit + l2.available + pending_count(l2) + (l2.streaming ? 1 : 0) = CREDITS;
 
+invariant "claims only on buffered misses"
+  forall i: partition_t do
+    i < top.claim_count -> top.buffer[top.claim_queue[i]].valid
+  end;
+
 -- drain
 invariant "rail off only when quiet"
   seq.state = seq_off ->
@@ -652,6 +726,9 @@ cover "one line in flight twice"
 
 cover "both entries busy"
   forall e: entry_t do top.table[e].state != entry_free end;
+
+cover "a free entry held for the oldest claimant"
+  top.claim_count > 0 & exists e: entry_t do top.table[e].state = entry_free end;
 
 cover "rail off"
   seq.state = seq_off;

@@ -7,11 +7,12 @@ MODELS := fill_protocol lookup_pipeline
 # fault variants
 # each is MODEL.CONSTANT.VALUE with the message its run must report, so that the checks are
 # seen to fail on rules that the specification rejects
-MODEL_FAULTS := fill_protocol.MERGE_RULE.1 fill_protocol.MERGE_RULE.2 fill_protocol.DRAIN_WAIT.0 \
+MODEL_FAULTS := fill_protocol.MERGE_RULE.1 fill_protocol.MERGE_RULE.2 fill_protocol.DRAIN_WAIT.0 fill_protocol.CLAIM_DROP.0 \
   lookup_pipeline.MUTANT.1 lookup_pipeline.MUTANT.2 lookup_pipeline.MUTANT.3 lookup_pipeline.MUTANT.4
 MODEL_EXPECT_fill_protocol.MERGE_RULE.1 := fill beat out of order or repeated
 MODEL_EXPECT_fill_protocol.MERGE_RULE.2 := fill beat out of order or repeated
 MODEL_EXPECT_fill_protocol.DRAIN_WAIT.0 := invariant "rail off only when quiet" failed
+MODEL_EXPECT_fill_protocol.CLAIM_DROP.0 := invariant "claims only on buffered misses" failed
 MODEL_EXPECT_lookup_pipeline.MUTANT.1 := invariant "a line with a slot is in no hittable way" failed
 MODEL_EXPECT_lookup_pipeline.MUTANT.2 := invariant "a line with a slot is in no hittable way" failed
 MODEL_EXPECT_lookup_pipeline.MUTANT.3 := invariant "a line with a slot is in no hittable way" failed

@@ -6,6 +6,7 @@ module icf_l2_port
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 sync_rst_n,
+  input  logic                 pin_rst_n,
   input  logic                 scan_en,
 
   // l2 ports
@@ -294,15 +295,17 @@ module icf_l2_port
   queue_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !allocated_valid || write_pointer - read_pointer != (ENTRY_W + 1)'(TABLE_ENTRIES));
 
+  // the beat order is not checked while rst_n is low at the pin either, because the l2 drops its
+  // outputs as soon as rst_n falls, which cuts a line two edges before the synchronized reset is low
   // every beat but the first follows the previous beat of the same line in the cycle before
   fill_beat_follows: assert property (@(posedge clk)
-    disable iff (rst_n !== 1'b1 || sync_rst_n !== 1'b1 || port_rst_n !== 1'b1)
+    disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1 || sync_rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(fill_valid && fill_beat != 2'd0)
     || ($past(fill_valid) && $past(fill_beat) + 2'd1 == fill_beat && $past(fill_entry) == fill_entry));
 
   // every beat but the last is followed by the next beat of the same line in the cycle after
   fill_beat_continues: assert property (@(posedge clk)
-    disable iff (rst_n !== 1'b1 || sync_rst_n !== 1'b1 || port_rst_n !== 1'b1)
+    disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1 || sync_rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !($past(fill_valid) && $past(fill_beat) != 2'd3)
     || (fill_valid && fill_beat == $past(fill_beat) + 2'd1 && fill_entry == $past(fill_entry)));
 

@@ -16,7 +16,11 @@ module icf_miss_arbiter
   output logic                              grant_valid,
   output logic [LINE_W-1:0]                 grant_line,
   output logic [PARTITIONS-1:0]             grant_set,
-  input  logic                              grant_taken
+  input  logic                              grant_taken,
+
+  // claims on the next free entry, from the table's registers
+  input  logic [PARTITIONS-1:0]             claimed,
+  input  logic [PARTITIONS-1:0]             claim_first
 );
 
   localparam int DEPTH = SLOTS;
@@ -42,9 +46,14 @@ module icf_miss_arbiter
   logic [PARTITIONS-1:0]             eligible_kept;
   logic [PARTITIONS-1:0]             eligible_taken;
   logic [PARTITIONS-1:0]             priority_mask;
+  logic [PARTITIONS-1:0]             first_ready;
+  logic                              first_pick;
   logic [PARTITIONS-1:0]             grant;
   logic [PARTITIONS-1:0]             grant_kept;
   logic [PARTITIONS-1:0]             grant_taken_case;
+  logic [PARTITIONS-1:0]             grant_turn;
+  logic [PARTITIONS-1:0]             pick_kept;
+  logic [PARTITIONS-1:0]             pick_taken;
   logic [PARTITIONS-1:0]             next_set;
   logic [PARTITIONS-1:0]             set_kept;
   logic [PARTITIONS-1:0]             set_taken;
@@ -286,28 +295,40 @@ module icf_miss_arbiter
 
   assign grant_kept = round_robin(eligible_kept, priority_mask);
   assign grant_taken_case = round_robin(eligible_taken, priority_mask);
-  assign grant = verdict_taken ? grant_taken_case : grant_kept;
+  assign grant_turn = verdict_taken ? grant_taken_case : grant_kept;
+
+  // the oldest claimant on the next free entry is picked ahead of the round robin whenever it is not
+  // in the table stage. its claim is dropped in the cycle its set is taken, so it is never in a taken
+  // verdict and is eligible for either outcome. first_ready is one gate from registers, so the select
+  // is settled well before the round robin. the pointer moves on round-robin picks only, so the
+  // claimant's picks leave the turn order as it was
+  assign first_ready = claim_first & ~grant_set;
+  assign first_pick = first_ready != '0;
+  assign grant = first_pick ? first_ready : grant_turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
-    end else if (grant != '0) begin
-      priority_mask <= ~((grant << 1) - 1'b1);
+    end else if (!first_pick && grant_turn != '0) begin
+      priority_mask <= ~((grant_turn << 1) - 1'b1);
     end
   end
 
   // merge every eligible head holding the granted line
+  assign pick_kept = first_pick ? first_ready : grant_kept;
+  assign pick_taken = first_pick ? first_ready : grant_taken_case;
+
   always_comb begin
     set_kept = '0;
     set_taken = '0;
     line_kept = '0;
     line_taken = '0;
     for (int i = 0; i < PARTITIONS; i++) begin
-      if (grant_kept[i]) begin
+      if (pick_kept[i]) begin
         set_kept = set_kept | (same_line[i] & eligible_kept);
         line_kept = line_kept | head_line[i];
       end
-      if (grant_taken_case[i]) begin
+      if (pick_taken[i]) begin
         set_taken = set_taken | (same_line[i] & eligible_taken);
         line_taken = line_taken | head_line[i];
       end
@@ -316,6 +337,13 @@ module icf_miss_arbiter
 
   assign next_set = verdict_taken ? set_taken : set_kept;
   assign next_line = verdict_taken ? line_taken : line_kept;
+
+  // claims stand only on held heads, and the oldest claimant on none that is being taken
+  claim_on_held_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (claimed & ~held) == '0 && (claim_first & ~claimed) == '0);
+
+  claim_first_eligible: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (first_ready & ~eligible) == '0);
 
   // grant register, before the table stage
   always_ff @(posedge clk) begin

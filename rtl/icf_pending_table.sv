@@ -13,6 +13,10 @@ module icf_pending_table
   input  logic [PARTITIONS-1:0]     grant_set,
   output logic                      grant_taken,
 
+  // claims on the next free entry, and the oldest claimant, from registers
+  output logic [PARTITIONS-1:0]     claimed,
+  output logic [PARTITIONS-1:0]     claim_first,
+
   // new entry, to the l2 port
   output logic                      allocate_valid,
   output logic [ENTRY_W-1:0]        allocate_entry,
@@ -52,6 +56,17 @@ module icf_pending_table
   logic [ENTRY_W-1:0]                first_free_entry;
   logic                              merge;
   logic                              allocate;
+  logic                              wants_entry;
+  logic                              entry_ready;
+  logic                              claim_refused;
+  logic                              claim_held;
+  logic [PARTITIONS-1:0]             claim;
+  logic [PARTITIONS-1:0]             claim_new;
+  logic [PARTITIONS-1:0]             claim_left;
+  logic [PARTITIONS-1:0]             first_left;
+  logic [PARTITIONS-1:0]             first_joined;
+  logic [PARTITIONS-1:0]             grant_lowest;
+  logic [PARTITIONS-1:0][PARTITIONS-1:0] older;
 
   // compare with every entry, judged against its state after this cycle's fill lookup
   for (genvar k = 0; k < TABLE_ENTRIES; k++) begin : gen_compare
@@ -76,8 +91,14 @@ module icf_pending_table
   end
 
   // outcome of the grant
+  // while a claim is held, a free entry goes only to a set with the oldest claimant. both terms come
+  // from registers and are settled before the line compares
+  assign claim_held = claim != '0;
+  assign entry_ready = is_free != '0 && (!claim_held || (grant_set & claim_first) != '0);
   assign merge = grant_valid && merge_hit != '0;
-  assign allocate = grant_valid && merge_hit == '0 && blocked_hit == '0 && is_free != '0;
+  assign wants_entry = grant_valid && merge_hit == '0 && blocked_hit == '0;
+  assign allocate = wants_entry && entry_ready;
+  assign claim_refused = wants_entry && !entry_ready;
   assign grant_taken = merge || allocate;
   assign write = ({TABLE_ENTRIES{merge}} & merge_hit) | ({TABLE_ENTRIES{allocate}} & first_free);
   assign empty = &is_free;
@@ -134,6 +155,70 @@ module icf_pending_table
     assign subscribers[k] = stored_subscribers;
   end
 
+  // claims
+  // a set refused for want of an entry gives a claim to each of its partitions that holds none, younger
+  // than every claim held, and among themselves the lower partition first. a taken set drops its
+  // claims. older[a][b] (a < b) says that a's claim is older than b's and means nothing unless both
+  // are held.
+  assign claim_new = grant_set & ~claim;
+  assign claim_left = claim & ~grant_set;
+
+  function automatic logic [PARTITIONS-1:0] oldest(logic [PARTITIONS-1:0] holders,
+                                                    logic [PARTITIONS-1:0][PARTITIONS-1:0] order);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      oldest[p] = holders[p];
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (q < p && holders[q] && order[q][p]) begin
+          oldest[p] = 1'b0;
+        end
+        if (q > p && holders[q] && !order[p][q]) begin
+          oldest[p] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // the oldest claimant after each outcome, decoded from registers ahead of the late verdict. new
+  // claims are younger than every held one, so they change the oldest only when none was held
+  assign first_left = oldest(claim_left, older);
+  assign grant_lowest = grant_set & (~grant_set + 1'b1);
+  assign first_joined = claim_held ? claim_first : grant_lowest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim <= '0;
+      claim_first <= '0;
+    end else if (grant_taken) begin
+      claim <= claim_left;
+      claim_first <= first_left;
+    end else if (claim_refused) begin
+      claim <= claim | grant_set;
+      claim_first <= first_joined;
+    end
+  end
+
+  for (genvar a = 0; a < PARTITIONS; a++) begin : gen_older_row
+    for (genvar b = 0; b < PARTITIONS; b++) begin : gen_older_column
+      if (a < b) begin : gen_pair
+        logic older_q;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            older_q <= 1'b0;
+          end else if (claim_refused && (claim_new[a] || claim_new[b])) begin
+            older_q <= claim_new[b];
+          end
+        end
+
+        assign older[a][b] = older_q;
+      end else begin : gen_unused
+        assign older[a][b] = 1'b0;
+      end
+    end
+  end
+
+  assign claimed = claim;
+
   // new entry for the l2 port, in the decision cycle
   assign allocate_valid = allocate;
   assign allocate_entry = first_free_entry;
@@ -145,6 +230,16 @@ module icf_pending_table
 
   // protocol checks
   assign fill_state = state[fill_entry];
+
+  claim_first_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    claim_first == oldest(claim, older));
+
+  claim_first_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(claim_first) && (claim_first != '0) == (claim != '0));
+
+  // only a set that holds the oldest claimant, or a merge, is taken while a claim is held
+  claim_served_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !allocate || claim == '0 || (grant_set & claim_first) != '0);
 
   fill_entry_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !fill_valid || (fill_beat == 2'd0 ? fill_state == OPEN : fill_state == CLOSED));

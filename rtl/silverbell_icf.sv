@@ -149,6 +149,8 @@ module silverbell_icf
   logic [LINE_W-1:0]                 grant_line;
   logic [PARTITIONS-1:0]             grant_set;
   logic                              grant_taken;
+  logic [PARTITIONS-1:0]             claimed;
+  logic [PARTITIONS-1:0]             claim_first;
   logic                              allocate_valid;
   logic [3:0]                        allocate_entry;
   logic [3:0]                        request_entry;
@@ -564,7 +566,9 @@ module silverbell_icf
     .grant_valid(grant_valid),
     .grant_line(grant_line),
     .grant_set(grant_set),
-    .grant_taken(grant_taken)
+    .grant_taken(grant_taken),
+    .claimed(claimed),
+    .claim_first(claim_first)
   );
 
   // pending-subscriber table
@@ -576,6 +580,8 @@ module silverbell_icf
     .grant_line(grant_line),
     .grant_set(grant_set),
     .grant_taken(grant_taken),
+    .claimed(claimed),
+    .claim_first(claim_first),
     .allocate_valid(allocate_valid),
     .allocate_entry(allocate_entry),
     .request_entry(request_entry),
@@ -593,6 +599,7 @@ module silverbell_icf
     .clk(clk),
     .rst_n(request_rst_n),
     .sync_rst_n(rst_n_sync),
+    .pin_rst_n(rst_n),
     .scan_en(scan_en),
     .l2_req_valid(l2_req_valid),
     .l2_req_data(l2_req_data),

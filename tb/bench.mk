@@ -36,7 +36,14 @@ BENCH_RUNS := \
 	test=rail \
 	test=bist \
 	test=parity \
-	test=table
+	test=table \
+	test=starve \
+	test=l2_reset_cut
+
+# runs at WAYS = 4, the smaller accepted size, from a copy of the package made in the build folder
+BENCH_WAYS4_RUNS := \
+	test=starve \
+	test=l2_reset_cut
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -47,20 +54,42 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
 		-v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
+BENCH_WAYS4_DIR := $(BENCH_DIR)/ways4
+BENCH_WAYS4_PKG := $(BENCH_WAYS4_DIR)/icf_pkg.sv
+BENCH_WAYS4_BINARY := $(BENCH_WAYS4_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_WAYS4_PKG): rtl/icf_pkg.sv tb/bench.mk
+	mkdir -p $(@D)
+	sed 's/^\( *localparam int WAYS = \)8;/\14;/' $< > $@
+	grep -q '^ *localparam int WAYS = 4;' $@ || (rm -f $@; echo "bench: no WAYS = 8 in rtl/icf_pkg.sv"; exit 1)
+
+$(BENCH_WAYS4_BINARY): $(BENCH_WAYS4_PKG) $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_WAYS4_DIR)/obj \
+		-v $(BENCH_CELLS) $(BENCH_WAYS4_PKG) $(filter-out rtl/icf_pkg.sv,$(BENCH_RTL)) $(BENCH_FILES) \
+		> $(BENCH_WAYS4_DIR)/build.log 2>&1 \
+		|| (tail -40 $(BENCH_WAYS4_DIR)/build.log; exit 1)
+
 # a run passes when its last line of its own is BENCH PASS
-bench: $(BENCH_BINARY)
+bench: $(BENCH_BINARY) $(BENCH_WAYS4_BINARY)
 	@failed=0; total=0; \
-	for run in $(BENCH_RUNS); do \
-		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '__').log; \
+	for entry in $(BENCH_RUNS:%=8:%) $(BENCH_WAYS4_RUNS:%=4:%); do \
+		run=$${entry#*:}; \
+		if [ "$${entry%%:*}" = 8 ]; then \
+			binary=$(BENCH_BINARY); dir=$(BENCH_DIR); name=$$run; \
+		else \
+			binary=$(BENCH_WAYS4_BINARY); dir=$(BENCH_WAYS4_DIR); name="ways=4 $$run"; \
+		fi; \
+		log=$$dir/$$(echo $$run | tr '=,' '__').log; \
 		args=$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
 		start=$$(date +%s.%N); \
-		$(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		$$binary $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		total=$$(echo "$$total + $$seconds" | bc); \
 		last=$$(grep -v '^- ' $$log | tail -1); \
-		printf '%-24s %6.1f s  %s\n' "$$run" "$$seconds" "$$last"; \
+		printf '%-24s %6.1f s  %s\n' "$$name" "$$seconds" "$$last"; \
 		grep '^FIGURE' $$log | sed 's/^/    /'; \
-		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; grep -m 5 '^FAIL' $$log | sed 's/^/    /'; fi; \
+		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; grep -m 5 -e '^FAIL' -e '%Error' $$log | sed 's/^/    /'; fi; \
 	done; \
 	printf '%-24s %6.1f s\n' "all runs" "$$total"; \
 	exit $$failed

@@ -181,6 +181,28 @@ package icf_bench_pkg;
   longint progress_mark = 0;
   bit progress_hold = 1'b0;
 
+  // a new line in every cycle, each fetched once. The tag carries the core's number, so every L2
+  // request of such a line is known by its core
+  localparam longint STREAM_TAG = 64'hC000_0000;
+
+  bit core_stream[PARTITIONS] = '{default: 1'b0};
+  int core_stream_count[PARTITIONS] = '{default: 0};
+  int core_stream_extra_min[PARTITIONS] = '{default: 0};
+  int core_stream_extra_max[PARTITIONS] = '{default: 0};
+
+  function automatic line_t stream_line(int core, int index);
+    return make_line(STREAM_TAG | (longint'(core) << 24) | longint'(index), index % SETS);
+  endfunction
+
+  function automatic int stream_owner(line_t line);
+    longint tag;
+    tag = longint'(line >> SET_W);
+    if ((tag & ~64'h3FFF_FFFF) != STREAM_TAG) begin
+      return -1;
+    end
+    return int'((tag >> 24) & 63);
+  endfunction
+
   function automatic void core_add(int core, address_t address);
     pending_t item;
     item.address = address;
@@ -201,7 +223,8 @@ package icf_bench_pkg;
 
   function automatic bit core_idle(int core);
     return core_pending[core].size() == 0 && core_in_flight[core] == 0 && core_hammer_until[core] <= cycle
-           && core_random_percent[core] == 0 && core_filler[core].size() == 0 && core_script[core].size() == 0;
+           && core_random_percent[core] == 0 && core_filler[core].size() == 0 && core_script[core].size() == 0
+           && !core_stream[core];
   endfunction
 
   function automatic void core_stop(int core);
@@ -214,6 +237,9 @@ package icf_bench_pkg;
     core_sweep[core] = 1'b0;
     core_sweep_period[core] = 1;
     core_window[core] = 8;
+    core_stream[core] = 1'b0;
+    core_stream_extra_min[core] = 0;
+    core_stream_extra_max[core] = 0;
   endfunction
 
   // level 2 memory settings, written by the tests and read by the memory model
@@ -228,6 +254,8 @@ package icf_bench_pkg;
   bit l2_beat0_blocked[longint];
   int l2_extra_latency[line_t];
   int l2_outstanding = 0;
+  // outputs reset at once by rst_n, as an L2 with an asynchronous reset drives them
+  bit l2_async_reset = 1'b0;
 
   // observed fills, recorded by the reference model
   typedef struct {

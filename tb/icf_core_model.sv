@@ -72,6 +72,7 @@ module icf_core_model
     int window;
     int best;
     int count;
+    line_t line;
     present.kind = KIND_NONE;
     while (core_script[INDEX].size() > 0 && core_script[INDEX][0].at <= cycle) begin
       fail("core script", $sformatf("core %0d could not present %h in cycle %0d", INDEX,
@@ -91,6 +92,16 @@ module icf_core_model
     if (core_hammer_until[INDEX] > cycle) begin
       present.kind = KIND_OTHER;
       present_address = core_hammer_address[INDEX];
+      return;
+    end
+    if (core_stream[INDEX]) begin
+      line = stream_line(INDEX, core_stream_count[INDEX]);
+      core_stream_count[INDEX]++;
+      if (core_stream_extra_max[INDEX] > 0) begin
+        l2_extra_latency[line] = $urandom_range(core_stream_extra_max[INDEX], core_stream_extra_min[INDEX]);
+      end
+      present.kind = KIND_OTHER;
+      present_address = make_address(line, 1'($urandom), 6'($urandom));
       return;
     end
     if (window > 0 && core_sweep[INDEX]) begin
@@ -187,7 +198,7 @@ module icf_core_model
       present_valid = 1'b0;
     end
     if (present_valid && present.kind == KIND_OTHER && core_hammer_until[INDEX] <= cycle
-        && core_random_percent[INDEX] == 0 && core_filler[INDEX].size() == 0) begin
+        && core_random_percent[INDEX] == 0 && core_filler[INDEX].size() == 0 && !core_stream[INDEX]) begin
       present_valid = 1'b0;
     end
     // a scripted fetch is presented in its own cycle, in place of whatever waits

@@ -23,10 +23,17 @@ module icf_l2_model
   request_t current;
   int beat;
   longint high_edges;
+  logic credit_out;
+  logic fill_valid_out;
+
+  // with an asynchronous reset the valid outputs fall as soon as rst_n does, so a line can stop after
+  // any beat; the rest of the model is reset at the next edge, as before
+  assign req_credit = credit_out && !(l2_async_reset && rst_n !== 1'b1);
+  assign fill_valid = fill_valid_out && !(l2_async_reset && rst_n !== 1'b1);
 
   initial begin
-    req_credit = 1'b0;
-    fill_valid = 1'b0;
+    credit_out = 1'b0;
+    fill_valid_out = 1'b0;
     fill_id = '0;
     fill_beat = '0;
     fill_data = '0;
@@ -46,8 +53,8 @@ module icf_l2_model
       high_edges = 0;
       l2_credits_queued = 0;
       l2_outstanding = 0;
-      req_credit <= #(DRIVE_DELAY_NS) 1'b0;
-      fill_valid <= #(DRIVE_DELAY_NS) 1'b0;
+      credit_out <= #(DRIVE_DELAY_NS) 1'b0;
+      fill_valid_out <= #(DRIVE_DELAY_NS) 1'b0;
     end else begin
       high_edges++;
 
@@ -71,11 +78,11 @@ module icf_l2_model
         l2_credits_queued += l2_initial_credits;
       end
       if (high_edges >= L2_FIRST_EDGE - 1 && l2_credits_queued > 0 && l2_outstanding < L2_MAX_CREDITS) begin
-        req_credit <= #(DRIVE_DELAY_NS) 1'b1;
+        credit_out <= #(DRIVE_DELAY_NS) 1'b1;
         l2_credits_queued--;
         l2_outstanding++;
       end else begin
-        req_credit <= #(DRIVE_DELAY_NS) 1'b0;
+        credit_out <= #(DRIVE_DELAY_NS) 1'b0;
       end
 
       // fills, four beats on consecutive edges
@@ -105,7 +112,7 @@ module icf_l2_model
         end
       end
       if (beat >= 0) begin
-        fill_valid <= #(DRIVE_DELAY_NS) 1'b1;
+        fill_valid_out <= #(DRIVE_DELAY_NS) 1'b1;
         fill_id <= #(DRIVE_DELAY_NS) current.id;
         fill_beat <= #(DRIVE_DELAY_NS) 2'(beat);
         fill_data <= #(DRIVE_DELAY_NS) beat_data(current.line, 2'(beat));
@@ -116,7 +123,7 @@ module icf_l2_model
           end
         end
       end else begin
-        fill_valid <= #(DRIVE_DELAY_NS) 1'b0;
+        fill_valid_out <= #(DRIVE_DELAY_NS) 1'b0;
         fill_id <= #(DRIVE_DELAY_NS) 4'($urandom);
         fill_beat <= #(DRIVE_DELAY_NS) 2'($urandom);
         fill_data <= #(DRIVE_DELAY_NS) {8{$urandom}};

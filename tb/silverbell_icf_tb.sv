@@ -2152,6 +2152,345 @@ module silverbell_icf_tb;
     sleep_and_wake(3000);
   endtask
 
+  // fairness of the table with every entry in use
+  // cores 6 and 7 hold eight entries with slow lines, and cores 0 to 5 each fetch a new line in every
+  // cycle, so each of them always has a miss waiting while the other eight entries turn over. A miss
+  // at the head of its queue is picked again in its round-robin turn, and a waiting miss does not hold
+  // up the misses of other partitions, so a partition with a waiting miss must get an entry within a
+  // bounded number of allocations. The bound here is 2 x PARTITIONS allocations, twice one full turn
+  // of the eight partitions. A core's requests are those of its own lines, and the L2 serves them in
+  // order, so the allocations are counted as the L2 requests between the head's arrival and its own
+  // request. The head's arrival is taken as the later of the partition's previous request and the
+  // reuse of a slot: the slot of a line whose beat 3 is at the port in cycle t is free in t+5, a fetch
+  // in every cycle reserves it, and the miss reaches the head of its queue in t+10 at the earliest.
+  // Cores 0 to 5 ask for lines alike, so their request counts over the window may differ by no more
+  // than STARVE_RATIO.
+  localparam int STARVE_ALLOCATIONS = 2 * PARTITIONS;
+  localparam int STARVE_SETTLE = 10;
+  localparam real STARVE_RATIO = 1.5;
+  localparam int STARVE_EQUAL = 6;
+
+  int merger_cores[2] = '{2, 6};
+  bit starve_measuring = 1'b0;
+  longint starve_end = 0;
+  line_t starve_id_line[16];
+  longint starve_free_at[PARTITIONS][$];
+  longint starve_last_request[PARTITIONS];
+  longint starve_requests[PARTITIONS];
+  longint starve_worst_allocations[PARTITIONS];
+  longint starve_worst_cycles[PARTITIONS];
+  longint starve_request_log[$];
+
+  function automatic longint requests_after(longint from);
+    longint count;
+    count = 0;
+    for (int i = starve_request_log.size() - 1; i >= 0 && starve_request_log[i] > from; i--) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void starve_wait(int p, longint since, longint upto);
+    longint allocations;
+    allocations = requests_after(since);
+    if (allocations > starve_worst_allocations[p]) begin
+      starve_worst_allocations[p] = allocations;
+    end
+    if (upto - since > starve_worst_cycles[p]) begin
+      starve_worst_cycles[p] = upto - since;
+    end
+  endfunction
+
+  function automatic longint head_since(int p);
+    longint since;
+    since = starve_free_at[p][0];
+    if (since < starve_last_request[p]) begin
+      since = starve_last_request[p];
+    end
+    return since;
+  endfunction
+
+  always @(posedge clk) begin
+    line_t line;
+    int p;
+    longint since;
+
+    if (starve_measuring && rst_n === 1'b1) begin
+      if (l2_fill_valid === 1'b1 && l2_fill_beat == 2'd3) begin
+        p = stream_owner(starve_id_line[l2_fill_id]);
+        if (p >= 0) begin
+          starve_free_at[p].push_back(cycle + STARVE_SETTLE);
+        end
+      end
+      if (l2_req_valid === 1'b1) begin
+        line = l2_req_data[40:0];
+        starve_id_line[l2_req_data[44:41]] = line;
+        p = stream_owner(line);
+        if (p >= 0 && cycle < starve_end) begin
+          if (starve_free_at[p].size() == 0) begin
+            fail("starve", $sformatf("partition %0d sent line %h with no slot freed for it", p, line));
+          end else begin
+            since = head_since(p);
+            void'(starve_free_at[p].pop_front());
+            if (since < cycle) begin
+              starve_wait(p, since, cycle);
+            end
+          end
+          starve_requests[p]++;
+          starve_last_request[p] = cycle;
+          starve_request_log.push_back(cycle);
+        end
+      end
+    end
+  end
+
+  // one variant: the window opens with every core streaming and every slot free
+  task automatic starve_window(string variant, int window, bit merge_check);
+    longint start;
+    longint least;
+    longint most;
+    longint beat3;
+    longint in_flight;
+    line_t merged;
+    int merged_index;
+    int merger;
+
+    start = cycle;
+    starve_end = start + window;
+    starve_request_log.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      starve_free_at[p].delete();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        starve_free_at[p].push_back(start);
+      end
+      starve_last_request[p] = start;
+      starve_requests[p] = 0;
+      starve_worst_allocations[p] = 0;
+      starve_worst_cycles[p] = 0;
+    end
+    starve_measuring = 1'b1;
+    clocks(window);
+
+    // a partition still waiting at the end of the window counts too
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (starve_free_at[p].size() > 0 && head_since(p) < starve_end) begin
+        starve_wait(p, head_since(p), starve_end);
+      end
+    end
+    least = starve_requests[0];
+    most = starve_requests[0];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      $display("starve %s: partition %0d, %0d L2 requests in %0d cycles, longest wait %0d allocations and %0d cycles",
+               variant, p, starve_requests[p], window, starve_worst_allocations[p], starve_worst_cycles[p]);
+      if (starve_worst_allocations[p] > STARVE_ALLOCATIONS) begin
+        fail("starve", $sformatf("%s: partition %0d waited %0d allocations and %0d cycles for an entry, the bound is %0d allocations",
+                                 variant, p, starve_worst_allocations[p], starve_worst_cycles[p], STARVE_ALLOCATIONS));
+      end
+      if (p < STARVE_EQUAL) begin
+        least = starve_requests[p] < least ? starve_requests[p] : least;
+        most = starve_requests[p] > most ? starve_requests[p] : most;
+      end
+    end
+    if (real'(most) > STARVE_RATIO * real'(least)) begin
+      fail("starve", $sformatf("%s: partitions 0 to %0d of equal demand got %0d to %0d L2 requests, more than %0.1f times apart",
+                               variant, STARVE_EQUAL - 1, least, most, STARVE_RATIO));
+    end
+
+    // a miss to a line in an open entry is merged while every entry is in use: core 2 fetches a line of
+    // core 6 that waits for its fill, the L2 gets that line once, and both partitions hit it right
+    // after its fill
+    if (merge_check) begin
+      @(negedge clk);
+      core_stream[6] = 1'b0;
+      core_stream[7] = 1'b0;
+      merged_index = -1;
+      for (int i = 0; i < core_stream_count[6] && merged_index < 0; i++) begin
+        if (l2_requests_of.exists(stream_line(6, i)) && !line_fills.exists(stream_line(6, i))) begin
+          merged_index = i;
+        end
+      end
+      if (merged_index < 0) begin
+        fail("starve merge", "no line of core 6 waits for its fill at the end of the window");
+      end else begin
+        merged = stream_line(6, merged_index);
+        in_flight = l2_in_flight;
+        $display("starve %s: cores 2 and 6 fetch line %h with %0d L2 requests in flight", variant, merged, in_flight);
+        if (in_flight < TABLE_ENTRIES - 4) begin
+          fail("starve merge", $sformatf("only %0d lines in flight when the merge starts, so the table was not in use", in_flight));
+        end
+        foreach (merger_cores[i]) begin
+          merger = merger_cores[i];
+          core_hammer_address[merger] = make_address(merged, 1'b0, 6'($urandom));
+          core_hammer_until[merger] = cycle + 100000;
+        end
+        while (!line_fills.exists(merged) && cycle < start + window + 12000) begin
+          @(negedge clk);
+        end
+        clocks(40);
+        foreach (merger_cores[i]) begin
+          core_hammer_until[merger_cores[i]] = 0;
+        end
+        if (!line_fills.exists(merged)) begin
+          fail("starve merge", $sformatf("line %h was never filled", merged));
+        end else begin
+          beat3 = line_fills[merged][0].beat3;
+          foreach (merger_cores[i]) begin
+            merger = merger_cores[i];
+            if (!first_hit[merger].exists(merged) || first_hit[merger][merged] > beat3 + 20) begin
+              fail("starve merge", $sformatf("partition %0d did not hit line %h within 20 cycles after its fill",
+                                             merger, merged));
+            end
+          end
+        end
+        if (l2_requests_of[merged] != 1) begin
+          fail("starve merge", $sformatf("line %h was requested %0d times, expected once", merged, l2_requests_of[merged]));
+        end
+      end
+    end
+    starve_measuring = 1'b0;
+    stop_cores();
+    wait_idle('1, 400, "starve");
+    wait_l2_drained(8000);
+    clocks(12);
+  endtask
+
+  task automatic test_starve();
+    int window;
+
+    window = 5000;
+    void'($value$plusargs("starve_window=%d", window));
+
+    // cores 0 to 5 get each line 3 cycles after its request, cores 6 and 7 after 6,000 cycles
+    l2_latency_min = 3;
+    l2_latency_max = 3;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_stream[p] = 1'b1;
+      if (p >= STARVE_EQUAL) begin
+        core_stream_extra_min[p] = 6000 - 3;
+        core_stream_extra_max[p] = 6000 - 3;
+      end
+    end
+    power_up();
+    starve_window("slow 6000", window, 1'b1);
+
+    // lines of cores 0 to 5 after 15 to 20 cycles, of cores 6 and 7 after 400 to 800
+    l2_latency_min = 15;
+    l2_latency_max = 20;
+    @(negedge clk);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_stream[p] = 1'b1;
+      if (p >= STARVE_EQUAL) begin
+        core_stream_extra_min[p] = 400 - 15;
+        core_stream_extra_max[p] = 800 - 20;
+      end
+    end
+    starve_window("slow 400 to 800", window + 1000, 1'b0);
+    sleep_and_wake(3000);
+  endtask
+
+  // an L2 reset by rst_n cuts a line
+  // the L2 drops its valid outputs as soon as rst_n falls, in the cycle before edge a, while it drives
+  // the beat after beat k. With k = 0 to 2 the line stops after beat k, and with k = 3 the whole line
+  // was sent and beat 0 of the next one is cut. rst_n is held low for 12 cycles. The partial line is
+  // discarded, so no assertion fires, every partition invalidates its tags, and the cut line is
+  // requested once more and hits with its own data after the release.
+  localparam int CUT_LOW_CYCLES = 12;
+
+  task automatic test_l2_reset_cut();
+    int first;
+    int last;
+    int beat;
+    int waited;
+    real offset;
+    bit previous_valid;
+    logic [1:0] previous_beat;
+    line_t cut_line;
+    line_t sent_line;
+    int requests_before;
+
+    first = 0;
+    last = 7;
+    if ($value$plusargs("cut=%d", first)) begin
+      last = first;
+    end
+    texture_percent = 30;
+    l2_latency_min = 2;
+    l2_latency_max = 6;
+    l2_async_reset = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core_stream[p] = 1'b1;
+    end
+    power_up();
+    ring_background = 1'b1;
+
+    for (int cut = first; cut <= last; cut++) begin
+      beat = cut % 4;
+      offset = cut < 4 ? 0.1 : period_ns * 0.8;
+      @(negedge clk);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        core_stream[p] = 1'b1;
+      end
+      clocks(100);
+
+      // the beats as driven in each cycle, seen after the L2's drive delay
+      previous_valid = 1'b0;
+      previous_beat = '0;
+      waited = 0;
+      forever begin
+        @(posedge clk);
+        #(0.1);
+        if (previous_valid && previous_beat == 2'(beat) && l2_fill_valid === 1'b1
+            && l2_fill_beat == 2'(beat + 1)) begin
+          break;
+        end
+        previous_valid = l2_fill_valid;
+        previous_beat = l2_fill_beat;
+        sent_line = u_l2.current.line;
+        waited++;
+        if (waited > 2000) begin
+          fail("l2 reset cut", $sformatf("the L2 never drove beat %0d after beat %0d", beat + 1, beat));
+          break;
+        end
+      end
+      cut_line = beat == 3 ? u_l2.current.line : sent_line;
+      requests_before = l2_requests_of.exists(cut_line) ? l2_requests_of[cut_line] : 0;
+      #(offset - 0.1);
+      $display("l2 reset cut %0d: rst_n falls at %0.3f ns, in cycle %0d after beat %0d of line %h", cut, $realtime,
+               cycle, beat, beat == 3 ? sent_line : cut_line);
+      rst_n = 1'b0;
+      #(0.001);
+      if (l2_fill_valid !== 1'b0 || l2_req_credit !== 1'b0) begin
+        fail("bench", "the L2 model did not drop its outputs with rst_n");
+      end
+      clocks(CUT_LOW_CYCLES);
+      release_reset();
+      wait_wake(800);
+      clocks(200);
+
+      // the cut line is fetched by every core at once and requested once
+      stop_cores();
+      wait_idle('1, 400, "l2 reset cut");
+      wait_l2_drained(2000);
+      clocks(12);
+      @(negedge clk);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        core_add(p, fetch_address(cut_line, 1'(p)));
+      end
+      wait_idle('1, 800, "l2 reset cut");
+      $display("l2 reset cut %0d: line %h was requested %0d times after the release", cut, cut_line,
+               l2_requests_of[cut_line] - requests_before);
+      if (l2_requests_of[cut_line] - requests_before != 1) begin
+        fail("l2 reset cut", $sformatf("line %h, cut after beat %0d, was requested %0d times after the release, expected once",
+                                       cut_line, beat, l2_requests_of[cut_line] - requests_before));
+      end
+    end
+    l2_async_reset = 1'b0;
+    quiesce();
+    ring_quiet();
+    read_registers();
+    sleep_and_wake(3000);
+  endtask
+
   // run control
   task automatic finish_run();
     $display("run %s: %0d hits, %0d misses, %0d L2 requests, %0d texture transfers, %0d fetch responses cut by the clamps",
@@ -2227,6 +2566,8 @@ module silverbell_icf_tb;
       "bist": test_bist();
       "parity": test_parity();
       "table": test_table();
+      "starve": test_starve();
+      "l2_reset_cut": test_l2_reset_cut();
       default: fail("bench", $sformatf("unknown test %s", test));
     endcase
     clocks(20);

@@ -442,6 +442,33 @@ for {set index 0} {$index < 8} {incr index} {
 }
 puts "clamps: $moved moved to their partition pins"
 
+# partition clock enables
+# the tree stage puts each partition's clock gate in its band at the partition's clock pin, and the
+# gate's clock comes early, by the partition's own tree delay, so its enable has well under a cycle
+# from the band register that runs the clock. that register and its test mode gate stand at the pin
+# too: left to placement, band 1's register stood 153 um and its gate 264 um from the clock gate along
+# the band, and the enable missed by 119 ps (run c2)
+set moved 0
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+for {set index 0} {$index < 8} {incr index} {
+    set partition [$block findInst u_partition$index]
+    set box [[$partition findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$partition getOrient] eq "MX"} {
+        set y [expr {[$box yMin] - [ord::microns_to_dbu $halo] - 2 * $row_height}]
+    } else {
+        set y [expr {[$box yMax] + [ord::microns_to_dbu $halo] + $row_height}]
+    }
+    foreach register [cells_named "^gen_boundary\\W+$index\\W+\\.u_boundary\\.run_q"] {
+        foreach cell [concat $register [enable_gates $register]] {
+            $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+            incr moved
+        }
+    }
+}
+puts "clock enables: $moved cells moved to their partitions' clock pins"
+
 # port buffers
 # added once the cells are placed, so that placement's own repair doesn't take them out again
 buffer_ports -inputs -outputs

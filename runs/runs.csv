@@ -49,3 +49,6 @@ l1,silverbell_icf,0c848d4 + texture lanes,GDS (ECO stage),n/a,n/a,-234.1 (placed
 l3,silverbell_icf,0c848d4 + lanes + x4 stage registers,GDS (ECO stage),n/a,n/a,-86.4 (placed) / -132.3 (tree) / -86.2 (global route) / -112.6 (routed),-185078 (routed),+1.0 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/l1_top_texture_lanes.rst
 l8,silverbell_icf,700c87c,GDS (ECO stage),55026,n/a,-228.8 (placed) / -239.8 (tree) / -256.0 (global route) / -168.7 (routed),-179329 (routed),+0.8 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/l1_top_texture_lanes.rst
 m1,silverbell_icf,ea0534b,GDS (ECO stage),54539,n/a,-83.0 (placed) / -157.8 (tree) / -122.7 (global route) / -99.3 (routed),-146108 (routed),+0.2 fast (routed),n/a,0 router markers after the ECO stage,481772,runs/l1_top_texture_lanes.rst
+c1,silverbell_icf,e2592ce + constraints of a5326c4,GDS (ECO stage),n/a,n/a,-331.2 (placed) / -182.1 (routed; tree and global route figures not kept),-208795 (routed),+0.7 fast (routed),n/a,0 router violations on the final database,481772,runs/c1_top_ports_and_claims.rst
+c2,silverbell_icf,e2592ce + a5326c4 + 3048b60,GDS (ECO stage),n/a,n/a,-331.2 (placed) / -220.0 (tree) / -199.9 (global route) / -149.8 (routed),-13373 (routed),+9.7 fast (routed),n/a,0 router violations on the final database,481772,runs/c1_top_ports_and_claims.rst
+f1,silverbell_icf,d391975,GDS (ECO stage),n/a,n/a,-400.3 (placed) / -198.1 (tree) / -187.5 (global route) / -169.8 (routed),-48359 (routed),+0.3 fast (routed),n/a,0 router violations on the final database,481772,runs/c1_top_ports_and_claims.rst

@@ -316,9 +316,9 @@ Coverage marked planned has not run.
        sequencer's lead control, so every clamp closes in the cycle that the partition reset reaches
        its pin.
      - Assertions ``fetch_clamp_change_idle`` and ``fetch_clamp_change_next_idle`` in every bench
-       run, pass. The band's miss event register samples the same clamped valid and hit, so the false
-       path ends there too (run t5), covered by the same assertions. Timing with the false path,
-       open.
+       run, pass. Timed on run f1's database with the sign-off run's libraries, extracted wires and
+       func constraints at the slow corner: to the fetch response ports -6.8 ps (open, in the slack
+       row of the pending list), to the miss event registers +83.2 ps, hold +162.1 ps.
    * - C-16
      - With the pending table full, cores 6 and 7 hold eight entries open on a slow L2 while cores 0
        to 5 miss a new line every cycle on a fast one. A refused pick moved the round-robin pointer

@@ -84,3 +84,8 @@ What was found
   routed they miss by 85 to 106 ps (run f1).
 * The clamp enable copies to the fetch responses, now timed, miss by up to 84.4 ps routed (run f1)
   and by 68.3 ps in run c2; on placement estimates with ideal clocks they read -400.3 ps.
+* On run f1's database, read with the whole sign-off run's libraries, extracted wires (slow corner)
+  and the func constraints in the timer (a query of its own, not the sign-off command's report), the
+  clamp enable copies reach the fetch response ports at -6.8 ps (the worst fetch response there is
+  -69.9 ps, from partition 3), the bands' miss event registers at +83.2 ps, and hold at the ports is
+  met by 162.1 ps.

@@ -12,51 +12,61 @@ texture return bus, a register ring node, the rail sequencer and the clamps. The
 ![Routed partition (run p10): the sixteen data macros in facing pairs, the tag macros in the band
 between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.png)
 
-![Routed top (run m1): the texture bus's global routes on M6 and M7 (blue) over both partition rows,
+![Routed top (run f1): the texture bus's global routes on M6 and M7 (blue) over both partition rows,
 its registers and repeaters (magenta) in the channels at a quarter, a half and three quarters of the
 width, the clock tree (yellow) and the other cells (grey) in the spine between the rows](doc/pictures/silverbell_icf_routed.png)
 
 **Status: not signed off.** Both levels are routed and have GDS, and a whole sign-off run has been
 made at each level in every mode. The partition's run (p10, repeated to the figure as run p11) ends
-SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's layout of record is run m1
-(commit ea0534b), on which the texture bus runs on lanes over the partitions
-(runs/l1_top_texture_lanes.rst); its whole sign-off run (runs/signoff.csv) ends SIGNOFF FAIL: 23 groups pass, among them drc, lvs, routing,
-grid, macros, power, crossings, corners, sdc and gatesim; ir (3.80% on VDD in the channel where the
-texture's stage-1 registers stand), clocks (port skew of 31 registers, 39.2 ps against 33.3) and
-electrical (five lane ends over the slew limit) fail, and slack, levels and goals are open. The routed
-partition meets setup and hold in CI; the top places at -83.0 ps in CI (rehearsal of d31db07 passed in 19.3 minutes) against the -33 ps
-target (open: the texture's output span, whose lane the placement estimate takes at M4 and M5's wire
-values). The figures come from the runs and commits named in each row, runs/ holds the records, and
-signoff/pending lists every miss. This README describes commit ea0534b and its successors up to the
+SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's layout of record is run f1
+(commit d391975): every top output is timed at the specification's 10 fF, the paths from the fetch
+clamp enables to the fetch responses are timed, the drop analysis counts each partition with its own
+cells, and the pending table gives a refused miss a claim on the next free entry
+(runs/c1_top_ports_and_claims.rst). Its whole sign-off run had reported 20 groups when this README was
+written, and was still running routing, ir (VSS), clocks, sdc, constrained, exceptions, levels and
+goals: size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants, placement, power,
+crossings, lvs, grid, parasitics, corners, macros and drc pass (lock passes in a run of its own, since
+the whole run found no lock folder beside its copy of the tree); slack (setup -126.0 ps at the slow
+corner, hold -12.1 ps slow and -2.4 ps fast on port inputs) and electrical (nine texture lane ends
+over the slew limit) are open, and the drop reads 7.92% on VDD (in the channel of the texture's
+stage-1 registers; open) and 0.86% on VDD_SW. runs/signoff.csv still holds run m1's recorded figures.
+The routed partition meets setup and hold in CI with 0 router violations; the top places at -400.3
+ps in CI (rehearsal of d391975 passed in 50.2 minutes) against the -33 ps target (open: a band's data
+clamp enable copy to a fetch response port on placement estimates with ideal clocks; -84.4 ps
+routed). The figures come from the runs and commits named in each row, runs/ holds the records, and
+signoff/pending lists every miss. This README describes commit d391975 and its successors up to the
 one that changed it last.
 
 **RTL freeze.** The RTL is frozen at commit a7b3bf9. A later change to rtl/ needs a reason from a
-report, a review finding or a failing test, named in its commit message. The one change since the
-freeze at 2faf02b (a7b3bf9) decodes the miss arbiter's taken-head selects a cycle ahead, for the top's
-placed timing (runs/t11_top_arbiter_selects.rst); the bench's cycle figures did not change.
+report, a review finding or a failing test, named in its commit message. Since the freeze: 2faf02b
+(a7b3bf9) decodes the miss arbiter's taken-head selects a cycle ahead, for the top's placed timing
+(runs/t11_top_arbiter_selects.rst), and d294f33 gives a miss refused for want of a table entry a claim
+on the next free one, served oldest first (the bench's `starve` run, which failed before it), and
+keeps the L2 port's beat-order assertions off while `rst_n` is low at the pin (the `l2_reset_cut`
+run). The bench's cycle figures did not change with either.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 23,175 placed and routed (`WAYS` = 8) | p10, f7a9941 |
-| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized; 54,539 in the routed layout, with the port buffers, the bus repeaters, the receivers and the hold cells (met; 62,801 in run t23) | synthesis and layout measurement, m1, ea0534b |
+| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized (ea0534b); 59,588 in the routed layout of run f1 (open: about 9,600 hold buffers, 3,280 of them on the fetch responses), 54,539 in run m1's | synthesis, count of the final DEF of f1 (d391975); layout measurement, m1 |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 5d8639b |
-| Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b |
-| Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open), from the first line's beat 0 to the last line's beat 3 at the L2 port. The workload has 64 new lines, two per set, whose half 0 all eight cores fetch in the same order from the same cycle. Each core presents one fetch a cycle, sweeping over the first 24 lines that it has not yet hit, so a missed line is fetched again when the sweep returns to it, after one fetch of each other line in the window. The L2 sends beat 0 in the cycle after the request, oldest request first, and returns each of its 16 credits in the cycle after a line's beat 3. | bench workload, 5d8639b, repeated on e2592ce |
-| Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second), RTL and placed top netlist | check-fill-latency, check-fill-latency-layout, 350effd |
+| Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b; again on d294f33 |
+| Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open), from the first line's beat 0 to the last line's beat 3 at the L2 port. The workload has 64 new lines, two per set, whose half 0 all eight cores fetch in the same order from the same cycle. Each core presents one fetch a cycle, sweeping over the first 24 lines that it has not yet hit, so a missed line is fetched again when the sweep returns to it, after one fetch of each other line in the window. The L2 sends beat 0 in the cycle after the request, oldest request first, and returns each of its 16 credits in the cycle after a line's beat 3. | bench workload, 5d8639b, repeated on e2592ce and d294f33 |
+| Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second), RTL and placed top netlist | check-fill-latency, check-fill-latency-layout, 350effd; the RTL again on d294f33, both in CI's run of d391975 |
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 5d8639b |
-| Bench time, all runs together | under 40 s | 18.3 s in Verilator (5d8639b); 17.5 s wall in the four-state simulator, all runs from one compile (79 s of processor time, load 15) | bench, bench-sim, 858041d; 15.3 s in CI's run at 9bca9ad |
+| Bench time, all runs together | under 40 s | 38.4 s in Verilator for the 12 runs and the two at `WAYS` = 4, on a loaded machine (d294f33); 21.3 s wall in the four-state simulator, all runs from one compile (152 s of processor time) | bench, d294f33; bench-sim in CI's run of d391975 |
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 28 and 17 (top, same survivors on a7b3bf9) | sign-off mutants, 5d8639b; top `--only mutants` on a7b3bf9 |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top, also on a7b3bf9) | sign-off coverage, 5d8639b; top `--only coverage` on a7b3bf9 |
-| Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | CI now routes the partition: +1.9 ps setup and +8.5 ps hold (fast) in the flow metric on the routed partition | CI rehearsal, 8ffd560 |
-| Top placed setup slack, slow corner | at least -33 ps | -83.0 ps in CI's flow metric (open: the texture's output span, whose 320 um lane the placement estimate takes at M4 and M5's values, 62 fF and 238 ps where the routed lane has about 30 fF and 41 ps); -32.8 ps before the lanes (runs t21 and t23), -228.8 ps at commit 700c87c (run l8) | CI rehearsal, ea0534b; 700c87c; t21, t23 |
+| Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | CI now routes the partition: +1.9 ps setup and +8.5 ps hold (fast) in the flow metric on the routed partition, 0 router violations | CI rehearsals, 8ffd560 and d391975 |
+| Top placed setup slack, slow corner | at least -33 ps | -400.3 ps in CI's flow metric (open: a band's data clamp enable copy to a fetch response port, now timed, on placement estimates with ideal clocks; -84.4 ps routed in run f1); -83.0 ps at ea0534b with those paths false (the texture's output lanes at the placement estimate's M4 and M5 values); -32.8 ps before the lanes (runs t21 and t23) | CI rehearsal, d391975; ea0534b; t21, t23 |
 | Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
-| Top routed | no violation, setup slack 0 | 0 router markers after the ECO stage, setup -99.3 ps slow and hold +0.2 ps fast in the flow (run m1); whole sign-off run on run m1: setup -66.9 ps slow in func and rail_off (`u_rail_sequencer.open_q` to the ring's `bist_start`), 272 endpoints missing by 2.5 ns in all, met typical (+36.5 ps) and fast (+78.7 ps), hold met at every corner (+2.5 ps fast), `pwr_sleep_ack` 21.0 ps over its 666 ps bound, five texture lane ends over the slew limit (0.3555 ns); run t23: -160.2 ps slow, 2,045 endpoints, 102.3 ns | m1, ea0534b |
+| Top routed | no violation, setup slack 0 | 0 router violations on the final database, setup -169.8 ps slow and hold +0.3 ps fast in the flow (run f1); whole sign-off run on run f1: setup -126.0 ps slow in func and rail_off (the miss arbiter's compares), 998 register and 31 output endpoints missing by 37.3 ns in all, met typical (+61.8 ps) and fast (+141.1 ps), hold -12.1 ps slow on 214 texture inputs and -2.4 ps fast on 47 L2 fill inputs, `pwr_sleep_ack` 68.3 ps over its 666 ps bound, nine texture lane ends over the slew limit (0.3906 ns); run m1 (outputs at 4 and 6 fF, clamp enable paths false): -66.9 ps, 272 endpoints, 2.5 ns, hold met | f1, d391975; m1, ea0534b |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
 | Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e and t23 |
-| SLVT share | at most 28% of cells | 15.5% (partition), 10.2% (top) | layout measurement, p11, m1 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 3.80% on VDD (open: the channel of the texture's stage-1 registers), VDD_SW and VSS met (run m1's whole run, the zoned M8 grid); 0.69%, 1.01% and 1.08% on run t23; partition 1.0% against its 0.4% share (open) | whole run m1; `--only slack,electrical,clocks,ir`, run t23; p11 |
+| SLVT share | at most 28% of cells | 15.5% (partition), 7.3% (top, run f1's ECO stage), 10.2% (run m1) | layout measurement, p11, m1; flow, f1 |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 7.92% on VDD (open: the channel of the texture's stage-1 registers) and 0.86% on VDD_SW with each partition at 115.0 mW (run f1's whole run; VSS not yet reported); run m1: 3.80% on VDD, VDD_SW and VSS met with the partitions at 92.0 mW; partition 1.0% against its 0.4% share (open) | whole run f1; whole run m1; p11 |
 
 ## What is closed and what is open
 
@@ -105,17 +115,19 @@ Closed:
   ECO stage sizes up the registers that start failing paths (commit 14af32f, run t18: -124.1 ps), pads
   hold ends that its repair leaves under 8 ps where setup allows, and repairs the drivers to the slew
   limits less 20%, since sign-off read one long net 22% slower than the flow (commit f0a3b22).
-* The top (run m1, commit ea0534b): its whole sign-off run (runs/signoff.csv) passes size,
+* The top (run f1, commit d391975): its whole sign-off run passes size, structure, design, equiv,
+  rtl, bench, coverage, gatesim, mutants, placement, power, crossings, lvs, grid, parasitics, corners,
+  macros and drc (and lock in a run of its own), and meets setup at the typical and fast corners; its
+  later groups had not reported when this README was written. Run m1's whole run (commit ea0534b) before it passed size,
   structure, design, equiv, rtl, bench, coverage, gatesim, mutants, crossings, placement, lvs,
-  parasitics, corners, power, drc, constrained, exceptions, sdc, grid, macros and routing, and meets
-  hold at every corner and setup at the typical and fast ones.
+  parasitics, corners, power, drc, constrained, exceptions, sdc, grid, macros and routing.
   Run t18's whole run (commit 14af32f) before it passed drc, lvs, routing, grid, macros, power,
   crossings, placement, parasitics, corners, constrained, exceptions, sdc, gatesim, equiv, rtl,
   structure, size, bench, coverage and mutants.
 * Electrical of the top: run t18's whole run found two pins over the 320 ps slew limit (360 and 349
   ps, where the flow read 296 and 298 ps); with the ECO stage of commit f0a3b22, which repairs to the
-  limits less 20%, run t23 passes the electrical group (19 of 19 items). On the lanes, run m1 fails
-  it on five lane ends (open, below): the ECO stage can't repair a lane, which is kept as it is.
+  limits less 20%, run t23 passes the electrical group (19 of 19 items). On the lanes, runs m1 and f1
+  fail it on five and nine lane ends (open, below): the ECO stage can't repair a lane, which is kept as it is.
 * Clocks of the top: in run t18's whole run the texture's output registers, sized up by the ECO
   stage, came 37.5 ps after the mean clock arrival against the 33.3 ps port skew bar; since commit
   5ad0827 the port registers keep their size, and run t23 passes the clocks group (24 of 24 items). Run
@@ -135,35 +147,44 @@ Closed:
 * A whole `signoff run --record` at each level, with the excerpts in runs/p10_partition_channel_mouth.rst,
   runs/t15_top_routing_capacity.rst (run t18) and runs/l1_top_texture_lanes.rst (run m1), and the
   figures in runs/signoff.csv.
-* The bench's runs in the four-state simulator: all ten from one compile, 17.5 s wall; CI runs them.
+* Fairness of the pending table when it is full: a miss refused for want of an entry claims the next
+  free one, and claims are served oldest first while merges go on (commit d294f33). The bench's
+  `starve` run, which failed before (partitions 0, 2 and 4 got 8, 4 and 7 requests in 5,000 cycles
+  against about 410 for the others), now gives each of partitions 0 to 5 208 or 209 requests with at
+  most 7 allocations of wait, at `WAYS` = 8 and 4; `l2_reset_cut` shows no beat-order assertion
+  firing when an L2 reset by `rst_n` cuts a line.
+* The constraints and checks as stated: every top output is timed at 10 fF in every mode and in
+  sign-off, the paths from the fetch clamp enables to the fetch responses are timed, the drop
+  analysis counts each partition at its specified macro power plus its own cells (115.0 mW), and CI's
+  flow gate judges the router's violation count of every routed level (its self test fails on a
+  layout with 3 violations). What they show is listed below where it misses.
+* The bench's runs in the four-state simulator: all twelve from one compile, 21.3 s wall in CI's run of d391975; CI runs them.
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
 Open (each miss of the sign-off command that a run has shown is listed in signoff/pending with its figure and cause):
 
-* Timing of the top. Run m1, the layout of record (commit ea0534b), in its whole sign-off run:
-  setup -66.9 ps at the slow corner in func and rail_off, 149 register and 123 output endpoints of
-  19,922 missing by 2.5 ns in all: the rail sequencer's open register to the ring's `bist_start`
-  registers (-66.9 ps), the texture's stage-2 clock gate enable (-63.1 ps), the miss arbiter's
-  compares (-43.7 ps), 71 texture inputs into stage 1 (-38.4 ps), the fetch address inputs (-28.2
-  ps), the fill broadcast (-22.9 ps), `pwr_sleep_ack` (21.0 ps over its 666 ps bound) and the fetch
-  responses (-14.4 ps); the typical and fast corners and hold at every corner are met. Electrical
-  fails on five texture lane ends over the 320 ps slew limit (up to 0.3555 ns at every corner, so the
-  wire sets it): the lanes nearest the spine take more capacitance, and the margin that would move
-  them (runs l7 and l8) moved the whole placement too.
-  The top's placement reads -83.0 ps in CI (the texture's output lanes at the placement
-  estimate's M4 and M5 values; open). Timing-driven placement moves from run to run by more than the
-  changes themselves: runs l4 to l8, each one change from the one before, left a register or a band's
-  gates 100 to 720 um from their neighbours, and sign-off read -190.1 ps on run l8 against -72.1 ps on
-  run l3 (runs/l1_top_texture_lanes.rst). The stage-2 clock gate's enable loses the depth of the gate's
-  own tree, about 200 ps, on a 640 um path.
-  Before the lanes, run t23 (commit 5ad0827) read -160.2 ps at the slow corner (the texture's stage-2
-  clock gate enable, its middle span and the fill broadcast), 2,045 of 15,209 endpoints missing by
-  102.3 ns, and run t18's whole run -128.7 ps.
-* Clocks and drop of the top on run m1: 31 port registers more than 33.3 ps from the mean clock
-  arrival (the worst a texture stage-1 register 39.2 ps early; the tree step aims input-only registers
-  at 30 ps, 3.3 ps inside the bar), and 3.80% of static drop on VDD in the channel over the north row
-  where the texture's stage-1 registers and their clock buffers now stand (VDD_SW and VSS met).
+* Timing of the top. Run f1, the layout of record (commit d391975), in its whole sign-off run:
+  setup -126.0 ps at the slow corner in func and rail_off, 998 register endpoints missing by 36.5 ns
+  in all (the miss arbiter's compares, whose queue entries' gated clocks come late, the table's line
+  compares into its state and new claim registers, the broadcast into the partitions) and 31 output
+  endpoints by 0.83 ns (the fetch responses -69.9 ps, `pwr_sleep_ack` 68.3 ps over its 666 ps bound);
+  hold -12.1 ps at the slow corner on 214 texture inputs and -2.4 ps at the fast corner on 47 L2 fill
+  inputs; setup met at the typical (+61.8 ps) and fast (+141.1 ps) corners. Electrical fails on nine
+  texture lane ends over the 320 ps slew limit (up to 0.3906 ns at every corner, so the wire sets
+  it). In the flow, aiming the partitions' registers 95 ps before the mean on the tree's estimated
+  wires took the routed top from 208.8 to 13.4 ns of failing setup (runs c1 and c2), and putting each
+  partition's clock enable register at its clock gate closed those enables (run f1); the claims
+  added about 100 ps to the table's decision paths. The port budgets count from the register whose
+  clock arrival lies nearest the mean, which moves from run to run with the tree: the fetch responses
+  read -32.6 ps in the flow on run c2 and -169.8 ps on run f1. Timing-driven placement also moves from
+  run to run by more than the changes themselves (runs/l1_top_texture_lanes.rst). Run m1, with the
+  outputs at 4 and 6 fF and the clamp enable paths false, read -66.9 ps, 272 endpoints and 2.5 ns.
+* Drop of the top on run f1: 7.92% of static drop on VDD (55.5 mV) in the channel over the north row
+  where the texture's stage-1 registers and their clock buffers stand (3.80% on run m1), with each
+  partition counted at 115.0 mW, its own cells' 22.95 mW with the specified macro power; VDD_SW reads
+  0.86%. VSS and the clocks group had not reported when this README was written; run m1 failed the
+  clocks group on the port skew of 31 registers (39.2 ps against 33.3).
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
   The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
   specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the
@@ -176,10 +197,10 @@ Open (each miss of the sign-off command that a run has shown is listed in signof
 * Partition utilization: 57.6% against 63%.
 * The macro models hold their read data while the chip enable is low, where the kit's tag macro model
   returns unknown; a design that relied on held read data would not be caught by the bench.
-* CI routes the partition but places the top only: the top's stages after placement, about 15
-  minutes at eight threads with its GDS (run m1) and more at CI's four, would take CI past its 30
+* CI routes the partition but places the top only: the top's stages after placement, 22
+  minutes at eight threads with its GDS (run f1) and more at CI's four, would take CI past its 30
   minute aim (see below).
-* The bench's four-state runs take 79 s of processor time in all, in parallel; 17.5 s is their wall time.
+* The bench's four-state runs take 152 s of processor time in all, in parallel; 21.3 s is their wall time (CI's run of d391975).
 
 ## Building and testing
 
@@ -196,19 +217,22 @@ It runs the sign-off command's function groups (lock, design, bench, mutants) at
 flow at full size (the partition through detailed route, its ECO stage and the views of its routed
 database; the top through placement on those views), the early sign-off checks on the placed
 layouts, the flow gate, the project's own checks on those layouts and the equivalence of each
-level's latest netlist with the RTL, and the bench's four-state runs. In a fresh clone with an empty
-HOME it passed at commit d31db07 in 19.3 minutes and at ea0534b in 25.9 minutes (and at 700c87c in 29.3 minutes,
-82d3072 in 31.5), with sign-off and flow runs beside it on the same machine. There the routed
-partition read +1.9 ps of setup and +8.5 ps of hold in the flow metric, the top's placement
--83.0 ps (-228.8 ps at 700c87c, -32.8 ps at 82d3072 before the lanes), and flat timing at
-the slow corner -159.1 ps at the partition boundary (a band's fetch clamp enable into partition 0's
-fetch port registers, on placement estimates with ideal clocks; -43.8 ps at 82d3072). The top's stages after placement took about 15 minutes at eight
-threads in run m1 (with its GDS), so CI stops at the top's
-placement; they and the whole sign-off runs are made from make as below (`make signoff`).
+level's latest netlist with the RTL, and the bench's four-state runs. The flow gate judges the
+router's violation count on the final database of every level that is routed, which each level's
+ECO stage writes, and cannot run on a routed level without it. In a fresh clone with an empty HOME it
+passed at commit d391975 in 50.2 minutes, with a whole sign-off run beside it on the same machine
+(at ea0534b in 25.9 minutes and at d31db07 in 19.3). There the routed partition read +1.9 ps of setup
+and +8.5 ps of hold in the flow metric and 0 router violations, the top's placement -400.3 ps (a
+band's data clamp enable copy to a fetch response port, a path now timed, on placement estimates
+with ideal clocks; -83.0 ps at ea0534b), and flat timing at the slow corner -400.3 ps on the same path
+and -155.0 ps at the partition boundaries (band 4's fetch clamp enable into partition 4's fetch
+port). The top's stages after placement took 22 minutes at eight threads in run f1 (with its
+GDS), so CI stops at the top's placement; they and the whole sign-off runs are made from make as below
+(`make signoff`).
 
 | Command | What it does |
 |---|---|
-| `make bench` | the testbench's runs in Verilator |
+| `make bench` | the testbench's runs in Verilator, and the `starve` and `l2_reset_cut` runs again at `WAYS` = 4 |
 | `make model` | the Murphi models of the fill protocol and the lookup pipeline (outside CI) |
 | `make place-partition`, `make groute-partition`, `make route-partition`, `make eco-partition`, `make views-partition` | partition flow stages, the views from the routed database |
 | `make place-top`, `make groute-top`, `make route-top`, `make eco-top` | top flow stages |

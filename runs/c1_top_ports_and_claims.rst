@@ -89,3 +89,55 @@ What was found
   clamp enable copies reach the fetch response ports at -6.8 ps (the worst fetch response there is
   -69.9 ps, from partition 3), the bands' miss event registers at +83.2 ps, and hold at the ports is
   met by 162.1 ps.
+
+Run f1's whole sign-off run
+---------------------------
+
+``signoff run signoff/silverbell_icf.toml --record`` on run f1's build, from a copy of the tree at
+commit d391975 (the documents as committed after it). Excerpt of its log as far as it had reported
+when this record was written (the items' pending notes cut); the run found no lock folder beside its
+copy, and ``--only lock`` passed 2 of 2 in a run of its own::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  size         2 of 2 items passed, 125 s
+  PASS  structure    7 of 7 items passed, 130 s
+  PASS  design       14 of 14 items passed, 146 s
+  PASS  equiv        6 of 6 items passed, 158 s
+  PASS  rtl          6 of 6 items passed, 213 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 274 s
+  PASS  coverage     3 of 3 items passed, 301 s
+  PASS  gatesim      24 of 24 items passed, 540 s
+  PASS  mutants      2 of 2 items passed, 661 s
+  PASS  placement    4 of 4 items passed, 891 s
+  PASS  power        4 of 4 items passed, 3804 s
+  PASS  crossings    11 of 11 items passed, 3821 s
+  PASS  lvs          7 of 7 items passed, 6075 s
+  PASS  grid         9 of 9 items passed, 7329 s
+  PASS  parasitics   3 of 3 items passed, 7686 s
+  OPEN  electrical   10 of 19 items passed, 7688 s
+          fail slew/func/SS: 9 pins over; worst bus_repeater26672/A 0.3906 ns (at most 0.32), bus_repeater26667/A 0.3896 ns (at most 0.32)
+          fail slew/func/TT: 9 pins over; worst bus_repeater26672/A 0.3864 ns (at most 0.32), bus_repeater26667/A 0.3851 ns (at most 0.32)
+          fail slew/func/FF: 8 pins over; worst bus_repeater26672/A 0.385 ns (at most 0.32), bus_repeater26667/A 0.3836 ns (at most 0.32)
+          fail slew/rail_off/SS: 9 pins over; worst bus_repeater26672/A 0.3906 ns (at most 0.32), bus_repeater26667/A 0.3896 ns (at most 0.32)
+          fail slew/rail_off/TT: 9 pins over; worst bus_repeater26672/A 0.3864 ns (at most 0.32), bus_repeater26667/A 0.3851 ns (at most 0.32)
+          fail slew/rail_off/FF: 8 pins over; worst bus_repeater26672/A 0.385 ns (at most 0.32), bus_repeater26667/A 0.3836 ns (at most 0.32)
+          fail slew/shift/SS: 9 pins over; worst bus_repeater26672/A 0.3906 ns (at most 0.32), bus_repeater26667/A 0.3896 ns (at most 0.32)
+          fail slew/shift/TT: 9 pins over; worst bus_repeater26672/A 0.3864 ns (at most 0.32), bus_repeater26667/A 0.3851 ns (at most 0.32)
+          fail slew/shift/FF: 8 pins over; worst bus_repeater26672/A 0.385 ns (at most 0.32), bus_repeater26667/A 0.3836 ns (at most 0.32)
+  OPEN  slack        41 of 54 items passed, 7690 s
+          fail output_setup/func/SS: -0.069852 ns (at least 0), u_partition3/fetch_rsp_data[315] to fetch3_rsp_data[315]; 31 of 4713 endpoints miss, by 0.8268 ns in all
+          fail setup/func/SS: -0.12604 ns (at least 0), u_miss_arbiter.gen_queue[5].taken_incoming_q[6]$_DFF_P_/QN to u_miss_arbiter.gen_row[4].gen_column[5].gen_compare.same_q$_DFF_P_/D; 998 of 15302 endpoints miss, by 36.5 ns in all
+          fail hold/func/SS: -0.012098 ns (at least 0), tex_in_data[265] to u_texture_pipe.stage1_data[265]$_DFF_P_/D; 214 of 15279 endpoints miss, by 0.8258 ns in all
+          fail hold/func/TT: -0.002518 ns (at least 0), tex_in_data[265] to u_texture_pipe.stage1_data[265]$_DFF_P_/D; 6 of 15279 endpoints miss, by 0.009534 ns in all
+          fail hold/func/FF: -0.002399 ns (at least 0), l2_fill_data[0] to u_l2_port.fill_data[0]$_DFF_P_/D; 47 of 15279 endpoints miss, by 0.0558 ns in all
+          fail output_setup/rail_off/SS: -0.068265 ns (at least 0), u_rail_sequencer.acknowledge_port$_SDFF_PP1_/QN to pwr_sleep_ack; 13 of 4713 endpoints miss, by 0.1386 ns in all
+          fail setup/rail_off/SS: -0.12604 ns (at least 0), u_miss_arbiter.gen_queue[5].taken_incoming_q[6]$_DFF_P_/QN to u_miss_arbiter.gen_row[4].gen_column[5].gen_compare.same_q$_DFF_P_/D; 998 of 15302 endpoints miss, by 36.37 ns in all
+          fail hold/rail_off/SS: -0.012098 ns (at least 0), tex_in_data[265] to u_texture_pipe.stage1_data[265]$_DFF_P_/D; 214 of 15279 endpoints miss, by 0.8258 ns in all
+          fail hold/rail_off/TT: -0.002518 ns (at least 0), tex_in_data[265] to u_texture_pipe.stage1_data[265]$_DFF_P_/D; 6 of 15279 endpoints miss, by 0.009534 ns in all
+          fail hold/rail_off/FF: -0.002399 ns (at least 0), l2_fill_data[0] to u_l2_port.fill_data[0]$_DFF_P_/D; 47 of 15279 endpoints miss, by 0.0558 ns in all
+          fail hold/shift/SS: -0.012098 ns (at least 0), tex_in_data[265] to u_texture_pipe.stage1_data[265]$_DFF_P_/D; 214 of 15328 endpoints miss, by 0.8258 ns in all
+          fail hold/shift/TT: -0.002518 ns (at least 0), tex_in_data[265] to u_texture_pipe.stage1_data[265]$_DFF_P_/D; 6 of 15328 endpoints miss, by 0.009534 ns in all
+  PASS  corners      14 of 14 items passed, 7690 s
+  PASS  macros       7 of 7 items passed, 7915 s
+  PASS  drc          3 of 3 items passed, 8151 s

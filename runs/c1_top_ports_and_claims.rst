@@ -141,3 +141,5 @@ copy, and ``--only lock`` passed 2 of 2 in a run of its own::
   PASS  corners      14 of 14 items passed, 7690 s
   PASS  macros       7 of 7 items passed, 7915 s
   PASS  drc          3 of 3 items passed, 8151 s
+  OPEN  ir           2 of 3 items passed, 10404 s
+          fail drop/VDD: 7.9246 % (at most 2), 55.5 mV at clkbuf_17_20_0_clk (956.88, 296.46)

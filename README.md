@@ -22,14 +22,13 @@ SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's layout 
 (commit d391975): every top output is timed at the specification's 10 fF, the paths from the fetch
 clamp enables to the fetch responses are timed, the drop analysis counts each partition with its own
 cells, and the pending table gives a refused miss a claim on the next free entry
-(runs/c1_top_ports_and_claims.rst). Its whole sign-off run had reported 20 groups when this README was
-written, and was still running routing, ir (VSS), clocks, sdc, constrained, exceptions, levels and
-goals: size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants, placement, power,
+(runs/c1_top_ports_and_claims.rst). Its whole sign-off run had reported 21 groups when this README was
+written, and was still running routing, clocks, sdc, constrained, exceptions, levels and goals: size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants, placement, power,
 crossings, lvs, grid, parasitics, corners, macros and drc pass (lock passes in a run of its own, since
 the whole run found no lock folder beside its copy of the tree); slack (setup -126.0 ps at the slow
 corner, hold -12.1 ps slow and -2.4 ps fast on port inputs) and electrical (nine texture lane ends
-over the slew limit) are open, and the drop reads 7.92% on VDD (in the channel of the texture's
-stage-1 registers; open) and 0.86% on VDD_SW. runs/signoff.csv still holds run m1's recorded figures.
+over the slew limit) are open, and ir is open on 7.92% of drop on VDD (in the channel of the texture's
+stage-1 registers), with VDD_SW (0.86%) and VSS met. runs/signoff.csv still holds run m1's recorded figures.
 The routed partition meets setup and hold in CI with 0 router violations; the top places at -400.3
 ps in CI (rehearsal of d391975 passed in 50.2 minutes) against the -33 ps target (open: a band's data
 clamp enable copy to a fetch response port on placement estimates with ideal clocks; -84.4 ps
@@ -66,7 +65,7 @@ run). The bench's cycle figures did not change with either.
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
 | Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e and t23 |
 | SLVT share | at most 28% of cells | 15.5% (partition), 7.3% (top, run f1's ECO stage), 10.2% (run m1) | layout measurement, p11, m1; flow, f1 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 7.92% on VDD (open: the channel of the texture's stage-1 registers) and 0.86% on VDD_SW with each partition at 115.0 mW (run f1's whole run; VSS not yet reported); run m1: 3.80% on VDD, VDD_SW and VSS met with the partitions at 92.0 mW; partition 1.0% against its 0.4% share (open) | whole run f1; whole run m1; p11 |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 7.92% on VDD (open: the channel of the texture's stage-1 registers) and 0.86% on VDD_SW with each partition at 115.0 mW (run f1's whole run, VSS met too); run m1: 3.80% on VDD, VDD_SW and VSS met with the partitions at 92.0 mW; partition 1.0% against its 0.4% share (open) | whole run f1; whole run m1; p11 |
 
 ## What is closed and what is open
 
@@ -183,8 +182,8 @@ Open (each miss of the sign-off command that a run has shown is listed in signof
 * Drop of the top on run f1: 7.92% of static drop on VDD (55.5 mV) in the channel over the north row
   where the texture's stage-1 registers and their clock buffers stand (3.80% on run m1), with each
   partition counted at 115.0 mW, its own cells' 22.95 mW with the specified macro power; VDD_SW reads
-  0.86%. VSS and the clocks group had not reported when this README was written; run m1 failed the
-  clocks group on the port skew of 31 registers (39.2 ps against 33.3).
+  0.86% and VSS is met. The clocks group had not reported when this README was written; run m1
+  failed it on the port skew of 31 registers (39.2 ps against 33.3).
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
   The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
   specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the

@@ -177,9 +177,8 @@ Top ports
      - 32
      - ring_clk
      - none
-     - Ring frame. Not reset. Changes only with ``ring_out_valid``, except that during a ring reset
-       each frame that arrives for forwarding appears on it with ``ring_out_valid`` 0. Random after
-       power-up.
+     - Ring frame. Not reset. Changes only with ``ring_out_valid``, except during a ring reset,
+       when its value is free. Random after power-up.
    * - ``pwr_sleep_req``
      - in
      - 1

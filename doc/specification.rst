@@ -398,9 +398,12 @@ A grant that needs an entry and cannot have one gives a claim on the next free e
 partitions that holds none. A new claim is younger than every claim held, and claims made by one
 grant are ordered by partition number, lowest oldest. While any claim is held, a free entry is
 allocated only to a grant that contains the oldest claimant. Merges into open entries are never held
-back. A taken grant, allocated or merged, drops the claims of its partitions. The claims (one bit per
-partition), their order (one bit per pair of partitions) and the oldest claimant (one-hot) are
-registers in the table, so the allocation test and the pick both start from registers. A miss refused
+back. A taken grant, allocated or merged, drops the claims of its partitions. The table registers the
+claims (one bit per partition) and their order (one bit per pair of partitions) as they stood in the
+cycle before, with that cycle's outcome (the set, and whether it was taken or refused for want of an
+entry); each cycle's claims, their order and the oldest claimant (one-hot) are decoded from these
+registers. The line compares therefore end at the outcome registers and the entries' state, and the
+allocation test and the pick start a few gates from registers. A miss refused
 for want of an entry therefore gets one before at most seven other allocations, one for each older
 claim. A held head is picked within 16 cycles of reaching the head of its queue: at most seven
 round-robin picks of other partitions come first, and the oldest claimant is picked at most every
@@ -417,8 +420,8 @@ it), eight copies of each, so the lines compared are one gate from registers. An
 registered compare against the compare of the heads that it stands for, and another the decoded
 selects against the queue state they stand for. The oldest claimant is never in a taken verdict,
 because its claim is dropped in the decision cycle, so its pick is the same for both outcomes.
-Assertions check that claims stand only on held heads, that the oldest claimant is unique and is the
-one the age bits give, and that no entry is allocated past it.
+Assertions check that claims stand only on held heads, that the oldest claimant is unique, and that
+no entry is allocated past it.
 
 .. list-table:: Miss path, uncontended
    :header-rows: 1

@@ -18,7 +18,7 @@ module icf_miss_arbiter
   output logic [PARTITIONS-1:0]             grant_set,
   input  logic                              grant_taken,
 
-  // claims on the next free entry, from the table's registers
+  // claims on the next free entry, decoded from the table's registers
   input  logic [PARTITIONS-1:0]             claimed,
   input  logic [PARTITIONS-1:0]             claim_first
 );
@@ -299,8 +299,8 @@ module icf_miss_arbiter
 
   // the oldest claimant on the next free entry is picked ahead of the round robin whenever it is not
   // in the table stage. its claim is dropped in the cycle its set is taken, so it is never in a taken
-  // verdict and is eligible for either outcome. first_ready is one gate from registers, so the select
-  // is settled well before the round robin. the pointer moves on round-robin picks only, so the
+  // verdict and is eligible for either outcome. the claims are decoded from the table's registers in a
+  // few gates, so the select is settled with the round robin. the pointer moves on round-robin picks only, so the
   // claimant's picks leave the turn order as it was
   assign first_ready = claim_first & ~grant_set;
   assign first_pick = first_ready != '0;

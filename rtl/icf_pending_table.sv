@@ -13,7 +13,7 @@ module icf_pending_table
   input  logic [PARTITIONS-1:0]     grant_set,
   output logic                      grant_taken,
 
-  // claims on the next free entry, and the oldest claimant, from registers
+  // claims on the next free entry, and the oldest claimant
   output logic [PARTITIONS-1:0]     claimed,
   output logic [PARTITIONS-1:0]     claim_first,
 
@@ -61,11 +61,6 @@ module icf_pending_table
   logic                              claim_refused;
   logic                              claim_held;
   logic [PARTITIONS-1:0]             claim;
-  logic [PARTITIONS-1:0]             claim_new;
-  logic [PARTITIONS-1:0]             claim_left;
-  logic [PARTITIONS-1:0]             first_left;
-  logic [PARTITIONS-1:0]             first_joined;
-  logic [PARTITIONS-1:0]             grant_lowest;
   logic [PARTITIONS-1:0][PARTITIONS-1:0] older;
 
   // compare with every entry, judged against its state after this cycle's fill lookup
@@ -91,8 +86,8 @@ module icf_pending_table
   end
 
   // outcome of the grant
-  // while a claim is held, a free entry goes only to a set with the oldest claimant. both terms come
-  // from registers and are settled before the line compares
+  // while a claim is held, a free entry goes only to a set with the oldest claimant. both terms are
+  // decoded from registers, and are settled before the line compares
   assign claim_held = claim != '0;
   assign entry_ready = is_free != '0 && (!claim_held || (grant_set & claim_first) != '0);
   assign merge = grant_valid && merge_hit != '0;
@@ -160,8 +155,16 @@ module icf_pending_table
   // than every claim held, and among themselves the lower partition first. a taken set drops its
   // claims. older[a][b] (a < b) says that a's claim is older than b's and means nothing unless both
   // are held.
-  assign claim_new = grant_set & ~claim;
-  assign claim_left = claim & ~grant_set;
+  // the claims of a cycle are those of the cycle before, changed by that cycle's outcome. the outcome
+  // (the set, and whether it was taken or refused) is registered, and the claims are updated from it
+  // in the next cycle, so the line compares end at those three registers and at the entries' state
+  // alone. claim_q and older_q hold the claims of the cycle before.
+  logic [PARTITIONS-1:0]                 claim_q;
+  logic [PARTITIONS-1:0]                 outcome_set;
+  logic                                  outcome_taken;
+  logic                                  outcome_refused;
+  logic [PARTITIONS-1:0]                 outcome_new;
+  logic [PARTITIONS-1:0][PARTITIONS-1:0] older_q;
 
   function automatic logic [PARTITIONS-1:0] oldest(logic [PARTITIONS-1:0] holders,
                                                     logic [PARTITIONS-1:0][PARTITIONS-1:0] order);
@@ -178,40 +181,50 @@ module icf_pending_table
     end
   endfunction
 
-  // the oldest claimant after each outcome, decoded from registers ahead of the late verdict. new
-  // claims are younger than every held one, so they change the oldest only when none was held
-  assign first_left = oldest(claim_left, older);
-  assign grant_lowest = grant_set & (~grant_set + 1'b1);
-  assign first_joined = claim_held ? claim_first : grant_lowest;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outcome_set <= '0;
+      outcome_taken <= 1'b0;
+      outcome_refused <= 1'b0;
+    end else begin
+      outcome_set <= grant_set;
+      outcome_taken <= grant_taken;
+      outcome_refused <= claim_refused;
+    end
+  end
+
+  assign outcome_new = outcome_set & ~claim_q;
+  assign claim = outcome_taken ? claim_q & ~outcome_set
+               : outcome_refused ? claim_q | outcome_set
+               : claim_q;
+  assign claim_first = oldest(claim, older);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      claim <= '0;
-      claim_first <= '0;
-    end else if (grant_taken) begin
-      claim <= claim_left;
-      claim_first <= first_left;
-    end else if (claim_refused) begin
-      claim <= claim | grant_set;
-      claim_first <= first_joined;
+      claim_q <= '0;
+    end else begin
+      claim_q <= claim;
     end
   end
 
   for (genvar a = 0; a < PARTITIONS; a++) begin : gen_older_row
     for (genvar b = 0; b < PARTITIONS; b++) begin : gen_older_column
       if (a < b) begin : gen_pair
-        logic older_q;
+        logic pair_q;
 
         always_ff @(posedge clk) begin
           if (!rst_n) begin
-            older_q <= 1'b0;
-          end else if (claim_refused && (claim_new[a] || claim_new[b])) begin
-            older_q <= claim_new[b];
+            pair_q <= 1'b0;
+          end else begin
+            pair_q <= older[a][b];
           end
         end
 
-        assign older[a][b] = older_q;
+        assign older_q[a][b] = pair_q;
+        assign older[a][b] = outcome_refused && (outcome_new[a] || outcome_new[b]) ? outcome_new[b]
+                           : pair_q;
       end else begin : gen_unused
+        assign older_q[a][b] = 1'b0;
         assign older[a][b] = 1'b0;
       end
     end
@@ -230,9 +243,6 @@ module icf_pending_table
 
   // protocol checks
   assign fill_state = state[fill_entry];
-
-  claim_first_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    claim_first == oldest(claim, older));
 
   claim_first_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(claim_first) && (claim_first != '0) == (claim != '0));

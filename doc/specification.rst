@@ -401,8 +401,9 @@ allocated only to a grant that contains the oldest claimant. Merges into open en
 back. A taken grant, allocated or merged, drops the claims of its partitions. The table registers the
 claims (one bit per partition) and their order (one bit per pair of partitions) as they stood in the
 cycle before, with that cycle's outcome (the set, and whether it was taken or refused for want of an
-entry); each cycle's claims, their order and the oldest claimant (one-hot) are decoded from these
-registers. The line compares therefore end at the outcome registers and the entries' state, and the
+entry), from which each cycle's claims and their order are decoded. The oldest claimant (one-hot)
+after each of the three outcomes is decoded a cycle ahead into registers, and the registered outcome
+selects one. The line compares therefore end at the outcome registers and the entries' state, and the
 allocation test and the pick start a few gates from registers. A miss refused
 for want of an entry therefore gets one before at most seven other allocations, one for each older
 claim. A held head is picked within 16 cycles of reaching the head of its queue: at most seven
@@ -420,8 +421,8 @@ it), eight copies of each, so the lines compared are one gate from registers. An
 registered compare against the compare of the heads that it stands for, and another the decoded
 selects against the queue state they stand for. The oldest claimant is never in a taken verdict,
 because its claim is dropped in the decision cycle, so its pick is the same for both outcomes.
-Assertions check that claims stand only on held heads, that the oldest claimant is unique, and that
-no entry is allocated past it.
+Assertions check that claims stand only on held heads, that the oldest claimant is unique and is the
+one the claims and their order give, and that no entry is allocated past it.
 
 .. list-table:: Miss path, uncontended
    :header-rows: 1

@@ -197,7 +197,43 @@ module icf_pending_table
   assign claim = outcome_taken ? claim_q & ~outcome_set
                : outcome_refused ? claim_q | outcome_set
                : claim_q;
-  assign claim_first = oldest(claim, older);
+
+  // the oldest claimant after each of the three outcomes is decoded a cycle ahead, from this cycle's
+  // claims and set, and the registered outcome selects one, so the pick starts a multiplexer from
+  // registers. a refused set's new claims are younger than every held one, and among themselves the
+  // lower partition first
+  logic [PARTITIONS-1:0]                 grant_new;
+  logic [PARTITIONS-1:0][PARTITIONS-1:0] older_refused;
+  logic [PARTITIONS-1:0]                 first_taken_q;
+  logic [PARTITIONS-1:0]                 first_refused_q;
+  logic [PARTITIONS-1:0]                 first_kept_q;
+
+  assign grant_new = grant_set & ~claim;
+
+  always_comb begin
+    older_refused = older;
+    for (int a = 0; a < PARTITIONS; a++) begin
+      for (int b = a + 1; b < PARTITIONS; b++) begin
+        if (grant_new[a] || grant_new[b]) begin
+          older_refused[a][b] = grant_new[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_taken_q <= '0;
+      first_refused_q <= '0;
+      first_kept_q <= '0;
+    end else begin
+      first_taken_q <= oldest(claim & ~grant_set, older);
+      first_refused_q <= oldest(claim | grant_set, older_refused);
+      first_kept_q <= oldest(claim, older);
+    end
+  end
+
+  assign claim_first = outcome_taken ? first_taken_q : outcome_refused ? first_refused_q : first_kept_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,6 +279,9 @@ module icf_pending_table
 
   // protocol checks
   assign fill_state = state[fill_entry];
+
+  claim_first_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    claim_first == oldest(claim, older));
 
   claim_first_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(claim_first) && (claim_first != '0) == (claim != '0));

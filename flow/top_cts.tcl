@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/top_corners.tcl
 source $::env(FLOW_DIR)/top_nets.tcl
 source $::env(FLOW_DIR)/top_ports.tcl
+source $::env(FLOW_DIR)/top_clock_balance.tcl
+source $::env(FLOW_DIR)/top_scan.tcl
 set block [ord::get_db_block]
 set halo $::env(TOP_PARTITION_HALO)
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -134,6 +136,10 @@ foreach partition [$block getInsts] {
         [expr {-$early - $::env(TOP_PARTITION_CLOCK_LEAD)}]]
 }
 
+# clock branch balance (flow/top_clock_balance.tcl)
+balance_clock_tree $::env(TOP_CLOCK_BALANCE) $::env(TOP_CLOCK_MOVE_REACH) $::env(TOP_CLOCK_DELAY_CELL) \
+    $::env(TOP_CLOCK_DELAY_MAX) $::env(TOP_CLOCK_FAST_LATE)
+
 # port register balance
 # the registers on port paths are to be clocked within 5% of the period (33.3 ps) of the registers' mean
 # arrival, at every corner. the tree builder leaves a few of them early: in run t6 the clamp enable
@@ -187,6 +193,8 @@ set fast_mean [mean_clock_arrival clk fast]
 set delayed 0
 set late 0
 set registers [port_registers]
+
+
 foreach entry $registers {
     lassign $entry register side
     set aim [expr {$side eq "input" ? $::env(TOP_PORT_INPUT_AIM) : $::env(TOP_PORT_EARLY_AIM)}]
@@ -238,6 +246,9 @@ foreach entry $registers {
 }
 puts [format "port balance: %d port registers, mean %.1f ps at the slow corner, %d delayed, %d late" \
     [llength $registers] $mean $delayed $late]
+
+# scan chains by clock leaf (flow/top_scan.tcl), on the balanced tree
+restitch_top_chains $::env(TOP_SCAN_COLUMN) leaf_order
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

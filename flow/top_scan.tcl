@@ -109,7 +109,7 @@ proc connect_chain {port ordered} {
 # stitch
 # the clk flops are cut into vertical strips of equal count, one chain a strip, west to east on the
 # ports in turn; the ring_clk flops make one chain. a flop on any other clock stops the stitch.
-proc stitch_top_chains {column} {
+proc stitch_top_chains {column {order snake_order}} {
     set block [ord::get_db_block]
     set clock_flops {}
     set ring_flops {}
@@ -134,11 +134,11 @@ proc stitch_top_chains {column} {
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set strip [lrange $clock_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-        set ordered [move_sync_from_end [snake_order $strip $column]]
+        set ordered [move_sync_from_end [$order $strip $column]]
         connect_chain [lindex $ports $chain] $ordered
         lappend lengths [llength $ordered]
     }
-    set ordered [move_sync_from_end [snake_order $ring_flops $column]]
+    set ordered [move_sync_from_end [$order $ring_flops $column]]
     connect_chain [lindex $ports end] $ordered
     puts "scan chains stitched: clk [join $lengths { }] flops, ring_clk [llength $ordered] flops, on ports [lindex $ports 0] to [lindex $ports end]"
 }
@@ -148,7 +148,7 @@ proc stitch_top_chains {column} {
 # from their chain neighbours (in one run a texture register's next flop stood 116 um away and put 26 fF
 # on its output, 248 ps from clock to output). the chains are taken apart and stitched again on the
 # timed places, before any repair sees those wires.
-proc restitch_top_chains {column} {
+proc restitch_top_chains {column {order snake_order}} {
     set block [ord::get_db_block]
     set freed 0
     foreach inst [$block getInsts] {
@@ -166,7 +166,38 @@ proc restitch_top_chains {column} {
         }
     }
     puts "scan chains: $freed scan inputs freed for a new stitch"
-    stitch_top_chains $column
+    stitch_top_chains $column $order
+}
+
+# chains by clock leaf
+# a hop between flops on different leaves of the tree must hold against the skew and the on-chip
+# variation of both branches below their common buffer, and the hold repair on run f1's routed top gave
+# the scan inputs over half of its 7,179 delay cells (1,069 on the arbiter's queue entries alone, whose
+# neighbours in the snake hang on other clock gates). once the tree stands, each chain takes its flops
+# leaf by leaf: the leaves in snake order of their flops' centre, and each leaf's flops in snake order
+proc leaf_order {flops column} {
+    set groups {}
+    foreach flop $flops {
+        lassign $flop x y inst
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+    }
+    set centres {}
+    dict for {name members} $groups {
+        set sx 0
+        set sy 0
+        foreach member $members {
+            lassign $member x y
+            incr sx $x
+            incr sy $y
+        }
+        lappend centres [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}] $name]
+    }
+    set ordered {}
+    foreach name [snake_order $centres $column] {
+        lappend ordered {*}[snake_order [dict get $groups $name] $column]
+    }
+    return $ordered
 }
 
 # chain order

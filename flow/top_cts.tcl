@@ -248,7 +248,7 @@ puts [format "port balance: %d port registers, mean %.1f ps at the slow corner, 
     [llength $registers] $mean $delayed $late]
 
 # scan chains by clock leaf (flow/top_scan.tcl), on the balanced tree
-restitch_top_chains $::env(TOP_SCAN_COLUMN) leaf_order
+restitch_built_chains $::env(TOP_SCAN_COLUMN) leaf_order
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -200,6 +200,142 @@ proc leaf_order {flops column} {
     return $ordered
 }
 
+# chains on a built tree
+# once the ports have buffers and the repairs have put repeaters on the chains, a chain is taken apart
+# at the scan pins alone: each scan input and the scan output buffers' inputs are freed, the repeaters
+# left without a load are removed with their nets (the port buffers stay), and the chains are stitched
+# from each scan input buffer's output to each scan output buffer's input. run g4 stitched the chains
+# again at the ports themselves, which left each scan output buffer driving a net of the port's name
+# beside the port (nine fighting drivers and a loop at sign-off).
+proc port_buffer_net {port side} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL"} {
+        error "no net on $port"
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} continue
+        if {$side eq "input" && [$iterm isInputSignal]} {
+            return [list $inst [[$inst findITerm Y] getNet]]
+        }
+        if {$side eq "output" && [$iterm isOutputSignal]} {
+            return [list $inst [$inst findITerm A]]
+        }
+    }
+    error "$port has no port buffer"
+}
+
+proc sweep_unloaded_repeaters {keep} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![is_repeater $inst] || [lsearch -exact $keep $inst] >= 0} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            if {[llength [$output getBTerms]]} continue
+            set loaded 0
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set loaded 1
+                    break
+                }
+            }
+            if {$loaded} continue
+            # a repeater on a held net (a bus), or held itself, is taken off with the hold lifted
+            $inst setDoNotTouch 0
+            set held {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend held $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {![llength [$output getITerms]]} {
+                $output setDoNotTouch 0
+                odb::dbNet_destroy $output
+                set held [lsearch -all -inline -not -exact $held $output]
+            }
+            foreach net $held {
+                $net setDoNotTouch 1
+            }
+            incr removed
+            set found 1
+        }
+        if {!$found} break
+    }
+    return $removed
+}
+
+proc restitch_built_chains {column order} {
+    set block [ord::get_db_block]
+    set ports [top_scan_ports]
+    set heads {}
+    set tails {}
+    set keep {}
+    foreach port $ports {
+        lassign [port_buffer_net scan_in\[$port\] input] buffer net
+        dict set heads $port $net
+        lappend keep $buffer
+        lassign [port_buffer_net scan_out\[$port\] output] buffer pin
+        dict set tails $port $pin
+        lappend keep $buffer
+    }
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+            incr freed
+        }
+    }
+    dict for {port pin} $tails {
+        $pin disconnect
+    }
+    set removed [sweep_unloaded_repeaters $keep]
+
+    set clock_flops {}
+    set ring_flops {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        lassign [center_of $inst] x y
+        switch -- [clock_root $inst] {
+            clk { lappend clock_flops [list $x $y $inst] }
+            ring_clk { lappend ring_flops [list $x $y $inst] }
+            default { error "scan flop [plain_name $inst] on neither clk nor ring_clk" }
+        }
+    }
+    set chains $::env(TOP_SCAN_CLOCK_CHAINS)
+    set clock_flops [lsort -integer -index 0 $clock_flops]
+    set count [llength $clock_flops]
+    set strips {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend strips [lrange $clock_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    }
+    lappend strips $ring_flops
+    set lengths {}
+    foreach port $ports strip $strips {
+        set previous [dict get $heads $port]
+        set ordered [move_sync_from_end [$order $strip $column]]
+        foreach inst $ordered {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        [dict get $tails $port] connect $previous
+        lappend lengths [llength $ordered]
+    }
+    puts "scan chains stitched again on the built tree: $freed scan inputs freed, $removed repeaters without a load removed, [join $lengths { }] flops on ports [lindex $ports 0] to [lindex $ports end]"
+}
+
 # chain order
 # traced on the layout as it stands, through any buffers and inverters on the chain, with each flop's
 # clock; the trace fails on a broken chain, a chain that changes clock, a chain that ends on a

@@ -52,3 +52,8 @@ m1,silverbell_icf,ea0534b,GDS (ECO stage),54539,n/a,-83.0 (placed) / -157.8 (tre
 c1,silverbell_icf,e2592ce + constraints of a5326c4,GDS (ECO stage),n/a,n/a,-331.2 (placed) / -182.1 (routed; tree and global route figures not kept),-208795 (routed),+0.7 fast (routed),n/a,0 router violations on the final database,481772,runs/c1_top_ports_and_claims.rst
 c2,silverbell_icf,e2592ce + a5326c4 + 3048b60,GDS (ECO stage),n/a,n/a,-331.2 (placed) / -220.0 (tree) / -199.9 (global route) / -149.8 (routed),-13373 (routed),+9.7 fast (routed),n/a,0 router violations on the final database,481772,runs/c1_top_ports_and_claims.rst
 f1,silverbell_icf,d391975,GDS (ECO stage),n/a,n/a,-400.3 (placed) / -198.1 (tree) / -187.5 (global route) / -169.8 (routed),-48359 (routed),+0.3 fast (routed),n/a,0 router violations on the final database,481772,runs/c1_top_ports_and_claims.rst
+g1,silverbell_icf,38d1d05 + a first tree-stage balance (not kept),GDS (ECO stage),57274,n/a,-755.7 (placed) / -578.5 (tree) / -439.1 (global route) / -346.9 (routed),-44072 (routed),+8.1 fast (routed),n/a,n/a,481772,runs/g1_top_clock_balance.rst
+g3,silverbell_icf,a507991 + tree and ECO stage balance (not kept),GDS (ECO stage),60521,n/a,-114.2 (placed) / -169.5 (tree) / -145.4 (global route) / -173.2 (routed),-40446 (routed),+1.9 fast (routed),n/a,n/a,481772,runs/g1_top_clock_balance.rst
+g4,silverbell_icf,dc8329d (its chains broke the scan ports; not kept),GDS (ECO stage),56209,n/a,-114.2 (placed) / -161.9 (tree) / -151.9 (global route) / -192.6 (routed),-41281 (routed),+0.6 fast (routed),n/a,0 router violations on the final database,481772,runs/g1_top_clock_balance.rst
+g5,silverbell_icf,dc8329d with three balance passes (not kept),GDS (ECO stage),59108,n/a,-114.2 (placed) / -238.3 (tree) / -151.4 (routed),-111836 (routed),+0.3 fast (routed),n/a,n/a,481772,runs/g1_top_clock_balance.rst
+g6,silverbell_icf,c0b9748,GDS (ECO stage),55309,n/a,-114.2 (placed) / -151.6 (tree) / -105.6 (routed),-49977 (routed),+0.4 fast (routed),n/a,0 router violations on the final database,481772,runs/g1_top_clock_balance.rst

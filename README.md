@@ -12,29 +12,32 @@ texture return bus, a register ring node, the rail sequencer and the clamps. The
 ![Routed partition (run p10): the sixteen data macros in facing pairs, the tag macros in the band
 between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.png)
 
-![Routed top (run f1): the texture bus's global routes on M6 and M7 (blue) over both partition rows,
+![Routed top (run g6): the texture bus's global routes on M6 and M7 (blue) over both partition rows,
 its registers and repeaters (magenta) in the channels at a quarter, a half and three quarters of the
 width, the clock tree (yellow) and the other cells (grey) in the spine between the rows](doc/pictures/silverbell_icf_routed.png)
 
 **Status: not signed off.** Both levels are routed and have GDS, and a whole sign-off run has been
-made at each level in every mode. The partition's run (p10, repeated to the figure as run p11) ends
-SIGNOFF OPEN: 27 groups pass and only its static drop is open. The top's layout of record is run f1
-(commit d391975): every top output is timed at the specification's 10 fF, the paths from the fetch
-clamp enables to the fetch responses are timed, the drop analysis counts each partition with its own
-cells, and the pending table gives a refused miss a claim on the next free entry
-(runs/c1_top_ports_and_claims.rst). Its whole sign-off run had reported 21 groups when this README was
-written, and was still running routing, clocks, sdc, constrained, exceptions, levels and goals: size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants, placement, power,
-crossings, lvs, grid, parasitics, corners, macros and drc pass (lock passes in a run of its own, since
-the whole run found no lock folder beside its copy of the tree); slack (setup -126.0 ps at the slow
-corner, hold -12.1 ps slow and -2.4 ps fast on port inputs) and electrical (nine texture lane ends
-over the slew limit) are open, and ir is open on 7.92% of drop on VDD (in the channel of the texture's
-stage-1 registers), with VDD_SW (0.86%) and VSS met. runs/signoff.csv still holds run m1's recorded figures.
-The routed partition meets setup and hold in CI with 0 router violations; the top places at -400.3
-ps in CI (rehearsal of d391975 passed in 50.2 minutes) against the -33 ps target (open: a band's data
-clamp enable copy to a fetch response port on placement estimates with ideal clocks; -84.4 ps
-routed). The figures come from the runs and commits named in each row, runs/ holds the records, and
-signoff/pending lists every miss. This README describes commit d391975 and its successors up to the
-one that changed it last.
+made at each level. The partition's run (p10, repeated to the figure as run p11) ends SIGNOFF OPEN:
+27 groups pass and only its static drop is open. The top's layout of record is run g6 (commit
+c0b9748, runs/g1_top_clock_balance.rst): every top output is timed at the specification's 10 fF, the
+paths from the fetch clamp enables to the fetch responses are timed, the drop analysis counts each
+partition with its own cells, and the pending table gives a refused miss a claim on the next free
+entry, updated from the registered outcome so that the table's line compares end at three
+registers. Its tree stage balances the clock branches and stitches the scan chains again leaf by
+leaf. Run g6 has 55,309 cells and 0 router violations. Sign-off on run g6 (`--only` runs on its
+build, from a copy of the tree at commit c0b9748): setup -123.3 ps at the slow corner at one end (the
+texture's stage-2 clock gate enable), the next -43.6 ps (the table's line compares into its state),
+655 endpoints and 10.2 ns in all, against 998 and 36.5 ns on run f1; the fetch responses pass at 10
+fF and only `pwr_sleep_ack` misses (13.4 ps over its bound); hold misses on the texture inputs (-13.6
+ps slow, -6.8 typical, -3.3 fast); 14 texture lane ends are over the slew limit at the slow corner
+(0.3614 ns, the worst); the drop on VDD is 4.26% (VDD_SW 0.86% and VSS 1.27% pass). The whole sign-off
+run of run g6 had reported lock, size, structure, equiv, design, rtl, bench, coverage, gatesim,
+mutants and placement, all passing, when this README was written; its other groups, and runs
+of their own for lvs, grid, parasitics, drc, macros, corners, crossings, routing, sdc, constrained,
+exceptions, levels, goals and clocks, were still running. runs/signoff.csv still holds run m1's
+recorded figures. The figures come from the runs and commits named in each row, runs/ holds the
+records, and signoff/pending lists every miss. This README describes commit c0b9748 and its
+successors up to the one that changed it last.
 
 **RTL freeze.** The RTL is frozen at commit a7b3bf9. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message. Since the freeze: 2faf02b
@@ -42,30 +45,32 @@ report, a review finding or a failing test, named in its commit message. Since t
 (runs/t11_top_arbiter_selects.rst), and d294f33 gives a miss refused for want of a table entry a claim
 on the next free one, served oldest first (the bench's `starve` run, which failed before it), and
 keeps the L2 port's beat-order assertions off while `rst_n` is low at the pin (the `l2_reset_cut`
-run). The bench's cycle figures did not change with either.
+run). 38d1d05 and a507991 update the claims from the registered outcome and decode the oldest
+claimant a cycle ahead, for the top's timing (the table's decision paths, run f1); all 14 bench runs
+give output identical to the RTL before them. The bench's cycle figures did not change with any.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 23,175 placed and routed (`WAYS` = 8) | p10, f7a9941 |
-| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized (ea0534b); 59,588 in the routed layout of run f1 (open: about 9,600 hold buffers, 3,280 of them on the fetch responses), 54,539 in run m1's | synthesis, count of the final DEF of f1 (d391975); layout measurement, m1 |
+| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized (ea0534b); 55,309 in the routed layout of run g6 (3,380 hold cells from its ECO stage), 59,588 in run f1's, 54,539 in run m1's | synthesis; count of the final database of g6 (c0b9748) and f1 (d391975); layout measurement, m1 |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 5d8639b |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b; again on d294f33 |
 | Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open), from the first line's beat 0 to the last line's beat 3 at the L2 port. The workload has 64 new lines, two per set, whose half 0 all eight cores fetch in the same order from the same cycle. Each core presents one fetch a cycle, sweeping over the first 24 lines that it has not yet hit, so a missed line is fetched again when the sweep returns to it, after one fetch of each other line in the window. The L2 sends beat 0 in the cycle after the request, oldest request first, and returns each of its 16 credits in the cycle after a line's beat 3. | bench workload, 5d8639b, repeated on e2592ce and d294f33 |
 | Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second), RTL and placed top netlist | check-fill-latency, check-fill-latency-layout, 350effd; the RTL again on d294f33, both in CI's run of d391975 |
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 5d8639b |
-| Bench time, all runs together | under 40 s | 38.4 s in Verilator for the 12 runs and the two at `WAYS` = 4, on a loaded machine (d294f33); 21.3 s wall in the four-state simulator, all runs from one compile (152 s of processor time) | bench, d294f33; bench-sim in CI's run of d391975 |
+| Bench time, all runs together | under 40 s | 36.5 s in Verilator for the 12 runs and the two at `WAYS` = 4, on a loaded machine (a507991); 20.6 s wall in the four-state simulator, all runs from one compile (148.5 s of processor time) | bench, a507991; bench-sim in CI's run of dc8329d |
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 28 and 17 (top, same survivors on a7b3bf9) | sign-off mutants, 5d8639b; top `--only mutants` on a7b3bf9 |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top, also on a7b3bf9) | sign-off coverage, 5d8639b; top `--only coverage` on a7b3bf9 |
 | Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | CI now routes the partition: +1.9 ps setup and +8.5 ps hold (fast) in the flow metric on the routed partition, 0 router violations | CI rehearsals, 8ffd560 and d391975 |
-| Top placed setup slack, slow corner | at least -33 ps | -400.3 ps in CI's flow metric (open: a band's data clamp enable copy to a fetch response port, now timed, on placement estimates with ideal clocks; -84.4 ps routed in run f1); -83.0 ps at ea0534b with those paths false (the texture's output lanes at the placement estimate's M4 and M5 values); -32.8 ps before the lanes (runs t21 and t23) | CI rehearsal, d391975; ea0534b; t21, t23 |
+| Top placed setup slack, slow corner | at least -33 ps | -114.2 ps in CI's flow metric (open: the bands' fetch clamp enable copies into the partitions' fetch address inputs on placement estimates with ideal clocks); -400.3 ps at d391975, before the claims were retimed; -32.8 ps before the lanes (runs t21 and t23) | CI rehearsal, dc8329d; d391975; t21, t23 |
 | Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
-| Top routed | no violation, setup slack 0 | 0 router violations on the final database, setup -169.8 ps slow and hold +0.3 ps fast in the flow (run f1); whole sign-off run on run f1: setup -126.0 ps slow in func and rail_off (the miss arbiter's compares), 998 register and 31 output endpoints missing by 37.3 ns in all, met typical (+61.8 ps) and fast (+141.1 ps), hold -12.1 ps slow on 214 texture inputs and -2.4 ps fast on 47 L2 fill inputs, `pwr_sleep_ack` 68.3 ps over its 666 ps bound, nine texture lane ends over the slew limit (0.3906 ns); run m1 (outputs at 4 and 6 fF, clamp enable paths false): -66.9 ps, 272 endpoints, 2.5 ns, hold met | f1, d391975; m1, ea0534b |
+| Top routed | no violation, setup slack 0 | 0 router violations on the final database, setup -105.6 ps slow and hold +0.4 ps fast in the flow (run g6); sign-off on run g6 (`--only` runs): setup -123.3 ps slow in func and rail_off at the texture's stage-2 clock gate enable, the next -43.6 ps, 655 endpoints missing by 10.2 ns in all, met typical and fast, `pwr_sleep_ack` 13.4 ps over its 666 ps bound, hold -13.6 ps slow, -6.8 ps typical and -3.3 ps fast on texture inputs, 14 texture lane ends over the slew limit (0.3614 ns); run f1: -126.0 ps, 1,029 endpoints, 37.3 ns, hold -12.1 ps slow, nine lane ends; run m1 (outputs at 4 and 6 fF, clamp enable paths false): -66.9 ps, 272 endpoints, 2.5 ns, hold met, five lane ends | g6, c0b9748; f1, d391975; m1, ea0534b |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
 | Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e and t23 |
-| SLVT share | at most 28% of cells | 15.5% (partition), 7.3% (top, run f1's ECO stage), 10.2% (run m1) | layout measurement, p11, m1; flow, f1 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top: 7.92% on VDD (open: the channel of the texture's stage-1 registers) and 0.86% on VDD_SW with each partition at 115.0 mW (run f1's whole run, VSS met too); run m1: 3.80% on VDD, VDD_SW and VSS met with the partitions at 92.0 mW; partition 1.0% against its 0.4% share (open) | whole run f1; whole run m1; p11 |
+| SLVT share | at most 28% of cells | 15.5% (partition), 15.4% (top, run g6's ECO stage), 10.2% (run m1) | layout measurement, p11, m1; flow, g6 |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top, run g6 (`--only power,ir`): 4.26% on VDD (open: the channel of the texture's stage-1 registers over the south row), 0.86% on VDD_SW and 1.27% on VSS with each partition at 115.0 mW; run f1: 7.92% on VDD; run m1: 3.80% on VDD with the partitions at 92.0 mW; partition 1.0% against its 0.4% share (open) | g6; whole run f1; whole run m1; p11 |
 
 ## What is closed and what is open
 
@@ -114,19 +119,25 @@ Closed:
   ECO stage sizes up the registers that start failing paths (commit 14af32f, run t18: -124.1 ps), pads
   hold ends that its repair leaves under 8 ps where setup allows, and repairs the drivers to the slew
   limits less 20%, since sign-off read one long net 22% slower than the flow (commit f0a3b22).
-* The top (run f1, commit d391975): its whole sign-off run passes size, structure, design, equiv,
-  rtl, bench, coverage, gatesim, mutants, placement, power, crossings, lvs, grid, parasitics, corners,
-  macros and drc (and lock in a run of its own), and meets setup at the typical and fast corners; its
-  later groups had not reported when this README was written. Run m1's whole run (commit ea0534b) before it passed size,
-  structure, design, equiv, rtl, bench, coverage, gatesim, mutants, crossings, placement, lvs,
-  parasitics, corners, power, drc, constrained, exceptions, sdc, grid, macros and routing.
-  Run t18's whole run (commit 14af32f) before it passed drc, lvs, routing, grid, macros, power,
+* The top (run g6, commit c0b9748): its sign-off runs pass lock, size, structure, equiv, design,
+  rtl, bench, coverage, gatesim, mutants, placement and power, and setup at the typical and fast
+  corners; the other groups had not reported when this README was written. Run m1's whole run
+  (commit ea0534b) before it passed size, structure, design, equiv, rtl, bench, coverage, gatesim,
+  mutants, crossings, placement, lvs, parasitics, corners, power, drc, constrained, exceptions, sdc,
+  grid, macros and routing, and run f1's (commit d391975) lvs, grid, parasitics, corners, macros and drc
+  too. Run t18's whole run (commit 14af32f) before them passed drc, lvs, routing, grid, macros, power,
   crossings, placement, parasitics, corners, constrained, exceptions, sdc, gatesim, equiv, rtl,
   structure, size, bench, coverage and mutants.
+* The top's tree stage (commits dc8329d and c0b9748, runs/g1_top_clock_balance.rst) judges each clock
+  gate and leaf buffer by the mean clock arrival of the registers below it, moves a late one up its
+  branch and gives an early one delay cells, and then stitches each scan chain again leaf by leaf at
+  the scan pins, keeping the port buffers. Against run f1, the ECO stage's hold cells fell from 7,179
+  to 3,351 (run g6), the port registers' own clock delay cells from 2,566 to 625 of them delayed, the
+  routed top from 59,588 to 55,309 cells, and the drop on VDD from 7.92% to 4.26%.
 * Electrical of the top: run t18's whole run found two pins over the 320 ps slew limit (360 and 349
   ps, where the flow read 296 and 298 ps); with the ECO stage of commit f0a3b22, which repairs to the
-  limits less 20%, run t23 passes the electrical group (19 of 19 items). On the lanes, runs m1 and f1
-  fail it on five and nine lane ends (open, below): the ECO stage can't repair a lane, which is kept as it is.
+  limits less 20%, run t23 passes the electrical group (19 of 19 items). On the lanes, runs m1, f1 and
+  g6 fail it on five, nine and fourteen lane ends (open, below): the ECO stage can't repair a lane, which is kept as it is.
 * Clocks of the top: in run t18's whole run the texture's output registers, sized up by the ECO
   stage, came 37.5 ps after the mean clock arrival against the 33.3 ps port skew bar; since commit
   5ad0827 the port registers keep their size, and run t23 passes the clocks group (24 of 24 items). Run
@@ -151,39 +162,38 @@ Closed:
   `starve` run, which failed before (partitions 0, 2 and 4 got 8, 4 and 7 requests in 5,000 cycles
   against about 410 for the others), now gives each of partitions 0 to 5 208 or 209 requests with at
   most 7 allocations of wait, at `WAYS` = 8 and 4; `l2_reset_cut` shows no beat-order assertion
-  firing when an L2 reset by `rst_n` cuts a line.
+  firing when an L2 reset by `rst_n` cuts a line. The claims are updated from the registered outcome and the oldest
+  claimant decoded a cycle ahead (commits 38d1d05 and a507991), which took the placed top from -400.3
+  to -114.2 ps and the table's decision paths from -106.1 ps (run f1) to -54.3 ps (run g6) routed in
+  the flow, with every bench run's output unchanged.
 * The constraints and checks as stated: every top output is timed at 10 fF in every mode and in
   sign-off, the paths from the fetch clamp enables to the fetch responses are timed, the drop
   analysis counts each partition at its specified macro power plus its own cells (115.0 mW), and CI's
   flow gate judges the router's violation count of every routed level (its self test fails on a
   layout with 3 violations). What they show is listed below where it misses.
-* The bench's runs in the four-state simulator: all twelve from one compile, 21.3 s wall in CI's run of d391975; CI runs them.
+* The bench's runs in the four-state simulator: all twelve from one compile, 20.6 s wall in CI's run of dc8329d; CI runs them.
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
 Open (each miss of the sign-off command that a run has shown is listed in signoff/pending with its figure and cause):
 
-* Timing of the top. Run f1, the layout of record (commit d391975), in its whole sign-off run:
-  setup -126.0 ps at the slow corner in func and rail_off, 998 register endpoints missing by 36.5 ns
-  in all (the miss arbiter's compares, whose queue entries' gated clocks come late, the table's line
-  compares into its state and new claim registers, the broadcast into the partitions) and 31 output
-  endpoints by 0.83 ns (the fetch responses -69.9 ps, `pwr_sleep_ack` 68.3 ps over its 666 ps bound);
-  hold -12.1 ps at the slow corner on 214 texture inputs and -2.4 ps at the fast corner on 47 L2 fill
-  inputs; setup met at the typical (+61.8 ps) and fast (+141.1 ps) corners. Electrical fails on nine
-  texture lane ends over the 320 ps slew limit (up to 0.3906 ns at every corner, so the wire sets
-  it). In the flow, aiming the partitions' registers 95 ps before the mean on the tree's estimated
-  wires took the routed top from 208.8 to 13.4 ns of failing setup (runs c1 and c2), and putting each
-  partition's clock enable register at its clock gate closed those enables (run f1); the claims
-  added about 100 ps to the table's decision paths. The port budgets count from the register whose
-  clock arrival lies nearest the mean, which moves from run to run with the tree: the fetch responses
-  read -32.6 ps in the flow on run c2 and -169.8 ps on run f1. Timing-driven placement also moves from
-  run to run by more than the changes themselves (runs/l1_top_texture_lanes.rst). Run m1, with the
-  outputs at 4 and 6 fF and the clamp enable paths false, read -66.9 ps, 272 endpoints and 2.5 ns.
-* Drop of the top on run f1: 7.92% of static drop on VDD (55.5 mV) in the channel over the north row
-  where the texture's stage-1 registers and their clock buffers stand (3.80% on run m1), with each
-  partition counted at 115.0 mW, its own cells' 22.95 mW with the specified macro power; VDD_SW reads
-  0.86% and VSS is met. The clocks group had not reported when this README was written; run m1
-  failed it on the port skew of 31 registers (39.2 ps against 33.3).
+* Timing of the top. Run g6, the layout of record (commit c0b9748), in its sign-off runs: setup
+  -123.3 ps at the slow corner in func and rail_off at one end, the texture's stage-2 clock gate
+  enable from `stage1_valid` (-63.1 ps on run m1); the next are the table's line compares into its
+  state (-43.6 ps), the rail sequencer's `ctl_idle` inputs (-40.1 ps), the L2 fill inputs (-40.2 ps)
+  and the fetch address inputs (-37.7 ps); 655 endpoints miss by 10.2 ns in all (run f1: -126.0 ps,
+  1,029 endpoints, 37.3 ns; run m1: -66.9 ps, 272, 2.5 ns). `pwr_sleep_ack` misses its 666 ps bound by
+  13.4 ps; the fetch responses pass at 10 fF. Hold misses at the texture inputs into stage 1: -13.6 ps
+  slow (213 endpoints), -6.8 ps typical (126) and -3.3 ps fast (117), where the flow read hold met
+  (+0.5 ps slow, +0.4 ps fast); the flow counts the port budgets from one register chosen over both
+  corners at once, and the cause of the difference was not isolated by a run. Electrical fails on
+  fourteen texture lane ends over the 320 ps slew limit at the slow corner and seven at the others (up
+  to 0.3614 ns, so the wire sets it). Timing-driven placement, and the skew between leaves after the
+  tree stage (38.9 ps of spread on run g4), move these by tens of ps from run to run.
+* Drop of the top on run g6: 4.26% of static drop on VDD (29.8 mV) in the channel over the south row
+  where the texture's stage-1 registers and their clock buffers stand (7.92% on run f1, 3.80% on run
+  m1), with each partition counted at 115.0 mW, its own cells' 22.95 mW with the specified macro
+  power; VDD_SW reads 0.86% and VSS 1.27%.
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
   The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
   specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the
@@ -196,10 +206,10 @@ Open (each miss of the sign-off command that a run has shown is listed in signof
 * Partition utilization: 57.6% against 63%.
 * The macro models hold their read data while the chip enable is low, where the kit's tag macro model
   returns unknown; a design that relied on held read data would not be caught by the bench.
-* CI routes the partition but places the top only: the top's stages after placement, 22
-  minutes at eight threads with its GDS (run f1) and more at CI's four, would take CI past its 30
+* CI routes the partition but places the top only: the top's stages after placement, about 20
+  minutes at eight threads with its GDS (run g6) and more at CI's four, would take CI past its 30
   minute aim (see below).
-* The bench's four-state runs take 152 s of processor time in all, in parallel; 21.3 s is their wall time (CI's run of d391975).
+* The bench's four-state runs take 148.5 s of processor time in all, in parallel; 20.6 s is their wall time (CI's run of dc8329d).
 
 ## Building and testing
 
@@ -219,15 +229,14 @@ layouts, the flow gate, the project's own checks on those layouts and the equiva
 level's latest netlist with the RTL, and the bench's four-state runs. The flow gate judges the
 router's violation count on the final database of every level that is routed, which each level's
 ECO stage writes, and cannot run on a routed level without it. In a fresh clone with an empty HOME it
-passed at commit d391975 in 50.2 minutes, with a whole sign-off run beside it on the same machine
-(at ea0534b in 25.9 minutes and at d31db07 in 19.3). There the routed partition read +1.9 ps of setup
-and +8.5 ps of hold in the flow metric and 0 router violations, the top's placement -400.3 ps (a
-band's data clamp enable copy to a fetch response port, a path now timed, on placement estimates
-with ideal clocks; -83.0 ps at ea0534b), and flat timing at the slow corner -400.3 ps on the same path
-and -155.0 ps at the partition boundaries (band 4's fetch clamp enable into partition 4's fetch
-port). The top's stages after placement took 22 minutes at eight threads in run f1 (with its
-GDS), so CI stops at the top's placement; they and the whole sign-off runs are made from make as below
-(`make signoff`).
+passed at commit dc8329d in 55.1 minutes, beside sign-off runs and top flow runs on the same machine
+(at d391975 in 50.2 minutes, at ea0534b in 25.9). There the routed partition read +1.9 ps of setup
+and 0 router violations, the top's placement -114.2 ps (the bands' fetch clamp enable copies into the
+partitions' fetch address inputs, on placement estimates with ideal clocks), and flat timing at the
+slow corner -197.5 ps on band 6's fetch clamp enable copy into partition 6's fetch port registers.
+Commits after dc8329d change the tree stage and documents only. The top's stages after placement
+took about 20 minutes at eight threads in run g6 (with its GDS), so CI stops at the top's placement;
+they and the whole sign-off runs are made from make as below (`make signoff`).
 
 | Command | What it does |
 |---|---|
@@ -244,6 +253,7 @@ GDS), so CI stops at the top's placement; they and the whole sign-off runs are m
 Make `build/` a link to a folder with room (a run of both levels takes a few GB) before the first
 build. Every stage is redone when the content of its inputs changes. Thread counts are pinned
 (`THREADS`, default 8; `TOP_THREADS`, default 4), since the results repeat exactly only at a fixed count.
+The top's layout of record (run g6) was made with `TOP_THREADS=8`.
 
 ## Repository
 

@@ -122,3 +122,33 @@ What was learnt
   7.92% (f1) to 4.26%, now at a clock buffer in the south row's texture channel (957.4, 93.4 um);
   within 40 um of it the texture stage registers draw 0.344 of 0.645 mW and 40 leaf delay cells
   0.082 mW.
+
+Run g6's sign-off runs
+----------------------
+
+``signoff run signoff/silverbell_icf.toml`` on run g6's build from a copy of the tree at commit
+c0b9748, with ``--only slack,electrical,clocks`` and ``--only power,ir`` in runs of their own beside
+the whole run (``--record``). Excerpts (pending notes cut)::
+
+  OPEN  electrical   10 of 19 items passed
+          fail slew/func/SS: 14 pins over; worst bus_repeater31733/A 0.3614 ns (at most 0.32), bus_repeater30448/A 0.35 ns (at most 0.32)
+          fail slew/func/TT: 7 pins over; worst bus_repeater31733/A 0.357 ns (at most 0.32), bus_repeater30448/A 0.3459 ns (at most 0.32)
+          fail slew/func/FF: 7 pins over; worst bus_repeater31733/A 0.3555 ns (at most 0.32), bus_repeater30448/A 0.3447 ns (at most 0.32)
+  OPEN  slack        41 of 54 items passed
+          fail output_setup/func/SS: -0.013399 ns (at least 0), u_rail_sequencer.acknowledge_port$_SDFF_PP1_/QN to pwr_sleep_ack; 1 of 4713 endpoints miss, by 0.0134 ns in all
+          fail setup/func/SS: -0.1233 ns (at least 0), u_texture_pipe.stage1_valid$_DFF_P_/QN to u_texture_pipe.u_stage2_gate/u_cell/ENA; 655 of 15354 endpoints miss, by 10.21 ns in all
+          fail hold/func/SS: -0.01361 ns (at least 0), tex_in_data[363] to u_texture_pipe.stage1_data[363]$_DFF_P_/D; 213 of 15331 endpoints miss, by 0.9686 ns in all
+          fail hold/func/TT: -0.006788 ns (at least 0), tex_in_data[363] to u_texture_pipe.stage1_data[363]$_DFF_P_/D; 126 of 15331 endpoints miss, by 0.3288 ns in all
+          fail hold/func/FF: -0.003332 ns (at least 0), tex_in_data[363] to u_texture_pipe.stage1_data[363]$_DFF_P_/D; 117 of 15331 endpoints miss, by 0.1425 ns in all
+          (rail_off and shift alike)
+  PASS  power        4 of 4 items passed
+  OPEN  ir           2 of 3 items passed
+          fail drop/VDD: 4.2619 % (at most 2), 29.8 mV at clkbuf_18_15_0_clk (957.42, 93.42)
+          (drop/VDD_SW 0.85857 %, drop/VSS 1.2703 %: pass)
+
+The worst paths of func at the slow corner in the slack group's report, by start and end: the texture
+stage-2 clock gate enable -123.3 ps, the table's line compares into its state -43.6 ps, the L2 fill
+inputs -40.2 ps, the rail sequencer's ctl_idle inputs -40.1 ps, the fetch address inputs into the
+partitions -37.7 ps, pwr_sleep_ack -13.4 ps. The whole run had passed lock, size, structure, equiv,
+design, rtl, bench, coverage, gatesim, mutants, placement and crossings, and the runs of their own
+grid and crossings, when this record was written.

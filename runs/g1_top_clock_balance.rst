@@ -146,9 +146,21 @@ the whole run (``--record``). Excerpts (pending notes cut)::
           fail drop/VDD: 4.2619 % (at most 2), 29.8 mV at clkbuf_18_15_0_clk (957.42, 93.42)
           (drop/VDD_SW 0.85857 %, drop/VSS 1.2703 %: pass)
 
+  OPEN  clocks       18 of 24 items passed
+          fail port_skew/func/SS/clk: 0.075022 ns (at most 0.03333), gen_boundary[7].u_boundary.data_open_q[0]$_SDFF_PP0_/CLK at 0.9039, mean 0.8289; 519 of 1376 port registers over
+          fail port_skew/func/TT/clk: 0.058 ns (at most 0.03333), gen_boundary[7].u_boundary.data_open_q[0]$_SDFF_PP0_/CLK at 0.6962, mean 0.6382; 371 of 1376 port registers over
+          fail port_skew/func/FF/clk: 0.04639 ns (at most 0.03333), gen_boundary[7].u_boundary.data_open_q[3]$_SDFF_PP0_/CLK at 0.5749, mean 0.5285; 171 of 1376 port registers over
+          (rail_off alike)
+
 The worst paths of func at the slow corner in the slack group's report, by start and end: the texture
 stage-2 clock gate enable -123.3 ps, the table's line compares into its state -43.6 ps, the L2 fill
 inputs -40.2 ps, the rail sequencer's ctl_idle inputs -40.1 ps, the fetch address inputs into the
 partitions -37.7 ps, pwr_sleep_ack -13.4 ps. The whole run had passed lock, size, structure, equiv,
 design, rtl, bench, coverage, gatesim, mutants, placement and crossings, and the runs of their own
-grid and crossings, when this record was written.
+grid, lvs, parasitics and crossings, when this record was written; drc, macros, corners, routing,
+sdc, constrained, exceptions, levels and goals had not reported.
+
+The port skew bar, which run m1 failed on 31 registers, fails on 519: the tree stage's balance holds
+the branches to 10 ps of the mean on its estimated wires only, and its per-register port delay cells
+are given to early registers alone. A balance on the extracted wires (run g3's ECO stage) made hold
+worse, as its moves were judged before the changed nets had wires.

@@ -30,11 +30,12 @@ texture's stage-2 clock gate enable), the next -43.6 ps (the table's line compar
 655 endpoints and 10.2 ns in all, against 998 and 36.5 ns on run f1; the fetch responses pass at 10
 fF and only `pwr_sleep_ack` misses (13.4 ps over its bound); hold misses on the texture inputs (-13.6
 ps slow, -6.8 typical, -3.3 fast); 14 texture lane ends are over the slew limit at the slow corner
-(0.3614 ns, the worst); the drop on VDD is 4.26% (VDD_SW 0.86% and VSS 1.27% pass). The whole sign-off
-run of run g6 had reported lock, size, structure, equiv, design, rtl, bench, coverage, gatesim,
-mutants and placement, all passing, when this README was written; its other groups, and runs
-of their own for lvs, grid, parasitics, drc, macros, corners, crossings, routing, sdc, constrained,
-exceptions, levels, goals and clocks, were still running. runs/signoff.csv still holds run m1's
+(0.3614 ns, the worst); the drop on VDD is 4.26% (VDD_SW 0.86% and VSS 1.27% pass); the port skew
+bar fails on 519 of 1,376 port registers at the slow corner (75.0 ps at the worst, against 31
+registers on run m1). The whole sign-off run of run g6 had reported lock, size, structure, equiv,
+design, rtl, bench, coverage, gatesim, mutants, placement and crossings, all passing, and the runs of
+their own power, grid, lvs and parasitics, passing too, when this README was written; drc, macros,
+corners, routing, sdc, constrained, exceptions, levels and goals had not reported. runs/signoff.csv still holds run m1's
 recorded figures. The figures come from the runs and commits named in each row, runs/ holds the
 records, and signoff/pending lists every miss. This README describes commit c0b9748 and its
 successors up to the one that changed it last.
@@ -120,8 +121,9 @@ Closed:
   hold ends that its repair leaves under 8 ps where setup allows, and repairs the drivers to the slew
   limits less 20%, since sign-off read one long net 22% slower than the flow (commit f0a3b22).
 * The top (run g6, commit c0b9748): its sign-off runs pass lock, size, structure, equiv, design,
-  rtl, bench, coverage, gatesim, mutants, placement and power, and setup at the typical and fast
-  corners; the other groups had not reported when this README was written. Run m1's whole run
+  rtl, bench, coverage, gatesim, mutants, placement, crossings, power, grid, lvs and parasitics, and
+  setup at the typical and fast corners; drc, macros, corners, routing, sdc, constrained,
+  exceptions, levels and goals had not reported when this README was written. Run m1's whole run
   (commit ea0534b) before it passed size, structure, design, equiv, rtl, bench, coverage, gatesim,
   mutants, crossings, placement, lvs, parasitics, corners, power, drc, constrained, exceptions, sdc,
   grid, macros and routing, and run f1's (commit d391975) lvs, grid, parasitics, corners, macros and drc
@@ -133,7 +135,8 @@ Closed:
   branch and gives an early one delay cells, and then stitches each scan chain again leaf by leaf at
   the scan pins, keeping the port buffers. Against run f1, the ECO stage's hold cells fell from 7,179
   to 3,351 (run g6), the port registers' own clock delay cells from 2,566 to 625 of them delayed, the
-  routed top from 59,588 to 55,309 cells, and the drop on VDD from 7.92% to 4.26%.
+  routed top from 59,588 to 55,309 cells, and the drop on VDD from 7.92% to 4.26%; the port skew
+  bar, on the other hand, now fails on 519 port registers where run m1 failed on 31 (open, below).
 * Electrical of the top: run t18's whole run found two pins over the 320 ps slew limit (360 and 349
   ps, where the flow read 296 and 298 ps); with the ECO stage of commit f0a3b22, which repairs to the
   limits less 20%, run t23 passes the electrical group (19 of 19 items). On the lanes, runs m1, f1 and
@@ -141,7 +144,7 @@ Closed:
 * Clocks of the top: in run t18's whole run the texture's output registers, sized up by the ECO
   stage, came 37.5 ps after the mean clock arrival against the 33.3 ps port skew bar; since commit
   5ad0827 the port registers keep their size, and run t23 passes the clocks group (24 of 24 items). Run
-  m1 fails its port skew on 31 registers (open, below).
+  m1 failed its port skew on 31 registers and run g6 fails it on 519 (open, below).
 * The top's static drop with the zoned M8 grid and the partition's supply straps given to the top in
   7.5 um pieces (commit 82d3072): 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS against the top's 2.0%
   (`signoff run --only ir,grid` on run t20, which also passes the grid group; run t20 routed with no
@@ -190,6 +193,10 @@ Open (each miss of the sign-off command that a run has shown is listed in signof
   fourteen texture lane ends over the 320 ps slew limit at the slow corner and seven at the others (up
   to 0.3614 ns, so the wire sets it). Timing-driven placement, and the skew between leaves after the
   tree stage (38.9 ps of spread on run g4), move these by tens of ps from run to run.
+* Port skew of the top on run g6: 519 of 1,376 port registers more than 33.3 ps from the mean
+  clock arrival at the slow corner (the worst a band's data clamp enable copy, 75.0 ps late), 371 at
+  the typical and 171 at the fast corner; run m1 had 31. The tree stage balances the branches on its
+  estimated wires, and the extracted wires spread them again by about 34 ps.
 * Drop of the top on run g6: 4.26% of static drop on VDD (29.8 mV) in the channel over the south row
   where the texture's stage-1 registers and their clock buffers stand (7.92% on run f1, 3.80% on run
   m1), with each partition counted at 115.0 mW, its own cells' 22.95 mW with the specified macro
@@ -229,12 +236,12 @@ layouts, the flow gate, the project's own checks on those layouts and the equiva
 level's latest netlist with the RTL, and the bench's four-state runs. The flow gate judges the
 router's violation count on the final database of every level that is routed, which each level's
 ECO stage writes, and cannot run on a routed level without it. In a fresh clone with an empty HOME it
-passed at commit dc8329d in 55.1 minutes, beside sign-off runs and top flow runs on the same machine
-(at d391975 in 50.2 minutes, at ea0534b in 25.9). There the routed partition read +1.9 ps of setup
+passed at commit 956148b in 65.4 minutes and at dc8329d in 55.1, beside sign-off runs and top flow
+runs on the same machine (at d391975 in 50.2 minutes, at ea0534b in 25.9). In both the routed partition read +1.9 ps of setup
 and 0 router violations, the top's placement -114.2 ps (the bands' fetch clamp enable copies into the
 partitions' fetch address inputs, on placement estimates with ideal clocks), and flat timing at the
 slow corner -197.5 ps on band 6's fetch clamp enable copy into partition 6's fetch port registers.
-Commits after dc8329d change the tree stage and documents only. The top's stages after placement
+The top's stages after placement
 took about 20 minutes at eight threads in run g6 (with its GDS), so CI stops at the top's placement;
 they and the whole sign-off runs are made from make as below (`make signoff`).
 

@@ -1,4 +1,6 @@
 include $(ROOT)/flow/top.vars
+# the ECO stage's own settings, keyed into that stage alone
+include $(ROOT)/flow/top_eco.vars
 
 TOP_BUILD := $(BUILD)/silverbell_icf
 TOP_STAMPS := $(TOP_BUILD)/stamps
@@ -19,10 +21,14 @@ endif
 # partition abstract for the top
 # a copy of the partition's abstract whose pin layer is unblocked along the pin edges, so that wires can
 # reach the pins; every top stage, the GDS and sign-off read this copy
+# the copy is made again when the content of the partition's abstract or of the script changes, not their dates
 export TOP_PARTITION_LEF := $(TOP_BUILD)/icf_partition.lef
-$(TOP_PARTITION_LEF): $(TOP_PARTITION_LEF_SOURCE) $(ROOT)/flow/top_abstract.tcl
-	mkdir -p $(TOP_BUILD)
+ABSTRACT_TOP_KEY := $(call content_key,$(ROOT)/flow/top_abstract.tcl $(TOP_PARTITION_LEF_SOURCE),)
+$(TOP_STAMPS)/abstract.%: | $(TOP_PARTITION_LEF_SOURCE)
+	mkdir -p $(TOP_STAMPS)
+	rm -f $(TOP_STAMPS)/abstract.*
 	$(call layout_stage,$(ROOT)/flow/top_abstract.tcl,$(TOP_BUILD)/abstract.log)
+	touch $@
 
 # partition layout
 # the routed partition's own GDS, placed once for each instance in the merged GDS
@@ -40,7 +46,8 @@ PLACE_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_place.tcl top_
 CTS_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_corners.tcl top_threshold.tcl top_cts.tcl top_clock_balance.tcl top_scan.tcl partition_scan.tcl top_nets.tcl) $(TOP_PARTITION_FAST_LIB),$(PLACE_TOP_KEY))
 GROUTE_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_groute.tcl top_nets.tcl top_picture.tcl),$(CTS_TOP_KEY))
 ROUTE_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_route.tcl top_nets.tcl),$(GROUTE_TOP_KEY))
-ECO_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_eco.tcl top_ports.tcl top_scan.tcl top_threshold.tcl top_nets.tcl top_picture.tcl),$(ROUTE_TOP_KEY))
+ECO_SETTINGS := $(foreach name,$(filter ECO_% EXTRACT_EXE,$(.VARIABLES)),$(name)=$($(name)))
+ECO_TOP_KEY := $(call content_key,$(addprefix $(ROOT)/flow/,top_eco.tcl top_eco.vars top_clock_balance.tcl top_clock_trim.tcl open_extract.tcl top_ports.tcl top_scan.tcl top_threshold.tcl top_nets.tcl top_picture.tcl),$(ROUTE_TOP_KEY) $(ECO_SETTINGS))
 GDS_TOP_KEY := $(call content_key,$(ROOT)/flow/top_gds.py $(wildcard $(TOP_PARTITION_GDS)),$(ECO_TOP_KEY) $(TOP_PARTITION_GDS))
 
 # synthesis
@@ -60,7 +67,7 @@ $(TOP_STAMPS)/synth.$(SYNTH_TOP_KEY): | $(TOP_PARTITION_LEF_SOURCE) $(TOP_PARTIT
 
 # floorplan, pins, taps and power grid
 $(TOP_STAMPS)/floorplan.$(FLOORPLAN_TOP_KEY): export STAGE_DIR = $(TOP_BUILD)
-$(TOP_STAMPS)/floorplan.$(FLOORPLAN_TOP_KEY): $(TOP_STAMPS)/synth.$(SYNTH_TOP_KEY) $(TOP_PARTITION_LEF)
+$(TOP_STAMPS)/floorplan.$(FLOORPLAN_TOP_KEY): $(TOP_STAMPS)/synth.$(SYNTH_TOP_KEY) | $(TOP_STAMPS)/abstract.$(ABSTRACT_TOP_KEY)
 	rm -f $(TOP_STAMPS)/floorplan.*
 	STAGE_INPUT=$(TOP_BUILD)/1_synth.v $(call layout_stage,$(ROOT)/flow/top_floorplan.tcl,$(TOP_LOGS)/2_1_floorplan.log)
 	STAGE_INPUT=$(TOP_BUILD)/2_1_floorplan.odb $(call layout_stage,$(ROOT)/flow/top_pdn.tcl,$(TOP_LOGS)/2_2_pdn.log)
@@ -107,6 +114,7 @@ $(TOP_STAMPS)/route.$(ROUTE_TOP_KEY): $(TOP_STAMPS)/groute.$(GROUTE_TOP_KEY)
 # database with its netlist, chain order and parasitics, and a picture
 $(TOP_STAMPS)/eco.$(ECO_TOP_KEY): export STAGE_DIR = $(TOP_BUILD)
 $(TOP_STAMPS)/eco.$(ECO_TOP_KEY): export STAGE_INPUT = $(TOP_BUILD)/5_2_route.odb
+$(TOP_STAMPS)/eco.$(ECO_TOP_KEY): export EXTRACT_EXE := $(EXTRACT_EXE)
 $(TOP_STAMPS)/eco.$(ECO_TOP_KEY): $(TOP_STAMPS)/route.$(ROUTE_TOP_KEY)
 	rm -f $(TOP_STAMPS)/eco.*
 	$(call layout_stage,$(ROOT)/flow/top_eco.tcl,$(TOP_LOGS)/6_eco.log)
@@ -118,7 +126,7 @@ $(TOP_STAMPS)/eco.$(ECO_TOP_KEY): $(TOP_STAMPS)/route.$(ROUTE_TOP_KEY)
 # the routed DEF with the kit's cell layouts and the partition's own layout; the kit has no layout of its
 # memories, which stay empty cells
 TOP_CELL_GDS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(TOP_STAMPS)/gds.$(GDS_TOP_KEY): $(TOP_STAMPS)/eco.$(ECO_TOP_KEY) $(TOP_PARTITION_GDS)
+$(TOP_STAMPS)/gds.$(GDS_TOP_KEY): $(TOP_STAMPS)/eco.$(ECO_TOP_KEY) | $(TOP_PARTITION_GDS)
 	rm -f $(TOP_STAMPS)/gds.*
 	$(STREAM_EXE) -zz -rd design=$(TOP_BUILD)/6_final.def -rd out=$(TOP_BUILD)/6_final.gds \
 		-rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_PARTITION_LEF)" \

@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/top_nets.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
 source $::env(FLOW_DIR)/top_ports.tcl
 source $::env(FLOW_DIR)/top_buses.tcl
+source $::env(FLOW_DIR)/top_clock_balance.tcl
+source $::env(FLOW_DIR)/top_clock_trim.tcl
 source $::env(ROUTER_ROUTED_STEPS)
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
@@ -24,9 +26,42 @@ proc extract_for_timing {} {
     extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
 }
 
+# OpenROAD's extraction of the layout as it stands (flow/open_extract.tcl), read at both corners; the
+# clock trim and the hold pads are judged on it
+proc read_open_parasitics {name} {
+    set def $::env(STAGE_DIR)/$name.def
+    set spef $::env(STAGE_DIR)/$name.spef
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS) $::env(TOP_PARTITION_LEF)]
+    exec $::env(EXTRACT_EXE) -exit -no_init $::env(FLOW_DIR)/open_extract.tcl > $::env(STAGE_DIR)/logs/$name.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    file delete $def
+    refresh_port_budgets
+}
+
 # router markers
 # the markers that the route left are mended first, so that the timing repair extracts a sound layout
 puts "router markers after the route: [mend_router_markers]"
+
+# clock delay trim (flow/top_clock_trim.tcl) on OpenROAD's extraction; the nets whose loads changed are
+# routed again before the repair
+if {$::env(ECO_CLOCK_TRIM) ne ""} {
+    read_open_parasitics 5_3_trim
+    global_route -start_incremental
+    set trim_nets [trim_clock_delays $::env(ECO_CLOCK_TRIM) $::env(TOP_CLOCK_DELAY_CELL)]
+    foreach net [lsort -unique $trim_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    puts "router markers after the clock trim: [mend_router_markers]"
+}
 
 # timing on the routed wires
 # setup and hold are repaired on extracted parasitics, each round routed and extracted again; a round
@@ -244,28 +279,42 @@ if {$::env(TOP_START_REGISTER_SIZE) ne ""} {
 # the repair's hold rounds can stop short of their margin at a few ends: in run t15 a fetch address bit
 # into partition 6 kept 2.2 ps of hold at the fast corner, with 29.7 ps of setup slack at the slow one,
 # and the sign-off timing, which reads the partition flat, found that end 4.6 ps worse (run t14: -2.4
-# ps). every end under TOP_HOLD_PAD_BELOW of hold at the fast corner gets one cell before its pin, the
+# ps). the pads are judged on OpenROAD's extraction (flow/open_extract.tcl), at both corners, since the
+# router's own extraction read the texture inputs' hold 15.6 ps better at the slow corner on run g6,
+# where the sign-off timing found 213 of them under 0. every end under TOP_HOLD_PAD_BELOW of hold at
+# either corner gets one cell before its pin, the
 # first of TOP_HOLD_PAD_CELLS (least delay first) that lifts it over that bar, or else the largest that
 # keeps TOP_HOLD_PAD_SETUP of setup slack at the slow corner; an end that no cell serves keeps none.
 # a delay cell costs about twice at the slow corner what it gives at the fast one (HB1xp67_R 33 and 15
 # ps), the SLVT buffer 1.8 times, so the bar is met where the setup slack allows. the router's own
 # commands do the rest: the other cells are locked while the new ones are legalized, and only the
 # nets that changed are routed.
+# the hold slack of an end is the worse of the two corners
 proc end_slacks {name} {
-    set hold [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $name]] 0]
+    set hold 1e6
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $name]] 0]
+        if {$path ne ""} {
+            set hold [expr {min($hold, [get_property $path slack])}]
+        }
+    }
     set setup [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0]
-    list [expr {$hold eq "" ? 1e6 : [get_property $hold slack]}] [expr {$setup eq "" ? 1e6 : [get_property $setup slack]}]
+    list $hold [expr {$setup eq "" ? 1e6 : [get_property $setup slack]}]
 }
 
 proc pad_hold_ends {below setup_margin cells} {
     set block [ord::get_db_block]
     set ends {}
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $below -group_path_count 10000 \
-                      -endpoint_path_count 1] {
-        set name [get_full_name [get_property $path endpoint]]
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
-        lappend ends $name
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $below -group_path_count 10000 \
+                          -endpoint_path_count 1] {
+            set name [get_full_name [get_property $path endpoint]]
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+            if {$name ni $ends} {
+                lappend ends $name
+            }
+        }
     }
     if {![llength $ends]} {
         puts "hold pads: no end under $below ps"
@@ -300,7 +349,7 @@ proc pad_hold_ends {below setup_margin cells} {
             set kept [list "" $cell $new_hold $new_setup]
         }
         if {$kept eq ""} {
-            puts [format "hold pads: %s keeps none (hold %.1f ps fast, setup %.1f ps slow)" $name $hold $setup]
+            puts [format "hold pads: %s keeps none (hold %.1f ps, setup %.1f ps slow)" $name $hold $setup]
             continue
         }
         lassign $kept pad cell new_hold new_setup
@@ -311,7 +360,7 @@ proc pad_hold_ends {below setup_margin cells} {
         }
         lappend nets $net
         incr padded
-        puts [format "hold pads: %s gets %s, hold %.1f to %.1f ps fast, setup %.1f to %.1f ps slow" \
+        puts [format "hold pads: %s gets %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps slow" \
                   $name $cell $hold $new_hold $setup $new_setup]
     }
     detailed_placement
@@ -328,7 +377,7 @@ proc pad_hold_ends {below setup_margin cells} {
     return $padded
 }
 if {$::env(TOP_HOLD_PAD_BELOW) ne ""} {
-    extract_for_timing
+    read_open_parasitics 6_1_pads
     unset_dont_use $::env(TOP_HOLD_PAD_CELLS)
     puts "hold pads: [pad_hold_ends $::env(TOP_HOLD_PAD_BELOW) $::env(TOP_HOLD_PAD_SETUP) $::env(TOP_HOLD_PAD_CELLS)] ends padded"
     set_dont_use $::env(TOP_HOLD_PAD_CELLS)
@@ -392,5 +441,9 @@ report_clock_skew -corner slow
 report_clock_skew -corner fast
 report_clock_latency -include_internal_latency
 report_stage_slack 6_final
+
+# slack on OpenROAD's extraction of the final layout, the one that the sign-off timing reads
+read_open_parasitics 6_2_open
+report_stage_slack 6_final_open
 report_cell_mix
 report_wire_length -summary

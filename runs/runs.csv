@@ -57,3 +57,4 @@ g3,silverbell_icf,a507991 + tree and ECO stage balance (not kept),GDS (ECO stage
 g4,silverbell_icf,dc8329d (its chains broke the scan ports; not kept),GDS (ECO stage),56209,n/a,-114.2 (placed) / -161.9 (tree) / -151.9 (global route) / -192.6 (routed),-41281 (routed),+0.6 fast (routed),n/a,0 router violations on the final database,481772,runs/g1_top_clock_balance.rst
 g5,silverbell_icf,dc8329d with three balance passes (not kept),GDS (ECO stage),59108,n/a,-114.2 (placed) / -238.3 (tree) / -151.4 (routed),-111836 (routed),+0.3 fast (routed),n/a,n/a,481772,runs/g1_top_clock_balance.rst
 g6,silverbell_icf,c0b9748,GDS (ECO stage),55309,n/a,-114.2 (placed) / -151.6 (tree) / -105.6 (routed),-49977 (routed),+0.4 fast (routed),n/a,0 router violations on the final database,481772,runs/g1_top_clock_balance.rst
+g7,silverbell_icf,1683cdd (ECO stage on run g6's routed database),GDS (ECO stage),55423,n/a,-94.8 (routed) / -86.8 (routed; OpenROAD's extraction),-54804 (routed) / -37481 (OpenROAD's extraction),+1.0 fast and +8.1 slow (routed); +2.2 and +9.8 (OpenROAD's extraction),n/a,0 router violations on the final database,481772,runs/g7_top_clock_trim.rst

@@ -23,16 +23,16 @@ silverbell_icf,bench_hit_latency_cycles,4
 silverbell_icf,bench_peak_from_ns,974
 silverbell_icf,bench_peak_to_ns,1537
 silverbell_icf,bench_tex_latency_cycles,2
-silverbell_icf,cell_area_um2,9145.32
+silverbell_icf,cell_area_um2,9326.56
 silverbell_icf,core_area_um2,481772
 silverbell_icf,die_area_um2,482545
-silverbell_icf,excepted_endpoints,10588
-silverbell_icf,exceptions,37
-silverbell_icf,hold_slack_ns,0.002473
+silverbell_icf,excepted_endpoints,2338
+silverbell_icf,exceptions,35
+silverbell_icf,hold_slack_ns,0.00093
 silverbell_icf,max_delays_ns,4.466
 silverbell_icf,period_ns,0.6666
-silverbell_icf,power_mw,776.603
-silverbell_icf,setup_slack_ns,-0.066892
-silverbell_icf,synth_cells,28339
-silverbell_icf,timed_endpoints,55780
-silverbell_icf,wire_length_um,1.99228e+06
+silverbell_icf,power_mw,965.118
+silverbell_icf,setup_slack_ns,-0.086603
+silverbell_icf,synth_cells,28648
+silverbell_icf,timed_endpoints,60322
+silverbell_icf,wire_length_um,2.0239e+06

@@ -12,33 +12,36 @@ texture return bus, a register ring node, the rail sequencer and the clamps. The
 ![Routed partition (run p10): the sixteen data macros in facing pairs, the tag macros in the band
 between the rows, and the wires of M4 and M5](doc/pictures/icf_partition_routed.png)
 
-![Routed top (run g6): the texture bus's global routes on M6 and M7 (blue) over both partition rows,
+![Routed top (run g7): the texture bus's global routes on M6 and M7 (blue) over both partition rows,
 its registers and repeaters (magenta) in the channels at a quarter, a half and three quarters of the
 width, the clock tree (yellow) and the other cells (grey) in the spine between the rows](doc/pictures/silverbell_icf_routed.png)
 
 **Status: not signed off.** Both levels are routed and have GDS, and a whole sign-off run has been
 made at each level. The partition's run (p10, repeated to the figure as run p11) ends SIGNOFF OPEN:
-27 groups pass and only its static drop is open. The top's layout of record is run g6 (commit
-c0b9748, runs/g1_top_clock_balance.rst): every top output is timed at the specification's 10 fF, the
+27 groups pass and only its static drop is open. The top's layout of record is run g7 (commit
+1683cdd, runs/g7_top_clock_trim.rst): run g6's routed database (commit c0b9748,
+runs/g1_top_clock_balance.rst) through the ECO stage of commit 1683cdd, which takes out the clock
+delay cells that came out too long once routed and judges the last hold pads on OpenROAD's
+extraction, the one that sign-off reads. Every top output is timed at the specification's 10 fF, the
 paths from the fetch clamp enables to the fetch responses are timed, the drop analysis counts each
 partition with its own cells, and the pending table gives a refused miss a claim on the next free
-entry, updated from the registered outcome so that the table's line compares end at three
-registers. Its tree stage balances the clock branches and stitches the scan chains again leaf by
-leaf. Run g6 has 55,309 cells and 0 router violations. Sign-off on run g6 (`--only` runs on its
-build, from a copy of the tree at commit c0b9748): setup -123.3 ps at the slow corner at one end (the
-texture's stage-2 clock gate enable), the next -43.6 ps (the table's line compares into its state),
-655 endpoints and 10.2 ns in all, against 998 and 36.5 ns on run f1; the fetch responses pass at 10
-fF and only `pwr_sleep_ack` misses (13.4 ps over its bound); hold misses on the texture inputs (-13.6
-ps slow, -6.8 typical, -3.3 fast); 14 texture lane ends are over the slew limit at the slow corner
-(0.3614 ns, the worst); the drop on VDD is 4.26% (VDD_SW 0.86% and VSS 1.27% pass); the port skew
-bar fails on 519 of 1,376 port registers at the slow corner (75.0 ps at the worst, against 31
-registers on run m1). The whole sign-off run of run g6 had reported lock, size, structure, equiv,
-design, rtl, bench, coverage, gatesim, mutants, placement and crossings, all passing, and the runs of
-their own power, grid, lvs and parasitics, passing too, when this README was written; drc, macros,
-corners, routing, sdc, constrained, exceptions, levels and goals had not reported. runs/signoff.csv still holds run m1's
-recorded figures. The figures come from the runs and commits named in each row, runs/ holds the
-records, and signoff/pending lists every miss. This README describes commit c0b9748 and its
-successors up to the one that changed it last.
+entry, updated from the registered outcome so that the table's line compares end at three registers.
+Run g7 has 55,423 cells and 0 router violations. Its whole sign-off run (`signoff run --record` on
+its build, from a copy of the tree at commit ab96713) ends SIGNOFF FAIL: 23 groups pass, and slack,
+electrical, ir, levels and goals are open. Setup misses by 86.6 ps at the slow corner at one end
+(the texture's stage-2 clock gate enable, whose register stands about 640 um away), the next by 43.6
+ps (the table's line compares into its state), 557 register endpoints and 7.90 ns in all, against
+655 and 10.2 ns on run g6 and 272 and 2.5 ns on run m1; `pwr_sleep_ack` is 11.2 ps over its bound
+and the fetch responses pass at 10 fF; hold is met at every corner (+0.9 ps fast at the worst, where
+run g6 missed by 13.6 ps on the texture inputs). Fourteen pins are over the slew limit at the slow
+corner: seven texture lane ends (0.3615 ns, the worst) and one x1 clock gate's output net (0.3487
+ns). The drop on VDD is 4.02% (VDD_SW 0.86% and VSS 1.28% pass). The clocks group measured all 24 of
+its items within their limits, port skew at every corner among them (run g6 failed it on 519 port
+registers), and failed only because signoff/pending at commit ab96713 still listed run g6's port
+skew row, which is removed since; that row alone makes the verdict FAIL rather than OPEN.
+runs/signoff.csv holds run g7's recorded figures. The figures come from the runs and commits named
+in each row, runs/ holds the records, and signoff/pending lists every miss. This README describes
+commit 1683cdd and its successors up to the one that changed it last.
 
 **RTL freeze.** The RTL is frozen at commit a7b3bf9. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, named in its commit message. Since the freeze: 2faf02b
@@ -55,23 +58,23 @@ give output identical to the RTL before them. The bench's cycle figures did not 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition size | about 32,000 cells, at most 64,000 | 23,175 placed and routed (`WAYS` = 8) | p10, f7a9941 |
-| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized (ea0534b); 55,309 in the routed layout of run g6 (3,380 hold cells from its ECO stage), 59,588 in run f1's, 54,539 in run m1's | synthesis; count of the final database of g6 (c0b9748) and f1 (d391975); layout measurement, m1 |
+| Top size, own cells | about 28,000 cells, at most 56,000 | 28,323 synthesized (ea0534b); 55,423 in the routed layout of run g7, 55,309 in run g6's, 59,588 in run f1's, 54,539 in run m1's | synthesis; count of the final database of g7 (1683cdd), g6 (c0b9748) and f1 (d391975); layout measurement, m1 |
 | Hit throughput per core | 64 bytes per cycle | 64 | bench workload, 5d8639b |
 | Hit latency | at most 5 cycles | 4 in every run | bench, 5d8639b; again on d294f33 |
 | Line delivery at a kernel launch | one line every 4 cycles | 5.09 cycles per line (open), from the first line's beat 0 to the last line's beat 3 at the L2 port. The workload has 64 new lines, two per set, whose half 0 all eight cores fetch in the same order from the same cycle. Each core presents one fetch a cycle, sweeping over the first 24 lines that it has not yet hit, so a missed line is fetched again when the sweep returns to it, after one fetch of each other line in the window. The L2 sends beat 0 in the cycle after the request, oldest request first, and returns each of its 16 credits in the cycle after a line's beat 3. | bench workload, 5d8639b, repeated on e2592ce and d294f33 |
 | Fill latency, L2 port to SRAM write | at most 7 cycles | 7 (first beat of a half), 6 (second), RTL and placed top netlist | check-fill-latency, check-fill-latency-layout, 350effd; the RTL again on d294f33, both in CI's run of d391975 |
 | Texture bus | exactly 2 register stages | 2 in every run | bench, 5d8639b |
-| Bench time, all runs together | under 40 s | 36.5 s in Verilator for the 12 runs and the two at `WAYS` = 4, on a loaded machine (a507991); 20.6 s wall in the four-state simulator, all runs from one compile (148.5 s of processor time) | bench, a507991; bench-sim in CI's run of dc8329d |
+| Bench time, all runs together | under 40 s | 36.5 s in Verilator for the 12 runs and the two at `WAYS` = 4, on a loaded machine (a507991); 16.3 s wall in the four-state simulator, all runs from one compile (116.9 s of processor time) | bench, a507991; bench-sim in CI's run of ab96713 |
 | Mutants caught (bars 26 of 30, 14 of 20) | | 27 and 18 (partition), 28 and 17 (top, same survivors on a7b3bf9) | sign-off mutants, 5d8639b; top `--only mutants` on a7b3bf9 |
 | Coverage of lines and branches | 90% | 98.1% and 98.0% (partition), 99.3% and 99.2% (top, also on a7b3bf9) | sign-off coverage, 5d8639b; top `--only coverage` on a7b3bf9 |
 | Partition setup slack, slow corner, at CI's last stage | at least -33 ps placed | CI now routes the partition: +1.9 ps setup and +8.5 ps hold (fast) in the flow metric on the routed partition, 0 router violations | CI rehearsals, 8ffd560 and d391975 |
-| Top placed setup slack, slow corner | at least -33 ps | -114.2 ps in CI's flow metric (open: the bands' fetch clamp enable copies into the partitions' fetch address inputs on placement estimates with ideal clocks); -400.3 ps at d391975, before the claims were retimed; -32.8 ps before the lanes (runs t21 and t23) | CI rehearsal, dc8329d; d391975; t21, t23 |
+| Top placed setup slack, slow corner | at least -33 ps | -114.2 ps in CI's flow metric (open: the bands' fetch clamp enable copies into the partitions' fetch address inputs on placement estimates with ideal clocks); -400.3 ps at d391975, before the claims were retimed; -32.8 ps before the lanes (runs t21 and t23) | CI rehearsals, dc8329d and ab96713; d391975; t21, t23 |
 | Partition routed | no violation, setup slack 0 | 0 router violations, setup +2.6 ps and hold +7.5 ps in sign-off | p10, f7a9941 (p11 repeats it at fdf3a6c) |
-| Top routed | no violation, setup slack 0 | 0 router violations on the final database, setup -105.6 ps slow and hold +0.4 ps fast in the flow (run g6); sign-off on run g6 (`--only` runs): setup -123.3 ps slow in func and rail_off at the texture's stage-2 clock gate enable, the next -43.6 ps, 655 endpoints missing by 10.2 ns in all, met typical and fast, `pwr_sleep_ack` 13.4 ps over its 666 ps bound, hold -13.6 ps slow, -6.8 ps typical and -3.3 ps fast on texture inputs, 14 texture lane ends over the slew limit (0.3614 ns); run f1: -126.0 ps, 1,029 endpoints, 37.3 ns, hold -12.1 ps slow, nine lane ends; run m1 (outputs at 4 and 6 fF, clamp enable paths false): -66.9 ps, 272 endpoints, 2.5 ns, hold met, five lane ends | g6, c0b9748; f1, d391975; m1, ea0534b |
+| Top routed | no violation, setup slack 0 | 0 router violations on the final database; run g7's whole sign-off run: setup -86.6 ps slow in func and rail_off at the texture's stage-2 clock gate enable, the next -43.6 ps, 557 register endpoints missing by 7.90 ns in all, met typical and fast, `pwr_sleep_ack` 11.2 ps over its 666 ps bound, hold met at every corner (+0.9 ps fast), 14 pins over the slew limit at the slow corner (seven lane ends up to 0.3615 ns, one clock gate's output net at 0.3487 ns) and seven at the others; in the flow on OpenROAD's extraction -86.8 ps, hold +9.8 ps slow and +2.2 ps fast; run g6: -123.3 ps, 655 endpoints, 10.2 ns, hold -13.6 ps slow on 213 texture inputs; run f1: -126.0 ps, 1,029 endpoints, 37.3 ns; run m1 (outputs at 4 and 6 fF, clamp enable paths false): -66.9 ps, 272 endpoints, 2.5 ns, hold met, five lane ends | g7, 1683cdd; g6, c0b9748; f1, d391975; m1, ea0534b |
 | Partition utilization | 63% | 57.6% (open) | p10, f7a9941 |
 | Channels between partitions | at most 12 um | 10.06 um | layout measurement, t7e and t23 |
-| SLVT share | at most 28% of cells | 15.5% (partition), 15.4% (top, run g6's ECO stage), 10.2% (run m1) | layout measurement, p11, m1; flow, g6 |
-| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top, run g6 (`--only power,ir`): 4.26% on VDD (open: the channel of the texture's stage-1 registers over the south row), 0.86% on VDD_SW and 1.27% on VSS with each partition at 115.0 mW; run f1: 7.92% on VDD; run m1: 3.80% on VDD with the partitions at 92.0 mW; partition 1.0% against its 0.4% share (open) | g6; whole run f1; whole run m1; p11 |
+| SLVT share | at most 28% of cells | 15.5% (partition), 15.4% (top, run g7's ECO stage), 10.2% (run m1) | layout measurement, p11, m1; flow, g7 |
+| Static IR drop | at most 3% at 1.25 times peak power, 0.4% in a partition and 2.0% in the top | top, run g7's whole run: 4.02% on VDD (open: the channel of the texture's stage-1 registers over the south row), 0.86% on VDD_SW and 1.28% on VSS with each partition at 115.0 mW; run g6: 4.26% on VDD; run f1: 7.92%; run m1: 3.80% with the partitions at 92.0 mW; partition 1.0% against its 0.4% share (open) | g7; g6; whole run f1; whole run m1; p11 |
 
 ## What is closed and what is open
 
@@ -120,31 +123,43 @@ Closed:
   ECO stage sizes up the registers that start failing paths (commit 14af32f, run t18: -124.1 ps), pads
   hold ends that its repair leaves under 8 ps where setup allows, and repairs the drivers to the slew
   limits less 20%, since sign-off read one long net 22% slower than the flow (commit f0a3b22).
-* The top (run g6, commit c0b9748): its sign-off runs pass lock, size, structure, equiv, design,
-  rtl, bench, coverage, gatesim, mutants, placement, crossings, power, grid, lvs and parasitics, and
-  setup at the typical and fast corners; drc, macros, corners, routing, sdc, constrained,
-  exceptions, levels and goals had not reported when this README was written. Run m1's whole run
-  (commit ea0534b) before it passed size, structure, design, equiv, rtl, bench, coverage, gatesim,
-  mutants, crossings, placement, lvs, parasitics, corners, power, drc, constrained, exceptions, sdc,
-  grid, macros and routing, and run f1's (commit d391975) lvs, grid, parasitics, corners, macros and drc
-  too. Run t18's whole run (commit 14af32f) before them passed drc, lvs, routing, grid, macros, power,
-  crossings, placement, parasitics, corners, constrained, exceptions, sdc, gatesim, equiv, rtl,
-  structure, size, bench, coverage and mutants.
+* The top (run g7, commit 1683cdd): its whole sign-off run passes lock, size, structure, design,
+  equiv, rtl, bench, coverage, gatesim, mutants, crossings, placement, macros, grid, parasitics,
+  corners, power, drc, exceptions, constrained, sdc, lvs and routing, and all 24 measured items of
+  clocks, with hold met at every corner and setup at the typical and fast corners. Run m1's whole
+  run (commit ea0534b) before it passed size, structure, design, equiv, rtl, bench, coverage,
+  gatesim, mutants, crossings, placement, lvs, parasitics, corners, power, drc, constrained,
+  exceptions, sdc, grid, macros and routing, and run f1's (commit d391975) lvs, grid, parasitics,
+  corners, macros and drc too. Run t18's whole run (commit 14af32f) before them passed drc, lvs,
+  routing, grid, macros, power, crossings, placement, parasitics, corners, constrained, exceptions,
+  sdc, gatesim, equiv, rtl, structure, size, bench, coverage and mutants.
 * The top's tree stage (commits dc8329d and c0b9748, runs/g1_top_clock_balance.rst) judges each clock
   gate and leaf buffer by the mean clock arrival of the registers below it, moves a late one up its
   branch and gives an early one delay cells, and then stitches each scan chain again leaf by leaf at
   the scan pins, keeping the port buffers. Against run f1, the ECO stage's hold cells fell from 7,179
   to 3,351 (run g6), the port registers' own clock delay cells from 2,566 to 625 of them delayed, the
   routed top from 59,588 to 55,309 cells, and the drop on VDD from 7.92% to 4.26%; the port skew
-  bar, on the other hand, now fails on 519 port registers where run m1 failed on 31 (open, below).
+  bar, on the other hand, failed on 519 port registers of run g6 where run m1 failed on 31.
+* The top's ECO stage (commit 1683cdd, runs/g7_top_clock_trim.rst) judges its first and last steps on
+  OpenROAD's extraction, since the router's own extraction read run g6's hold at the slow corner 15.6
+  ps better than it (+0.5 against -15.1 ps, the sign-off figure being -13.6 ps) and its setup 17.9 ps
+  better. Right after the route it takes delay cells out of the chains whose registers come over 10
+  ps after the mean clock arrival (the tree stage inserts them while the timer reads their nets
+  without wires, and they came out longer once routed), and at the end it pads the ends under 8 ps
+  of hold at either corner. On run g6's routed database (run g7): 146 delay cells out of 64 chains,
+  hold met at every corner in sign-off, setup from -123.3 to -86.6 ps and from 10.2 to 7.90 ns in
+  all, port skew from 519 port registers over the bar to none, the drop on VDD from 4.26% to 4.02%.
 * Electrical of the top: run t18's whole run found two pins over the 320 ps slew limit (360 and 349
   ps, where the flow read 296 and 298 ps); with the ECO stage of commit f0a3b22, which repairs to the
-  limits less 20%, run t23 passes the electrical group (19 of 19 items). On the lanes, runs m1, f1 and
-  g6 fail it on five, nine and fourteen lane ends (open, below): the ECO stage can't repair a lane, which is kept as it is.
+  limits less 20%, run t23 passes the electrical group (19 of 19 items). Runs m1 and f1 fail it on
+  five and nine lane ends, and runs g6 and g7 on seven lane ends and, at the slow corner, the seven
+  pins of one x1 clock gate's output net (open, below): the ECO stage can't repair a lane, which is
+  kept as it is, and leaves clock gates as they are.
 * Clocks of the top: in run t18's whole run the texture's output registers, sized up by the ECO
   stage, came 37.5 ps after the mean clock arrival against the 33.3 ps port skew bar; since commit
-  5ad0827 the port registers keep their size, and run t23 passes the clocks group (24 of 24 items). Run
-  m1 failed its port skew on 31 registers and run g6 fails it on 519 (open, below).
+  5ad0827 the port registers keep their size, and run t23 passes the clocks group (24 of 24 items).
+  Run m1 failed its port skew on 31 registers, run g6 on 519, and run g7 meets it at every corner
+  (the run failed the clocks group only on the stale pending row).
 * The top's static drop with the zoned M8 grid and the partition's supply straps given to the top in
   7.5 um pieces (commit 82d3072): 0.69% on VDD_SW, 1.01% on VDD and 1.08% on VSS against the top's 2.0%
   (`signoff run --only ir,grid` on run t20, which also passes the grid group; run t20 routed with no
@@ -158,8 +173,8 @@ Closed:
   simulation passes through all 73 chains of run t7e's netlist), the clock trees are built, and the top
   has its power intent (constraints/silverbell_icf.upf) and the bump sources of the drop analysis.
 * A whole `signoff run --record` at each level, with the excerpts in runs/p10_partition_channel_mouth.rst,
-  runs/t15_top_routing_capacity.rst (run t18) and runs/l1_top_texture_lanes.rst (run m1), and the
-  figures in runs/signoff.csv.
+  runs/t15_top_routing_capacity.rst (run t18), runs/l1_top_texture_lanes.rst (run m1) and
+  runs/g7_top_clock_trim.rst (run g7), and run g7's figures in runs/signoff.csv.
 * Fairness of the pending table when it is full: a miss refused for want of an entry claims the next
   free one, and claims are served oldest first while merges go on (commit d294f33). The bench's
   `starve` run, which failed before (partitions 0, 2 and 4 got 8, 4 and 7 requests in 5,000 cycles
@@ -174,33 +189,31 @@ Closed:
   analysis counts each partition at its specified macro power plus its own cells (115.0 mW), and CI's
   flow gate judges the router's violation count of every routed level (its self test fails on a
   layout with 3 violations). What they show is listed below where it misses.
-* The bench's runs in the four-state simulator: all twelve from one compile, 20.6 s wall in CI's run of dc8329d; CI runs them.
+* The bench's runs in the four-state simulator: all twelve from one compile, 16.3 s wall in CI's run of ab96713; CI runs them.
 * The equivalence of each level's netlists with the RTL, in two jobs (RTL against synthesis from a held
   reset, synthesis against the latest layout register by register).
 
 Open (each miss of the sign-off command that a run has shown is listed in signoff/pending with its figure and cause):
 
-* Timing of the top. Run g6, the layout of record (commit c0b9748), in its sign-off runs: setup
-  -123.3 ps at the slow corner in func and rail_off at one end, the texture's stage-2 clock gate
-  enable from `stage1_valid` (-63.1 ps on run m1); the next are the table's line compares into its
-  state (-43.6 ps), the rail sequencer's `ctl_idle` inputs (-40.1 ps), the L2 fill inputs (-40.2 ps)
-  and the fetch address inputs (-37.7 ps); 655 endpoints miss by 10.2 ns in all (run f1: -126.0 ps,
-  1,029 endpoints, 37.3 ns; run m1: -66.9 ps, 272, 2.5 ns). `pwr_sleep_ack` misses its 666 ps bound by
-  13.4 ps; the fetch responses pass at 10 fF. Hold misses at the texture inputs into stage 1: -13.6 ps
-  slow (213 endpoints), -6.8 ps typical (126) and -3.3 ps fast (117), where the flow read hold met
-  (+0.5 ps slow, +0.4 ps fast); the flow counts the port budgets from one register chosen over both
-  corners at once, and the cause of the difference was not isolated by a run. Electrical fails on
-  fourteen texture lane ends over the 320 ps slew limit at the slow corner and seven at the others (up
-  to 0.3614 ns, so the wire sets it). Timing-driven placement, and the skew between leaves after the
-  tree stage (38.9 ps of spread on run g4), move these by tens of ps from run to run.
-* Port skew of the top on run g6: 519 of 1,376 port registers more than 33.3 ps from the mean
-  clock arrival at the slow corner (the worst a band's data clamp enable copy, 75.0 ps late), 371 at
-  the typical and 171 at the fast corner; run m1 had 31. The tree stage balances the branches on its
-  estimated wires, and the extracted wires spread them again by about 34 ps.
-* Drop of the top on run g6: 4.26% of static drop on VDD (29.8 mV) in the channel over the south row
-  where the texture's stage-1 registers and their clock buffers stand (7.92% on run f1, 3.80% on run
-  m1), with each partition counted at 115.0 mW, its own cells' 22.95 mW with the specified macro
-  power; VDD_SW reads 0.86% and VSS 1.27%.
+* Timing of the top. Run g7, the layout of record (commit 1683cdd), in its whole sign-off run:
+  setup -86.6 ps at the slow corner in func and rail_off at one end, the texture's stage-2 clock gate
+  enable from `stage1_valid`, whose register stands about 640 um from the gate and whose path spends
+  0.32 ns in three repeaters (-63.1 ps on run m1); the next are the table's line compares into its
+  state (-43.6 ps), the rail sequencer's `ctl_idle` inputs (-41.1 ps), the L2 fill inputs (-37.8 ps)
+  and the fill broadcast into the partitions (-36.3 ps); 557 register endpoints miss by 7.90 ns in
+  all (run g6: -123.3 ps, 655, 10.2 ns; run f1: -126.0 ps, 1,029 endpoints, 37.3 ns; run m1: -66.9
+  ps, 272, 2.5 ns). `pwr_sleep_ack` misses its 666 ps bound by 11.2 ps; the fetch responses pass at
+  10 fF. Hold is met at every corner. Electrical fails on seven texture lane ends over the 320 ps slew
+  limit at every corner (up to 0.3615 ns, 0.3556 ns fast, so the wire sets it) and, at the slow
+  corner, on the output net of the x1 clock gate of the arbiter's queue 5 entry 3, which drives six
+  buffers of its branch at 0.3487 ns; on the flow's timer an x2 gate read 178 ps there but put its
+  branch earlier and hold at the fast corner at -2.2 ps, and no layout with it was made. Timing-driven
+  placement, and the skew between leaves after the tree stage (38.9 ps of spread on run g4), move
+  these by tens of ps from run to run.
+* Drop of the top on run g7: 4.02% of static drop on VDD (28.2 mV) in the channel over the south row
+  where the texture's stage-1 registers and their clock buffers stand (4.26% on run g6, 7.92% on run
+  f1, 3.80% on run m1), with each partition counted at 115.0 mW, its own cells' 22.95 mW with the
+  specified macro power; VDD_SW reads 0.86% and VSS 1.28%.
 * The partition's static drop: 1.0% on VDD and 0.9% on VSS at the tag macros against its 0.4% share.
   The check counts a tag macro at 5.67 mW (the kit's Liberty view gives 4.17 mW and the limits add the
   specified 1.5 mW). Two straps over each tag macro brought the macros under the share, but cells at the
@@ -209,14 +222,16 @@ Open (each miss of the sign-off command that a run has shown is listed in signof
 * The kernel-launch delivery rate, 5.09 cycles per line against 4. Each partition has four fill
   slots, and a slot stays busy about 17 cycles from its reservation to its tag write, so four lines
   are in flight at most (review table, row O-1).
-* The levels check stays open until the partition's own run passes.
+* The levels check: no sign-off run of the partition has judged the GDS that the top holds (the
+  partition built from commit e2592ce's files on this machine), and the partition's own whole run
+  (p10) is open on its drop.
 * Partition utilization: 57.6% against 63%.
 * The macro models hold their read data while the chip enable is low, where the kit's tag macro model
   returns unknown; a design that relied on held read data would not be caught by the bench.
 * CI routes the partition but places the top only: the top's stages after placement, about 20
   minutes at eight threads with its GDS (run g6) and more at CI's four, would take CI past its 30
   minute aim (see below).
-* The bench's four-state runs take 148.5 s of processor time in all, in parallel; 20.6 s is their wall time (CI's run of dc8329d).
+* The bench's four-state runs take 116.9 s of processor time in all, in parallel; 16.3 s is their wall time (CI's run of ab96713).
 
 ## Building and testing
 
@@ -236,8 +251,9 @@ layouts, the flow gate, the project's own checks on those layouts and the equiva
 level's latest netlist with the RTL, and the bench's four-state runs. The flow gate judges the
 router's violation count on the final database of every level that is routed, which each level's
 ECO stage writes, and cannot run on a routed level without it. In a fresh clone with an empty HOME it
-passed at commit 956148b in 65.4 minutes and at dc8329d in 55.1, beside sign-off runs and top flow
-runs on the same machine (at d391975 in 50.2 minutes, at ea0534b in 25.9). In both the routed partition read +1.9 ps of setup
+passed at commit ab96713 in 47.1 minutes, at 956148b in 65.4 and at dc8329d in 55.1, beside sign-off
+runs and top flow runs on the same machine (at d391975 in 50.2 minutes, at ea0534b in 25.9). In each
+of the last three the routed partition read +1.9 ps of setup
 and 0 router violations, the top's placement -114.2 ps (the bands' fetch clamp enable copies into the
 partitions' fetch address inputs, on placement estimates with ideal clocks), and flat timing at the
 slow corner -197.5 ps on band 6's fetch clamp enable copy into partition 6's fetch port registers.
@@ -260,7 +276,8 @@ they and the whole sign-off runs are made from make as below (`make signoff`).
 Make `build/` a link to a folder with room (a run of both levels takes a few GB) before the first
 build. Every stage is redone when the content of its inputs changes. Thread counts are pinned
 (`THREADS`, default 8; `TOP_THREADS`, default 4), since the results repeat exactly only at a fixed count.
-The top's layout of record (run g6) was made with `TOP_THREADS=8`.
+The top's layout of record (run g7, and run g6, whose routed database it continues) was made with
+`TOP_THREADS=8`.
 
 ## Repository
 

@@ -251,9 +251,9 @@ layouts, the flow gate, the project's own checks on those layouts and the equiva
 level's latest netlist with the RTL, and the bench's four-state runs. The flow gate judges the
 router's violation count on the final database of every level that is routed, which each level's
 ECO stage writes, and cannot run on a routed level without it. In a fresh clone with an empty HOME it
-passed at commit ab96713 in 47.1 minutes, at 956148b in 65.4 and at dc8329d in 55.1, beside sign-off
-runs and top flow runs on the same machine (at d391975 in 50.2 minutes, at ea0534b in 25.9). In each
-of the last three the routed partition read +1.9 ps of setup
+passed at commit bfb7560 in 47.3 minutes, at ab96713 in 47.1, at 956148b in 65.4 and at dc8329d in
+55.1, beside sign-off runs and top flow runs on the same machine (at d391975 in 50.2 minutes, at
+ea0534b in 25.9). In each of the last four the routed partition read +1.9 ps of setup
 and 0 router violations, the top's placement -114.2 ps (the bands' fetch clamp enable copies into the
 partitions' fetch address inputs, on placement estimates with ideal clocks), and flat timing at the
 slow corner -197.5 ps on band 6's fetch clamp enable copy into partition 6's fetch port registers.
